@@ -1,0 +1,146 @@
+Integration notes
+=================
+
+``cfe_top`` is delivered as one hard block on layers M1 to M7. It holds eight
+placed copies of ``cfe_partition``, each capturing one direction of one
+USB 3.2 Gen 2x2 link, and the shared logic between them. Its ports, budgets,
+registers and trace format are given in the interface specification, and its
+floorplan and power grid in the design plan.
+
+Instances
+---------
+
+================= ==== ========== ===== =========== =====================
+Instance          Port Direction  Row   Orientation Readback bus
+================= ==== ========== ===== =========== =====================
+``u_partition_0`` 0    Downstream Upper R0          ``rb0``, stage 1 of 4
+``u_partition_1`` 1    Downstream Upper R0          ``rb0``, stage 2 of 4
+``u_partition_2`` 2    Downstream Upper R0          ``rb0``, stage 3 of 4
+``u_partition_3`` 3    Downstream Upper R0          ``rb0``, stage 4 of 4
+``u_partition_4`` 0    Upstream   Lower MX          ``rb1``, stage 1 of 4
+``u_partition_5`` 1    Upstream   Lower MX          ``rb1``, stage 2 of 4
+``u_partition_6`` 2    Upstream   Lower MX          ``rb1``, stage 3 of 4
+``u_partition_7`` 3    Upstream   Lower MX          ``rb1``, stage 4 of 4
+================= ==== ========== ===== =========== =====================
+
+Partitions ``n`` and ``n + 4`` form column ``n`` and face each other across
+the spine. The upper bus enters at the west edge into partition 0 and leaves
+at the east edge from partition 3, and the lower bus likewise through
+partitions 4 to 7.
+
+=================== ============================================================================
+Edge of ``cfe_top`` Ports
+=================== ============================================================================
+North               ``rx0_*`` to ``rx3_*``, each over its partition
+South               ``rx4_*`` to ``rx7_*``, each over its partition
+West                ``rb0_in``, ``rb0_in_valid``, ``rb1_in``, ``rb1_in_valid``, in line with
+                    the partitions' pins
+East                ``rb0_out``, ``rb0_out_valid``, ``rb1_out``, ``rb1_out_valid``, in line with
+                    the partitions' pins. ``cfg_*``, ``trace_*``, ``xtrig_out``, ``core_clk``,
+                    ``core_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` at the spine
+=================== ============================================================================
+
+Supply
+------
+
+Each partition's supply pins are its M6 horizontal straps, which run across
+its full width. The top joins them with M7 vertical straps over the whole
+die, and those M7 straps are the top's supply pins. Land the bumps on them
+at 50 um pitch: bump ``(i, j)`` at ``(25 + 50i, 25 + 50j)`` um from the
+top's origin, VDD where ``i + j`` is even and VSS where it is odd, each with
+a 20 x 20 um footprint. The IR figures of the block take the strap points
+under these footprints as its supply sources, so a different bump map voids
+them. Those figures rest on an SRAM power of 2 mW per access per cycle, which
+is an estimate.
+
+Clocks
+------
+
+============ ===================================================== ================== =========
+Clock        Source                                                ``func``           ``shift``
+============ ===================================================== ================== =========
+``core_clk`` Core clock of the chip                                900 MHz (1.111 ns) 100 MHz
+``rxN_clk``  Receive clock of the PHY that feeds partition ``N``,  250 MHz (4.0 ns)   100 MHz
+             asynchronous to ``core_clk`` and to the other receive
+             clocks
+============ ===================================================== ================== =========
+
+In ``shift`` every clock runs at 100 MHz and you hold ``scan_en`` at 1.
+
+Resets
+------
+
+Both resets are active low. They are asserted asynchronously and released
+through synchronizers inside the block. What each reset does alone is given
+in the interface specification, section Resets.
+
+============== ========================================== =================================
+Reset          Clears                                     Minimum length
+============== ========================================== =================================
+``core_rst_n`` The core logic of the top and of all eight 32 ns (29 cycles of ``core_clk``)
+               partitions, except the readback stages
+``rxN_rst_n``  The receive side of partition ``N``        32 ns (8 cycles of ``rxN_clk``)
+============== ========================================== =================================
+
+The minimum length counts clock cycles, because the registers clear on clock
+edges. Keep ``core_clk`` and the receive clocks running for the whole length.
+A core reset also clears the receive FIFO on both sides, and the receive side
+clears only while its clock runs. If a PHY cannot deliver its clock during a
+core reset, assert that partition's ``rxN_rst_n`` again once the clock runs.
+
+Readback bus at power-up
+------------------------
+
+The readback stages have no reset, so that a core reset never drops a beat on
+the chip's bus. At power-up, hold ``rb0_in_valid`` and ``rb1_in_valid`` at 0
+for at least 8 core cycles while ``core_rst_n`` is low. Each bus passes eight
+stages, so this flushes every valid bit. Later resets leave the bus running.
+
+Configuration after reset
+-------------------------
+
+After a core reset the top's router discards words up to and including the
+first word with ``cfg_last`` at 1, because it cannot tell whether a packet
+was cut by the reset. Send a one-word no-op packet first after every reset
+(``0xF0000000`` with ``cfg_last`` at 1), so that no real packet is lost.
+
+Scan
+----
+
+The block has 44 scan chains. Each chain stays within one clock domain, so
+there are no lockup latches. The scan flops are ``SDFH`` cells, which have
+only a QN output, so a chain of odd length returns its pattern inverted.
+
+=================================== ================================================== ============
+``scan_in`` and ``scan_out`` bit    Chain                                              Clock
+=================================== ================================================== ============
+``8n + k`` (n = 0 to 3, k = 0 to 7) Chain ``k`` of ``u_partition_n``, then chain ``k`` ``core_clk``
+                                    of ``u_partition_(n+4)``
+``32 + N`` (N = 0 to 7)             Receive chain (chain 8) of ``u_partition_N``       ``rxN_clk``
+``40`` to ``43``                    The top's own flops                                ``core_clk``
+=================================== ================================================== ============
+
+Each partition chain holds fewer than 1,000 flops, so a core chain of the
+top holds fewer than 2,000. Scan ports have 40% of the 10 ns shift period
+outside the block in each direction.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views under ``build/views/``.
+
+======= =========================================================================
+View    Contents
+======= =========================================================================
+GDS     Layout of ``cfe_top`` with the eight partitions
+LEF     Abstract of ``cfe_top``: outline, pins, M7 supply straps and obstructions
+Liberty Timing at the ports of ``cfe_top``, one file for each sign-off corner
+Netlist Verilog netlist of ``cfe_top`` and ``cfe_partition`` with scan stitched
+SPEF    Parasitics of the routed design
+SDC     Constraints for the modes ``func`` and ``shift``
+======= =========================================================================
+
+Sign-off status
+---------------
+
+See the README for the current sign-off status.

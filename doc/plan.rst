@@ -1,0 +1,393 @@
+Design plan
+===========
+
+Solstice-CFE is the SuperSpeed capture front end of a four-port USB 3.2
+Gen 2x2 protocol analyzer in ASAP7. Its core clock runs at 900 MHz
+(1.111 ns at SS, 0.63 V, 100 C). One partition, ``cfe_partition``, captures
+one direction of one link into four SRAM banks, and it is placed eight times
+to cover four ports in both directions. The top, ``cfe_top``, holds the
+shared logic: the configuration router, the cross-trigger combiner, the
+timestamp counter and the drain arbiter that reads all 32 banks into one
+256-bit trace stream. What you see at the ports and registers of both levels
+is given in the interface specification.
+
+Levels and instances
+--------------------
+
+========= ================= ====== ==================== ==================== ========
+Level     Module            Copies Cells (estimate)     Memories             Layers
+========= ================= ====== ==================== ==================== ========
+Partition ``cfe_partition`` 8      26,000 at 8 matchers 4 ``fakeram_256x64`` M1 to M6
+Top       ``cfe_top``       1      15,000 of its own    none                 M1 to M7
+========= ================= ====== ==================== ==================== ========
+
+====================================== ===== ========== ===== ===========
+Instances                              Port  Direction  Row   Orientation
+====================================== ===== ========== ===== ===========
+``u_partition_0`` to ``u_partition_3`` N     Downstream Upper R0
+``u_partition_4`` to ``u_partition_7`` N - 4 Upstream   Lower MX
+====================================== ===== ========== ===== ===========
+
+Both directions of one port stand in one column and face each other across
+the top's spine. The parameter ``MATCHERS`` (6 to 12, planned 8) moves the
+partition's size more than anything else, and throughput does not depend on
+it. Its value is chosen at the first synthesis, and runs/ records the cell
+count with it. The top instantiates the partition without a parameter
+override.
+
+Partition pipeline
+------------------
+
+The receive lanes enter ``rx_fifo``, whose write side is the only logic on
+``rx_clk``. Everything after it runs on ``core_clk``. One aligner and one
+descrambler per lane find the code groups or blocks, decode them, descramble
+and remove SKP ordered sets. ``lane_merge`` deskews the two lanes into one
+stream of dwords, and ``delineator`` frames the packets and checks their
+CRCs. The framed stream feeds two paths. On the trigger path every content
+dword shifts into ``header_window``, where the matchers compare it, and the
+sequencer and counters take one step for each evaluation. On the capture
+path ``capture_filter`` selects by class, ``capture_packer`` builds the
+records and writes them into ``trace_banks``, and ``drain_port`` returns
+complete rows to the top. ``cfg_decoder`` turns configuration packets into
+register writes, and the two ``readback_stage`` registers carry the chip's
+readback bus across the partition.
+
+The units and the signals between them are given in Partition units.
+
+Throughput
+----------
+
+At full Gen 2x2 rate the PHY delivers one beat of 80 bits every 4 ns, which
+is 1.111 / 4 = 0.278 beats per core cycle. After 128b/132b decoding this is
+0.278 x 80 x 128/132 / 32 = 0.673 dwords per core cycle, and SKP removal
+only lowers it. A Gen 1 link carries 0.278 dwords per core cycle, so Gen 2
+sets every bound below. ``rx_fifo`` is read at up to one beat per core
+cycle, and ``lane_merge`` delivers up to one dword per core cycle.
+
+The capture path writes at most one 64-bit word per core cycle. The drain
+returns one row of four words per cycle at the top, so when all eight
+partitions compete each one gets 4 / 8 = 0.5 words per core cycle. Records
+carry a 16-bit time delta, and a timestamp word is written only when the
+delta would overflow, which is at most once in 65,536 cycles. A link command
+therefore costs one word and a header packet three words. A payload costs
+one segment word for each segment of up to 64 bytes, plus its data words.
+
+=================== ========================== ================ =======================
+Traffic             Dwords on the stream,      Capture words    Words per core cycle
+                    at least
+=================== ========================== ================ =======================
+Link-command flood  2 (SLC, LCW)               1                0.673 x 1/2 = 0.336
+Header-packet flood 5 (SHP, 4 header dwords)   3                0.673 x 3/5 = 0.404
+1 KB data packets   264 (SHP, 4 header dwords, 147 (3 + 16 x 9) 0.673 x 147/264 = 0.375
+                    SDP, 256 payload dwords,
+                    CRC-32, END)
+=================== ========================== ================ =======================
+
+No packet costs more than three words for five dwords, and a payload costs
+at most 9 words for 16 dwords. Every mix of traffic therefore costs at most
+0.404 words per core cycle, plus one timestamp word in 65,536 cycles, against
+the drain share of 0.5. Error events and trigger records are outside this
+bound. A link that sends only framing errors with event capture enabled, or
+a sequencer that fires on every dword, can fill the banks, and the overflow
+record then reports what was lost.
+
+Clocking
+--------
+
+========================== ========= ==================================== =================== ============
+Clock                      Level     Period in ``func``                   Period in ``shift`` Hold / setup
+                                                                                              uncertainty
+========================== ========= ==================================== =================== ============
+``core_clk``               Both      1.111 ns                             10 ns               10 / 33 ps
+``rx_clk``                 Partition 4.0 ns, asynchronous to ``core_clk`` 10 ns               10 / 120 ps
+``rx0_clk`` to ``rx7_clk`` Top       4.0 ns, asynchronous to ``core_clk`` 10 ns               10 / 120 ps
+                                     and to each other
+========================== ========= ==================================== =================== ============
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
+100 MHz and ``scan_en`` is held at 1. The constraints are in ps and fF, and
+port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` from the sign-off kit). Every timing exception has a
+written reason, and a multicycle or false path within one clock has a proof
+or a testbench assertion behind it.
+
+Resets
+------
+
+What each reset does alone is given in the interface specification, section
+Resets. Both resets are asserted asynchronously and released through a
+two-flop ``reset_sync`` in their own domain, and ``rx_fifo`` also
+synchronizes each into its other domain. Every register outside the
+synchronizer wrappers has a synchronous reset, because the ASAP7 scan flops
+have no asynchronous one. Every clock gate's enable includes the reset, so
+gated registers are cleared too.
+
+A reset must stay asserted until both sides of ``rx_fifo`` have cleared their
+pointers and each side's pointer synchronizers hold the other side's cleared
+pointer. Otherwise the side that is released first can read a stale pointer.
+The minimum length follows from the longest chain of synchronizers. Each one
+is counted at its full latency in cycles of ``rx_clk``, the slower clock, and
+a step into the other clock gets one more cycle for the unknown phase.
+
+============================================= ===== ====================
+Step                                          Flops Cycles of ``rx_clk``
+============================================= ===== ====================
+Reset synchronizer in its own domain          2     2
+Cross synchronizer into the other FIFO domain 2     3
+Pointer synchronizers of ``rx_fifo``          2     3
+Total                                               8
+============================================= ===== ====================
+
+The minimum length is 8 x 4 ns = 32 ns, and 32 / 1.111 = 28.8, so 29 cycles
+of ``core_clk``. Hold ``core_rst_n`` and every receive reset low for at least
+this long. The reset runs of both testbenches use exactly this length.
+
+Port budgets
+------------
+
+The partition's port budgets follow from the top's budgets and from the
+wires of the channels and the spine. Every partition port is registered at
+its pin, and every delay counts from the mean clock arrival at the
+partition's registers, with a minimum of 0.0 ns. Port drivers are
+``BUFx4_ASAP7_75t_R`` and loads are 10 fF at both levels.
+
+============= ========================================= =============== ========= ========== ===========
+Interface     Ports (inputs / outputs)                  Clock           Input max Output max Left inside
+============= ========================================= =============== ========= ========== ===========
+Receive lanes ``rx_lane0``, ``rx_lane1``, ``rx_valid``, ``rx_clk``      1.9 ns               1.98 ns
+              ``rx_rate``
+Configuration ``cfg_valid``, ``cfg_data``, ``cfg_last`` ``core_clk``    0.40 ns   0.40 ns    0.678 ns
+              / ``cfg_ready``
+Drain         ``drain_req`` / ``drain_row_done``,       ``core_clk``    0.40 ns   0.40 ns    0.678 ns
+              ``drain_valid``, ``drain_data``
+Trigger       ``trig_in`` / ``trig_out``                ``core_clk``    0.40 ns   0.40 ns    0.678 ns
+Timestamp     ``ts``                                    ``core_clk``    0.40 ns              0.678 ns
+Readback      ``rb_in``, ``rb_in_valid`` / ``rb_out``,  ``core_clk``    0.50 ns   0.50 ns    0.578 ns
+              ``rb_out_valid``
+Scan          ``scan_en``, ``scan_in`` / ``scan_out``   ``core_clk``    40%       40%
+                                                        (``rx_clk`` for
+                                                        chain 8)
+============= ========================================= =============== ========= ========== ===========
+
+The last column is the period less the setup uncertainty and the budget,
+which the partition keeps between its pin and its pin register. The scan
+budgets apply in ``shift`` and are 40% of the 10 ns period.
+
+- The receive lanes come straight from the top's edge pins, with the top's
+  1.8 ns budget, over at most about 30 um of wire to the partition's north
+  pins. The partition takes 1.9 ns, which leaves 0.1 ns for that wire and
+  for the difference between the clock arrivals of the two levels.
+- Each core-side input is driven by a top register beside the partition's
+  south edge, and each core-side output is captured by one. Clock-to-output
+  and a wire shorter than 100 um fit in 0.40 ns. The top's own pin budgets
+  (450 ps for configuration, 560 ps for the trace stream) apply at the top's
+  east edge, which the spine's pipeline separates from the partitions.
+- The trigger ports run to the combiner at the spine's centre, about 280 um
+  away, within the same 0.40 ns (see Risks).
+- The readback bus has no top logic. It passes straight from one partition's
+  east pins to the next one's west pins across a channel of at most 12 um,
+  so the partition takes the top's 0.50 ns unchanged. The flat timing check
+  across the hierarchy covers the paths between neighbours.
+
+Partition floorplan
+-------------------
+
+The partition's die is a rectangle exactly twice as wide as high, and the
+core follows from the die and a margin of 2.16 um (eight rows) on every side.
+Utilization is 52%, counted on the final layout as standard cells, taps and
+end cells plus macros over the core area. The table gives the first
+estimate. The first synthesis replaces the cell area, and the outline is
+derived again after the first routed run. When you change ``MATCHERS`` or
+the cell area, derive the outline again from this table.
+
+======================== ==================== ========================================
+Item                     Value                Derivation
+======================== ==================== ========================================
+Standard cells           4,000 um2            First estimate
+Repair and clock tree    400 um2              10% of the standard cells
+Taps and end cells       70 um2               Estimate
+SRAMs                    2,809 um2 (estimate) 4 x 16.72 x 42 um, from the abstract
+Placed area              7,279 um2            Sum of the above
+Core area at 52%         13,998 um2           7,279 / 0.52
+Core                     169.56 x 82.62 um    306 rows of 0.27 um, width 173.88 - 4.32
+Die                      173.88 x 86.94 um    Core plus 2 x 2.16 um, exactly 2:1
+Utilization of this core 51.96%               7,279 / 14,009
+======================== ==================== ========================================
+
+With a die height ``H``, the core is ``(2H - 4.32) x (H - 4.32)`` um. The
+smallest core of whole rows that stays at or below 52% has 306 rows
+(305 rows would give 52.3%), which sets ``H`` to 86.94 um.
+
+The core has three bands. The south band holds the four SRAMs flush with the
+core's south edge. The middle band holds the delineator, the header window with the
+matcher cluster around it, and the sequencer and counters beside the
+matchers. The north band holds ``rx_fifo`` under the receive pins, then the
+aligners, descramblers and merge.
+
+The SRAMs stand in two pairs, each facing a shared channel that holds the
+logic of its two banks. The left SRAM of a pair is in orientation MY and the
+right one in R0, so that the signal pins of both (on M4, on the west side of
+the abstract) face the channel. Channels and end gaps are at least 14 um
+wide, so that rows wide enough for taps and logic remain between the macro
+halos.
+
+================== ========= =================================
+South band segment Width     Holds
+================== ========= =================================
+West end gap       14.00 um  West readback stage
+SRAM (MY)          16.72 um  Bank 0
+Channel            14.00 um  Control of banks 0 and 1
+SRAM (R0)          16.72 um  Bank 1
+Middle gap         46.68 um  ``drain_port`` and the south pins
+SRAM (MY)          16.72 um  Bank 2
+Channel            14.00 um  Control of banks 2 and 3
+SRAM (R0)          16.72 um  Bank 3
+East end gap       14.00 um  East readback stage
+Total              169.56 um Core width
+================== ========= =================================
+
+The readback bus enters on the west edge and leaves on the east edge at the
+height of the SRAM band. The west stage stands in the west end gap and the
+east stage in the east end gap, and the 257 wires between them run on M6
+above the SRAMs. The 42 um band holds 42 / 0.064 = 656 M6 tracks, and the
+partition's M6 straps are spaced there to leave at least half of them free,
+which is 328 tracks for 257 wires.
+
+===== ==== ===================================================== ===================
+Edge  Pins Ports                                                 Place
+===== ==== ===================================================== ===================
+North 84   ``rx_clk``, ``rx_rst_n``, ``rx_lane0``, ``rx_lane1``, Over ``rx_fifo``
+           ``rx_valid``, ``rx_rate``
+West  257  ``rb_in``, ``rb_in_valid``                            SRAM band height
+East  257  ``rb_out``, ``rb_out_valid``                          SRAM band height
+South 381  ``core_clk``, ``core_rst_n``, ``cfg_*``, ``drain_*``, Middle gap, between
+           ``trig_in``, ``trig_out``, ``ts``, ``scan_en``,       the SRAM pairs
+           ``scan_in``, ``scan_out``
+===== ==== ===================================================== ===================
+
+The 381 south pins take 39% of the 972 M5 tracks of the middle gap.
+
+Top floorplan
+-------------
+
+The top places the upper row (instances 0 to 3, R0) at its north edge and
+the lower row (instances 4 to 7, MX) at its south edge, with the spine
+between them for all top logic. Both rows thus turn their south edges to the
+spine. The channels between the partitions of a row are at most 12 um wide
+and plain. They carry routing and grid only, under placement blockages. The
+partition pitch is 173.88 um plus the channel width.
+
+The spine's height is set by its routing. About 385 wires run along it at
+its widest point: the drain chain (about 260), the timestamp (64),
+configuration (about 50) and the triggers (about 10). With half the tracks
+of M4 and M6 left for the grid and local routing, the spine holds
+(1 / 0.048 + 1 / 0.064) / 2 = 18.2 wires per um of height, so the routing
+needs about 21 um. This is a first estimate, which the trial top replaces.
+
+The receive ports lie on the north and south edges over their partitions.
+The readback ports lie on the west and east edges in line with the
+partitions' pins. Configuration, trace, cross-trigger, clock, reset and scan
+ports lie on the east edge at the spine.
+
+Power grid
+----------
+
+========= ======== =============================================================
+Level     Layer    Use
+========= ======== =============================================================
+Partition M1, M2   Followpins along the rows
+Partition M5       Vertical straps, which also reach the SRAMs' M4 supply pins
+Partition M6       Horizontal straps across the full width, the supply pins
+Top       M1 to M6 Grid of the spine
+Top       M7       Vertical straps over the whole die, joining the partitions'
+                   M6 pins, widths from the kit's width table (at most 0.544 um)
+========= ======== =============================================================
+
+Supply enters from bumps at 50 um pitch. Bump ``(i, j)`` lies at
+``(25 + 50i, 25 + 50j)`` um from the top's origin, and it is VDD where
+``i + j`` is even and VSS where it is odd. Each bump lands on the M7 straps
+under a 20 x 20 um footprint, and those strap points are the top's supply
+sources in sign-off. M7 over the partitions is mostly supply, and the top
+routes no signals there. The partition pitch is not a multiple of 50 um, so
+each instance sees the bumps at another offset. Whether the top's drop
+analysis conducts through the partitions' M6 pins is measured on the first
+trial top, and the M7 strap count is set from that result.
+
+The static drop limit is 3% per rail at 1.25 times peak power. Static drop is
+linear in current, so that is 2.4% at peak power. The drops of the two levels
+add, so the 2.4% is shared out between them for each rail.
+
+========= ============= ====================
+Level     At peak power At 1.25 x peak power
+========= ============= ====================
+Partition 0.8%          1.0%
+Top       1.6%          2.0%
+Sum       2.4%          3.0%
+========= ============= ====================
+
+An instance's figure is the top's drop at that instance's pins plus the
+partition's own drop. It is reported for all eight instances and both rails,
+and the worst instance governs. Power is taken at the typical corner on the
+peak workload, with each SRAM at 2 mW for one access per cycle (estimate), so
+every IR figure is an estimate as well.
+
+Test
+----
+
+Scan chains stay within one clock domain, so no lockup latches are needed.
+The partition has eight core chains on ``core_clk`` (``scan_in[7:0]``) and
+one receive chain on ``rx_clk`` (``scan_in[8]``), each under 1,000 flops.
+``scan_replace`` does not work on ASAP7, so an odb script swaps the flops to
+``SDFH`` cells and stitches them by location. ``SDFH`` has only a QN
+output, so every flop inverts, and a chain of odd length returns its pattern
+inverted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
+wrapper, with SE on ``scan_en``. No chain ends on the first stage of a
+synchronizer.
+
+The top has 44 chains on ``scan_in[43:0]``. Each of its 32 core chains joins
+chain ``k`` of partition ``n`` and chain ``k`` of partition ``n + 4`` in one
+column. Each partition's receive chain is a top chain of its own, because
+every partition has its own receive clock. The top's own flops form four
+chains. The integration notes give the port of each chain.
+
+Global trigger
+--------------
+
+The global trigger is counted from the edge at which a partition's sequencer
+fires to the edge at which every partition's ``trig_in`` register rises.
+
+==== ======================= =====================================
+Edge Register                Place
+==== ======================= =====================================
+0    Sequencer fire register Firing partition, beside the matchers
+1    ``trig_out`` register   Firing partition, at its south pin
+2    Combiner register       Spine's centre
+3    ``trig_in`` register    Every partition, at its south pin
+==== ======================= =====================================
+
+The path takes three cycles against the limit of four. No register stands
+between the combiner and the partitions. ``xtrig_out`` is driven by its own
+register beside its east-edge port, fed from the combiner, because its
+610 ps budget leaves no room for a wire from the spine's centre. It rises at
+edge 3 as well. Trigger records carry the time at which their event register
+rose, so the testbench measures the latency from the trace alone.
+
+Risks
+-----
+
+======================== =====================================================================
+Risk                     Plan
+======================== =====================================================================
+Sequencer loop           Each step's next state depends on the state the previous step left,
+                         so the loop cannot be pipelined. The counters' increments and
+                         compares are computed beside it and only selected, and the sequencer
+                         is placed beside the matchers and counters.
+Matcher fan-out          The window register drives 8 to 12 matchers. The matchers are placed
+                         as one cluster around it, and the window is duplicated per matcher
+                         group if placement shows long wires.
+M5 and M6 over the SRAMs The readback bus and the straps compete for M5 and M6. The M6 strap
+                         pitch over the SRAM band is set from the bus's track count.
+Cross-trigger span       The path spans about 700 um, so the combiner sits at the spine's
+                         centre, with about 280 um of wire on each side. The top's flat timing
+                         of the combiner paths at the slow corner checks it.
+======================== =====================================================================
