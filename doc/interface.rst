@@ -208,17 +208,27 @@ Each lane is aligned on its own, in one of two states.
 State    Behaviour
 ======== =========================================================================
 HUNT     Gen 1: the lane searches the bit stream for a comma at all 40 bit offsets
-         of each beat, and locks on the first one found. The comma's code group
-         becomes symbol 0 of a dword.
+         of each beat. It locks on the first comma whose preceding code group
+         was received and holds no comma, so that it locks on the first symbol of
+         an ordered set. The comma's code group becomes symbol 0 of a dword.
          Gen 2: the lane cuts a 132-bit block at its current bit offset. If the
-         block is a SYNC block it locks, else it moves the offset by one bit for
-         the next block.
+         block is a SYNC block it locks, else the next candidate starts 133 bits
+         after the start of this one (a slip of one bit).
 LOCKED   Gen 1: a dword that holds a symbol error is marked. Four marked dwords
          in a row return the lane to HUNT.
          Gen 2: four blocks in a row with an invalid header return the lane to HUNT.
 ======== =========================================================================
 
 After reset, a lane is in HUNT. Nothing is delivered from a lane in HUNT.
+The ordered set or SYNC block on which a lane locks is delivered as its
+first marker, and both LFSRs of the lane load their seeds on lock. After a
+loss of lock, Gen 1 hunting resumes in the beat after the one that holds
+the fourth marked dword, and Gen 2 hunting takes the block with the fourth
+invalid header as its first candidate. A Gen 1 code group that is not in
+the table is taken as a data symbol, so the LFSR advances over it. A Gen 2
+block whose header is one bit away from ``0xC`` is taken as a control
+block for K flags and descrambling, and any other invalid header as data.
+The block still counts as invalid.
 A COM ordered set or a SYNC block that arrives while the lane is locked is
 taken as a marker and leaves the bit offset alone.
 
@@ -242,6 +252,11 @@ removed, and the next dword comes from lane 0. When either lane leaves
 LOCKED, the merge stops and waits again for a marker on both lanes.
 
 The lanes may arrive up to 80 bit times apart, which the merge absorbs.
+Markers on the two lanes pair when their last bits arrive in beats at most
+two apart. A marker without a partner is dropped. SKP ordered sets must
+stand at the same stripe position on both lanes. When a lane leaves LOCKED,
+the dwords of the other lane ahead of that point in the stripe are still
+delivered, and ``lane_locked`` falls after the last merged dword.
 The result is the symbol stream: one dword of four symbols with a K flag
 each, at most one dword per core cycle.
 
@@ -272,8 +287,16 @@ packet (0 after reset). Bytes after the CRC-32 and before END or EDB are
 pad and are not captured. In Gen 2 the transmitter pads to the end of the
 lane block, and in Gen 1 to the end of the dword.
 
+END, EDB, COM and SKP ordered sets outside a packet are ignored. Inside a
+packet, any ordered set other than END or EDB ends it early. A payload is
+complete only at END or EDB after all L + 4 bytes, and END before the
+CRC-32 is complete truncates it. A truncated packet never has the CRC
+error flag. L is taken from bytes 6 and 7 of a header packet once they
+arrive, even if that header is later truncated or fails its CRC.
+
 A packet ends early when an ordered set, a framing error or a stop of the
-merge comes before its last dword. It is then truncated, and what arrived
+merge comes before its last dword. The dword that ends a packet early is
+not part of it. It is then truncated, and what arrived
 of it is captured with the truncated flag. An ordered set that ends a
 packet early also starts its own packet where it can (SHP, SDP, SLC).
 
@@ -322,7 +345,9 @@ Code    Event
 ======= ================================================================
 
 A symbol error inside a packet sets that packet's symbol error flag
-instead. A receive reset takes both lanes out of LOCKED, so it gives events
+instead. The packet spans its starting ordered set to its last dword,
+including the END or EDB of a payload. A dword gives at most one event,
+and a framing error takes precedence over a symbol error. A receive reset takes both lanes out of LOCKED, so it gives events
 1 and 2 for lanes that were locked.
 
 Trigger
@@ -460,7 +485,11 @@ still fire.
 Order and insertion
 ~~~~~~~~~~~~~~~~~~~
 
-Records are written in the order of their events, with these rules:
+Records are written in the order of their events. The class filter
+decides for each packet at its ordered set. Within one cycle, a record
+that opens comes first, then an event, then an own trigger, then a global
+trigger. A payload segment opens at its first payload dword, and an empty
+segment at the payload's END or EDB. These rules also hold:
 
 - A record's words are contiguous. A trigger record that becomes due while
   another record is being written follows that record, so trigger records
@@ -493,7 +522,11 @@ Word         Contents
 4            [63:60] 7, [59:56] 4, [55:0] time of the last global trigger lost
 ============ =====================================================================
 
-A time with no trigger lost behind it reads 0.
+A time with no trigger lost behind it reads 0. The words lost count the
+words of each dropped record, without timestamp records. A timestamp
+record is written only ahead of a record that carries a delta, and "the
+overflow record and the next record fit" counts that timestamp record and
+the filler that follows a trigger record.
 
 Drain port
 ~~~~~~~~~~

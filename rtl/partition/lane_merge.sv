@@ -1,0 +1,292 @@
+// Lane deskew and merge
+
+module lane_merge (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        lane0_valid,
+  input  logic        lane0_marker,
+  input  logic        lane0_lock,
+  input  logic        lane0_loss,
+  input  logic [31:0] lane0_data,
+  input  logic [3:0]  lane0_k,
+  input  logic        lane0_err,
+  input  logic        lane0_rate,
+  input  logic [4:0]  lane0_tag,
+  input  logic        lane1_valid,
+  input  logic        lane1_marker,
+  input  logic        lane1_lock,
+  input  logic        lane1_loss,
+  input  logic [31:0] lane1_data,
+  input  logic [3:0]  lane1_k,
+  input  logic        lane1_err,
+  input  logic        lane1_rate,
+  input  logic [4:0]  lane1_tag,
+  output logic        sym_valid,
+  output logic [31:0] sym_data,
+  output logic [3:0]  sym_k,
+  output logic        sym_err,
+  output logic [1:0]  lane_locked
+);
+
+  localparam int Depth = 11;
+  localparam int AddrBits = $clog2(Depth);
+  localparam int CountBits = $clog2(Depth + 1);
+
+  localparam logic [1:0] KindData = 2'd0;
+  localparam logic [1:0] KindMarker = 2'd1;
+  localparam logic [1:0] KindLock = 2'd2;
+  localparam logic [1:0] KindLoss = 2'd3;
+
+  function automatic logic [AddrBits-1:0] next_address(input logic [AddrBits-1:0] address);
+    return (address == AddrBits'(Depth - 1)) ? '0 : address + 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane items: control {kind, tag} and payload {err, k, data}; a lock item
+  // carries its rate in bit 0 of the payload
+
+  logic [1:0]  in_any;
+  logic [6:0]  in_control [2];
+  logic [36:0] in_payload [2];
+
+  assign in_any[0] = lane0_valid || lane0_lock || lane0_loss;
+  assign in_any[1] = lane1_valid || lane1_lock || lane1_loss;
+
+  always_comb begin
+    in_control[0] = {lane0_loss ? KindLoss : lane0_lock ? KindLock : lane0_marker ? KindMarker : KindData, lane0_tag};
+    in_control[1] = {lane1_loss ? KindLoss : lane1_lock ? KindLock : lane1_marker ? KindMarker : KindData, lane1_tag};
+    in_payload[0] = {lane0_err, lane0_k, lane0_lock ? {31'd0, lane0_rate} : lane0_data};
+    in_payload[1] = {lane1_err, lane1_k, lane1_lock ? {31'd0, lane1_rate} : lane1_data};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Deskew buffers
+
+  // Every item stays in storage until it is popped. Only a prefetched copy of
+  // the head's kind and tag feeds the merge decision, so a pop loads 8 flops,
+  // and the output reads the payload straight from storage. The stop at
+  // Depth - 2 items leaves room for the writes of the following cycles, so the
+  // write enable never waits for the pop.
+  logic [1:0]  pop;
+  logic [1:0]  head_valid;
+  logic [6:0]  head_control [2];
+  logic [36:0] head_payload [2];
+  logic [1:0]  nearly_full;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [6:0]           control [Depth];
+    logic [36:0]          payload [Depth];
+    logic [AddrBits-1:0]  wr_ptr;
+    logic [AddrBits-1:0]  rd_ptr;
+    logic [AddrBits-1:0]  rd_ptr_next;
+    logic [CountBits-1:0] count;
+    logic [CountBits-1:0] remaining;
+    logic                 write;
+
+    assign write = in_any[lane] && (count != CountBits'(Depth));
+    assign rd_ptr_next = next_address(rd_ptr);
+    assign remaining = count - CountBits'(pop[lane]);
+    assign nearly_full[lane] = (count >= CountBits'(Depth - 2));
+    assign head_payload[lane] = payload[rd_ptr];
+
+    always_ff @(posedge core_clk) begin
+      if (write) begin
+        control[wr_ptr] <= in_control[lane];
+        payload[wr_ptr] <= in_payload[lane];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        wr_ptr <= '0;
+        rd_ptr <= '0;
+        count <= '0;
+        head_valid[lane] <= 1'b0;
+      end else begin
+        if (write) begin
+          wr_ptr <= next_address(wr_ptr);
+        end
+        if (pop[lane]) begin
+          rd_ptr <= rd_ptr_next;
+        end
+        count <= remaining + CountBits'(write);
+        head_valid[lane] <= (remaining != '0) || write;
+      end
+    end
+
+    // Prefetch the next head, or take the arriving item into an empty buffer
+    always_ff @(posedge core_clk) begin
+      if (remaining == '0) begin
+        head_control[lane] <= in_control[lane];
+      end else if (pop[lane]) begin
+        head_control[lane] <= control[rd_ptr_next];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head fields
+
+  logic [1:0] head_kind [2];
+  logic [4:0] head_tag [2];
+  logic [1:0] is_data;
+  logic [1:0] is_marker;
+  logic [1:0] is_lock;
+  logic [1:0] is_loss;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_head
+    assign head_kind[lane] = head_control[lane][6:5];
+    assign head_tag[lane] = head_control[lane][4:0];
+    assign is_data[lane] = head_valid[lane] && (head_kind[lane] == KindData);
+    assign is_marker[lane] = head_valid[lane] && (head_kind[lane] == KindMarker);
+    assign is_lock[lane] = head_valid[lane] && (head_kind[lane] == KindLock);
+    assign is_loss[lane] = head_valid[lane] && (head_kind[lane] == KindLoss);
+  end
+
+  // Compare tags in beats, modulo 32
+  logic [4:0] lane0_ahead;
+  logic [4:0] lane1_ahead;
+  logic       markers_pair;
+  logic       marker0_expired;
+  logic       marker1_expired;
+
+  assign lane0_ahead = head_tag[0] - head_tag[1];
+  assign lane1_ahead = head_tag[1] - head_tag[0];
+  assign markers_pair = (lane0_ahead <= 5'd2) || (lane1_ahead <= 5'd2);
+  assign marker0_expired = !lane1_ahead[4] && (lane1_ahead > 5'd2);
+  assign marker1_expired = !lane0_ahead[4] && (lane0_ahead > 5'd2);
+
+  // ---------------------------------------------------------------------------
+  // Merge control
+
+  logic       running;
+  logic       turn;
+  logic [1:0] position;
+  logic       rate;
+  logic       group_end;
+
+  logic       running_next;
+  logic       turn_next;
+  logic [1:0] position_next;
+  logic       emit;
+  logic [1:0] lock_seen;
+  logic [1:0] loss_seen;
+
+  assign group_end = !rate || (position == 2'd3);
+
+  always_comb begin
+    pop = 2'b00;
+    emit = 1'b0;
+    running_next = running;
+    turn_next = turn;
+    position_next = position;
+    lock_seen = is_lock;
+    loss_seen = 2'b00;
+
+    // Lock items leave the head at once in every state
+    for (int lane = 0; lane < 2; lane++) begin
+      if (is_lock[lane]) begin
+        pop[lane] = 1'b1;
+      end
+    end
+
+    if (!running) begin
+      // Discard data, pair markers that arrive within two beats
+      for (int lane = 0; lane < 2; lane++) begin
+        if (is_data[lane] || is_loss[lane]) begin
+          pop[lane] = 1'b1;
+        end
+        if (is_loss[lane]) begin
+          loss_seen[lane] = 1'b1;
+        end
+      end
+      if (is_marker[0] && is_marker[1]) begin
+        if (markers_pair) begin
+          pop = 2'b11;
+          running_next = 1'b1;
+          turn_next = 1'b0;
+          position_next = 2'd0;
+        end else if (lane0_ahead[4]) begin
+          pop[0] = 1'b1;
+        end else begin
+          pop[1] = 1'b1;
+        end
+      end else if (is_marker[0]) begin
+        if ((is_data[1] && marker0_expired) || nearly_full[0]) begin
+          pop[0] = 1'b1;
+        end
+      end else if (is_marker[1]) begin
+        if ((is_data[0] && marker1_expired) || nearly_full[1]) begin
+          pop[1] = 1'b1;
+        end
+      end
+    end else if (is_loss[turn]) begin
+      // Stop at the loss item of the lane whose turn it is
+      pop[turn] = 1'b1;
+      loss_seen[turn] = 1'b1;
+      running_next = 1'b0;
+    end else if (|nearly_full) begin
+      // Skew beyond the buffer: stop and wait for markers again
+      running_next = 1'b0;
+    end else if (is_data[turn]) begin
+      pop[turn] = 1'b1;
+      emit = 1'b1;
+      if (group_end) begin
+        turn_next = !turn;
+        position_next = 2'd0;
+      end else begin
+        position_next = position + 2'd1;
+      end
+    end else if (is_marker[turn]) begin
+      if (turn || (position != 2'd0)) begin
+        pop[turn] = 1'b1;
+      end else if (is_marker[1]) begin
+        pop = 2'b11;
+      end else if (is_data[1] || is_loss[1]) begin
+        pop[0] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      turn <= 1'b0;
+      position <= 2'd0;
+      rate <= 1'b0;
+      lane_locked <= 2'b00;
+      sym_valid <= 1'b0;
+    end else begin
+      running <= running_next;
+      turn <= turn_next;
+      position <= position_next;
+      // Take the striping width from lane 0
+      if (lock_seen[0]) begin
+        rate <= head_payload[0][0];
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lock_seen[lane]) begin
+          lane_locked[lane] <= 1'b1;
+        end else if (loss_seen[lane]) begin
+          lane_locked[lane] <= 1'b0;
+        end
+      end
+      sym_valid <= emit;
+    end
+  end
+
+  // Select the output with its own copy of the turn, which keeps the payload
+  // multiplexer's load off the merge decision
+  logic output_turn;
+
+  always_ff @(posedge core_clk) begin
+    output_turn <= turn_next;
+  end
+
+  always_ff @(posedge core_clk) begin
+    sym_data <= head_payload[output_turn][31:0];
+    sym_k <= head_payload[output_turn][35:32];
+    sym_err <= head_payload[output_turn][36];
+  end
+
+endmodule

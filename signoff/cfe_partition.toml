@@ -1,0 +1,82 @@
+# cfe_partition sign-off configuration
+
+include = "signoff/cfe_partition.limits.toml"
+design = "designs/cfe_partition.json"
+
+[files]
+synth = "build/cfe_partition/results/1_2_yosys.v"
+odb = "build/cfe_partition/results/6_final.odb"
+gds = "build/cfe_partition/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfe_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfe_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# receive lanes, against rx_clk
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 1.9]
+
+# configuration link from the top's router stage
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# drain port toward the column node
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# cross-trigger and timestamp
+[[timing.port]]
+name = "trig_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ts*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+# readback bus between neighbours
+[[timing.port]]
+name = "rb_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[power]
+workload = "test=workload"
