@@ -107,21 +107,19 @@ was cut by the reset. Send a one-word no-op packet first after every reset
 Scan
 ----
 
-The block has 44 scan chains. Each chain stays within one clock domain, so
+The block has 106 scan chains. Each chain stays within one clock domain, so
 there are no lockup latches. The scan flops are ``SDFH`` cells, which have
 only a QN output, so a chain of odd length returns its pattern inverted.
 
-=================================== ================================================== ============
-``scan_in`` and ``scan_out`` bit    Chain                                              Clock
-=================================== ================================================== ============
-``8n + k`` (n = 0 to 3, k = 0 to 7) Chain ``k`` of ``u_partition_n``, then chain ``k`` ``core_clk``
-                                    of ``u_partition_(n+4)``
-``32 + N`` (N = 0 to 7)             Receive chain (chain 8) of ``u_partition_N``       ``rxN_clk``
-``40`` to ``43``                    The top's own flops                                ``core_clk``
-=================================== ================================================== ============
+===================================== ================================================ ============
+``scan_in`` and ``scan_out`` bit      Chain                                            Clock
+===================================== ================================================ ============
+``12N + k`` (N = 0 to 7, k = 0 to 10) Chain ``k`` of ``u_partition_N``                 ``core_clk``
+``12N + 11`` (N = 0 to 7)             Receive chain (chain 11) of ``u_partition_N``    ``rxN_clk``
+``96`` to ``105``                     The top's own flops                              ``core_clk``
+===================================== ================================================ ============
 
-Each partition chain holds fewer than 1,000 flops, so a core chain of the
-top holds fewer than 2,000. Scan ports have 40% of the 10 ns shift period
+Every chain holds fewer than 1,000 flops. Scan ports have 40% of the 10 ns shift period
 outside the block in each direction.
 
 Hand-off views

@@ -47,15 +47,15 @@ Port                         Dir   Clock    Function
 ``trig_in``                  in    core     Global trigger pulse from the top
 ``ts[63:0]``                 in    core     Timestamp from the top
 ``scan_en``                  in    core     Scan shift enable
-``scan_in[8:0]``             in    core     Scan chain inputs
-``scan_out[8:0]``            out   core     Scan chain outputs
+``scan_in[11:0]``            in    core     Scan chain inputs
+``scan_out[11:0]``           out   core     Scan chain outputs
 ============================ ===== ======== ===========================================
 
-The RTL ties ``scan_out`` to 0. Chains 0 to 7 are stitched on ``core_clk``
-and chain 8 on ``rx_clk`` after synthesis.
+The RTL ties ``scan_out`` to 0. Chains 0 to 10 are stitched on ``core_clk``
+and chain 11 on ``rx_clk`` after synthesis.
 
 The parameter ``MATCHERS`` sets the number of pattern matchers (6 to 12,
-default 8).
+default 6).
 
 Top ports
 ---------
@@ -64,34 +64,34 @@ Top ports
 outside the top, counted from the mean clock arrival at the top's
 registers.
 
-================================== ===== ========== ===============================================
-Port                               Dir   Budget     Function
-================================== ===== ========== ===============================================
-``core_clk``                       in               Core clock
-``core_rst_n``                     in    async      Core reset, active low
-``rxN_clk``                        in               Receive clock of partition N
-``rxN_rst_n``                      in    async      Receive reset of partition N
-``rxN_lane0[39:0]``                in    1.8 ns     Lane 0 of partition N
-``rxN_lane1[39:0]``                in    1.8 ns     Lane 1 of partition N
-``rxN_valid``                      in    1.8 ns     Beat valid of partition N
-``rxN_rate``                       in    1.8 ns     Rate of partition N
-``cfg_valid``                      in    450 ps     Configuration word valid
-``cfg_ready``                      out   450 ps     Configuration word accepted
-``cfg_data[31:0]``                 in    450 ps     Configuration word
-``cfg_last``                       in    450 ps     Last word of a packet
-``trace_valid``                    out   560 ps     Trace beat valid
-``trace_ready``                    in    560 ps     Trace beat accepted when both are 1
-``trace_data[255:0]``              out   560 ps     Trace beat (one bank row)
-``trace_source[2:0]``              out   560 ps     Partition that wrote the beat
-``rb0_in[255:0]``, ``rb0_in_valid``   in    500 ps     Upper readback bus, into partition 0
-``rb0_out[255:0]``, ``rb0_out_valid`` out   500 ps     Upper readback bus, out of partition 3
-``rb1_in[255:0]``, ``rb1_in_valid``   in    500 ps     Lower readback bus, into partition 4
-``rb1_out[255:0]``, ``rb1_out_valid`` out   500 ps     Lower readback bus, out of partition 7
-``xtrig_out``                      out   610 ps     Global trigger pulse to the chip
-``scan_en``                        in               Scan shift enable
-``scan_in[43:0]``                  in               Scan chain inputs
-``scan_out[43:0]``                 out              Scan chain outputs
-================================== ===== ========== ===============================================
+========================================= ====== ====== ======================================
+Port                                      Dir    Budget Function
+========================================= ====== ====== ======================================
+``core_clk``                              in            Core clock
+``core_rst_n``                            in     async  Core reset, active low
+``rxN_clk``                               in            Receive clock of partition N
+``rxN_rst_n``                             in     async  Receive reset of partition N
+``rxN_lane0[39:0]``                       in     1.8 ns Lane 0 of partition N
+``rxN_lane1[39:0]``                       in     1.8 ns Lane 1 of partition N
+``rxN_valid``                             in     1.8 ns Beat valid of partition N
+``rxN_rate``                              in     1.8 ns Rate of partition N
+``cfg_valid``                             in     450 ps Configuration word valid
+``cfg_ready``                             out    450 ps Configuration word accepted
+``cfg_data[31:0]``                        in     450 ps Configuration word
+``cfg_last``                              in     450 ps Last word of a packet
+``trace_valid``                           out    560 ps Trace beat valid
+``trace_ready``                           in     560 ps Trace beat accepted when both are 1
+``trace_data[255:0]``                     out    560 ps Trace beat (one bank row)
+``trace_source[2:0]``                     out    560 ps Partition that wrote the beat
+``rb0_in[255:0]``, ``rb0_in_valid``       in     500 ps Upper readback bus, into partition 0
+``rb0_out[255:0]``, ``rb0_out_valid`` out 500 ps        Upper readback bus, out of partition 3
+``rb1_in[255:0]``, ``rb1_in_valid``       in     500 ps Lower readback bus, into partition 4
+``rb1_out[255:0]``, ``rb1_out_valid`` out 500 ps        Lower readback bus, out of partition 7
+``xtrig_out``                             out    610 ps Global trigger pulse to the chip
+``scan_en``                               in            Scan shift enable
+``scan_in[105:0]``                        in            Scan chain inputs
+``scan_out[105:0]``                       out           Scan chain outputs
+========================================= ====== ====== ======================================
 
 Partition ``N`` takes port ``N mod 4``. Partitions 0 to 3 take the
 downstream direction and 4 to 7 the upstream direction. The upper readback
@@ -307,14 +307,14 @@ Each CRC is computed bit by bit, bit 0 of byte 0 first, with a reflected
 shift register. The received value is stored complemented, in
 little-endian order.
 
-======== ======= ============ ============= ================================
-CRC      Width   Init         Reflected     Input
-                              polynomial
-======== ======= ============ ============= ================================
-CRC-5    5       ``0x1F``     ``0x14``      LCW bits 0 to 10
-CRC-16   16      ``0xFFFF``   ``0xD008``    Header bytes 0 to 11
-CRC-32   32      ``0xFFFFFFFF`` ``0xEDB88320`` Payload bytes 0 to L-1
-======== ======= ============ ============= ================================
+======== ======= ================ ================== ================================
+CRC      Width   Init             Reflected          Input
+                                  polynomial
+======== ======= ================ ================== ================================
+CRC-5    5       ``0x1F``         ``0x14``           LCW bits 0 to 10
+CRC-16   16      ``0xFFFF``       ``0xD008``         Header bytes 0 to 11
+CRC-32   32      ``0xFFFFFFFF``   ``0xEDB88320``     Payload bytes 0 to L-1
+======== ======= ================ ================== ================================
 
 .. code-block:: text
 

@@ -335,8 +335,10 @@ Test
 ----
 
 Scan chains stay within one clock domain, so no lockup latches are needed.
-The partition has eight core chains on ``core_clk`` (``scan_in[7:0]``) and
-one receive chain on ``rx_clk`` (``scan_in[8]``), each under 1,000 flops.
+The partition has eleven core chains on ``core_clk`` (``scan_in[10:0]``)
+and one receive chain on ``rx_clk`` (``scan_in[11]``), each under 1,000
+flops. The first synthesis gave 10,445 core flops, which eight chains could
+not hold under 1,000 each, so the plan's eight core chains became eleven.
 ``scan_replace`` does not work on ASAP7, so an odb script swaps the flops to
 ``SDFH`` cells and stitches them by location. ``SDFH`` has only a QN
 output, so every flop inverts, and a chain of odd length returns its pattern
@@ -344,11 +346,10 @@ inverted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
 wrapper, with SE on ``scan_en``. No chain ends on the first stage of a
 synchronizer.
 
-The top has 44 chains on ``scan_in[43:0]``. Each of its 32 core chains joins
-chain ``k`` of partition ``n`` and chain ``k`` of partition ``n + 4`` in one
-column. Each partition's receive chain is a top chain of its own, because
-every partition has its own receive clock. The top's own flops form four
-chains. The integration notes give the port of each chain.
+The top has 106 chains on ``scan_in[105:0]``. Every partition chain is a
+top chain of its own, so that each stays under 1,000 flops, and each
+partition's receive chain keeps its own receive clock. The top's own flops
+form ten chains. The integration notes give the port of each chain.
 
 Global trigger
 --------------

@@ -5,25 +5,25 @@ The partition is a pipeline from the receive FIFO to the trace banks. This
 page gives the signals between its units. What the ports and registers do
 is in the interface specification.
 
-================== ======================================= =====================
-Unit               Function                                Source
-================== ======================================= =====================
-``rx_fifo``        82-bit entries, 8 deep, Gray pointers   ``rtl/partition``
-``lane_aligner``   Alignment, decode, lock, one per lane   ``rtl/partition``
-``descrambler``    Descrambling, SKP removal, one per lane ``rtl/partition``
-``lane_merge``     Deskew and merge into dwords            ``rtl/partition``
-``delineator``     Framing and CRC checks                  ``rtl/partition``
-``header_window``  16-byte window                          ``rtl/partition``
-``matcher``        Value and mask compare, one each        ``rtl/partition``
-``event_counter``  32-bit counter and compare, four        ``rtl/partition``
-``sequencer``      Eight-state sequencer                   ``rtl/partition``
-``cfg_decoder``    Configuration packets to register writes ``rtl/partition``
-``capture_filter`` Class filter                            ``rtl/partition``
-``capture_packer`` Records, timestamps, overflow, filler   ``rtl/partition``
-``trace_banks``    Four SRAM banks and their control       ``rtl/partition``
-``drain_port``     Row reads for the drain                 ``rtl/partition``
-``readback_stage`` Two stages of the readback bus          ``rtl/partition``
-================== ======================================= =====================
+======================================================== ========================================================== =================
+Unit                                                     Function                                                   Source
+======================================================== ========================================================== =================
+``rx_fifo``                                              82-bit entries, 8 deep, Gray pointers                      ``rtl/partition``
+``lane_aligner``                                         Alignment, decode, lock, one per lane                      ``rtl/partition``
+``descrambler``                                          Descrambling, SKP removal, one per lane ``rtl/partition``
+``lane_merge``                                           Deskew and merge into dwords                               ``rtl/partition``
+``delineator``                                           Framing and CRC checks                                     ``rtl/partition``
+``header_window``                                        16-byte window                                             ``rtl/partition``
+``matcher``                                              Value and mask compare, one each                           ``rtl/partition``
+``event_counter``                                        32-bit counter and compare, four                           ``rtl/partition``
+``sequencer``                                            Eight-state sequencer                                      ``rtl/partition``
+``cfg_decoder``                                          Configuration packets to register writes ``rtl/partition``
+``capture_filter`` Class filter                          ``rtl/partition``
+``capture_packer`` Records, timestamps, overflow, filler ``rtl/partition``
+``trace_banks``                                          Four SRAM banks and their control                          ``rtl/partition``
+``drain_port``                                           Row reads for the drain                                    ``rtl/partition``
+``readback_stage`` Two stages of the readback bus        ``rtl/partition``
+======================================================== ========================================================== =================
 
 Wrappers in ``rtl/common``: ``sync_bit`` (two-flop synchronizer),
 ``reset_sync`` (reset synchronizer, asserted asynchronously),

@@ -51,6 +51,13 @@ name = "ts*"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
+# scan ports in functional mode, with the other south pins
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
 # readback bus between neighbours
 [[timing.port]]
 name = "rb_*"

@@ -96,8 +96,8 @@ module cfe_top (
 
   // Scan
   input  logic         scan_en,
-  input  logic [43:0]  scan_in,
-  output logic [43:0]  scan_out
+  input  logic [105:0] scan_in,
+  output logic [105:0] scan_out
 );
 
   logic rst_n;
@@ -213,7 +213,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[0]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -243,7 +243,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[1]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -273,7 +273,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[2]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -303,7 +303,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[3]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -333,7 +333,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[4]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -363,7 +363,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[5]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -393,7 +393,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[6]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 
@@ -423,7 +423,7 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[7]),
     .scan_en        (scan_en),
-    .scan_in        (9'd0),
+    .scan_in        (12'd0),
     .scan_out       ()
   );
 

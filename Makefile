@@ -1,0 +1,48 @@
+# Solstice-CFE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+SIGNOFF ?= signoff
+JOBS ?= 8
+OUT = build/signoff
+
+include flow/flow.mk
+
+.PHONY: test function function-partition function-top early early-partition early-top \
+	check-floorplan signoff views clean
+
+# Checks of every landing
+test: function early check-floorplan
+
+function: function-partition function-top
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+function-partition:
+	$(SIGNOFF) run signoff/cfe_partition.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(OUT)/function_cfe_partition
+
+function-top:
+	$(SIGNOFF) run signoff/cfe_top.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(OUT)/function_cfe_top
+
+early: early-partition early-top
+
+early-partition: partition-place
+	$(SIGNOFF) run signoff/cfe_partition.toml --early $(PARTITION_BUILD)/results/3_3_place_gp.odb -j $(JOBS) \
+		--out $(OUT)/early_cfe_partition
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v -j $(JOBS) \
+		--out $(OUT)/early_cfe_top
+
+check-floorplan: partition-place
+	$(PARTITION_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(PARTITION_BUILD)/results/3_3_place_gp.odb
+
+# Full sign-off from a clean checkout
+signoff:
+	$(SIGNOFF) run signoff/cfe_partition.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS)
+
+clean:
+	rm -rf build/cfe_partition build/cfe_top build/signoff

@@ -1,0 +1,53 @@
+# cfe_top flow settings
+
+export DESIGN_NAME = cfe_top
+export PLATFORM = asap7
+
+# The partition as a hard macro, from the abstract of its placed database
+export PARTITION_LEF = $(PARTITION_BUILD)/results/cfe_partition.lef
+export PARTITION_SLOW_LIB = $(PARTITION_BUILD)/results/cfe_partition_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_BUILD)/results/cfe_partition_fast.lib
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = constraints/cfe_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Corners for repair and reports
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# Floorplan, two rows of four partitions around the spine with plain channels between them
+export TOP_MARGIN = 4.32
+export TOP_CHANNEL = 10.8
+export TOP_SPINE = 43.2
+PARTITION_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(PARTITION_LEF))
+export DIE_AREA := 0 0 \
+	$(shell echo "2 * $(TOP_MARGIN) + 4 * $(word 1,$(PARTITION_SIZE)) + 3 * $(TOP_CHANNEL)" | bc) \
+	$(shell echo "2 * $(TOP_MARGIN) + 2 * $(word 2,$(PARTITION_SIZE)) + $(TOP_SPINE)" | bc)
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) \
+	$(shell echo "$(TOP_MARGIN) + 4 * $(word 1,$(PARTITION_SIZE)) + 3 * $(TOP_CHANNEL)" | bc) \
+	$(shell echo "$(TOP_MARGIN) + 2 * $(word 2,$(PARTITION_SIZE)) + $(TOP_SPINE)" | bc)
+export FOOTPRINT_TCL = flow/top/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rows stop short of the channels, so these stay free of cells, taps included
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Power grid
+export PDN_TCL = flow/top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/common/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
