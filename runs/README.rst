@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+specification's uncertainty. Before the clock tree, clocks are ideal and
+hold is only indicative. A dash means that the run did not reach the stage
+that gives the figure. Records of the runs are the ``.rst`` files beside
+this one.
+
+==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
+Run  Level and change       Stage        Cells            WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Area (um2)
+==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
+R1   Partition, MATCHERS 8  Synthesis    56,523           \-        \-       \-        \-       \-    10,422
+R2   Partition, MATCHERS 6  Synthesis    55,081           \-        \-       \-        \-       \-    10,136
+R3   Partition, MATCHERS 8  Detailed     52,686           +99.6     0        -7.8      \-       \-    8,251 cells,
+                            placement                                                                 2,809 SRAM
+R4   Top, placed partition  Detailed     23,031 own       +124.1    0        +41.6     \-       \-    3,674 own
+     abstract               placement
+==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
+
+The records are:
+
+- ``first_synthesis.rst``: R1 and R2, the choice of ``MATCHERS``
+- ``first_placement.rst``: R3 and R4, the first placed partition and top
