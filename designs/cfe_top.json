@@ -141,7 +141,10 @@
    "+test=triggers",
    "+test=config",
    "+test=resets",
-   "+test=drain"
+   "+test=drain",
+   "+test=gen1",
+   "+test=errors",
+   "+test=overflow"
   ]
  },
  "spec": "doc/interface.rst",
