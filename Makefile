@@ -35,9 +35,14 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v -j $(JOBS) \
 		--out $(OUT)/early_cfe_top
 
+# Placed utilization sits below the 52% that the routed partition must reach after repair and the tree
+CHECK_UTIL_MIN ?= 44
+CHECK_UTIL_MAX ?= 52
+
 check-floorplan: partition-place
 	$(PARTITION_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		CHECK_ODB=$(PARTITION_BUILD)/results/3_3_place_gp.odb
+		CHECK_ODB=$(PARTITION_BUILD)/results/3_3_place_gp.odb CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) \
+		CHECK_UTIL_MAX=$(CHECK_UTIL_MAX)
 
 # Full sign-off from a clean checkout
 signoff:
