@@ -10,10 +10,10 @@ OUT = build/signoff
 include flow/flow.mk
 
 .PHONY: test function function-partition function-top early early-partition early-top \
-	check-floorplan signoff views clean
+	check-floorplan check-floorplan-bad signoff views clean
 
 # Checks of every landing
-test: function early check-floorplan
+test: function early check-floorplan check-floorplan-bad
 
 function: function-partition function-top
 
@@ -43,6 +43,18 @@ check-floorplan: partition-place
 	$(PARTITION_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(PARTITION_BUILD)/results/3_3_place_gp.odb CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) \
 		CHECK_UTIL_MAX=$(CHECK_UTIL_MAX)
+
+# The floorplan check must fail on a damaged copy of the placed partition
+check-floorplan-bad: partition-place
+	$(PARTITION_ORFS) run RUN_SCRIPT=tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
+		BAD_SOURCE=$(PARTITION_BUILD)/results/3_3_place_gp.odb BAD_ODB=$(PARTITION_BUILD)/results/bad_floorplan.odb
+	if $(PARTITION_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+		CHECK_ODB=$(PARTITION_BUILD)/results/bad_floorplan.odb CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) \
+		CHECK_UTIL_MAX=$(CHECK_UTIL_MAX); then \
+		echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
+	grep -q "FAIL u_trace_banks.*orientation R0, expected MY" $(PARTITION_BUILD)/logs/check_floorplan_bad.log
+	grep -q "pin rx_valid on the south edge" $(PARTITION_BUILD)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the damaged floorplan, as it must"
 
 # Full sign-off from a clean checkout
 signoff:
