@@ -1,0 +1,71 @@
+# Solstice-CFE
+
+Solstice-CFE is the SuperSpeed capture front end of a four-port USB 3.2 Gen 2x2
+protocol analyzer in ASAP7 at 900 MHz. One partition, `cfe_partition`, captures
+one direction of one link: it receives two PHY lanes, decodes and frames the
+packets, evaluates pattern triggers and stores capture records in four SRAM
+banks. It is placed eight times under the top, `cfe_top`, which routes
+configuration, combines the cross-trigger, counts the timestamp and drains all
+32 banks into one 256-bit trace stream.
+
+![Placed partition](doc/images/partition_placed.png)
+
+The design is **not signed off**. It has been placed at both levels at full
+size. Routing, the clock trees, GDS and a complete `signoff run` are the work in
+progress, and the table below says what has been measured so far.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | +99.6 ps setup slack after placement, partition; +124.1 ps, top | R3, R4 (ideal clocks) |
+| Receive accepted at full Gen 2x2 rate | 100% | 100.000% (top bench, `test=workload`) | top bench at commit of this README |
+| Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench, `test=workload`) | top bench |
+| SLVT share | at most 35% of cells | 3.9% partition, 4.2% top (placed) | R3, R4 |
+| Partition outline | 2:1, 52% utilization | 220.32 x 110.16 um; 48.8% placed | R3 |
+| Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` | CI |
+| Scan chains | one domain each, under 1,000 flops | 11 core chains of 900 or 901 flops, 1 receive chain of 747 | CI |
+| Top channels | at most 12 um | 10.8 um | R4 |
+| Static IR at 1.25 x peak | at most 3% per rail | not measured | open |
+| Sign-off at both levels | SIGNOFF PASS | lock, design, bench and early checks only | CI |
+
+Figures name the run in [runs/](runs/README.rst) that gave them.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `partition/` units, `top/` |
+| `model/`, `tb/` | Reference model, stimulus and trace packages, partition and top testbenches |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks for each level |
+| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `designs/` | Design descriptions read by sign-off |
+| `doc/` | Plan, interface specification, unit signals, integration notes, design review |
+| `runs/` | Table of runs and their records |
+| `scripts/`, `tests/cases/` | Project checks and their bad inputs |
+
+## Tools
+
+The project needs the installed tools of its machine: `signoff` (the sign-off
+command), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys
+with `read_slang`, Verilator, OpenROAD and KLayout. Only SIGNOFF PASS from
+`signoff` counts as signed off.
+
+## Running
+
+The test command is `make test`, which CI runs from `.ci/run`:
+
+- `signoff run --only lock,design,bench` at both levels
+- the partition's flow through global placement, with its placement gate
+  (unconstrained endpoints, constraints that match nothing, illegal macros,
+  unconnected supplies)
+- `signoff run --early` on the placed partition and on the top's netlist
+- `scripts/check_floorplan.tcl` on the placed partition, and the same check on
+  a damaged copy, where it must fail
+
+`make signoff` runs `signoff run` on both levels. Builds go to `build/`.
+
+## Open items
+
+Open items stand in `signoff/pending` and `tb/pending` with their figures.
