@@ -67,7 +67,8 @@
    "+test=config",
    "+test=resets",
    "+test=flood",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=skew"
   ]
  },
  "spec": "doc/interface.rst",

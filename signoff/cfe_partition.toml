@@ -85,5 +85,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# receive FIFO pointers, Gray coded; synthesis merged rd_ptr[3] with rd_gray[3], which it equals
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.rd_gray", "u_rx_fifo.rd_ptr[3]", "u_rx_fifo.wr_gray"]
+reason = "Each FIFO pointer crosses as a Gray count, so one bit changes per step, into a two-flop sync_bit per bit."
+
+# resets, asserted asynchronously and released through reset_sync in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_fifo.u_rx_reset_core.meta", "u_rx_fifo.u_rx_reset_core.rst_n_out", "u_rx_fifo.u_rx_reset_rx.meta", "u_rx_fifo.u_rx_reset_rx.rst_n_out"]
+modes = ["func"]
+reason = "The receive reset reaches only its two-flop reset synchronizers, one in each clock domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rx_fifo.u_core_reset_core.meta", "u_rx_fifo.u_core_reset_core.rst_n_out", "u_rx_fifo.u_core_reset_rx.meta", "u_rx_fifo.u_core_reset_rx.rst_n_out"]
+modes = ["func"]
+reason = "The core reset reaches only its two-flop reset synchronizers, one in each clock domain."
+
+# FIFO words, read only behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage"]
+to = ["g_lane[*].u_aligner.held_data", "g_lane[*].u_aligner.held_rate", "g_lane[*].u_aligner.held_valid"]
+reason = "An entry is read only once the write pointer that passed it has come through the core-side Gray synchronizer, so the word is stable when the aligner takes it."
+
 [power]
 workload = "test=workload"
+# the window in which the drain is busy every cycle
+from_ns = "drain_busy_start_ns"
+to_ns = "drain_busy_end_ns"

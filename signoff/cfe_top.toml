@@ -34,3 +34,6 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+# the window in which the drain is busy every cycle
+from_ns = "drain_busy_start_ns"
+to_ns = "drain_busy_end_ns"

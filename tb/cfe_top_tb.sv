@@ -645,7 +645,8 @@ module cfe_top_tb;
   task automatic start_links();
     for (int n = 0; n < PARTS; n++)
       if (!link[n].on || link[n].hold) begin
-        link[n].tx.start_training(2'b11, 0);
+        // Lead Gen 1 training with idle units, since a comma with no code group ahead of it never locks
+        link[n].tx.start_training(2'b11, link[n].rate == RATE_GEN1 ? 4 : 0);
         link[n].on = 1;
         link[n].hold = 0;
       end

@@ -1,0 +1,1494 @@
+// Partition testbench
+
+`timescale 1ns/1ps
+
+module cfe_partition_tb;
+
+  import cfe_model_pkg::*;
+  import cfe_trace_pkg::*;
+  import cfe_stim_pkg::*;
+
+  // Latency window from the last bit of a dword on the lanes to its take-in, core cycles
+  localparam longint LAT_LO = 4;
+  localparam longint LAT_HI = 96;
+
+  // Drain policies
+  localparam int DRAIN_HOLD = 0;
+  localparam int DRAIN_FULL = 1;
+  localparam int DRAIN_SHARE = 2;
+  localparam int DRAIN_RANDOM = 3;
+
+  // ---------------------------------------------------------------
+  // Ports
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         rx_clk;
+  logic         rx_rst_n;
+  logic [39:0]  rx_lane0;
+  logic [39:0]  rx_lane1;
+  logic         rx_valid;
+  logic         rx_rate;
+  logic         cfg_valid;
+  logic         cfg_ready;
+  logic [31:0]  cfg_data;
+  logic         cfg_last;
+  logic         drain_req;
+  logic         drain_row_done;
+  logic         drain_valid;
+  logic [255:0] drain_data;
+  logic [255:0] rb_in;
+  logic         rb_in_valid;
+  logic [255:0] rb_out;
+  logic         rb_out_valid;
+  logic         trig_out;
+  logic         trig_in;
+  logic [63:0]  ts;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  cfe_partition dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk         (rx_clk),
+    .rx_rst_n       (rx_rst_n),
+    .rx_lane0       (rx_lane0),
+    .rx_lane1       (rx_lane1),
+    .rx_valid       (rx_valid),
+    .rx_rate        (rx_rate),
+    .cfg_valid      (cfg_valid),
+    .cfg_ready      (cfg_ready),
+    .cfg_data       (cfg_data),
+    .cfg_last       (cfg_last),
+    .drain_req      (drain_req),
+    .drain_row_done (drain_row_done),
+    .drain_valid    (drain_valid),
+    .drain_data     (drain_data),
+    .rb_in          (rb_in),
+    .rb_in_valid    (rb_in_valid),
+    .rb_out         (rb_out),
+    .rb_out_valid   (rb_out_valid),
+    .trig_out       (trig_out),
+    .trig_in        (trig_in),
+    .ts             (ts),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Bench state
+
+  string        test_name;
+  real          period_ns;
+  int           seed;
+  int           errors;
+  lane_tx       tx;
+  traffic       tr;
+  longint       cyc;
+  longint       ts_hist[$];
+  longint       ts_jump;
+
+  // Configuration port
+  bit [32:0]    cfg_q[$];
+  int           cfg_accepted;
+  longint       core_release_cyc;
+  bit           core_in_reset;
+  bit           enable_now;
+
+  // Drain
+  int           drain_policy;
+  int           rows_done;
+  int           rows_requested;
+  longint       req_cyc[$];
+  bit           req_last;
+  longint       last_share_req;
+  bit [63:0]    segments[$][$];
+  bit           seg_cut[$];
+  longint       busy_start_cyc;
+  longint       busy_end_cyc;
+  real          busy_start_ns;
+  real          busy_end_ns;
+  int           busy_requests;
+  bit           busy_tracking;
+  longint       core_assert_cyc;
+  bit           req_in_reset;
+  bit [63:0]    no_words[$];
+  bit           no_overflow_expected;
+
+  // Readback bus
+  bit [256:0]   rb_hist[$];
+  bit           rb_busy;
+  int           rb_checked;
+
+  // Triggers
+  trig_t        triggers[$];
+  int           trig_seg[$];
+  int           own_pulses;
+  bit           loopback;
+  int           trig_in_schedule[$];
+
+  // Receive side
+  int           rx_gap_random;
+  int           matchers;
+  int           switch_gap;
+  int           switch_gap_left;
+  bit           rx_phase;
+  longint       rx_beats;
+
+  // ---------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL %s: %s", test_name, msg);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    rx_clk = 0;
+    #0.37;
+    forever #2.0 rx_clk = ~rx_clk;
+  end
+
+  // ---------------------------------------------------------------
+  // Core side: timestamp, configuration, drain, readback, triggers
+
+  always @(posedge core_clk) begin
+    bit accepted;
+    bit [256:0] rb_expected;
+    longint latency;
+    bit give_req;
+    longint next_ts;
+
+    // Record the timestamp on the pin at this edge, then advance it
+    ts_hist.push_back(ts);
+    cyc++;
+    next_ts = ts + 1 + ts_jump;
+    ts <= next_ts;
+    ts_jump = 0;
+
+    // Configuration handshake and reset rules
+    accepted = cfg_valid && cfg_ready;
+    if (!core_rst_n && cfg_ready)
+      fail("cfg_ready is 1 while core_rst_n is asserted");
+    if (core_rst_n && !core_in_reset && cyc > core_release_cyc + 4 && !cfg_ready)
+      fail($sformatf("cfg_ready is 0 %0d cycles after the core reset ended", cyc - core_release_cyc));
+    if (accepted) begin
+      if (cfg_q.size() == 0)
+        fail("configuration word accepted with nothing offered");
+      else
+        void'(cfg_q.pop_front());
+      cfg_accepted++;
+    end
+    if (cfg_q.size() > 0) begin
+      cfg_valid <= 1;
+      cfg_data <= cfg_q[0][31:0];
+      cfg_last <= cfg_q[0][32];
+    end else begin
+      cfg_valid <= 0;
+      cfg_data <= $urandom;
+      cfg_last <= $urandom_range(1);
+    end
+
+    // Rows that became complete
+    if (drain_row_done && !core_in_reset)
+      rows_done++;
+
+    // Returned rows: in order, 3 to 6 cycles after the request
+    if (drain_valid) begin
+      if (core_in_reset) begin
+        if (cyc > core_assert_cyc + 2)
+          fail("drain_valid during the core reset");
+      end else if (req_cyc.size() == 0) begin
+        fail("drain_valid with no request outstanding");
+      end else begin
+        latency = cyc - 1 - req_cyc.pop_front();
+        if (latency < 3 || latency > 6)
+          fail($sformatf("row returned %0d cycles after its request", latency));
+        for (int b = 0; b < 4; b++)
+          segments[segments.size() - 1].push_back(drain_data[64*b +: 64]);
+      end
+    end
+    if (req_cyc.size() > 0 && cyc - 1 - req_cyc[0] > 6 && !core_in_reset)
+      fail($sformatf("row not returned %0d cycles after its request", cyc - 1 - req_cyc[0]));
+
+    // Request rows as the policy allows, never in two cycles in a row
+    give_req = 0;
+    if (!req_last && !core_in_reset && rows_requested < rows_done) begin
+      case (drain_policy)
+        DRAIN_FULL: give_req = 1;
+        DRAIN_SHARE: give_req = (cyc - last_share_req >= 8);
+        DRAIN_RANDOM: give_req = ($urandom_range(3) == 0);
+        default: give_req = 0;
+      endcase
+    end
+    if (give_req) begin
+      rows_requested++;
+      req_cyc.push_back(cyc);
+      last_share_req = cyc;
+      if (busy_tracking)
+        busy_requests++;
+    end
+    if (core_in_reset && req_in_reset && !req_last)
+      give_req = 1;
+    req_last = give_req;
+    drain_req <= give_req;
+
+    // Readback bus: rb_out repeats rb_in two cycles later
+    if (rb_hist.size() >= 3) begin
+      rb_expected = rb_hist[rb_hist.size() - 3];
+      if ({rb_out_valid, rb_out} !== rb_expected)
+        fail($sformatf("readback bus at cycle %0d: %b %064x, expected %b %064x", cyc, rb_out_valid, rb_out, rb_expected[256], rb_expected[255:0]));
+      else
+        rb_checked++;
+    end
+    if (rb_busy) begin
+      rb_expected = {1'b1, {8{$urandom}}};
+      rb_in <= rb_expected[255:0];
+      rb_in_valid <= 1;
+    end else begin
+      rb_expected = {1'b0, {8{$urandom}}};
+      rb_in <= rb_expected[255:0];
+      rb_in_valid <= 0;
+    end
+    rb_hist.push_back(rb_expected);
+    if (rb_hist.size() > 8)
+      void'(rb_hist.pop_front());
+
+    // Own trigger: trig_out seen now was driven by the fire register one cycle earlier
+    if (trig_out && !core_in_reset) begin
+      own_pulses++;
+      if (enable_now)
+        add_trigger(1, ts_hist[ts_hist.size() - 3]);
+    end
+
+    // Global trigger: the pin register takes trig_in at the next edge
+    trig_in <= 0;
+    if (!core_in_reset && loopback && trig_out) begin
+      trig_in <= 1;
+      if (enable_now)
+        add_trigger(2, next_ts);
+    end else if (trig_in_schedule.size() > 0 && trig_in_schedule[0] <= cyc) begin
+      void'(trig_in_schedule.pop_front());
+      trig_in <= 1;
+      if (enable_now && !core_in_reset)
+        add_trigger(2, next_ts);
+    end
+  end
+
+  function automatic void add_trigger(int kind, longint time64);
+    trig_t t;
+    t.kind = kind;
+    t.time56 = time64 & 64'h00FF_FFFF_FFFF_FFFF;
+    t.matched = 0;
+    triggers.push_back(t);
+    trig_seg.push_back(segments.size() - 1);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Receive side
+
+  always @(posedge rx_clk) begin
+    bit [39:0] b0;
+    bit [39:0] b1;
+    int r;
+    bit give;
+    if (tx == null) begin
+      rx_valid <= 0;
+    end else begin
+      if (tx.beat_rate == RATE_GEN1)
+        give = rx_phase;
+      else
+        give = 1;
+      if (rx_gap_random > 0 && $urandom_range(rx_gap_random) == 0)
+        give = 0;
+      // Hold the first beat of a new rate back for a few cycles
+      if (tx.rate_switch_beat.size() > 0 && tx.rate_switch_beat[0] == tx.beats && switch_gap_left > 0) begin
+        give = 0;
+        switch_gap_left--;
+      end
+      if (tx.rate_switch_beat.size() == 0 || tx.rate_switch_beat[0] != tx.beats)
+        switch_gap_left = switch_gap;
+      rx_phase <= ~rx_phase;
+      if (give) begin
+        r = tx.next_beat(b0, b1, ts);
+        rx_lane0 <= b0;
+        rx_lane1 <= b1;
+        rx_rate <= r[0];
+        rx_valid <= 1;
+        rx_beats++;
+      end else begin
+        rx_lane0 <= {$urandom, $urandom};
+        rx_lane1 <= {$urandom, $urandom};
+        rx_rate <= $urandom_range(1);
+        rx_valid <= 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Helpers
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Configuration packet: header and data words; target 15 is a no-op
+  task automatic cfg_packet(bit [3:0] target, bit [15:0] addr, bit [31:0] data[$], bit live = 0);
+    tl_t t;
+    cfg_q.push_back({data.size() == 0, target, 12'h000, addr});
+    foreach (data[i]) begin
+      cfg_q.push_back({i == data.size() - 1, data[i]});
+      if (target != 4'hF) begin
+        t = '{kind: live ? TL_CFG_LIVE : TL_CFG, addr: addr + i, data: data[i], t_lo: ts, default: 0};
+        tx.timeline.push_back(t);
+        if (addr + i == 0)
+          enable_now = data[i][0];
+      end
+    end
+  endtask
+
+  task automatic cfg_write(bit [15:0] addr, bit [31:0] value, bit live = 0);
+    bit [31:0] d[$];
+    d.push_back(value);
+    cfg_packet($urandom_range(8), addr, d, live);
+  endtask
+
+  task automatic cfg_wait();
+    int guard;
+    guard = 0;
+    while (cfg_q.size() > 0 || cfg_valid) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 5000) begin
+        fail("configuration words not accepted");
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  // Wait until everything queued on the lanes has been sent and taken in
+  task automatic settle(int extra = LAT_HI + 40);
+    int guard;
+    guard = 0;
+    while (!tx.drained()) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 400000) begin
+        fail("transmitter does not drain");
+        return;
+      end
+    end
+    cycles(extra);
+  endtask
+
+  // Train the lanes and wait for lock
+  task automatic train(int guard_units = 6);
+    tx.start_training(2'b11, guard_units);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    tl_t t;
+    core_rst_n = 0;
+    core_in_reset = 1;
+    core_assert_cyc = cyc;
+    t = '{kind: TL_ZONE_T, t_lo: ts, default: 0};
+    tx.timeline.push_back(t);
+    t = '{kind: TL_CORE_RESET, default: 0};
+    tx.timeline.push_back(t);
+    tx.link_reset();
+    enable_now = 0;
+    rows_done = 0;
+    rows_requested = 0;
+    req_cyc.delete();
+    req_last = 0;
+    seg_cut[seg_cut.size() - 1] = 1;
+    segments.push_back(no_words);
+    seg_cut.push_back(0);
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_cyc = cyc;
+  endtask
+
+  task automatic rx_reset_assert();
+    tl_t t;
+    rx_rst_n = 0;
+    t = '{kind: TL_ZONE_T, t_lo: ts, default: 0};
+    tx.timeline.push_back(t);
+    t = '{kind: TL_STOP, default: 0};
+    tx.timeline.push_back(t);
+    for (int l = 0; l < 2; l++) begin
+      if (tx.locked[l]) begin
+        t = '{kind: TL_LANE_EV, code: (l == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, t_lo: ts, t_hi: ts + 40, default: 0};
+        tx.timeline.push_back(t);
+      end
+    end
+    tx.link_reset();
+  endtask
+
+  task automatic rx_reset_release();
+    rx_rst_n = 1;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Start and finish of a run
+
+  task automatic start(int rate, int skew);
+    tx = new(rate, skew);
+    tr = new(tx);
+    segments.push_back(no_words);
+    seg_cut.push_back(0);
+
+    // Power-up reset with the readback valid held low
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    core_in_reset = 1;
+    tx.link_reset();
+    cycles(40);
+    core_reset_release();
+    rx_reset_release();
+    rb_busy = 1;
+    cycles(2);
+  endtask
+
+  // Capture control: enable, link commands, headers, payloads, events
+  task automatic capture_all();
+    cfg_write(16'h000, 32'h1F);
+    cfg_wait();
+  endtask
+
+  // Drain every complete row and wait for the filler of the open row
+  task automatic finish_drain();
+    int quiet;
+    drain_policy = DRAIN_FULL;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge core_clk);
+      if (rows_requested == rows_done && req_cyc.size() == 0 && !drain_row_done)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // Compare the trace with the model
+  task automatic check_trace(output real accept_pct);
+    predictor p;
+    trace_checker chk;
+    int sb[$];
+    int se[$];
+    int fires_lo;
+    trig_t last_trigs[$];
+    p = new(matchers);
+    p.run(tx.log, tx.timeline, LAT_HI);
+    sb.push_back(0);
+    foreach (p.slots[i])
+      if (p.slots[i].kind == SL_RESET) begin
+        se.push_back(i);
+        sb.push_back(i + 1);
+      end
+    se.push_back(p.slots.size());
+    if (sb.size() != segments.size())
+      fail($sformatf("%0d trace segments, model has %0d", segments.size(), sb.size()));
+    chk = new();
+    chk.lat_lo = LAT_LO;
+    chk.lat_hi = LAT_HI;
+    chk.log = tx.log;
+    chk.slots = p.slots;
+    chk.triggers = triggers;
+    chk.dump = $test$plusargs("dump");
+    chk.held_fit_check = (test_name == "overflow");
+    chk.check(segments, seg_cut, sb, se);
+    foreach (chk.triggers[t])
+      if (chk.triggers[t].matched == 0 && trig_seg[t] == segments.size() - 1)
+        fail($sformatf("trigger of kind %0d at time %0d missing from the trace", chk.triggers[t].kind, chk.triggers[t].time56));
+    chk.count_expected(sb[sb.size() - 1], se[se.size() - 1]);
+    errors += chk.errors;
+    if (p.ambiguous > 0)
+      fail($sformatf("stimulus leaves %0d model decisions open", p.ambiguous));
+    fires_lo = p.fires - p.fires_spread;
+    if (own_pulses < fires_lo || own_pulses > p.fires + p.fires_spread_up)
+      fail($sformatf("%0d trig_out pulses, model fires %0d to %0d", own_pulses, fires_lo, p.fires + p.fires_spread_up));
+    if (no_overflow_expected && chk.overflow_records > 0)
+      fail($sformatf("%0d overflow records in a run that must not overflow", chk.overflow_records));
+    accept_pct = (chk.expected_symbols == 0) ? 100.0 : 100.0 * chk.exact_symbols / chk.expected_symbols;
+    $display("bench: %0d records checked, %0d trigger records, %0d timestamp records, %0d filler words, %0d overflow records, %0d fires, %0d readback cycles",
+             chk.checked_records, chk.trigger_records, chk.timestamp_records, chk.filler_words, chk.overflow_records, own_pulses, rb_checked);
+    $display("bench: %0d symbols expected in the trace, %0d exact", chk.expected_symbols, chk.exact_symbols);
+    $display("bench: record time after the last bit of its dword on the lanes: %0d to %0d cycles", chk.lat_min, chk.lat_max);
+  endtask
+
+  task automatic finish();
+    real pct;
+    settle(300);
+    finish_drain();
+    check_trace(pct);
+    if (test_name == "workload")
+      $display("FIGURE rx_accept_pct %0.3f", pct);
+    if (test_name == "flood")
+      $display("FIGURE flood_rx_accept_pct %0.3f", pct);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Peak workload: Gen 2 at full rate, drain held until the banks are nearly full
+
+  task automatic keep_fed(int depth, int kind);
+    while (tx.pending.size() < depth) begin
+      case (kind)
+        0: begin
+          tr.data_packet(1024);
+          tr.send(tr.link_command(0));
+          tr.send(tr.header_packet($urandom_range(1023), 0));
+          tr.send(tr.link_command(0));
+        end
+        1: tr.send(tr.link_command(0));
+        default: tr.random_packet(300);
+      endcase
+    end
+  endtask
+
+  task automatic run_workload();
+    real busy_pct;
+    no_overflow_expected = 1;
+    start(RATE_GEN2, 24);
+    capture_all();
+    tx.marker_period = 400;
+    tx.skp_period = 90;
+    train();
+    $display("bench: lanes trained at cycle %0d, filling the banks", cyc);
+
+    // Hold the drain until 236 of 256 rows are complete
+    drain_policy = DRAIN_HOLD;
+    while (rows_done < 236) begin
+      keep_fed(300, 0);
+      cycles(4);
+      if (cyc > 40000) begin
+        fail($sformatf("only %0d rows complete after %0d cycles", rows_done, cyc));
+        break;
+      end
+    end
+
+    // Release: the drain stays busy while it works off the backlog
+    drain_policy = DRAIN_FULL;
+    busy_tracking = 1;
+    busy_start_cyc = cyc;
+    busy_start_ns = $realtime;
+    $display("bench: drain released at cycle %0d with %0d rows complete", cyc, rows_done);
+    while (rows_done - rows_requested > 1 || cyc - busy_start_cyc < 8) begin
+      keep_fed(300, 0);
+      cycles(1);
+      if (cyc - busy_start_cyc > 4000) begin
+        fail("drain backlog not worked off");
+        break;
+      end
+    end
+    busy_tracking = 0;
+    busy_end_cyc = cyc;
+    busy_end_ns = $realtime;
+    $display("bench: backlog drained at cycle %0d", cyc);
+    for (int i = 0; i < 600; i++) begin
+      keep_fed(100, 0);
+      cycles(1);
+    end
+    $display("FIGURE drain_busy_start_ns %0.1f", busy_start_ns);
+    $display("FIGURE drain_busy_end_ns %0.1f", busy_end_ns);
+    busy_pct = 100.0 * busy_requests / ((busy_end_cyc - busy_start_cyc + 1) / 2);
+    $display("FIGURE drain_busy_pct %0.1f", busy_pct);
+    if (busy_pct < 99.0)
+      fail($sformatf("drain busy in only %0.1f%% of its window", busy_pct));
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register helpers
+
+  function automatic bit [31:0] rule_word(bit [15:0] flags, bit mode, int next, bit fire,
+                                          bit [1:0] a0 = 0, bit [1:0] a1 = 0, bit [1:0] a2 = 0, bit [1:0] a3 = 0);
+    return {3'b000, a3, a2, a1, a0, fire, next[2:0], mode, flags};
+  endfunction
+
+  task automatic write_rule(int state, int r, bit [31:0] value, bit live = 0);
+    cfg_write(16'h020 + 2 * state + r, value, live);
+  endtask
+
+  // Value, mask and control of one matcher in one packet
+  task automatic program_matcher(int m, bit [31:0] value[4], bit [31:0] mask[4], bit [3:0] control);
+    bit [31:0] d[$];
+    for (int k = 0; k < 4; k++)
+      d.push_back(value[k]);
+    for (int k = 0; k < 4; k++)
+      d.push_back(mask[k]);
+    d.push_back({28'h0, control});
+    cfg_packet($urandom_range(8), 16'h100 + 16 * m, d);
+  endtask
+
+  // Clear every rule so that no state moves or fires
+  task automatic clear_rules();
+    bit [31:0] d[$];
+    for (int i = 0; i < 16; i++)
+      d.push_back(rule_word(16'h0, 1, 0, 0));
+    cfg_packet(4'h0, 16'h020, d);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Gen 1 at full rate with SKP, skew and markers inside packets
+
+  task automatic run_gen1();
+    bit [31:0] v[4];
+    bit [31:0] m[4];
+    start(RATE_GEN1, 33);
+    tx.marker_period = 37;
+    tx.skp_period = 11;
+    tx.skp_random = 1;
+    capture_all();
+
+    // Fire on header packets whose byte 0 is odd, global trigger looped back
+    v = '{32'h1, 32'h0, 32'h0, 32'h0};
+    m = '{32'h1, 32'h0, 32'h0, 32'h0};
+    program_matcher(0, v, m, 4'b0101);
+    write_rule(0, 0, rule_word(16'h0001, 0, 0, 1));
+    write_rule(0, 1, rule_word(16'h0000, 1, 0, 0));
+    cfg_write(16'h030, 1);
+    cfg_wait();
+    loopback = 1;
+    drain_policy = DRAIN_RANDOM;
+    train();
+    $display("bench: lanes trained at cycle %0d", cyc);
+    for (int i = 0; i < 260; i++) begin
+      if (i % 50 == 7)
+        tr.data_packet(1024);
+      else
+        tr.random_packet(260);
+      if (i % 40 == 0)
+        tr.data_packet(0);
+      while (tx.pending.size() > 400)
+        cycles(8);
+    end
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Errors of every kind in the rate now in use
+
+  task automatic error_suite();
+    sdw_t q[$];
+    sdw_t h[$];
+    sdw_t w;
+    bit gen1;
+    gen1 = (tx.rate == RATE_GEN1);
+    $display("bench: error suite at rate %0d, cycle %0d", tx.rate, cyc);
+    for (int i = 0; i < 4; i++)
+      tr.random_packet(100);
+
+    // CRC-5 of each copy, copies unequal, CRC-16, CRC-5 of the header LCW, CRC-32
+    tr.send(tr.link_command(1));
+    tr.send(tr.link_command(2));
+    tr.send(tr.link_command(3));
+    tr.send(tr.header_packet(20, 1));
+    tr.send(tr.header_packet(20, 2));
+    tr.send(tr.header_packet(77, 0));
+    tr.send(tr.payload(77, 1, 0));
+
+    // Payload ended by EDB, its CRC-32 unchecked, and one of length 0
+    tr.send(tr.header_packet(130, 0));
+    tr.send(tr.payload(130, 0, 1));
+    tr.send(tr.header_packet(44, 0));
+    tr.send(tr.payload(44, 1, 1));
+    tr.data_packet(0);
+
+    // Payload cut right after a full segment: the last segment is empty
+    tr.send(tr.header_packet(150, 0));
+    q = tr.payload(150, 0, 0);
+    tr.send(q[0:gen1 ? 16 : 19]);
+    tr.send(tr.header_packet(8, 0));
+
+    // Truncation by an ordered set
+    if (gen1) begin
+      q = tr.header_packet(12, 0);
+      tr.send(q[0:2]);
+      tr.send(tr.link_command(0));
+      tr.send(tr.header_packet(150, 0));
+      q = tr.payload(150, 0, 0);
+      tr.send(q[0:12]);
+      tr.send(tr.header_packet(40, 0));
+      q = tr.link_command(0);
+      tr.send(q[0:0]);
+      tr.send(tr.link_command(0));
+      tr.send(tr.header_packet(90, 0));
+      q = tr.payload(90, 0, 0);
+      q = q[0:9];
+      q.push_back(mk_os(OS_END));
+      tr.send(q);
+    end else begin
+      q.delete();
+      w = mk_os(OS_END);
+      w.sop = 1;
+      q.push_back(w);
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_SHP));
+      q.push_back(mk_os(OS_SLC));
+      h = tr.link_command(0);
+      tr.send(q);
+      tr.send(h[4:7]);
+      tr.send(tr.header_packet(150, 0));
+      q = tr.payload(150, 0, 0);
+      tr.send(q[0:15]);
+      tr.send(tr.header_packet(40, 0));
+      q = tr.link_command(0);
+      q[2] = mk_os(OS_SLC);
+      q[3] = mk_os(OS_SHP);
+      h = tr.header_packet(40, 0);
+      tr.send(q[0:3]);
+      tr.send(h[4:7]);
+      tr.send(tr.header_packet(90, 0));
+      q = tr.payload(90, 0, 0);
+      q = q[0:11];
+      for (int i = 0; i < 4; i++)
+        q.push_back(mk_os(OS_END));
+      tr.send(q);
+    end
+    tr.send(tr.link_command(0));
+
+    // Framing errors outside and inside packets
+    if (gen1) begin
+      w = mk_data(32'h00BC0000);
+      w.k = 4'b0100;
+      w.sop = 1;
+      q.delete();
+      q.push_back(w);
+      tr.send(q);
+      q = tr.header_packet(10, 0);
+      w.sop = 0;
+      q[2] = w;
+      tr.send(q);
+      q.delete();
+      w = mk_os(32'hFBFBFBFB);
+      w.sop = 1;
+      q.push_back(w);
+      tr.send(q);
+      tr.send(tr.header_packet(100, 0));
+      q = tr.payload(100, 0, 0);
+      q[9] = mk_os(32'h5C5C5C5C);
+      tr.send(q);
+    end else begin
+      q.delete();
+      w = mk_os(32'hFBFBFBFB);
+      w.sop = 1;
+      q.push_back(w);
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      tr.send(q);
+      tr.send(tr.header_packet(100, 0));
+      q = tr.payload(100, 0, 0);
+      q = q[0:11];
+      q.push_back(mk_os(32'h5C5C5C5C));
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      tr.send(q);
+    end
+    tr.send(tr.link_command(0));
+
+    // Symbol errors outside and inside packets
+    if (gen1) begin
+      w = mk_data(32'h0);
+      w.err = 4'b0100;
+      w.sop = 1;
+      q.delete();
+      q.push_back(w);
+      w = mk_os(OS_END);
+      w.err = 4'b0010;
+      q.push_back(w);
+      tr.send(q);
+      q = tr.link_command(0);
+      q[1].err = 4'b0001;
+      tr.send(q);
+      q = tr.header_packet(60, 0);
+      q[2].err = 4'b1000;
+      tr.send(q);
+      tr.send(tr.header_packet(200, 0));
+      q = tr.payload(200, 0, 0);
+      q[30].err = 4'b0010;
+      tr.send(q);
+    end else begin
+      q.delete();
+      w = mk_os(OS_END);
+      w.sop = 1;
+      q.push_back(w);
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      q.push_back(mk_os(OS_END));
+      q[2].err = 4'b0100;
+      tr.send(q);
+      tr.send(tr.header_packet(200, 0));
+      q = tr.payload(200, 0, 0);
+      tr.send(q[0:11]);
+      tx.send_item('{kind: TI_BADHDR, lane: -1, n0: 1, default: 0});
+      tr.send(q[12:q.size() - 1]);
+      tx.send_item('{kind: TI_MARKER, default: 0});
+      tr.send(tr.link_command(0));
+    end
+    for (int i = 0; i < 6; i++)
+      tr.random_packet(100);
+
+    // Loss of lock on each lane in idle, then on lane 0 inside a header packet
+    for (int l = 0; l < 2; l++) begin
+      tr.idle(gen1 ? 8 : 32);
+      tx.send_item('{kind: TI_LOSS, lane: l, default: 0});
+      tr.idle(gen1 ? 16 : 64);
+      for (int i = 0; i < 4; i++)
+        tr.random_packet(100);
+    end
+    q = tr.header_packet(30, 0);
+    tr.idle(8);
+    if (gen1) begin
+      tr.send(q[0:2]);
+      tx.send_item('{kind: TI_LOSS, lane: 0, default: 0});
+      tr.send(q[3:4]);
+      tr.idle(16);
+    end
+    for (int i = 0; i < 6; i++)
+      tr.random_packet(100);
+    settle();
+  endtask
+
+  task automatic run_errors();
+    start(RATE_GEN1, 21);
+    tx.marker_period = 50;
+    tx.skp_period = 13;
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    error_suite();
+
+    // Change of rate while locked: loss on both lanes, then Gen 2
+    tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
+    tr.set_rate(RATE_GEN2);
+    settle();
+    error_suite();
+    tx.send_item('{kind: TI_RATE, n0: RATE_GEN1, default: 0});
+    tr.set_rate(RATE_GEN1);
+    settle();
+    for (int i = 0; i < 10; i++)
+      tr.random_packet(100);
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Link command flood with the drain shared eight ways
+
+  task automatic run_flood();
+    no_overflow_expected = 1;
+    start(RATE_GEN1, 0);
+    capture_all();
+    drain_policy = DRAIN_SHARE;
+    train();
+    $display("bench: Gen 1 link command flood from cycle %0d", cyc);
+    for (int i = 0; i < 3000; i++) begin
+      tr.send(tr.link_command(0));
+      while (tx.pending.size() > 64)
+        cycles(8);
+    end
+    settle();
+    tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
+    tr.set_rate(RATE_GEN2);
+    settle();
+    $display("bench: Gen 2 link command flood from cycle %0d", cyc);
+    for (int i = 0; i < 2000; i++) begin
+      tr.send(tr.link_command(0));
+      while (tx.pending.size() > 64)
+        cycles(8);
+    end
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bank overflow with the drain held, triggers lost meanwhile
+
+  task automatic run_overflow();
+    int stable;
+    int last_rows;
+    start(RATE_GEN2, 16);
+    tx.marker_period = 200;
+    capture_all();
+    clear_rules();
+    cfg_write(16'h030, 1);
+    cfg_wait();
+    drain_policy = DRAIN_HOLD;
+    train();
+
+    for (int episode = 0; episode < 2; episode++) begin
+      $display("bench: overflow episode %0d from cycle %0d", episode, cyc);
+
+      // Fill the banks until the rows stop completing
+      stable = 0;
+      last_rows = rows_done;
+      while (stable < 300) begin
+        keep_fed(200, 2);
+        cycles(1);
+        if (rows_done == last_rows)
+          stable++;
+        else
+          stable = 0;
+        last_rows = rows_done;
+      end
+      $display("bench: banks full at cycle %0d with %0d rows", cyc, rows_done);
+
+      // Fire on every evaluation while records are dropped, and pulse trig_in
+      write_rule(0, 0, rule_word(16'h0, 0, 0, 1), 1);
+      for (int i = 0; i < ((episode == 0) ? 300 : 3); i++)
+        trig_in_schedule.push_back(cyc + 20 + 3 * i);
+      for (int i = 0; i < 1200; i++) begin
+        keep_fed(200, 2);
+        cycles(1);
+      end
+      write_rule(0, 0, rule_word(16'h0, 1, 0, 0), 1);
+      for (int i = 0; i < 300; i++) begin
+        keep_fed(200, 2);
+        cycles(1);
+      end
+
+      // Release the drain: the overflow record goes ahead of the next record
+      drain_policy = DRAIN_FULL;
+      for (int i = 0; i < 1500; i++) begin
+        keep_fed(200, 2);
+        cycles(1);
+      end
+
+      // Empty the banks before the drain is held again
+      settle(300);
+      finish_drain();
+      drain_policy = DRAIN_HOLD;
+    end
+
+    // Trigger on an idle partition: filler completes its row
+    drain_policy = DRAIN_FULL;
+    settle(400);
+    trig_in_schedule.push_back(cyc + 5);
+    cycles(200);
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration of every register
+
+  // Random matcher on a header that will be sent, at least one byte compared
+  task automatic random_matcher(int m, sdw_t hdr[$]);
+    bit [31:0] v[4];
+    bit [31:0] mk[4];
+    int n;
+    for (int k = 0; k < 4; k++) begin
+      v[k] = hdr[hdr.size() - 4 + k].data;
+      mk[k] = 0;
+    end
+    n = 1 + $urandom_range(3);
+    for (int i = 0; i < n; i++)
+      mk[$urandom_range(3)][8 * $urandom_range(3) +: 8] = 8'hFF;
+    if ($urandom_range(3) == 0)
+      v[$urandom_range(3)] ^= 32'h0101_0101;
+    program_matcher(m, v, mk, {1'($urandom_range(1)), 1'b1, 1'($urandom_range(1)), 1'($urandom_range(1))});
+  endtask
+
+  // Random rule table; a firing rule always needs a matcher flag
+  task automatic random_rules();
+    bit [31:0] d[$];
+    bit [15:0] flags;
+    bit mode;
+    bit fire;
+    for (int i = 0; i < 16; i++) begin
+      flags = 0;
+      flags[$urandom_range(7)] = 1;
+      if ($urandom_range(1))
+        flags[12 + $urandom_range(3)] = 1;
+      mode = $urandom_range(1);
+      fire = ($urandom_range(1) == 0);
+      if (fire)
+        mode = 0;
+      d.push_back(rule_word(flags, mode, $urandom_range(7), fire, $urandom_range(3), $urandom_range(3), $urandom_range(3), $urandom_range(3)));
+    end
+    cfg_packet(4'h8, 16'h020, d);
+    d.delete();
+    for (int c = 0; c < 4; c++)
+      d.push_back($urandom_range(5));
+    cfg_packet(4'h1, 16'h010, d);
+  endtask
+
+  task automatic run_config();
+    int pulses;
+    sdw_t hdrs[8][$];
+    bit [31:0] v[4];
+    bit [31:0] mk[4];
+    bit [31:0] d[$];
+    bit [31:0] ctrl_values[8];
+    start(RATE_GEN2, 40);
+    tr.align4 = 1;
+    tx.marker_period = 150;
+    tx.skp_period = 70;
+    rx_gap_random = 9;
+    loopback = 1;
+    drain_policy = DRAIN_FULL;
+    capture_all();
+    train();
+
+    // Matchers that exist fire; addresses of absent ones are not mapped
+    $display("bench: matcher probe at cycle %0d", cyc);
+    v = '{default: 0};
+    mk = '{default: 0};
+    matchers = 0;
+    for (int m = 0; m < 12; m++) begin
+      clear_rules();
+      program_matcher(m, v, mk, 4'b0010);
+      write_rule(0, 0, rule_word(16'h1 << m, 0, 0, 1));
+      cfg_write(16'h030, 1);
+      cfg_wait();
+      pulses = own_pulses;
+      tr.send(tr.link_command(0));
+      tr.send(tr.header_packet(8, 0));
+      settle();
+      if (own_pulses != pulses && matchers != m)
+        fail($sformatf("matcher %0d fires but matcher %0d does not", m, matchers));
+      if (own_pulses != pulses)
+        matchers = m + 1;
+      program_matcher(m, v, mk, 4'b0000);
+    end
+    $display("bench: %0d matchers respond", matchers);
+    if (matchers < 6)
+      fail($sformatf("only %0d matchers respond, at least 6 must", matchers));
+    if (matchers != 8)
+      $display("bench: note: %0d matchers, the specified default of MATCHERS is 8", matchers);
+
+    // Capture classes, events included; with ENABLE at 0 triggers still fire
+    $display("bench: capture classes at cycle %0d", cyc);
+    clear_rules();
+    program_matcher(1, v, mk, 4'b0010);
+    write_rule(0, 0, rule_word(16'h0002, 0, 0, 1));
+    cfg_write(16'h030, 1);
+    ctrl_values = '{32'h03, 32'h05, 32'h09, 32'h11, 32'h00, 32'h1E, 32'hFFFF_FFE1, 32'h1F};
+    foreach (ctrl_values[i]) begin
+      cfg_write(16'h000, ctrl_values[i]);
+      cfg_wait();
+      tr.send(tr.link_command(0));
+      tr.data_packet(70);
+      tr.send(tr.header_packet(3, 0));
+      tr.send(tr.link_command(1));
+      tr.idle(4);
+      d.delete();
+      tx.send_item('{kind: TI_DW, dw: '{data: 32'hFBFBFBFB, k: 4'hF, err: 0, sop: 1}, default: 0});
+      tx.send_item('{kind: TI_DW, dw: mk_os(OS_END), default: 0});
+      tx.send_item('{kind: TI_DW, dw: mk_os(OS_END), default: 0});
+      tx.send_item('{kind: TI_DW, dw: mk_os(OS_END), default: 0});
+      tr.send(tr.link_command(0));
+      settle();
+    end
+
+    // Random matchers, anchors, classes, limits and rule tables
+    for (int round = 0; round < 12; round++) begin
+      $display("bench: random program %0d at cycle %0d, %0d fires so far", round, cyc, own_pulses);
+      for (int m = 0; m < 8; m++) begin
+        hdrs[m] = tr.header_packet($urandom_range(40), 0);
+        random_matcher(m, hdrs[m]);
+      end
+      random_rules();
+      cfg_write(16'h030, 1);
+      cfg_wait();
+      for (int i = 0; i < 60; i++) begin
+        case ($urandom_range(4))
+          0, 3: tr.send(hdrs[$urandom_range(7)]);
+          1: tr.send(tr.link_command(0));
+          2: tr.data_packet(4 * $urandom_range(20));
+          default: tr.random_packet(60);
+        endcase
+        if (i == 20 && round % 3 == 0) begin
+          settle();
+          cfg_write(16'h030, 1);
+          cfg_wait();
+        end
+      end
+      settle();
+    end
+
+    // Walk all eight states: link commands count, headers fire once a count reaches its limit
+    $display("bench: state walk at cycle %0d, %0d fires so far", cyc, own_pulses);
+    v = '{default: 0};
+    mk = '{default: 0};
+    for (int m = 0; m < 8; m++)
+      program_matcher(m, v, mk, (m == 4) ? 4'b0011 : (m < 4) ? 4'b0101 : 4'b0000);
+    d.delete();
+    for (int st = 0; st < 8; st++) begin
+      d.push_back(rule_word(16'h0001 | (16'h1000 << (st % 4)), 0, (st + 1) % 8, 1,
+                            (st % 4 == 0) ? 2'd2 : 2'd0, (st % 4 == 1) ? 2'd2 : 2'd0, (st % 4 == 2) ? 2'd2 : 2'd0, (st % 4 == 3) ? 2'd2 : 2'd0));
+      d.push_back(rule_word(16'h0010 | (16'h0002 << (st % 3)), 1, st, 0,
+                            (st % 4 == 0) ? 2'd1 : 2'd3, (st % 4 == 1) ? 2'd1 : 2'd0, (st % 4 == 2) ? 2'd1 : 2'd0, (st % 4 == 3) ? 2'd1 : 2'd0));
+    end
+    cfg_packet(4'h0, 16'h020, d);
+    d = '{32'd1, 32'd2, 32'd3, 32'd0};
+    cfg_packet(4'h0, 16'h010, d);
+    cfg_write(16'h030, 1);
+    cfg_wait();
+    for (int i = 0; i < 160; i++) begin
+      case ($urandom_range(3))
+        0, 1: tr.send(tr.link_command(0));
+        2: tr.send(tr.header_packet(0, 0));
+        default: tr.data_packet(4 * $urandom_range(10));
+      endcase
+    end
+    settle();
+
+    // Sequencer disabled: no steps
+    cfg_write(16'h030, 0);
+    cfg_wait();
+    for (int i = 0; i < 10; i++)
+      tr.send(hdrs[i % 8]);
+    settle();
+
+    // Two packets to one register take effect in order; a packet over mapped and unmapped addresses
+    $display("bench: register map at cycle %0d", cyc);
+    clear_rules();
+    d = '{32'h11, 32'h22, 32'h3, 32'h0, 32'h1, 32'h5, 32'h6, 32'h7};
+    cfg_packet(4'h2, 16'h00E, d);
+    cfg_write(16'h011, 32'h9);
+    cfg_write(16'h011, 32'h2);
+    d = '{32'h0, 32'h1F, 32'h5, 32'h0, 32'hFFFF_FFFF};
+    cfg_packet(4'h3, 16'h109, d);
+    cfg_packet(4'h4, 16'h180, d);
+    cfg_packet(4'h5, 16'h001, d);
+    cfg_packet(4'h6, 16'h031, d);
+    cfg_packet(4'h7, 16'hFFFC, d);
+    d = '{32'h0, 32'h0, 32'h0};
+    cfg_packet(4'hF, 16'h000, d);
+    cfg_packet(4'hF, 16'h000, '{});
+    cfg_packet(4'hF, 16'h030, '{32'h0});
+
+    // Count headers on counter 1 up to its limit of 2, then fire and clear it
+    v = '{default: 0};
+    mk = '{default: 0};
+    program_matcher(2, v, mk, 4'b0101);
+    write_rule(0, 0, rule_word(16'h2004, 0, 0, 1, 0, 2));
+    write_rule(0, 1, rule_word(16'h0004, 0, 0, 0, 0, 1));
+    cfg_write(16'h030, 1);
+    cfg_wait();
+    for (int i = 0; i < 12; i++) begin
+      tr.send(tr.header_packet(5, 0));
+      tr.send(tr.link_command(0));
+    end
+    settle();
+
+    // Writes while link commands flow: header matchers and an unused limit
+    $display("bench: writes during traffic at cycle %0d", cyc);
+    for (int i = 0; i < 60; i++)
+      tr.send(tr.link_command(0));
+    cycles(100);
+    v = '{32'hFFFF_FFFF, 32'h0, 32'h0, 32'h0};
+    mk = '{32'h0000_00FF, 32'h0, 32'h0, 32'h0};
+    d = '{v[0], v[1], v[2], v[3], mk[0], mk[1], mk[2], mk[3]};
+    cfg_packet(4'h0, 16'h120, d, 1);
+    cfg_write(16'h013, 32'h4, 1);
+    cfg_write(16'h010, 32'h1, 1);
+    settle();
+    for (int i = 0; i < 6; i++)
+      tr.send(tr.header_packet(6, 0));
+    settle();
+
+    // A long gap in time forces a timestamp record
+    $display("bench: timestamp jump at cycle %0d", cyc);
+    ts_jump = 64'h18000;
+    cycles(10);
+    tr.send(tr.link_command(0));
+    tr.send(tr.header_packet(5, 0));
+    settle();
+    ts_jump = 64'hFFF0;
+    cycles(10);
+    tr.send(tr.link_command(0));
+    settle();
+
+    // Global trigger pulses of several cycles while traffic flows
+    for (int i = 0; i < 3; i++)
+      trig_in_schedule.push_back(cyc + 30 + i);
+    trig_in_schedule.push_back(cyc + 90);
+    for (int i = 0; i < 10; i++)
+      tr.random_packet(60);
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets alone and together, swept over a transfer of the receive FIFO
+
+  // Registers that a stale value would give away after a core reset
+  task automatic stale_probe_setup();
+    bit [31:0] v[4];
+    bit [31:0] mk[4];
+    v = '{default: 0};
+    mk = '{default: 0};
+    cfg_write(16'h000, 32'h1F);
+    program_matcher(0, v, mk, 4'b0010);
+    cfg_write(16'h010, 32'd1000);
+    write_rule(0, 0, rule_word(16'h0001, 0, 0, 1));
+    write_rule(1, 0, rule_word(16'h0, 1, 0, 0));
+    write_rule(1, 1, rule_word(16'h0, 1, 0, 0));
+    cfg_write(16'h030, 1);
+    cfg_wait();
+  endtask
+
+  // Configuration offered during the reset, taken once it ends
+  task automatic after_core_reset(int variant);
+    bit [31:0] d[$];
+    d = '{32'h1F};
+    cfg_packet(4'h0, 16'h000, d);
+    case (variant)
+      1: cfg_write(16'h030, 1);
+      2: begin
+        write_rule(0, 0, rule_word(16'h1000, 0, 1, 1));
+        write_rule(1, 0, rule_word(16'h0, 1, 0, 0));
+        write_rule(1, 1, rule_word(16'h0, 1, 0, 0));
+        cfg_write(16'h030, 1);
+      end
+      3: begin
+        write_rule(0, 0, rule_word(16'h0001, 0, 0, 1));
+        cfg_write(16'h030, 1);
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic reset_case(int kind, real phase_ns, int variant);
+    int pulses;
+    // Dense traffic: a marker pair ahead of every link command
+    tx.marker_period = 1;
+    for (int i = 0; i < 40; i++)
+      tr.send(tr.link_command(0));
+    cycles(60 + $urandom_range(40));
+    cfg_wait();
+
+    // Assert at the chosen phase of the receive clock, for the minimum length
+    @(posedge rx_clk);
+    #(phase_ns);
+    if (kind != 0) begin
+      req_in_reset = 1;
+      core_reset_assert();
+    end
+    if (kind == 0)
+      rx_reset_assert();
+    else if (kind == 2)
+      rx_rst_n = 0;
+    tx.marker_period = 0;
+    #24;
+    if (kind != 0)
+      after_core_reset(variant);
+    #8;
+    if (kind != 0)
+      core_reset_release();
+    if (kind != 1)
+      rx_reset_release();
+    req_in_reset = 0;
+
+    // An access in the first cycle after the reset
+    if (kind == 0)
+      cfg_write(16'h013, $urandom_range(100));
+    cycles(12);
+    cfg_wait();
+    pulses = own_pulses;
+    train(4);
+
+    // Length is 0 after a core reset until a header packet arrives
+    if (kind != 0)
+      tr.send(tr.payload(20, 0, 0));
+    for (int i = 0; i < 4; i++)
+      tr.random_packet(60);
+    settle();
+
+    // Registers at their reset values: only the counter limit probe fires, once
+    if (kind != 0) begin
+      if (own_pulses - pulses != ((variant == 2) ? 1 : 0))
+        fail($sformatf("%0d fires after core reset with probe %0d", own_pulses - pulses, variant));
+      stale_probe_setup();
+    end
+  endtask
+
+  task automatic run_resets();
+    int n;
+    start(RATE_GEN1, 12);
+    drain_policy = DRAIN_RANDOM;
+    stale_probe_setup();
+    train();
+    n = 0;
+    for (int k = 0; k < 12; k++)
+      for (int kind = 0; kind < 3; kind++) begin
+        $display("bench: reset kind %0d at phase %0d/12 of two receive clocks, cycle %0d", kind, k, cyc);
+        reset_case(kind, 8.0 * k / 12.0 + 0.05, n % 4);
+        n++;
+      end
+    tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
+    tr.set_rate(RATE_GEN2);
+    settle();
+    for (int k = 0; k < 6; k++)
+      for (int kind = 0; kind < 3; kind++) begin
+        $display("bench: Gen 2 reset kind %0d at phase %0d/6, cycle %0d", kind, k, cyc);
+        reset_case(kind, 4.0 * k / 6.0 + 0.2, n % 4);
+        n++;
+      end
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Largest lane skew, receive gaps and SKP in both rates
+
+  task automatic run_skew();
+    int skew;
+    int gaps;
+    skew = -80;
+    void'($value$plusargs("skew=%d", skew));
+    start(RATE_GEN1, skew);
+    tx.marker_period = 23;
+    tx.skp_period = 9;
+    rx_gap_random = 5;
+    void'($value$plusargs("gaps=%d", rx_gap_random));
+    capture_all();
+    drain_policy = DRAIN_RANDOM;
+    train();
+    for (int i = 0; i < 120; i++) begin
+      tr.random_packet(200);
+      if (i % 16 == 0)
+        tx.send_item('{kind: TI_SKP, n0: 2, n1: 2, default: 0});
+      while (tx.pending.size() > 300)
+        cycles(8);
+    end
+    settle();
+
+    // Change the rate back and forth while packets flow, with a pause of rx_valid at the change
+    gaps = rx_gap_random;
+    rx_gap_random = 0;
+    for (int n = 0; n < 4; n++) begin
+      switch_gap = 1 + 2 * n;
+
+      // A marker pair right ahead of the change, one lane of it still waiting in the merge
+      tr.idle(2);
+      tx.send_item('{kind: TI_MARKER, default: 0});
+      tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
+      tr.set_rate(RATE_GEN2);
+      settle();
+      for (int i = 0; i < 3 + n % 5; i++)
+        tr.random_packet(100);
+      tx.send_item('{kind: TI_RATE, n0: RATE_GEN1, default: 0});
+      tr.set_rate(RATE_GEN1);
+      settle();
+      for (int i = 0; i < 10; i++)
+        tr.random_packet(100);
+    end
+    switch_gap = 0;
+    rx_gap_random = gaps;
+    tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
+    tr.set_rate(RATE_GEN2);
+    settle();
+    tx.skp_period = 31;
+    for (int i = 0; i < 120; i++) begin
+      tr.random_packet(200);
+      while (tx.pending.size() > 300)
+        cycles(8);
+    end
+    finish();
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "gen1": run_gen1();
+      "errors": run_errors();
+      "flood": run_flood();
+      "overflow": run_overflow();
+      "config": run_config();
+      "resets": run_resets();
+      "skew": run_skew();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run selection and watchdog
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    errors = 0;
+    cyc = 0;
+    ts = 64'hA500_0123_4567_0000 + {$urandom_range(255), 8'h00};
+    ts_jump = 0;
+    cfg_valid = 0;
+    cfg_data = 0;
+    cfg_last = 0;
+    cfg_accepted = 0;
+    core_release_cyc = 0;
+    drain_req = 0;
+    drain_policy = DRAIN_HOLD;
+    rows_done = 0;
+    rows_requested = 0;
+    req_last = 0;
+    last_share_req = 0;
+    rb_in = 0;
+    rb_in_valid = 0;
+    rb_busy = 0;
+    rb_checked = 0;
+    trig_in = 0;
+    loopback = 0;
+    own_pulses = 0;
+    scan_en = 0;
+    scan_in = 0;
+    rx_valid = 0;
+    rx_lane0 = 0;
+    rx_lane1 = 0;
+    rx_rate = 0;
+    rx_gap_random = 0;
+    matchers = 6;
+    switch_gap = 0;
+    switch_gap_left = 0;
+    rx_phase = 0;
+    rx_beats = 0;
+    enable_now = 0;
+    busy_tracking = 0;
+    busy_requests = 0;
+    core_assert_cyc = 0;
+    req_in_reset = 0;
+    no_overflow_expected = 0;
+    $display("bench: run %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
+    run_selected();
+  end
+
+  initial begin
+    #400us;
+    $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
+    $finish;
+  end
+
+endmodule
