@@ -458,7 +458,10 @@ ends with the segment that holds its last byte received, which may be empty.
 Timestamps
 ~~~~~~~~~~
 
-``ts`` is sampled by a register at the pin. A record's time is the value of
+``ts`` is sampled by a register at the pin. At the top, ``ts`` comes from
+a 64-bit counter that the core reset clears and that counts core cycles
+from the reset's release. Every partition's ``ts`` register holds the
+same value in the same cycle. A record's time is the value of
 that register in the cycle in which the delineator takes in the first
 dword of the packet's ordered set (the segment's first payload dword for a
 payload segment, the detection for an event). Records of types 1, 2, 3 and
@@ -548,7 +551,9 @@ The top sends each row as one beat on ``trace_data`` with
 ``trace_source`` set to the partition number. Beats of one partition keep
 their order. Between partitions the order is free. The drain arbiter is
 round-robin over the partitions that have complete rows, starting after the
-partition served last. ``trace_valid``, ``trace_data`` and
+partition granted last. A row counts as drained, and its bank space is
+freed, once the top has read it, even while it waits in the top for
+``trace_ready``. ``trace_valid``, ``trace_data`` and
 ``trace_source`` hold while ``trace_valid`` is 1 and ``trace_ready`` is 0.
 When every partition has complete rows and ``trace_ready`` stays 1, the
 stream carries one beat in every cycle.
