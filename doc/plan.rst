@@ -195,28 +195,29 @@ Partition floorplan
 The partition's die is a rectangle exactly twice as wide as high, and the
 core follows from the die and a margin of 2.16 um (eight rows) on every side.
 Utilization is 52%, counted on the final layout as standard cells, taps and
-end cells plus macros over the core area. The table gives the first
-estimate. The first synthesis replaces the cell area, and the outline is
-derived again after the first routed run. When you change ``MATCHERS`` or
-the cell area, derive the outline again from this table.
+end cells plus macros over the core area. The first estimate of the plan
+was replaced by the placed cell area of the first full-size run (R3 in the
+runs table, at eight matchers). When you change ``MATCHERS`` or the cell
+area, derive the outline again from this table.
 
-======================== ==================== ========================================
-Item                     Value                Derivation
-======================== ==================== ========================================
-Standard cells           4,000 um2            First estimate
-Repair and clock tree    400 um2              10% of the standard cells
-Taps and end cells       70 um2               Estimate
-SRAMs                    2,809 um2 (estimate) 4 x 16.72 x 42 um, from the abstract
-Placed area              7,279 um2            Sum of the above
-Core area at 52%         13,998 um2           7,279 / 0.52
-Core                     169.56 x 82.62 um    306 rows of 0.27 um, width 173.88 - 4.32
-Die                      173.88 x 86.94 um    Core plus 2 x 2.16 um, exactly 2:1
-Utilization of this core 51.96%               7,279 / 14,009
-======================== ==================== ========================================
+======================== ===================== ===================== ==============================
+Item                     First estimate        After first placement Derivation
+======================== ===================== ===================== ==============================
+Standard cells           4,000 um2             8,251 um2             Placed cells, run R3
+Repair and clock tree    400 um2               825 um2               10% of the standard cells
+Taps and end cells       70 um2                95 um2                Placed taps, run R3
+SRAMs                    2,809 um2 (estimate)  2,809 um2 (estimate)  4 x 16.72 x 42 um
+Final area               7,279 um2             11,980 um2            Sum of the above
+Core area at 52%         13,998 um2            23,038 um2            Final area / 0.52
+Core                     169.56 x 82.62 um     216.00 x 105.84 um    Whole rows of 0.27 um
+Die                      173.88 x 86.94 um     220.32 x 110.16 um    Core plus 2 x 2.16 um, 2:1
+Projected utilization    51.96%                52.4%                 Final area / core area
+======================== ===================== ===================== ==============================
 
 With a die height ``H``, the core is ``(2H - 4.32) x (H - 4.32)`` um. The
-smallest core of whole rows that stays at or below 52% has 306 rows
-(305 rows would give 52.3%), which sets ``H`` to 86.94 um.
+height is also a multiple of 2.16 um, so that the rows and the M4 tracks
+line up at the top edge. At six matchers the placed cells take 8,014 um2,
+which projects 51.3% on the same outline.
 
 The core has three bands. The south band holds the four SRAMs flush with the
 core's south edge. The middle band holds the delineator, the header window with the
@@ -234,16 +235,16 @@ halos.
 ================== ========= =================================
 South band segment Width     Holds
 ================== ========= =================================
-West end gap       14.00 um  West readback stage
+West end gap       17.98 um  West readback stage
 SRAM (MY)          16.72 um  Bank 0
-Channel            14.00 um  Control of banks 0 and 1
+Channel            18.00 um  Control of banks 0 and 1
 SRAM (R0)          16.72 um  Bank 1
-Middle gap         46.68 um  ``drain_port`` and the south pins
+Middle gap         77.13 um  ``drain_port`` and the south pins
 SRAM (MY)          16.72 um  Bank 2
-Channel            14.00 um  Control of banks 2 and 3
+Channel            18.00 um  Control of banks 2 and 3
 SRAM (R0)          16.72 um  Bank 3
-East end gap       14.00 um  East readback stage
-Total              169.56 um Core width
+East end gap       18.00 um  East readback stage
+Total              216.00 um Core width
 ================== ========= =================================
 
 The readback bus enters on the west edge and leaves on the east edge at the
@@ -260,12 +261,13 @@ North 84   ``rx_clk``, ``rx_rst_n``, ``rx_lane0``, ``rx_lane1``, Over ``rx_fifo`
            ``rx_valid``, ``rx_rate``
 West  257  ``rb_in``, ``rb_in_valid``                            SRAM band height
 East  257  ``rb_out``, ``rb_out_valid``                          SRAM band height
-South 381  ``core_clk``, ``core_rst_n``, ``cfg_*``, ``drain_*``, Middle gap, between
+South 387  ``core_clk``, ``core_rst_n``, ``cfg_*``, ``drain_*``, Middle gap, between
            ``trig_in``, ``trig_out``, ``ts``, ``scan_en``,       the SRAM pairs
            ``scan_in``, ``scan_out``
 ===== ==== ===================================================== ===================
 
-The 381 south pins take 39% of the 972 M5 tracks of the middle gap.
+The 387 south pins alternate between M5 and M3 at 0.072 um in the middle
+gap.
 
 Top floorplan
 -------------
@@ -275,7 +277,7 @@ the lower row (instances 4 to 7, MX) at its south edge, with the spine
 between them for all top logic. Both rows thus turn their south edges to the
 spine. The channels between the partitions of a row are at most 12 um wide
 and plain. They carry routing and grid only, under placement blockages. The
-partition pitch is 173.88 um plus the channel width.
+partition pitch is 220.32 um plus the channel width of 10.8 um.
 
 The spine's height is set by its routing. About 385 wires run along it at
 its widest point: the drain chain (about 260), the timestamp (64),
