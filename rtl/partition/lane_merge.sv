@@ -72,6 +72,7 @@ module lane_merge (
   logic [6:0]  head_control [2];
   logic [36:0] head_payload [2];
   logic [1:0]  nearly_full;
+  logic [1:0]  loss_queued;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [6:0]           control [Depth];
@@ -81,13 +82,19 @@ module lane_merge (
     logic [AddrBits-1:0]  rd_ptr_next;
     logic [CountBits-1:0] count;
     logic [CountBits-1:0] remaining;
+    logic [CountBits-1:0] losses;
     logic                 write;
+    logic                 loss_in;
+    logic                 loss_out;
 
     assign write = in_any[lane] && (count != CountBits'(Depth));
     assign rd_ptr_next = next_address(rd_ptr);
     assign remaining = count - CountBits'(pop[lane]);
     assign nearly_full[lane] = (count >= CountBits'(Depth - 2));
     assign head_payload[lane] = payload[rd_ptr];
+    assign loss_in = write && (in_control[lane][6:5] == KindLoss);
+    assign loss_out = pop[lane] && (head_control[lane][6:5] == KindLoss);
+    assign loss_queued[lane] = (losses != '0);
 
     always_ff @(posedge core_clk) begin
       if (write) begin
@@ -101,6 +108,7 @@ module lane_merge (
         wr_ptr <= '0;
         rd_ptr <= '0;
         count <= '0;
+        losses <= '0;
         head_valid[lane] <= 1'b0;
       end else begin
         if (write) begin
@@ -111,6 +119,13 @@ module lane_merge (
         end
         count <= remaining + CountBits'(write);
         head_valid[lane] <= (remaining != '0) || write;
+
+        // Count the loss items in storage
+        if (loss_in && !loss_out) begin
+          losses <= losses + 1'b1;
+        end else if (loss_out && !loss_in) begin
+          losses <= losses - 1'b1;
+        end
       end
     end
 
@@ -155,6 +170,16 @@ module lane_merge (
   assign markers_pair = (lane0_ahead <= 5'd2) || (lane1_ahead <= 5'd2);
   assign marker0_expired = !lane1_ahead[4] && (lane1_ahead > 5'd2);
   assign marker1_expired = !lane0_ahead[4] && (lane0_ahead > 5'd2);
+
+  // Drop a waiting marker once its own lane has lost lock behind it and the
+  // other lane is out of LOCKED. No partner can arrive for it, and holding it
+  // would keep the loss item, and so lane_locked, back until the other lane
+  // relocks.
+  logic marker0_stale;
+  logic marker1_stale;
+
+  assign marker0_stale = loss_queued[0] && !lane_locked[1];
+  assign marker1_stale = loss_queued[1] && !lane_locked[0];
 
   // ---------------------------------------------------------------------------
   // Merge control
@@ -212,11 +237,11 @@ module lane_merge (
           pop[1] = 1'b1;
         end
       end else if (is_marker[0]) begin
-        if ((is_data[1] && marker0_expired) || nearly_full[0]) begin
+        if ((is_data[1] && marker0_expired) || nearly_full[0] || marker0_stale) begin
           pop[0] = 1'b1;
         end
       end else if (is_marker[1]) begin
-        if ((is_data[0] && marker1_expired) || nearly_full[1]) begin
+        if ((is_data[0] && marker1_expired) || nearly_full[1] || marker1_stale) begin
           pop[1] = 1'b1;
         end
       end
