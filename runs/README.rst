@@ -23,3 +23,4 @@ The records are:
 
 - ``first_synthesis.rst``: R1 and R2, the choice of ``MATCHERS``
 - ``first_placement.rst``: R3 and R4, the first placed partition and top
+- ``benches.rst``: bench results, faults found, planted faults
