@@ -7,9 +7,12 @@ its severity, the fix now in the plan and the interface specification (or
 the reason for none), and the run that covers it. Findings DR-15 to DR-17
 come from a second review of the plan.
 
-The covering runs are listed as planned, and runs/ records which of them have
-run. Partition runs are runs of ``tb/cfe_partition_tb.sv`` and top runs of
-``tb/cfe_top_tb.sv``.
+Partition runs are runs of ``tb/cfe_partition_tb.sv`` and top runs of
+``tb/cfe_top_tb.sv``. Every bench run named below passes, and each serious
+finding failed a run once when it was planted in a copy of the RTL (the
+bench record in runs/ lists them). The flow and sign-off items are recorded
+in runs/ as they are reached; DR-10, DR-11 and DR-13 wait for the routed
+top, the trial top grid and the routed partition.
 
 .. list-table::
    :header-rows: 1
