@@ -31,7 +31,10 @@ early-partition: partition-place
 	$(SIGNOFF) run signoff/cfe_partition.toml --early $(PARTITION_BUILD)/results/3_3_place_gp.odb -j $(JOBS) \
 		--out $(OUT)/early_cfe_partition
 
-early-top: top-synth
+# The top's early netlist is synthesized against the placed partition's abstract
+early-top: partition-dplace
+	$(MAKE) --no-print-directory partition-abstract
+	$(MAKE) --no-print-directory top-synth TOP_PARTITION_VIEWS=
 	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v -j $(JOBS) \
 		--out $(OUT)/early_cfe_top
 
