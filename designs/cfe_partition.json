@@ -68,7 +68,8 @@
    "+test=resets",
    "+test=flood",
    "+test=overflow",
-   "+test=skew"
+   "+test=skew",
+   "+test=stress"
   ]
  },
  "spec": "doc/interface.rst",

@@ -525,6 +525,12 @@ Word         Contents
 4            [63:60] 7, [59:56] 4, [55:0] time of the last global trigger lost
 ============ =====================================================================
 
+The partition writes at most one word per core cycle. When records come
+faster than that for long enough to fill its record queues, for example
+own triggers firing every few evaluations during back-to-back payloads,
+records are dropped whole and counted as in a bank overflow, although the
+banks may still have space.
+
 A time with no trigger lost behind it reads 0. The words lost count the
 words of each dropped record, without timestamp records. A timestamp
 record is written only ahead of a record that carries a delta, and "the

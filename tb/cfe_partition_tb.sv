@@ -128,6 +128,8 @@ module cfe_partition_tb;
   int           own_pulses;
   bit           loopback;
   int           trig_in_schedule[$];
+  longint       recent_globals[$];
+  longint       both_cyc;
 
   // Receive side
   int           rx_gap_random;
@@ -270,20 +272,27 @@ module cfe_partition_tb;
       own_pulses++;
       if (enable_now)
         add_trigger(1, ts_hist[ts_hist.size() - 3]);
+      foreach (recent_globals[i])
+        if (recent_globals[i] == ts_hist[ts_hist.size() - 3])
+          both_cyc = cyc;
     end
 
     // Global trigger: the pin register takes trig_in at the next edge
     trig_in <= 0;
     if (!core_in_reset && loopback && trig_out) begin
       trig_in <= 1;
+      recent_globals.push_back(next_ts);
       if (enable_now)
         add_trigger(2, next_ts);
     end else if (trig_in_schedule.size() > 0 && trig_in_schedule[0] <= cyc) begin
       void'(trig_in_schedule.pop_front());
       trig_in <= 1;
+      recent_globals.push_back(next_ts);
       if (enable_now && !core_in_reset)
         add_trigger(2, next_ts);
     end
+    if (recent_globals.size() > 8)
+      void'(recent_globals.pop_front());
   end
 
   function automatic void add_trigger(int kind, longint time64);
@@ -685,6 +694,10 @@ module cfe_partition_tb;
         tr.random_packet(260);
       if (i % 40 == 0)
         tr.data_packet(0);
+
+      // Payloads of more than 128 segments use every bit of the segment number
+      if (i == 130)
+        tr.data_packet(8400);
       while (tx.pending.size() > 400)
         cycles(8);
     end
@@ -995,6 +1008,41 @@ module cfe_partition_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Own triggers at a steady rate during back-to-back 1 KB payloads
+
+  task automatic run_stress();
+    int limits[$];
+    start(RATE_GEN2, 24);
+    tx.marker_period = 400;
+    tx.skp_period = 90;
+    capture_all();
+    drain_policy = DRAIN_FULL;
+
+    // Fire and clear counter 0 once it reaches its limit, else count the evaluation
+    clear_rules();
+    write_rule(0, 0, rule_word(16'h1000, 0, 0, 1, 2'd2));
+    write_rule(0, 1, rule_word(16'h0000, 0, 0, 0, 2'd1));
+    cfg_wait();
+    train();
+    limits = '{9, 7, 6, 5, 4, 3};
+    if ($value$plusargs("stress_limit=%d", limits[0]))
+      limits = limits[0:0];
+    foreach (limits[i]) begin
+      $display("bench: fire every %0d evaluations from cycle %0d, %0d fires so far", limits[i] + 1, cyc, own_pulses);
+      cfg_write(16'h010, limits[i]);
+      cfg_write(16'h030, 1);
+      cfg_wait();
+      for (int k = 0; k < 10; k++) begin
+        tr.data_packet(1024);
+        while (tx.pending.size() > 600)
+          cycles(8);
+      end
+      settle();
+    end
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
   // Configuration of every register
 
   // Random matcher on a header that will be sent, at least one byte compared
@@ -1036,6 +1084,63 @@ module cfe_partition_tb;
     for (int c = 0; c < 4; c++)
       d.push_back($urandom_range(5));
     cfg_packet(4'h1, 16'h010, d);
+  endtask
+
+  // AND rule over a header flag that always holds and the flag under test, in every state and both rule slots;
+  // a link command matcher walks the states through the other slot
+  task automatic and_rule_sweep();
+    sdw_t h[$];
+    bit [31:0] v[4];
+    bit [31:0] mk[4];
+    bit [31:0] d[$];
+    bit [31:0] and_rule;
+    bit [31:0] walk_rule;
+    int partner;
+    int walker;
+    d = '{32'd1000, 32'd1000, 32'd1000, 32'd1000};
+    cfg_packet(4'h8, 16'h010, d);
+    for (int b = 0; b < 16; b++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        partner = (b == 0) ? 1 : 0;
+        walker = (b <= 1) ? 2 : 1;
+        v = '{default: 0};
+        mk = '{default: 0};
+        program_matcher(partner, v, mk, 4'b0101);
+        program_matcher(walker, v, mk, 4'b0011);
+        h = tr.header_packet(9, 0);
+        if (b < 12 && b < matchers) begin
+          for (int k = 0; k < 4; k++)
+            v[k] = h[h.size() - 4 + k].data;
+          mk = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h0};
+          program_matcher(b, v, mk, 4'b0101);
+        end
+        d.delete();
+        for (int st = 0; st < 8; st++) begin
+          and_rule = rule_word((16'h1 << partner) | (16'h1 << b), 0, (st + 1) % 8, 1);
+          walk_rule = rule_word(16'h1 << walker, 1, (st + 1) % 8, 0);
+          d.push_back((slot == 0) ? and_rule : walk_rule);
+          d.push_back((slot == 0) ? walk_rule : and_rule);
+        end
+        cfg_packet(4'h0, 16'h020, d);
+        cfg_write(16'h030, 1);
+        cfg_wait();
+        for (int i = 0; i < 9; i++) begin
+          tr.send(tr.link_command(0));
+          tr.send(tr.header_packet(9, 0));
+          if (i % 3 == 1)
+            tr.send(h);
+          tr.send(tr.header_packet(9, 0));
+        end
+        settle();
+        if (b < 12 && b < matchers) begin
+          v = '{default: 0};
+          mk = '{default: 0};
+          program_matcher(b, v, mk, 4'b0000);
+        end
+      end
+    end
+    clear_rules();
+    cfg_wait();
   endtask
 
   task automatic run_config();
@@ -1226,6 +1331,10 @@ module cfe_partition_tb;
     tr.send(tr.link_command(0));
     settle();
 
+    // AND rules over every flag bit, in every state and both rule slots
+    $display("bench: AND rule sweep at cycle %0d, %0d fires so far", cyc, own_pulses);
+    and_rule_sweep();
+
     // Global trigger pulses of several cycles while traffic flows
     for (int i = 0; i < 3; i++)
       trig_in_schedule.push_back(cyc + 30 + i);
@@ -1275,18 +1384,32 @@ module cfe_partition_tb;
     endcase
   endtask
 
-  task automatic reset_case(int kind, real phase_ns, int variant);
+  task automatic reset_case(int kind, real phase_ns, int variant, int phase_step);
     int pulses;
     // Dense traffic: a marker pair ahead of every link command
     tx.marker_period = 1;
     for (int i = 0; i < 40; i++)
       tr.send(tr.link_command(0));
+
+    // Global triggers every fourth cycle, which fills the record writer without overflow, so that the
+    // loss events of a receive reset wait behind trigger records. Once an own trigger falls in the cycle
+    // of a global one, a core reset comes a few cycles later, while their two records are being written.
+    both_cyc = -1;
+    for (int c = 20; c < 400; c += 4)
+      trig_in_schedule.push_back(cyc + c);
     cycles(60 + $urandom_range(40));
     cfg_wait();
+    if (kind != 0) begin
+      for (int i = 0; i < 300 && both_cyc < 0; i++)
+        cycles(1);
+      if (both_cyc >= 0)
+        cycles(variant + 2 * (phase_step % 3));
+    end
 
     // Assert at the chosen phase of the receive clock, for the minimum length
     @(posedge rx_clk);
     #(phase_ns);
+    trig_in_schedule.delete();
     if (kind != 0) begin
       req_in_reset = 1;
       core_reset_assert();
@@ -1339,7 +1462,7 @@ module cfe_partition_tb;
     for (int k = 0; k < 12; k++)
       for (int kind = 0; kind < 3; kind++) begin
         $display("bench: reset kind %0d at phase %0d/12 of two receive clocks, cycle %0d", kind, k, cyc);
-        reset_case(kind, 8.0 * k / 12.0 + 0.05, n % 4);
+        reset_case(kind, 8.0 * k / 12.0 + 0.05, n % 4, k);
         n++;
       end
     tx.send_item('{kind: TI_RATE, n0: RATE_GEN2, default: 0});
@@ -1348,7 +1471,7 @@ module cfe_partition_tb;
     for (int k = 0; k < 6; k++)
       for (int kind = 0; kind < 3; kind++) begin
         $display("bench: Gen 2 reset kind %0d at phase %0d/6, cycle %0d", kind, k, cyc);
-        reset_case(kind, 4.0 * k / 6.0 + 0.2, n % 4);
+        reset_case(kind, 4.0 * k / 6.0 + 0.2, n % 4, k);
         n++;
       end
     finish();
@@ -1423,6 +1546,7 @@ module cfe_partition_tb;
       "config": run_config();
       "resets": run_resets();
       "skew": run_skew();
+      "stress": run_stress();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;
