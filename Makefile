@@ -17,7 +17,7 @@ test: function early check-floorplan check-floorplan-bad
 
 function: function-partition function-top
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function-partition:
 	$(SIGNOFF) run signoff/cfe_partition.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(OUT)/function_cfe_partition
