@@ -63,12 +63,32 @@ set_output_delay {*}$core -min 0 $rb_outputs
 set_output_delay {*}$core -max 610 [get_ports xtrig_out]
 set_output_delay {*}$core -min 0 [get_ports xtrig_out]
 
-# Scan, as the configuration ports beside them
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 450 $scan_inputs
+# Scan, each receive chain against its own clock. The chains carry nothing with scan_en held low, so the
+# ports keep only the enable's budget here, and shift mode holds the tester's 40% on each side.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 106} {incr chain} {
+  if {$chain >= 96 || $chain % 12 != 11} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max 450 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set scan_inputs [get_ports $core_scan_in]
+set_input_delay {*}$core -max 0 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports $core_scan_out]
+set_output_delay {*}$core -max 0 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+for {set n 0} {$n < 8} {incr n} {
+  set rx [at_mean_arrival rx${n}_clk]
+  set chain [expr {12 * $n + 11}]
+  set_input_delay {*}$rx -max 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$rx -max 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Core reset, tied to core_clk with no budget, since the bound below times it
 set_input_delay {*}$core 0 [get_ports core_rst_n]

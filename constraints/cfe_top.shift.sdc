@@ -37,11 +37,29 @@ for {set n 0} {$n < 8} {incr n} {
   set_input_delay {*}$rx -min 0 $rx_inputs
 }
 
+# Receive scan chains, each against its own clock
+for {set n 0} {$n < 8} {incr n} {
+  set rx [at_mean_arrival rx${n}_clk]
+  set chain [expr {12 * $n + 11}]
+  set_input_delay {*}$rx -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$rx -max 4000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 # Core ports
-set core_inputs [get_ports {core_rst_n cfg_valid cfg_data* cfg_last trace_ready rb0_in* rb1_in* scan_en scan_in*}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 106} {incr chain} {
+  if {$chain >= 96 || $chain % 12 != 11} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set core_inputs [get_ports [concat {core_rst_n cfg_valid cfg_data* cfg_last trace_ready rb0_in* rb1_in* scan_en} $core_scan_in]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {cfg_ready trace_valid trace_data* trace_source* rb0_out* rb1_out* xtrig_out scan_out*}]
+set core_outputs [get_ports [concat {cfg_ready trace_valid trace_data* trace_source* rb0_out* rb1_out* xtrig_out} $core_scan_out]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

@@ -26,7 +26,8 @@ TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/top/config.mk \
 	$(call flow_dirs,$(TOP_BUILD)) 'TOP_RTL=$(TOP_RTL)' PARTITION_BUILD=$(PARTITION_BUILD)
 
 .PHONY: partition-synth partition-floorplan partition-place partition-gate partition-dplace \
-	partition-report partition-abstract partition-clean \
+	partition-report partition-cts partition-grt partition-route partition-eco partition-final \
+	partition-views partition-abstract partition-stage-report partition-image partition-clean \
 	top-synth top-floorplan top-place top-report top-clean
 
 # Partition, with the gate after global placement and the report after detailed placement
@@ -66,28 +67,85 @@ partition-dplace: partition-place
 partition-report:
 	$(partition_report)
 
-# Abstract of the placed partition for the top, one session per corner
-PARTITION_VIEWS = $(addprefix $(PARTITION_BUILD)/results/,cfe_partition.lef cfe_partition_slow.lib cfe_partition_fast.lib)
+# Clock tree, with timing repaired at both corners in its POST_CTS_TCL
+PARTITION_RESULTS = $(PARTITION_BUILD)/results
 
-partition-abstract: $(PARTITION_VIEWS)
+partition-cts:
+	$(PARTITION_ORFS) $(PARTITION_RESULTS)/4_cts.odb
 
-$(PARTITION_VIEWS) &: $(PARTITION_BUILD)/results/3_place.odb
+# Global and detailed route, fill cells, then the ECO round on the routed database
+partition-grt: partition-cts
+	$(PARTITION_ORFS) $(PARTITION_RESULTS)/5_1_grt.odb
+
+partition-route: partition-grt
+	$(PARTITION_ORFS) $(PARTITION_RESULTS)/5_3_fillcell.odb $(PARTITION_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory partition-eco
+
+partition-eco: $(PARTITION_RESULTS)/5_route.odb
+
+# The full round (ECO_REPAIR=1) runs the detailed router over the whole block again. ECO_REPAIR=vt only
+# swaps threshold voltages, which keeps every wire, and 0 only reports.
+ECO_REPAIR ?= vt
+ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef ECO_SLEW_MARGIN=20
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(ECO_VARS)
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS) \
+		ECO_TARGET=$@
+	test -f $@
+
+# Final report, extraction and GDS
+partition-final: partition-route
+	$(PARTITION_ORFS) finish
+	test -f $(PARTITION_RESULTS)/6_final.gds
+
+# Views of the routed partition for the top, one session per corner
+PARTITION_VIEWS = $(addprefix $(PARTITION_RESULTS)/,cfe_partition.lef cfe_partition_slow.lib \
+	cfe_partition_fast.lib cfe_partition_typical.lib)
+
+partition-views: $(PARTITION_VIEWS)
+
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef flow/common/write_abstract.tcl
+	$(foreach corner,slow fast typical,$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
+		ABSTRACT_SDC=constraints/cfe_partition.func.sdc ABSTRACT_SPEF=$(PARTITION_RESULTS)/6_final.spef &&) true
+
+# Abstract of the placed partition, for a top that starts before the partition is routed
+partition-abstract:
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 		ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 		ABSTRACT_SOURCE=3_place CORNERS=fast
 
+# Slack, tree and area of one stage, as REPORT_STAGE=4_cts, 5_1_grt or 6_final
+REPORT_STAGE ?= 6_final
+
+partition-stage-report:
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+		REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=constraints/cfe_partition.func.sdc \
+		$(if $(filter 6_%,$(REPORT_STAGE)),REPORT_SPEF=$(PARTITION_RESULTS)/6_final.spef)
+
+# Picture of the routed partition
+partition-image: $(PARTITION_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd image=$(PARTITION_BUILD)/partition.png \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/common/layout_image.py
+
 partition-clean:
 	rm -rf $(PARTITION_BUILD)
 
-# Top, with the placed partition's abstract
+# Top, with the routed partition's views by default. An early top names others with TOP_PARTITION_VIEWS=
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+
+.PHONY: top-cts top-grt top-route top-final
+
 define top_report
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place \
-		REPORT_ODB=$(TOP_BUILD)/results/3_place.odb \
+		REPORT_ODB=$(TOP_RESULTS)/3_place.odb \
 		'REPORT_SDC=constraints/cfe_top.func.sdc constraints/cfe_top.shift.sdc'
 endef
 
-top-synth: $(PARTITION_VIEWS)
+top-synth: $(TOP_PARTITION_VIEWS)
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -99,6 +157,21 @@ top-place: top-floorplan
 
 top-report:
 	$(top_report)
+
+# Clock tree of flow/top/cts.tcl, with timing repaired at both corners in flow/top/post_cts.tcl
+top-cts: top-place
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+
+# Global route alone first, so that overflow stops the run ahead of detailed routing
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	test -f $(TOP_RESULTS)/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_BUILD)

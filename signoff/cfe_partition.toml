@@ -85,6 +85,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# timestamp bits above the record field
+[[allow]]
+what = "unread_input"
+names = ["ts[56]", "ts[57]", "ts[58]", "ts[59]", "ts[60]", "ts[61]", "ts[62]", "ts[63]"]
+reason = "Timestamp records carry ts[55:0] (interface specification, Capture records), so the top eight bits of the port are not read."
+
 # receive FIFO pointers, Gray coded; synthesis merged rd_ptr[3] with rd_gray[3], which it equals
 [[crossing]]
 scheme = "synchroniser"

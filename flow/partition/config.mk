@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # Floorplan, with a die twice as wide as high and the core inset by the margin
 export DIE_HEIGHT = 110.16
@@ -51,3 +52,27 @@ export POST_GLOBAL_PLACE_TCL = flow/partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
 export SCAN_CHAINS = core_clk 11 rx_clk 1
 export SCAN_CHAIN_MAX = 999
+
+# Clock tree, with the SRAM clock pins hung on the register tree afterwards
+export PRE_CTS_TCL = flow/partition/cts.tcl
+export POST_CTS_TCL = flow/partition/post_cts.tcl
+export PARTITION_FUNC_SDC = constraints/cfe_partition.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+
+# Repair margins in ps, for both corners
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Slew and capacitance margins in percent, since extracted slews came out up to 9% over the global-route
+# estimate on the long readback and SRAM wires
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/partition/global_route.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
+
+# The kit's fakeram has an abstract and no layout, so it stays a black box in the GDS
+export GDS_ALLOW_EMPTY = fakeram_256x64

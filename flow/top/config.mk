@@ -44,10 +44,33 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 1.0
 
-# Power grid
+# Scan flops, before the power grid
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# Power grid, with the M7 straps from the trial grid's drop
 export PDN_TCL = flow/top/pdn.tcl
+export TOP_M7_WIDTH ?= 0.544
+export TOP_M7_PITCH ?= 2.7
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/common/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/top/scan.tcl
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
+
+# Clock tree, the trunk and H-tree placed by hand, the trees below the column taps built, then balanced
+# against the partitions' insertion delay before timing repair
+export PRE_CTS_TCL = flow/top/cts.tcl
+export POST_CTS_TCL = flow/top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FUNC_SDC = constraints/cfe_top.func.sdc
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_SEGMENT = 120
+export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_BALANCE_PS = 12
+export TOP_CLOCK_BALANCE_ROUNDS = 6
+export HOLD_SLACK_MARGIN = 15
+export TOP_HOLD_REPAIR ?= 1
+
+# Routing and GDS, with the routed partition's layout once it exists
+export ADDITIONAL_GDS = $(wildcard $(PARTITION_BUILD)/results/6_final.gds)

@@ -1,0 +1,141 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE) 5_route.sdc
+source flow/common/slack.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Time the extracted wires at both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_corner_slack eco_before
+set violations 0
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    if {[sta::worst_slack_scene $scene $side] < 0} {
+      incr violations
+    }
+  }
+}
+
+# Count the router's markers
+set markers 0
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $report]} {
+  set markers [llength [regexp -all -inline {violation type:} [exec cat $report]]]
+}
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "eco: $violations slack checks negative, $slews slew and $caps capacitance misses, $markers router markers"
+
+# Report only, when the round is switched off
+if {$::env(ECO_REPAIR) eq "0"} {
+  write_db $::env(ECO_TARGET)
+  puts "eco: report only, database passed on unchanged"
+  exit
+}
+
+# Record the cells before the edit
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Swap threshold voltages only, which keeps every outline, pin and wire
+if {$::env(ECO_REPAIR) eq "vt"} {
+  repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -skip_size_down -skip_buffering -verbose
+  foreach inst [$block getInsts] {
+    lassign [dict get $before [$inst getName]] master location
+    set now [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $now {}] ||
+        $location ne [$inst getLocation]} {
+      error "eco: [$inst getName] changed from $master to $now, which needs new wires"
+    }
+  }
+  report_corner_slack eco_after
+  write_db $::env(ECO_TARGET)
+  puts "eco: threshold voltages swapped, wires kept"
+  exit
+}
+
+# Buffer the output ports that the scan chains drive directly
+source flow/common/port_buffers.tcl
+remove_fillers
+global_route -start_incremental
+set changes [buffer_output_ports BUFx2_ASAP7_75t_L]
+
+# Mend slew and capacitance on the extracted wires, then the slack that is left
+if {$slews || $caps} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  incr changes
+}
+if {$violations} {
+  repair_timing_helper
+  incr changes
+}
+
+# Nothing to mend, so the routed database passes on as it is
+if {!$changes && !$markers} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  write_db $::env(ECO_TARGET)
+  puts "eco: no change"
+  exit
+}
+
+# Legalize the new and resized cells only
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# Drop the wires of every net on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[string match FILLER* [lindex $now 0]]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changed nets and clear the markers, then fill again
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_TARGET)
+puts "eco: written $::env(ECO_TARGET)"
