@@ -116,6 +116,8 @@ partition-abstract:
 		ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 		ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+		ABSTRACT_SOURCE=3_place CORNERS=typical
 
 # Slack, tree and area of one stage, as REPORT_STAGE=4_cts, 5_1_grt or 6_final
 REPORT_STAGE ?= 6_final
