@@ -46,18 +46,42 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltages only, which keeps every outline, pin and wire
+# repair_timing with only its vt_swap move crashed here, so the cells on failing paths are swapped by hand,
+# R to L and L to SL, a round at a time.
 if {$::env(ECO_REPAIR) eq "vt"} {
-  repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -skip_size_down -skip_buffering -verbose
-  foreach inst [$block getInsts] {
-    lassign [dict get $before [$inst getName]] master location
-    set now [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $now {}] ||
-        $location ne [$inst getLocation]} {
-      error "eco: [$inst getName] changed from $master to $now, which needs new wires"
+  set faster {_R _L _L _SL}
+  set db [ord::get_db]
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> base flavour]} {
+        continue
+      }
+      set worst 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+          if {[llength $pin]} {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+          }
+        }
+      }
+      if {$worst >= 2.0} {
+        continue
+      }
+      set target [$db findMaster $base[dict get $faster $flavour]]
+      if {$target ne "NULL"} {
+        $inst swapMaster $target
+        incr swapped
+      }
+    }
+    report_corner_slack "eco_vt_round_$round"
+    puts "eco: round $round swapped $swapped cells"
+    if {!$swapped || [sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+      break
     }
   }
-  report_corner_slack eco_after
   write_db $::env(ECO_TARGET)
   puts "eco: threshold voltages swapped, wires kept"
   exit
