@@ -1026,6 +1026,15 @@ module cfe_top_tb;
       check_trigger_promptness();
   endtask
 
+  // A global pulse at a time stamp. Its record may be lost in an overflow, which the trace
+  // checker then finds counted in the overflow record.
+  function automatic bit pulse_at(longint t, int g);
+    foreach (xtrig_cyc[i])
+      if (seg_of(xtrig_cyc[i]) == g && to_ts(xtrig_cyc[i]) == t)
+        return 1;
+    return 0;
+  endfunction
+
   // Own record of a partition in XTRIG_MASK to the global record in every partition. The
   // latency is measured on fires with no other fire within eight cycles; fires close together
   // need their global record exactly three cycles later.
@@ -1078,7 +1087,7 @@ module cfe_top_tb;
                 exact = 1;
             end
             if (!isolated) begin
-              if (!exact)
+              if (!exact && !pulse_at(own[i] + 3, g))
                 fail($sformatf("own trigger of partition %0d at %0d has no global record 3 cycles later in partition %0d", n, own[i], q));
               continue;
             end
@@ -1550,6 +1559,10 @@ module cfe_top_tb;
     l.tr.data_packet(65);
     l.tr.send(l.tr.header_packet(40, 0));
     l.tr.send(l.tr.payload(40, 0, 1));
+    for (int i = 0; i < 4; i++) begin
+      l.tr.send(l.tr.header_packet(24 + 20 * i, 0));
+      l.tr.send(l.tr.payload(24 + 20 * i, 0, 1));
+    end
     l.tx.send(magic_header(l, MAGIC));
 
     // CRC faults
@@ -1645,8 +1658,12 @@ module cfe_top_tb;
 
   task automatic run_errors();
     int error_skew[PARTS] = '{3, -5, 0, 9, 2, -8, 6, -1};
+    bit swap;
+
+    // Upstream partitions take Gen 2 with +swap, so that every partition sees the errors of both rates
+    swap = $test$plusargs("swap");
     for (int n = 0; n < PARTS; n++)
-      link[n] = new(n, n < 4 ? RATE_GEN2 : RATE_GEN1, error_skew[n]);
+      link[n] = new(n, ((n < 4) != swap) ? RATE_GEN2 : RATE_GEN1, error_skew[n]);
     power_up();
     rb_started = 1;
     trace_ready = 1;
@@ -1667,9 +1684,12 @@ module cfe_top_tb;
     check_all();
   endtask
 
-  // Banks overflow while trace_ready is held at 0, then drain. No trigger falls in the drop
-  // period: a trigger record can close an overflow episode ahead of another one, and the trace
-  // checker then counts the words lost in the first episode against the second.
+  // Banks overflow while trace_ready is held at 0, then drain. Partition 3 fires once before
+  // the banks fill and once after the links have stopped while every partition drops, so that
+  // the overflow records count lost triggers. Partition 3 leaves header packets out of capture
+  // for its second fire, so that only its trigger records stand behind its overflow record. A
+  // trigger record that closes one overflow episode ahead of another would make the trace
+  // checker count the first episode's lost words against the second.
   task automatic run_overflow();
     for (int n = 0; n < PARTS; n++)
       link[n] = new(n, RATE_GEN2, n - 4);
@@ -1677,19 +1697,24 @@ module cfe_top_tb;
     rb_started = 1;
     cfg_noop();
     cfg_write(8, 16'h000, '{32'h1F});
-    setup_trigger(2, MAGIC | 2);
-    own_from_pulses = 8'h04;
+    setup_trigger(3, MAGIC | 3);
+    own_from_pulses = 8'h08;
     start_links();
     wait_trained();
     $display("top: overflow: banks fill with trace_ready at 0");
     for (int n = 0; n < PARTS; n++)
       link[n].feed = FEED_MIX;
     cycles(600);
-    link[2].tx.send(magic_header(link[2], MAGIC | 2));
+    link[3].tx.send(magic_header(link[3], MAGIC | 3));
     cycles(3900);
     for (int n = 0; n < PARTS; n++)
       link[n].feed = FEED_NONE;
     quiesce();
+    $display("top: overflow: partition 3 fires while every partition drops");
+    cfg_write(3, 16'h000, '{32'h1B});
+    link[3].tx.send(magic_header(link[3], MAGIC | 3));
+    quiesce();
+    cfg_write(3, 16'h000, '{32'h1F});
 
     // Drain, then the next packets bring the overflow records
     $display("top: overflow: trace_ready rises");
@@ -1698,11 +1723,309 @@ module cfe_top_tb;
     for (int n = 0; n < PARTS; n++)
       link[n].tr.data_packet(100);
     cycles(300);
-    link[2].tx.send(magic_header(link[2], MAGIC | 2));
+    link[3].tx.send(magic_header(link[3], MAGIC | 3));
     settle(200);
     check_all();
     if (overflow_total < PARTS)
       fail($sformatf("%0d overflow records, expected at least one in every partition", overflow_total));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Matcher and sequencer programs
+
+  localparam int PROGRAM_MATCHERS = 6;
+  localparam int PROGRAM_IDLE = 16;
+
+  // Walk program: state s advances on matcher WALK_ADVANCE[s] and fires in place on matcher
+  // WALK_STAY[s]. The four matchers of states s and s xor 4 differ, so that a state that reads
+  // the rules of its partner state takes a different step.
+  localparam int WALK_ADVANCE[8] = '{0, 1, 2, 3, 4, 5, 0, 1};
+  localparam int WALK_STAY[8] = '{2, 0, 1, 0, 3, 2, 3, 2};
+
+  // Capture classes per partition: link commands, headers and payloads are each left out in
+  // two partitions, events in one
+  localparam bit [31:0] PROGRAM_CTRL[PARTS] = '{32'h1F, 32'h1B, 32'h17, 32'h1D, 32'h0F, 32'h1B, 32'h1D, 32'h17};
+
+  // Anchor and class enables of matcher m in partition n, rotated over the partitions
+  function automatic bit [31:0] match_ctrl(int n, int m);
+    bit [31:0] v;
+    v = 32'h4;
+    v[0] = ((n >> 1) + m) % 2;
+    v[3] = ((n + m) % 3 != 2);
+    v[1] = ((n + m) % 4 == 3);
+    return v;
+  endfunction
+
+  // Header packet that fills the window with the pattern of matcher m
+  function automatic sdw_q_t pattern_header(link_ctx l, int m);
+    bit [7:0] hdr[12];
+    foreach (hdr[i])
+      hdr[i] = 8'(37 * i + 11 * m + 5 * l.id + 1);
+    hdr[6] = 0;
+    hdr[7] = 0;
+    return l.tr.pb.header_packet(hdr, make_lcw(11'(256 + 8 * l.id + m)), 0);
+  endfunction
+
+  function automatic void pattern_words(link_ctx l, int m, output bit [31:0] w[4]);
+    sdw_q_t q;
+    q = pattern_header(l, m);
+    for (int d = 0; d < 4; d++)
+      w[d] = q[q.size() - 4 + d].data;
+  endfunction
+
+  // The pattern with one bit of word k changed. The bit is one that is 0 in word 3 of the
+  // pattern, the last word written to the matcher, so that a mask word overwritten by that
+  // write would let the changed pattern match.
+  function automatic sdw_q_t near_header(link_ctx l, int m, int k);
+    sdw_q_t q;
+    bit [31:0] w[4];
+    int bit_pos;
+    pattern_words(l, m, w);
+    bit_pos = 0;
+    while (bit_pos < 31 && w[3][bit_pos])
+      bit_pos++;
+    q = pattern_header(l, m);
+    q[q.size() - 4 + k].data[bit_pos] = ~q[q.size() - 4 + k].data[bit_pos];
+    return q;
+  endfunction
+
+  // Data packet whose payload holds the pattern of matcher m from dword offset on
+  function automatic void pattern_payload(link_ctx l, int m, int offset);
+    bit [31:0] w[4];
+    bit [7:0] b[$];
+    pattern_words(l, m, w);
+    for (int i = 0; i < 4 * offset; i++)
+      b.push_back(8'($urandom_range(255)));
+    for (int d = 0; d < 4; d++)
+      for (int i = 0; i < 4; i++)
+        b.push_back(w[d][8 * i +: 8]);
+    for (int i = 0; i < 8; i++)
+      b.push_back(8'($urandom_range(255)));
+    l.tr.send(l.tr.header_packet(b.size(), 0));
+    l.tr.send(l.tr.pb.data_payload(b, 0, 0, 0));
+  endfunction
+
+  function automatic bit [31:0] rule_word(bit [15:0] flags, bit any, int next, bit fire, int act[4]);
+    bit [31:0] r;
+    r = {16'h0, flags};
+    r[16] = any;
+    r[19:17] = 3'(next);
+    r[20] = fire;
+    for (int c = 0; c < 4; c++)
+      r[21 + 2 * c +: 2] = 2'(act[c]);
+    return r;
+  endfunction
+
+  // Load every matcher of every partition with a full 128-bit pattern. MATCH_CTRL goes between
+  // the mask and the value, so that a write to one register that also changed another shows.
+  task automatic load_patterns();
+    bit [31:0] w[4];
+    for (int n = 0; n < PARTS; n++)
+      for (int m = 0; m < PROGRAM_MATCHERS; m++) begin
+        pattern_words(link[n], m, w);
+        cfg_write(n, 16'(16'h104 + 16 * m), '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+        cfg_write(n, 16'(16'h108 + 16 * m), '{match_ctrl(n, m)});
+        cfg_write(n, 16'(16'h100 + 16 * m), '{w[0], w[1], w[2], w[3]});
+      end
+  endtask
+
+  // Sixteen rules of the walk. Each rule holds on one matcher flag, but is written either as
+  // all of {matcher, counter 2} (limit 0, always at its limit) or as any of {matcher, counter 1}
+  // (limit never reached). States s and s xor 4 use opposite forms, and and_low swaps them, so
+  // a rule read with its partner's mode or flags holds always or never. Counter 3 gates the
+  // advance of the last state of the AND half: it counts the advance into that state and the
+  // stay in it, and must reach its limit of 2.
+  task automatic load_walk(bit and_low);
+    bit [31:0] rules[$];
+    int act[4];
+    bit is_and;
+    int gate;
+    bit [15:0] extra;
+    gate = and_low ? 3 : 7;
+    for (int s = 0; s < 8; s++) begin
+      is_and = (s < 4) == and_low;
+      extra = is_and ? 16'h4000 : 16'h2000;
+      act = '{0, 0, 0, 0};
+      act[s % 4] = 1;
+      if ((s + 1) % 8 == gate)
+        act[3] = 1;
+      if (s == gate) begin
+        act[3] = 2;
+        extra |= 16'h8000;
+      end
+      rules.push_back(rule_word(16'(1 << WALK_ADVANCE[s]) | extra, !is_and, (s + 1) % 8, 1, act));
+      act = '{0, 0, 0, 0};
+      if (s == gate)
+        act[3] = 1;
+      rules.push_back(rule_word(16'(1 << WALK_STAY[s]) | (is_and ? 16'h4000 : 16'h2000), !is_and, s, 1, act));
+    end
+    cfg_write(8, 16'h010, '{32'd1, 32'hFFFF_FFFF, 32'd0, 32'd2});
+    cfg_write(8, 16'h020, rules);
+    cfg_write(8, 16'h030, '{32'h1});
+  endtask
+
+  // Exact patterns, patterns changed in one word, and patterns inside payloads at and after
+  // the first dword, for every matcher
+  task automatic pattern_traffic(link_ctx l);
+    for (int m = 0; m < PROGRAM_MATCHERS; m++) begin
+      l.tr.send(pattern_header(l, m));
+      l.tr.idle(PROGRAM_IDLE);
+      for (int k = 0; k < 4; k++) begin
+        l.tr.send(near_header(l, m, k));
+        l.tr.idle(PROGRAM_IDLE);
+      end
+      pattern_payload(l, m, 0);
+      l.tr.idle(PROGRAM_IDLE);
+      pattern_payload(l, m, 2);
+      l.tr.idle(PROGRAM_IDLE);
+    end
+  endtask
+
+  // One lap of the walk: in each state the partner state's matchers come first, then the stay
+  task automatic walk_traffic(link_ctx l);
+    int order[4];
+    for (int s = 0; s < 8; s++) begin
+      order = '{WALK_ADVANCE[s ^ 4], WALK_STAY[s ^ 4], WALK_STAY[s], WALK_ADVANCE[s]};
+      foreach (order[i]) begin
+        l.tr.send(pattern_header(l, order[i]));
+        l.tr.idle(PROGRAM_IDLE);
+      end
+    end
+  endtask
+
+  // Matchers with full patterns, anchors and class enables, then a sequencer walk through all
+  // eight states with counters, with capture classes left out in turn
+  task automatic run_program();
+    int program_skew[PARTS] = '{1, -4, 6, 0, -3, 8, 2, -6};
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, (n % 2 == 0) ? RATE_GEN2 : RATE_GEN1, program_skew[n]);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    for (int n = 0; n < PARTS; n++)
+      cfg_write(n, 16'h000, '{PROGRAM_CTRL[n]});
+    load_patterns();
+    cfg_write(8, 16'h020, '{rule_word(16'h003F, 1, 0, 1, '{0, 0, 0, 0})});
+    cfg_write(8, 16'h030, '{32'h1});
+    start_links();
+    wait_trained();
+
+    // One global pulse relates the time stamps to bench cycles. Then XTRIG_MASK is cleared,
+    // because hundreds of global records would add nothing but checking time.
+    link[0].tr.send(pattern_header(link[0], 0));
+    quiesce();
+    cfg_write(9, 16'h000, '{32'h00});
+
+    $display("top: program: patterns in headers and payloads, capture classes left out in turn");
+    traffic_all(2);
+    for (int n = 0; n < PARTS; n++)
+      pattern_traffic(link[n]);
+    quiesce();
+
+    // Walk twice with the rule forms swapped between the halves
+    for (int half = 0; half < 2; half++) begin
+      $display("top: program: sequencer walk through all eight states, AND rules in states %0d to %0d", 4 * half, 4 * half + 3);
+      load_walk(half == 0);
+      for (int n = 0; n < PARTS; n++)
+        walk_traffic(link[n]);
+      quiesce();
+    end
+    settle(200);
+    check_all();
+  endtask
+
+  // Time stamps past 16 bits: the links pause twice for longer than a record's delta can span,
+  // so that records after each pause need a time stamp record and carry new high time bits,
+  // and every partition fires on both sides of each pause.
+  task automatic run_long();
+    int long_skew[PARTS] = '{-2, 5, 0, -7, 3, 9, -4, 1};
+    int pause;
+    pause = 66000;
+    void'($value$plusargs("pause=%d", pause));
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, (n % 2 == 1) ? RATE_GEN2 : RATE_GEN1, long_skew[n]);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_matcher(8, 0, MAGIC);
+    cfg_write(8, 16'h020, '{32'h0011_0001});
+    cfg_write(8, 16'h030, '{32'h1});
+    start_links();
+    wait_trained();
+    $display("top: long: traffic and one fire per partition");
+    traffic_all(1);
+    for (int n = 0; n < PARTS; n++) begin
+      link[n].tr.idle(24 * n);
+      link[n].tx.send(magic_header(link[n], MAGIC));
+    end
+    quiesce();
+
+    // Each pause is followed by a record that waits for its dwords with the new high time
+    // bits: a header packet after the first, a payload segment after the second
+    for (int p = 0; p < 2; p++) begin
+      if (p == 1) begin
+        for (int n = 0; n < PARTS; n++)
+          link[n].tr.send(link[n].tr.header_packet(60 + 4 * n, 0));
+        quiesce();
+      end
+      $display("top: long: links pause for %0d cycles", pause);
+      for (int n = 0; n < PARTS; n++)
+        link[n].on = 0;
+      cycles(pause);
+      for (int n = 0; n < PARTS; n++)
+        link[n].on = 1;
+      $display("top: long: traffic and fires after the pause, time stamp at %0d", cyc);
+      for (int n = 0; n < PARTS; n++)
+        if (p == 0)
+          link[n].tr.send(link[n].tr.header_packet(40 + n, 0));
+        else
+          link[n].tr.send(link[n].tr.payload(60 + 4 * n, 0, 0));
+      for (int round = 0; round < 2; round++) begin
+        traffic_all(1);
+        for (int n = 0; n < PARTS; n++) begin
+          link[n].tr.idle(24 * ((n + 3 * round) % PARTS));
+          link[n].tx.send(magic_header(link[n], MAGIC));
+          link[n].tr.send(link[n].tr.link_command(0));
+        end
+      end
+      quiesce();
+    end
+    settle(200);
+    check_all();
+  endtask
+
+  // Trigger records faster than the writer: partition 3 fires on every window shift of a short
+  // data packet, so that its own and global trigger records overflow the queue ahead of the
+  // banks. The packet is short enough for one overflow episode per partition.
+  task automatic run_burst();
+    int burst_bytes;
+    burst_bytes = 40;
+    void'($value$plusargs("burst=%d", burst_bytes));
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, RATE_GEN2, 2 * n - 7);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    cfg_write(3, 16'h020, '{32'h0010_0000});
+    cfg_write(3, 16'h030, '{32'h1});
+    own_from_pulses = 8'h08;
+    start_links();
+    wait_trained();
+    $display("top: burst: partition 3 fires on every window shift of a %0d-byte data packet", burst_bytes);
+    link[3].tr.idle(40);
+    link[3].tr.data_packet(burst_bytes);
+    quiesce();
+
+    // Stop the sequencer, then traffic on every link brings the overflow records
+    cfg_write(3, 16'h030, '{32'h0});
+    traffic_all(1);
+    settle(200);
+    check_all();
   endtask
 
   // ---------------------------------------------------------------
@@ -1750,6 +2073,9 @@ module cfe_top_tb;
       "gen1": run_gen1();
       "errors": run_errors();
       "overflow": run_overflow();
+      "program": run_program();
+      "long": run_long();
+      "burst": run_burst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("top: %0d readback cycles checked, %0d trace beats", rb_checked, beats_total);
@@ -1762,6 +2088,8 @@ module cfe_top_tb;
 
   // Watchdog
   initial begin
+    if ($test$plusargs("test=long"))
+      #(140000.0);
     #(80000.0);
     $display("BENCH FAIL watchdog: the run did not finish");
     $finish;

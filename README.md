@@ -68,4 +68,4 @@ The test command is `make test`, which CI runs from `.ci/run`:
 
 ## Open items
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures.
