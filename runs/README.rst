@@ -17,6 +17,8 @@ R3   Partition, MATCHERS 8  Detailed     52,686           +99.6     0        -7.
                             placement                                                                 2,809 SRAM
 R4   Top, placed partition  Detailed     23,031 own       +124.1    0        +41.6     \-       \-    3,674 own
      abstract               placement
+R5   Partition, MATCHERS 6  Routed, GDS  60,306           +3.4      0        +4.4 (FF) 0        0     8,774 cells,
+                                                                                                      2,809 SRAM
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 The records are:
@@ -24,3 +26,5 @@ The records are:
 - ``first_synthesis.rst``: R1 and R2, the choice of ``MATCHERS``
 - ``first_placement.rst``: R3 and R4, the first placed partition and top
 - ``benches.rst``: bench results, faults found, planted faults
+- ``partition_route.rst``: R5, the first routed partition and its sign-off run
+- ``top_clock_tree_trial.rst`` and ``top_ir_trial.rst``: the top's scan, clock tree and trial grid

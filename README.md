@@ -8,26 +8,29 @@ banks. It is placed eight times under the top, `cfe_top`, which routes
 configuration, combines the cross-trigger, counts the timestamp and drains all
 32 banks into one 256-bit trace stream.
 
-![Placed partition](doc/images/partition_placed.png)
+![Routed partition, M2 to M6 (R5, from `make partition-image`, scaled to 900 px)](doc/images/partition.png)
 
-The design is **not signed off**. It has been placed at both levels at full
-size. Routing, the clock trees, GDS and a complete `signoff run` are the work in
-progress, and the table below says what has been measured so far.
+The design is **not signed off**. The partition is routed to GDS at full size
+(run R5), and its sign-off run fails only clock-pin slew (61.9 ps against 60 ps),
+signal slew on 26 pins and buffers at 9 scan outputs. The top has been placed and
+taken through a trial clock tree, but not routed. The table below says what has
+been measured so far.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | +99.6 ps setup slack after placement, partition; +124.1 ps, top | R3, R4 (ideal clocks) |
-| Receive accepted at full Gen 2x2 rate | 100% | 100.000% (top bench, `test=workload`) | top bench at commit of this README |
-| Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench, `test=workload`) | top bench |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition routed: setup +3.4 ps (SS), hold +4.4 ps (FF); top: placed only | R5 |
+| Receive accepted at full Gen 2x2 rate | 100% | 100.000% at both levels (`test=workload`) | benches |
+| Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | benches |
 | SLVT share | at most 35% of cells | 3.9% partition, 4.2% top (placed) | R3, R4 |
-| Partition outline | 2:1, 52% utilization | 220.32 x 110.16 um; 48.8% placed | R3 |
+| Partition outline | 2:1, 52% utilization | 220.32 x 110.16 um, 51.08% | R5 |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` | CI |
 | Scan chains | one domain each, under 1,000 flops | 11 core chains of 900 or 901 flops, 1 receive chain of 747 | CI |
 | Top channels | at most 12 um | 10.8 um | R4 |
-| Static IR at 1.25 x peak | at most 3% per rail | not measured | open |
-| Sign-off at both levels | SIGNOFF PASS | lock, design, bench and early checks only | CI |
+| Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.59% at peak (estimate); top not measured | R5 |
+| Power of one partition | report | 44.0 mW on the drain-busy window, 18.4 mW of it SRAM (estimate) | R5 |
+| Sign-off | SIGNOFF PASS at both levels | partition: FAIL on clocks and electrical; top: not run | R5 |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
 
