@@ -27,4 +27,4 @@ The records are:
 - ``first_placement.rst``: R3 and R4, the first placed partition and top
 - ``benches.rst``: bench results, faults found, planted faults
 - ``partition_route.rst``: R5, the first routed partition and its sign-off run
-- ``top_clock_tree_trial.rst`` and ``top_ir_trial.rst``: the top's scan, clock tree and trial grid
+- ``top_clock_tree_trial.rst`` and ``trial_top_grid.rst``: the top's scan, clock tree and trial grid
