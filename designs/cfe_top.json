@@ -144,7 +144,11 @@
    "+test=drain",
    "+test=gen1",
    "+test=errors",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=program",
+   "+test=errors +swap",
+   "+test=long",
+   "+test=burst"
   ]
  },
  "spec": "doc/interface.rst",
