@@ -59,7 +59,7 @@ with `read_slang`, Verilator, OpenROAD and KLayout. Only SIGNOFF PASS from
 
 The test command is `make test`, which CI runs from `.ci/run`:
 
-- `signoff run --only lock,design,bench` at both levels
+- `signoff run --only lock,design,bench,mutants` at both levels
 - the partition's flow through global placement, with its placement gate
   (unconstrained endpoints, constraints that match nothing, illegal macros,
   unconnected supplies)
