@@ -69,10 +69,25 @@ Global route
 ------------
 
 Global routing of this top (``make top-grt``, after a setup-only repair with
-``TOP_HOLD_REPAIR=0``) left overflow after its first pass and went on to the
-router's extra iterations to remove it (``GRT-0101``), about two minutes each.
-Its resource table derated M2 to M7 by 25% to 33%. The spine carries the 192
-partition scan nets from the east edge on top of the planned 385 wires.
+``TOP_HOLD_REPAIR=0``) failed with ``GRT-0116`` after its 30 extra
+iterations. Most of the overflow is on M3 and M2, the layers that reach the
+cells' pins in the spine, while M5 to M7 are lightly used.
+
+========= ========= =========== ========
+Layer     Usage     Overflow    Max H/V
+========= ========= =========== ========
+M2        56.2%     36,846      10 / 0
+M3        38.6%     141,877     0 / 18
+M4        43.8%     2,982       6 / 0
+M5        11.7%     2,381       0 / 8
+M6        17.6%     933         3 / 0
+M7        3.0%      394         0 / 7
+Total     33.2%     185,413     19 / 33
+========= ========= =========== ========
+
+The total wire length was 1,713,474 um. The spine carries the 192 partition
+scan nets from the east edge besides the planned 385 wires, and the 5,679
+hold buffers of the run before were not in this one.
 
 Open
 ----
@@ -82,6 +97,8 @@ Open
 - Stitch each chain so that it crosses between clock-gate branches as few
   times as possible.
 - Buffer the long scan nets along the spine.
+- Find where the M2 and M3 overflow lies in the spine (placement density or
+  pin access) before detailed routing.
 
 Not run: detailed routing, GDS and sign-off of this top, and the final run
 with the routed partition views in ``build/``, which had not appeared.

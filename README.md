@@ -13,7 +13,8 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 The design is **not signed off**. The partition is routed to GDS at full size
 (run R5), and its sign-off run fails only clock-pin slew (61.9 ps against 60 ps),
 signal slew on 26 pins and buffers at 9 scan outputs. The top has been placed and
-taken through a trial clock tree, but not routed. The table below says what has
+taken through a trial clock tree, and its trial global route overflowed. The
+trial top grid misses the top's share of the IR limit. The table below says what has
 been measured so far.
 
 ## Targets and results
@@ -28,7 +29,7 @@ been measured so far.
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` | CI |
 | Scan chains | one domain each, under 1,000 flops | 11 core chains of 900 or 901 flops, 1 receive chain of 747 | CI |
 | Top channels | at most 12 um | 10.8 um | R4 |
-| Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.59% at peak (estimate); top not measured | R5 |
+| Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.59% at peak (estimate); trial top grid 2.80% worst instance at estimated peak, over the top's 1.6% share | R5, trial top grid |
 | Power of one partition | report | 44.0 mW on the drain-busy window, 18.4 mW of it SRAM (estimate) | R5 |
 | Sign-off | SIGNOFF PASS at both levels | partition: FAIL on clocks and electrical; top: not run | R5 |
 
