@@ -11,8 +11,10 @@ Partition runs are runs of ``tb/cfe_partition_tb.sv`` and top runs of
 ``tb/cfe_top_tb.sv``. Every bench run named below passes, and each serious
 finding failed a run once when it was planted in a copy of the RTL (the
 bench record in runs/ lists them). The flow and sign-off items are recorded
-in runs/ as they are reached; DR-10, DR-11 and DR-13 wait for the routed
-top, the trial top grid and the routed partition.
+in runs/ as they are reached. The trial top grid answered DR-11: the top's
+drop analysis conducts through the partitions' M6 pins, and the drop is
+still over the top's share. The routed partition reached 51.08% for DR-13.
+DR-10 waits for the routed top.
 
 .. list-table::
    :header-rows: 1
