@@ -5,7 +5,7 @@ These runs took the top through scan stitching, the clock tree and global
 routing in a build folder of its own, because the routed partition's views
 were not yet in ``build/``. The partition was represented by views written
 with ``flow/common/write_abstract.tcl`` from a routed partition database in
-another engineer's build folder. Placement used the abstract of that
+a scratch build folder of the partition's routing run. Placement used the abstract of that
 database before its final stage, and the clock tree and the later stages used
 the final stage's slow and fast Liberty files, whose LEF was identical. The
 bump sources and the grid are those of the trial grid record, with M7 straps
