@@ -29,6 +29,7 @@ been measured so far.
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` | CI |
 | Scan chains | one domain each, under 1,000 flops | 11 core chains of 900 or 901 flops, 1 receive chain of 747 | CI |
 | Top channels | at most 12 um | 10.8 um | R4 |
+| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 54,990 synthesized and 60,306 placed cells a partition at 6 matchers; about 24,000 of the top's own | R2, R5, R4 |
 | Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.59% at peak (estimate); trial top grid 2.80% worst instance at estimated peak, over the top's 1.6% share | R5, trial top grid |
 | Power of one partition | report | 44.0 mW on the drain-busy window, 18.4 mW of it SRAM (estimate) | R5 |
 | Sign-off | SIGNOFF PASS at both levels | partition: FAIL on clocks and electrical; top: not run | R5 |
@@ -68,7 +69,14 @@ The test command is `make test`, which CI runs from `.ci/run`:
 - `scripts/check_floorplan.tcl` on the placed partition, and the same check on
   a damaged copy, where it must fail
 
-`make signoff` runs `signoff run` on both levels. Builds go to `build/`.
+`make partition-final` takes the partition to its routed database and GDS, and
+`make partition-views` writes its LEF and Liberty views for the slow, fast and
+typical corners. The top's flow reaches `make top-grt` (global route). `make
+signoff` runs `signoff run` on both levels. Builds go to `build/`.
+
+The figures above come from the runs that `runs/README.rst` lists, made on
+commits of this repository between the first synthesis and the routed partition
+(R5 used the RTL after the merge fix for `test=skew`).
 
 ## Open items
 
