@@ -58,7 +58,10 @@ export PRE_CTS_TCL = flow/partition/cts.tcl
 export POST_CTS_TCL = flow/partition/post_cts.tcl
 export PARTITION_FUNC_SDC = constraints/cfe_partition.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+# Clusters of 16 sinks within 35 um, because leaves of the builder's default size reached 61.9 ps of
+# clock-pin slew at typical
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 \
+	-repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 
 # Repair margins in ps, for both corners
 export SETUP_SLACK_MARGIN = 10
@@ -70,7 +73,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = flow/partition/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
