@@ -250,9 +250,9 @@ Total              216.00 um Core width
 The readback bus enters on the west edge and leaves on the east edge at the
 height of the SRAM band. The west stage stands in the west end gap and the
 east stage in the east end gap, and the 257 wires between them run on M6
-above the SRAMs. The 42 um band holds 42 / 0.064 = 656 M6 tracks, and the
-partition's M6 straps are spaced there to leave at least half of them free,
-which is 328 tracks for 257 wires.
+above the SRAMs. The 42 um band holds 42 / 0.064 = 656 M6 tracks. The
+partition's M6 straps (0.544 um for each net every 2.7 um) take 40% of them,
+which leaves 393 tracks for 257 wires.
 
 ===== ==== ===================================================== ===================
 Edge  Pins Ports                                                 Place
@@ -276,8 +276,18 @@ The top places the upper row (instances 0 to 3, R0) at its north edge and
 the lower row (instances 4 to 7, MX) at its south edge, with the spine
 between them for all top logic. Both rows thus turn their south edges to the
 spine. The channels between the partitions of a row are at most 12 um wide
-and plain. They carry routing and grid only, under placement blockages. The
-partition pitch is 220.32 um plus the channel width of 10.8 um.
+and plain. They carry routing and grid only, under placement blockages, and
+``flow/top/channels.tcl`` removes their rows and taps. The partition pitch is
+220.32 um plus the channel width of 10.8 um.
+
+A strip of rows 5.4 um wide lies between the partitions and the core's edge
+on all four sides, inside a core margin of 1.08 um. It holds the buffers of
+the receive and readback ports, so that each of those ports is buffered next
+to its partition pin. Without the strip, the only rows are in the spine, and
+the flow's port buffers there pulled every receive and readback wire from
+the die's edge across the partitions and back, which overflowed the trial
+top's global route (``runs/top_clock_tree_trial.rst``). The top's die is
+thus 926.64 um wide and 276.48 um high.
 
 The spine's height is set by its routing. About 385 wires run along it at
 its widest point: the drain chain (about 260), the timestamp (64),
@@ -299,7 +309,8 @@ Level     Layer    Use
 ========= ======== =============================================================
 Partition M1, M2   Followpins along the rows
 Partition M5       Vertical straps, which also reach the SRAMs' M4 supply pins
-Partition M6       Horizontal straps across the full width, the supply pins
+Partition M6       Horizontal straps across the full width, the supply pins,
+                   0.544 um every 2.7 um for each net
 Top       M1 to M6 Grid of the spine
 Top       M7       Vertical straps over the whole die, joining the partitions'
                    M6 pins, widths from the kit's width table (at most 0.544 um)
@@ -314,6 +325,15 @@ routes no signals there. The partition pitch is not a multiple of 50 um, so
 each instance sees the bumps at another offset. Whether the top's drop
 analysis conducts through the partitions' M6 pins is measured on the first
 trial top, and the M7 strap count is set from that result.
+
+The trial top showed that the analysis does conduct through the partitions'
+M6 pins, and that most of the drop builds up along those pins between the
+bump footprints and each instance's centre line. Halving the M7 pitch twice
+took the worst instance only from 4.36% to 2.80%. The partition's M6 straps
+therefore take the widest width in the kit's table (0.544 um) at half the
+first pitch (2.7 um), which gives about 3.8 times the lateral conductance,
+and the top's M7 straps are 0.544 um every 1.632 um for each net, which
+covers two thirds of M7.
 
 The static drop limit is 3% per rail at 1.25 times peak power. Static drop is
 linear in current, so that is 2.4% at peak power. The drops of the two levels

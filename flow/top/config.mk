@@ -25,32 +25,40 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
 
-# Floorplan, two rows of four partitions around the spine with plain channels between them
-export TOP_MARGIN = 4.32
+# Floorplan, two rows of four partitions around the spine with plain channels between them, and a strip of
+# rows between the partitions and the core's edge for the port buffers of the receive and readback ports
+export TOP_MARGIN = 1.08
+export TOP_STRIP = 5.4
 export TOP_CHANNEL = 10.8
 export TOP_SPINE = 43.2
 PARTITION_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(PARTITION_LEF))
+TOP_CORE_WIDTH := $(shell echo "2 * $(TOP_STRIP) + 4 * $(word 1,$(PARTITION_SIZE)) + 3 * $(TOP_CHANNEL)" | bc)
+TOP_CORE_HEIGHT := $(shell echo "2 * $(TOP_STRIP) + 2 * $(word 2,$(PARTITION_SIZE)) + $(TOP_SPINE)" | bc)
 export DIE_AREA := 0 0 \
-	$(shell echo "2 * $(TOP_MARGIN) + 4 * $(word 1,$(PARTITION_SIZE)) + 3 * $(TOP_CHANNEL)" | bc) \
-	$(shell echo "2 * $(TOP_MARGIN) + 2 * $(word 2,$(PARTITION_SIZE)) + $(TOP_SPINE)" | bc)
+	$(shell echo "2 * $(TOP_MARGIN) + $(TOP_CORE_WIDTH)" | bc) \
+	$(shell echo "2 * $(TOP_MARGIN) + $(TOP_CORE_HEIGHT)" | bc)
 export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) \
-	$(shell echo "$(TOP_MARGIN) + 4 * $(word 1,$(PARTITION_SIZE)) + 3 * $(TOP_CHANNEL)" | bc) \
-	$(shell echo "$(TOP_MARGIN) + 2 * $(word 2,$(PARTITION_SIZE)) + $(TOP_SPINE)" | bc)
+	$(shell echo "$(TOP_MARGIN) + $(TOP_CORE_WIDTH)" | bc) \
+	$(shell echo "$(TOP_MARGIN) + $(TOP_CORE_HEIGHT)" | bc)
 export FOOTPRINT_TCL = flow/top/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Rows stop short of the channels, so these stay free of cells, taps included
-export MACRO_ROWS_HALO_X = 6.0
+# Rows stop 1 um short of the partitions, and flow/top/channels.tcl takes the rows and taps out of the
+# channels, which stay free of cells
+export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL = flow/top/channels.tcl
 
 # Scan flops, before the power grid
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
-# Power grid, with the M7 straps from the trial grid's drop
+# Power grid. M7 straps of the widest width, each net every 1.632 um, cover two thirds of M7, since the
+# trial grid showed the drop falling only slowly with the strap count.
 export PDN_TCL = flow/top/pdn.tcl
 export TOP_M7_WIDTH ?= 0.544
-export TOP_M7_PITCH ?= 2.7
+export TOP_M7_SPACING ?= 0.272
+export TOP_M7_PITCH ?= 1.632
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -58,19 +66,27 @@ export POST_GLOBAL_PLACE_TCL = flow/top/scan.tcl
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
 
-# Clock tree, the trunk and H-tree placed by hand, the trees below the column taps built, then balanced
-# against the partitions' insertion delay before timing repair
+# Clock tree, the top registers and clock gates by the tree builder, then the partitions on a trunk and
+# H-tree from the port, balanced against their insertion delay before timing repair
 export PRE_CTS_TCL = flow/top/cts.tcl
 export POST_CTS_TCL = flow/top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 \
+	-repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export TOP_FUNC_SDC = constraints/cfe_top.func.sdc
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_SEGMENT = 120
 export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
 
 # Routing and GDS, with the routed partition's layout once it exists
+export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_BUILD)/results/6_final.gds)

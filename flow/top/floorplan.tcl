@@ -35,14 +35,16 @@ if {$channel > 12.0} {
   error "floorplan: channel $channel um is wider than 12 um"
 }
 
-# Place the upper row in R0 against the core's north edge and the lower row in MX against its south
-# edge. Mirrored, the partition's M4 pins fall half a pitch off the top's tracks, so the lower row is
-# raised by the few nanometres that put them back on.
+# Place the upper row in R0 a strip's width below the core's north edge and the lower row in MX a strip's
+# width above its south edge. Mirrored, the partition's M4 pins fall half a pitch off the top's tracks, so
+# the lower row is raised by the few nanometres that put them back on.
+set strip $::env(TOP_STRIP)
 set m4_pitch 0.048
-set lower_y [expr {$core_ly + fmod($m4_pitch - fmod($core_ly + $height - 0.024, $m4_pitch), $m4_pitch)}]
-set upper_y [expr {$core_uy - $height}]
+set lower_base [expr {$core_ly + $strip}]
+set lower_y [expr {$lower_base + fmod($m4_pitch - fmod($lower_base + $height - 0.024, $m4_pitch), $m4_pitch)}]
+set upper_y [expr {$core_uy - $strip - $height}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$core_lx + $column * ($width + $channel)}]
+  set x [expr {$core_lx + $strip + $column * ($width + $channel)}]
   foreach {index y orient} [list $column $upper_y R0 [expr {$column + 4}] $lower_y MX] {
     set inst [lindex $partitions $index]
     $inst setOrient $orient
@@ -57,8 +59,8 @@ puts [format "floorplan: spine from %.3f to %.3f um, %.3f um high" $spine_ly $sp
 
 # Keep the channels plain
 for {set column 0} {$column < 3} {incr column} {
-  set x [expr {$core_lx + ($column + 1) * $width + $column * $channel}]
-  foreach {ly uy} [list $upper_y $core_uy $core_ly $spine_ly] {
+  set x [expr {$core_lx + $strip + ($column + 1) * $width + $column * $channel}]
+  foreach {ly uy} [list $upper_y [expr {$upper_y + $height}] $lower_y $spine_ly] {
     odb::dbBlockage_create $block [dbu $x] [dbu $ly] [dbu [expr {$x + $channel}]] [dbu $uy]
   }
 }

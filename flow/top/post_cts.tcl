@@ -1,25 +1,184 @@
-# After the top clock tree
+# Top clock tree, after the tree builder
 
-global block
+global block dbu buffer_master segment_max
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  error "post_cts: no master $::env(TOP_CLOCK_BUFFER)"
+}
+set segment_max [expr {round($::env(TOP_CLOCK_SEGMENT) * $dbu)}]
 
-# Read the committed constraints again, so that port budgets count from the built tree
-proc read_top_constraints {} {
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_FUNC_SDC)
-
-  # Free scan_en again, so that the shift paths through SI get hold repair
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+# Place one tree buffer, driven by a net, and return the net that it drives
+proc tree_buffer {name input_net x y} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
 }
 
-# Time the built tree before balancing, with the constraints the flow carried from placement
+# Run a chain of buffers from a net to a point, no segment longer than the limit, and return the last net
+proc tree_run {prefix net from_x to_x y} {
+  global segment_max
+  set count [expr {max(1, int(ceil(abs($to_x - $from_x) / double($segment_max))))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {round($from_x + ($to_x - $from_x) * $step / double($count))}]
+    set net [tree_buffer ${prefix}_$step $net $x $y]
+  }
+  return $net
+}
+
+# Find the clock port, the register tree's root pins and the spine
+set port [$block findBTerm core_clk]
+set root_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set register_roots {}
+foreach iterm [$root_net getITerms] {
+  lappend register_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set columns {}
+set spine_ly 0
+set spine_uy 0
+for {set column 0} {$column < 4} {incr column} {
+  set upper [$block findInst u_partition_$column]
+  set lower [$block findInst u_partition_[expr {$column + 4}]]
+  lassign [[$upper findITerm core_clk] getAvgXY] found pin_x
+  set spine_uy [[$upper getBBox] yMin]
+  set spine_ly [[$lower getBBox] yMax]
+  lappend columns [list $pin_x [list [$upper findITerm core_clk] [$lower findITerm core_clk]]]
+}
+set spine_y [expr {($spine_ly + $spine_uy) / 2}]
+puts "post_cts: register tree roots $register_roots"
+
+# Run the trunk from the port to the centre of the H-tree
+set column_x [lmap column $columns { lindex $column 0 }]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+set centre_net [tree_run clk_trunk $root_net $port_x $centre_x $spine_y]
+
+# Split at the centre into two halves and each half into two columns, all branches of one length
+foreach {half half_x first} [list west $west_x 0 east $east_x 2] {
+  set half_net [tree_run clk_$half $centre_net $centre_x $half_x $spine_y]
+  for {set column $first} {$column < $first + 2} {incr column} {
+    set tap [tree_run clk_column_$column $half_net $half_x [lindex $column_x $column] $spine_y]
+    foreach pin [lindex $columns $column 1] {
+      $pin connect $tap
+    }
+  }
+}
+puts "post_cts: H-tree from the port to the partitions' clock pins"
+
+# Time the built tree, with the constraints the flow carried from placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Collect the register clock pins below a net, through the tree's buffers and inverters
+proc register_clocks {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match *DF* $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Find the mean latest arrival of core_clk at a list of pins, in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Balance the clock gates against the free registers
+# The tree builder builds each gated net's tree on its own, below a gate that it clocks as a leaf, so
+# gated registers come a gate and a subtree later than the free ones, which broke hold on paths from free
+# registers to gated ones. A late gate's clock pin moves up the tree one buffer at a time.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gated {}
+foreach gate $gates {
+  foreach pin [register_clocks [[$gate findITerm GCLK] getNet]] {
+    dict set gated $pin 1
+  }
+}
+set free_pins {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [string match *DF* [[$inst getMaster] getName]]} {
+    set pin "[$inst getName]/CLK"
+    if {![dict exists $gated $pin]} {
+      lappend free_pins $pin
+    }
+  }
+}
+set gated_pins [dict keys $gated]
+puts "post_cts: [llength $gates] clock gates over [llength $gated_pins] registers, [llength $free_pins] free registers"
+for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set free [mean_arrival $free_pins]
+  set moved 0
+  set worst 0.0
+  foreach gate $gates {
+    set pins [register_clocks [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} {
+      continue
+    }
+    set lag [expr {[mean_arrival $pins] - $free}]
+    set worst [expr {max($worst, $lag)}]
+    if {$lag < $::env(TOP_CLOCK_BALANCE_PS)} {
+      continue
+    }
+    set clock [$gate findITerm CLK]
+    set driver "NULL"
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[$parent getName] eq [[[$block findBTerm core_clk] getNet] getName]} {
+      continue
+    }
+    $clock disconnect
+    $clock connect $parent
+    incr moved
+  }
+  puts [format "post_cts: gates round %d, free registers %.1f ps, latest gate %.1f ps behind, %d gates moved up" \
+    $round $free $worst $moved]
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Read a partition clock pin's insertion delay from its slow view, in ps
 proc partition_insertion {} {
@@ -42,16 +201,11 @@ proc partition_insertion {} {
   return $value
 }
 
-# Find the latest arrival of core_clk at a pin, in ps
-proc clock_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
 # Measure how much later the partitions' registers are clocked than the top's, in ps
 proc partition_lead {insertion} {
   set arrivals {}
   for {set index 0} {$index < 8} {incr index} {
-    lappend arrivals [clock_arrival u_partition_$index/core_clk]
+    lappend arrivals [get_property [get_pins u_partition_$index/core_clk] arrival_max_rise]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / 8.0}]
   set top [mean_clock_arrival core_clk slow]
@@ -60,40 +214,58 @@ proc partition_lead {insertion} {
   return [expr {$mean + $insertion - $top}]
 }
 
-# Balance the top registers against the partitions' own insertion delay. Delay buffers go on the
-# register nets below the column taps when the partitions are late, and on the taps' partition pins
-# when the top is late.
+# Balance the top registers against the partitions' own insertion delay. Delay buffers go ahead of the
+# register tree's root when the partitions are late, and on the taps' partition pins when the top is late.
 set insertion [partition_insertion]
 puts "post_cts: partition insertion delay $insertion ps from $::env(PARTITION_SLOW_LIB)"
 set delay_master $::env(TOP_CLOCK_DELAY_BUFFER)
 set step 0.0
 set lead [partition_lead $insertion]
+set added 0
 for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS) && abs($lead) > $::env(TOP_CLOCK_BALANCE_PS)} {incr round} {
   # Size the round from the delay that one buffer added in the last one
   set count [expr {$step > 0 ? max(1, min(40, round(abs($lead) / $step))) : 1}]
-  for {set column 0} {$column < 4} {incr column} {
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      if {$lead > 0} {
-        insert_buffer -buffer_cell $delay_master -net clk_registers_${column}_net \
-          -buffer_name clk_delay_${column}_${round}_$buffer
-      } else {
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    if {$lead > 0} {
+      insert_buffer -buffer_cell $delay_master -net [$root_net getName] -load_pins $register_roots \
+        -buffer_name clk_register_delay_$added
+      set root_pin [lindex $register_roots 0]
+      set load [$block findITerm [string map {\\ {}} $root_pin]]
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set register_roots [list "[[$iterm getInst] getName]/A"]
+        }
+      }
+    } else {
+      for {set column 0} {$column < 4} {incr column} {
         set tap [[[$block findInst u_partition_$column] findITerm core_clk] getNet]
         insert_buffer -buffer_cell $delay_master -net [$tap getName] \
           -load_pins [list u_partition_$column/core_clk u_partition_[expr {$column + 4}]/core_clk] \
-          -buffer_name clk_partition_delay_${column}_${round}_$buffer
+          -buffer_name clk_partition_delay_${column}_$added
       }
     }
+    incr added
   }
   estimate_parasitics -placement
   set before $lead
   set lead [partition_lead $insertion]
   set step [expr {abs($before - $lead) / $count}]
-  puts [format "post_cts: round %d, %d buffers a column, %.1f ps each" $round $count $step]
+  puts [format "post_cts: round %d, %d buffers, %.1f ps each" $round $count $step]
 }
-puts [format "post_cts: partitions lead the top registers by %.1f ps after %d rounds" [partition_lead $insertion] $round]
+puts [format "post_cts: partitions lead the top registers by %.1f ps after %d rounds" $lead $round]
 
-# Repair setup and hold at both corners, the budgets now counting from the balanced tree
-read_top_constraints
+# Read the committed constraints again, so that port budgets count from the balanced tree
+read_sdc $::env(TOP_FUNC_SDC)
+
+# Free scan_en again, so that the shift paths through SI get hold repair
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew and long wires, then setup and hold at both corners. Wires longer than 150 um get
+# repeaters, since the scan chains run up to 810 um along the spine from their east-edge ports.
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper
 } else {
@@ -109,6 +281,5 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source flow/common/slack.tcl
+report_corner_slack post_cts
