@@ -77,8 +77,9 @@ in the interface specification, section Resets.
 ============== ========================================== =================================
 Reset          Clears                                     Minimum length
 ============== ========================================== =================================
-``core_rst_n`` The core logic of the top and of all eight 32 ns (29 cycles of ``core_clk``)
-               partitions, except the readback stages
+``core_rst_n`` The core control logic of the top and of   32 ns (29 cycles of ``core_clk``)
+               all eight partitions, not the readback
+               stages or the data behind a valid flag
 ``rxN_rst_n``  The receive side of partition ``N``        32 ns (8 cycles of ``rxN_clk``)
 ============== ========================================== =================================
 

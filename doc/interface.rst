@@ -667,9 +667,11 @@ Reset           What it does alone
                 stops the merge. Beats on the lanes are ignored until it ends.
                 Configuration, trigger state and capture are kept, and a packet in
                 flight ends truncated. Event records 1 and 2 follow for locked lanes.
-``core_rst_n``  Clears every core register except the readback stages, and clears the
-                receive FIFO on both sides. Trace in the banks is lost, and rows not yet
-                drained are not reported again.
+``core_rst_n``  Clears every core control register (valid and ready flags, states,
+                counters, configuration and pointers) and the receive FIFO on both sides.
+                The readback stages and the data registers behind a valid flag are not
+                cleared. Trace in the banks is lost, and rows not yet drained are not
+                reported again.
 =============== ========================================================================
 
 Each reset must stay low for at least 32 ns, which is 8 cycles of
@@ -678,7 +680,9 @@ both domains and the FIFO's pointer synchronizers.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cfg_ready`` and ``trace_valid`` are forced to 0 by the asserted reset
-itself. A beat on the receive lanes is taken only when neither reset of its
+itself. A data output (``trace_data``, ``trace_source``, ``drain_data``,
+``rb_out``) is undefined while its valid is 0, and it can hold unknown
+values after a reset until its first transfer. A beat on the receive lanes is taken only when neither reset of its
 partition is asserted or being released. A ``drain_req`` that arrives
 during a core reset is ignored.
 
