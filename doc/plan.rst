@@ -111,6 +111,41 @@ port delays count from the mean clock arrival at the registers
 written reason, and a multicycle or false path within one clock has a proof
 or a testbench assertion behind it.
 
+Clock trees
+-----------
+
+In the partition, ``core_clk`` enters at the south edge and the tree
+builder clocks every register and clock gate from that pin, with clusters
+of at most 16 sinks within 35 um and BUFx12 buffers. The SRAM clock pins
+are taken off the net before the tree is built and hung on the nearest
+register leaf afterwards, so the banks are clocked with their registers.
+``rx_clk`` enters at the north edge and gets its own tree.
+
+At the top, the tree builder clocks the top's registers and clock gates from
+the east-edge port. A clock gate whose registers come out more than 12 ps
+later than the free registers has its clock pin moved up the tree. The
+partitions hang on a trunk of BUFx12f buffers that runs from the port along
+the spine to its centre, where an H-tree of equal branches reaches one tap
+per column, and each tap drives the two partitions of its column. Delay
+buffers then bring the partitions' registers (the clock pin's arrival plus
+the insertion delay in the partition's slow view) and the top's registers
+to the same mean arrival, within 12 ps.
+
+Both are judged at the slow corner on the final layout by
+``scripts/check_layout.tcl``, over the registers of each level.
+
+========= ==================================== =================
+Level     Register skew                        Latest arrival
+========= ==================================== =================
+Partition 111 ps (10% of the period)           350 ps
+Top       150 ps                               900 ps
+========= ==================================== =================
+
+The partition's limits keep its internal skew inside the hold repair's
+reach and its insertion delay, which every top path to or from a partition
+carries, small. The top's registers sit on the partitions' latency of
+about 815 ps, and across the 900 um spine their skew is allowed 150 ps.
+
 Resets
 ------
 

@@ -68,41 +68,8 @@ foreach {left right} $edges name $gap_names {
 }
 
 # Check the pin sides
-proc side {bterm} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box yMin] == [$die yMin]} { return south }
-  if {[$box xMin] == [$die xMin]} { return west }
-  if {[$box xMax] == [$die xMax]} { return east }
-  return inside
-}
-set side_errors 0
-set pin_count 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  incr pin_count
-  if {[string match rx_* $name]} {
-    set expected north
-  } elseif {[string match rb_in* $name]} {
-    set expected west
-  } elseif {[string match rb_out* $name]} {
-    set expected east
-  } else {
-    set expected south
-  }
-  if {![llength [$bterm getBPins]]} {
-    puts "check_floorplan: pin $name is not placed"
-    incr side_errors
-  } elseif {[side $bterm] ne $expected} {
-    puts "check_floorplan: pin $name on the [side $bterm] edge, expected $expected"
-    incr side_errors
-  }
-}
+source [file join [file dirname [info script]] pin_sides.tcl]
+lassign [partition_pin_sides check_floorplan] pin_count side_errors
 check [expr {$side_errors == 0}] "$pin_count signal pins on their edges"
 
 # Check the routing layers of the flow's settings
