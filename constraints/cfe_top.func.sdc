@@ -92,8 +92,10 @@ for {set n 0} {$n < 8} {incr n} {
 
 # Core reset, tied to core_clk with no budget, since the bound below times it
 set_input_delay {*}$core 0 [get_ports core_rst_n]
-# The core reset asserts asynchronously into the reset synchronizers and onto the ready outputs, within one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+# The core reset asserts asynchronously into the reset synchronizers and onto the ready outputs within 4 ns.
+# Its input delay counts from the tree's mean arrival, about 815 ps here, which leaves one core period too
+# little for the 800 um to the far partitions. 4 ns still leaves 25 of the 29 cycles of a minimum reset.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n]
 # Its release is timed by the synchronizers, so the raw pin needs no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 
