@@ -9,6 +9,10 @@ records in four SRAM banks. The top drains all banks into one 256-bit trace
 stream. This document gives everything that you can see at the ports and
 registers of both levels, fully enough to verify the design from it.
 
+The RTL is frozen at commit ``c9df993``, and this document describes that
+RTL. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 All multi-byte fields are little-endian. Byte 0 of a 32-bit word is bits
 [7:0]. Byte 0 of a lane symbol group is the first symbol in time. All core
 logic runs on ``core_clk``. Only the write side of the receive FIFO runs on
