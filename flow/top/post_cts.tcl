@@ -94,7 +94,10 @@ proc register_clocks {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       } elseif {[string match *DF* $master]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
       }
@@ -113,9 +116,10 @@ proc mean_arrival {pins} {
 }
 
 # Balance the clock gates against the free registers
-# The tree builder builds each gated net's tree on its own, below a gate that it clocks as a leaf, so
-# gated registers come a gate and a subtree later than the free ones, which broke hold on paths from free
-# registers to gated ones. A late gate's clock pin moves up the tree one buffer at a time.
+# The tree builder clocks the gates from a shallow tree of their own and the free registers from a
+# deeper one, so gated registers came up to 190 ps earlier than free ones at the fast corner, which broke
+# hold on paths from gated registers to free ones. An early gate gets delay buffers ahead of its clock
+# pin, and a late gate's clock pin moves up the tree one buffer at a time.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -123,6 +127,7 @@ foreach inst [$block getInsts] {
   }
 }
 set gated {}
+set gates [lmap gate $gates { expr {[[$gate findITerm GCLK] getNet] eq "NULL" ? [continue] : $gate} }]
 foreach gate $gates {
   foreach pin [register_clocks [[$gate findITerm GCLK] getNet]] {
     dict set gated $pin 1
@@ -141,8 +146,10 @@ foreach inst [$block getInsts] {
 set gated_pins [dict keys $gated]
 puts "post_cts: [llength $gates] clock gates over [llength $gated_pins] registers, [llength $free_pins] free registers"
 for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS)} {incr round} {
+  # Measure every gate first, since each edit below retimes the design
   set free [mean_arrival $free_pins]
-  set moved 0
+  set early {}
+  set late {}
   set worst 0.0
   foreach gate $gates {
     set pins [register_clocks [[$gate findITerm GCLK] getNet]]
@@ -150,10 +157,21 @@ for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS)} {incr round} {
       continue
     }
     set lag [expr {[mean_arrival $pins] - $free}]
-    set worst [expr {max($worst, $lag)}]
-    if {$lag < $::env(TOP_CLOCK_BALANCE_PS)} {
-      continue
+    set worst [expr {max($worst, abs($lag))}]
+    if {$lag <= -$::env(TOP_CLOCK_BALANCE_PS)} {
+      lappend early [list $gate $lag]
+    } elseif {$lag >= $::env(TOP_CLOCK_BALANCE_PS)} {
+      lappend late $gate
     }
+  }
+  puts [format "post_cts: gates round %d, free registers %.1f ps, farthest gate %.1f ps off, %d early, %d late" \
+    $round $free $worst [llength $early] [llength $late]]
+  if {![llength $early] && ![llength $late]} {
+    break
+  }
+
+  # Move each late gate's clock pin up to the net ahead of its buffer
+  foreach gate $late {
     set clock [$gate findITerm CLK]
     set driver "NULL"
     foreach iterm [[$clock getNet] getITerms] {
@@ -170,12 +188,18 @@ for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
     $clock disconnect
     $clock connect $parent
-    incr moved
   }
-  puts [format "post_cts: gates round %d, free registers %.1f ps, latest gate %.1f ps behind, %d gates moved up" \
-    $round $free $worst $moved]
-  if {!$moved} {
-    break
+  estimate_parasitics -placement
+
+  # Put delay buffers ahead of each early gate
+  foreach entry $early {
+    lassign $entry gate lag
+    set count [expr {max(1, min(8, round(-$lag / $::env(TOP_CLOCK_DELAY_PS))))}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set clock [$gate findITerm CLK]
+      insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_BUFFER) -net [[$clock getNet] getName] \
+        -load_pins [list "[$gate getName]/CLK"] -buffer_name clk_gate_delay_${round}_$buffer
+    }
   }
   estimate_parasitics -placement
 }
@@ -266,8 +290,11 @@ estimate_parasitics -placement
 # Repair slew and long wires, then setup and hold at both corners. Wires longer than 150 um get
 # repeaters, since the scan chains run up to 810 um along the spine from their east-edge ports.
 repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+write_db $::env(RESULTS_DIR)/4_0_balanced.odb
+
+# Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances
 if {$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -max_buffer_percent 100
 } else {
   repair_timing -setup -setup_margin 0 -verbose
 }
