@@ -1606,6 +1606,12 @@ module cfe_partition_tb;
     req_in_reset = 0;
     no_overflow_expected = 0;
     $display("bench: run %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
+
+    // Start with the resets released, so that the power-up reset asserts them with an edge. Gate models of
+    // flops with an asynchronous clear react to that edge only.
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    #0.1;
     run_selected();
   end
 

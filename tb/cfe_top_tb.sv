@@ -2058,11 +2058,17 @@ module cfe_top_tb;
     last_source = -1;
     check_promptness = 0;
     own_from_pulses = 0;
+    // Start with the resets released, so that the power-up reset asserts them with an edge. Gate models of
+    // flops with an asynchronous clear react to that edge only.
+    core_rst_n = 1;
     for (int n = 0; n < PARTS; n++) begin
       rx_valid[n] = 0;
-      rx_rst_n[n] = 0;
+      rx_rst_n[n] = 1;
     end
-    #(0.0);
+    #(0.1);
+    core_rst_n = 0;
+    for (int n = 0; n < PARTS; n++)
+      rx_rst_n[n] = 0;
     $display("top: test %s, core clock %0.3f ns", test, period_ns);
     case (test)
       "workload": run_workload();
