@@ -8,16 +8,19 @@ JOBS ?= 8
 OUT = build/signoff
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/views.mk
 
 .PHONY: test function function-partition function-top early early-partition early-top \
-	check-floorplan check-floorplan-bad signoff views clean
+	check-floorplan check-floorplan-bad four-state four-state-bad scan-flush scan-flush-bad bump-sources bump-sources-check \
+	flat-timing flat-timing-bad ir-per-instance signoff signoff-partition signoff-top signoff-scripts clean
 
 # Checks of every landing
-test: function early check-floorplan check-floorplan-bad
+test: function early check-floorplan check-floorplan-bad four-state four-state-bad
 
 function: function-partition function-top
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-partition:
 	$(SIGNOFF) run signoff/cfe_partition.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(OUT)/function_cfe_partition
@@ -59,10 +62,63 @@ check-floorplan-bad: partition-place
 	grep -q "pin rx_valid on the south edge" $(PARTITION_BUILD)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the damaged floorplan, as it must"
 
-# Full sign-off from a clean checkout
+# Four-state reset check of the top's RTL, and its failure on a copy without one register's reset
+four-state:
+	scripts/four_state.sh --work build/four_state
+
+four-state-bad:
+	scripts/four_state.sh --bad --work build/four_state_bad
+
+# Scan flush through every chain of both final netlists, and its failure on damaged chains
+scan-flush:
+	scripts/scan_flush.sh --work build/scan_flush/partition partition \
+		$(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/scan_chains.txt
+	scripts/scan_flush.sh --work build/scan_flush/top top $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt \
+		$(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/scan_chains.txt
+
+scan-flush-bad:
+	mkdir -p build/scan_flush/bad
+	python3 tests/cases/bad_scan_chains.py $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/scan_chains.txt \
+		build/scan_flush/bad/6_final.v
+	scripts/scan_flush.sh --expect-fail 2,5,9 --work build/scan_flush/bad partition build/scan_flush/bad/6_final.v \
+		$(PARTITION_RESULTS)/scan_chains.txt
+
+# The bump sources in the top's sign-off configuration must match its grid
+bump-sources:
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/cfe_top/results/2_4_floorplan_pdn.odb --toml signoff/cfe_top.toml
+
+bump-sources-check:
+	mkdir -p build
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/cfe_top/results/2_4_floorplan_pdn.odb > build/bump_sources.txt
+	sed -n '/^# BEGIN bump sources/,/^# END bump sources/p' signoff/cfe_top.toml | diff -q - build/bump_sources.txt
+	@echo "bump-sources-check: the committed bump sources match the top's grid"
+
+# Drop at each instance's pins, from the top's and the partition's sign-off runs, at the typical corner
+ir-per-instance:
+	python3 scripts/ir_per_instance.py $(OUT)/cfe_top/ir $(OUT)/cfe_partition --supply 0.70 \
+		--json $(OUT)/ir_per_instance.json
+
+# Full sign-off from a clean checkout: both levels to GDS, the command at each level, then the
+# project's own checks. Every step runs, and the target fails at the end if any of them failed.
 signoff:
-	$(SIGNOFF) run signoff/cfe_partition.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS)
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-views
+	$(MAKE) --no-print-directory top-final
+	status=0; \
+	for step in signoff-partition signoff-top signoff-scripts; do \
+		$(MAKE) --no-print-directory -k $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-partition:
+	$(SIGNOFF) run signoff/cfe_partition.toml -j $(JOBS) --out $(OUT)/cfe_partition
+
+signoff-top:
+	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS) --out $(OUT)/cfe_top
+
+signoff-scripts: bump-sources-check flat-timing flat-timing-bad ir-per-instance check-partition-layout check-top-layout \
+	check-layout-bad scan-flush scan-flush-bad four-state four-state-bad
 
 clean:
-	rm -rf build/cfe_partition build/cfe_top build/signoff
+	rm -rf build/cfe_partition build/cfe_top build/signoff build/views build/four_state build/four_state_bad \
+		build/scan_flush build/flat_timing

@@ -1,0 +1,40 @@
+# Hand-off views
+
+VIEWS_DIR = $(abspath $(FLOW_BUILD)/views)
+
+# Source and view name of each file, per level. The top needs no LEF or Liberty of its own.
+PARTITION_HANDOFF = \
+	$(PARTITION_RESULTS)/6_final.gds:cfe_partition.gds \
+	$(foreach view,$(PARTITION_VIEWS),$(view):$(notdir $(view))) \
+	$(PARTITION_RESULTS)/6_final.v:cfe_partition.v \
+	$(PARTITION_RESULTS)/6_final.spef:cfe_partition.spef \
+	constraints/cfe_partition.func.sdc:cfe_partition.func.sdc \
+	constraints/cfe_partition.shift.sdc:cfe_partition.shift.sdc
+
+TOP_HANDOFF = \
+	$(TOP_RESULTS)/6_final.gds:cfe_top.gds \
+	$(TOP_RESULTS)/6_final.v:cfe_top.v \
+	$(TOP_RESULTS)/6_final.spef:cfe_top.spef \
+	constraints/cfe_top.func.sdc:cfe_top.func.sdc \
+	constraints/cfe_top.shift.sdc:cfe_top.shift.sdc
+
+handoff_sources = $(foreach entry,$(1),$(firstword $(subst :, ,$(entry))))
+
+# Copy one level's views, as copy_views,LEVEL,ENTRIES
+define copy_views
+	mkdir -p $(VIEWS_DIR)/$(1)
+	$(foreach entry,$(2),cp $(subst :, $(VIEWS_DIR)/$(1)/,$(entry)) &&) true
+endef
+
+# Build both levels if needed, collect the views, and stop before copying if any is missing or empty
+views: partition-views top-final
+	@missing=0; \
+	for file in $(call handoff_sources,$(PARTITION_HANDOFF) $(TOP_HANDOFF)); do \
+		if [ ! -s $$file ]; then echo "views: missing $$file"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then echo "views: FAIL, nothing copied"; exit 1; fi
+	rm -rf $(VIEWS_DIR)
+	$(call copy_views,cfe_partition,$(PARTITION_HANDOFF))
+	$(call copy_views,cfe_top,$(TOP_HANDOFF))
+	@ls -l $(VIEWS_DIR)/cfe_partition $(VIEWS_DIR)/cfe_top
+	@echo "views: $(words $(PARTITION_HANDOFF) $(TOP_HANDOFF)) files in $(VIEWS_DIR)"
