@@ -19,6 +19,11 @@ R4   Top, placed partition  Detailed     23,031 own       +124.1    0        +41
      abstract               placement
 R5   Partition, MATCHERS 6  Routed, GDS  60,306           +3.4      0        +4.4 (FF) 0        0     8,774 cells,
                                                                                                       2,809 SRAM
+R6   Partition, wide M6     Routed, GDS  60,469           +2.4      0        +11.2 FF  0        0     8,781 cells,
+     pins, tight clusters                                                                             2,809 SRAM
+T2   Top, port strips,      Global route about 47,400 own -41.3     \-       +15.0     0        \-    \-
+     R5 views
+T3   Top, R6 views          Global route 48,962 own       -12.7     \-       +15.0     0        \-    \-
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 The records are:
@@ -28,3 +33,6 @@ The records are:
 - ``benches.rst``: bench results, faults found, planted faults
 - ``partition_route.rst``: R5, the first routed partition and its sign-off run
 - ``top_clock_tree_trial.rst`` and ``trial_top_grid.rst``: the top's scan, clock tree and trial grid
+- ``partition_r6.rst``: R6, the partition with wide M6 pins, and its recorded sign-off run
+- ``top_strips_trial.rst``: T2, the top with port-buffer strips and the new clock tree
+- ``top_final.rst``: T3, the top with the views of R6, to GDS and sign-off
