@@ -83,6 +83,14 @@ scan-flush-bad:
 	scripts/scan_flush.sh --expect-fail 2,5,9 --work build/scan_flush/bad partition build/scan_flush/bad/6_final.v \
 		$(PARTITION_RESULTS)/scan_chains.txt
 
+# Flat timing of both final netlists with each copy's parasitics, every mode and corner, and its failure
+# on a case with one slowed cell
+flat-timing:
+	scripts/flat_timing.sh FLAT_OUT=build/flat_timing
+
+flat-timing-bad:
+	scripts/flat_timing.sh bad FLAT_OUT=build/flat_timing_bad
+
 # The bump sources in the top's sign-off configuration must match its grid
 bump-sources:
 	python3 scripts/bump_sources.py $(FLOW_BUILD)/cfe_top/results/2_4_floorplan_pdn.odb --toml signoff/cfe_top.toml
