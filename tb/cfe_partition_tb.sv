@@ -81,7 +81,7 @@ module cfe_partition_tb;
   // Bench state
 
   string        test_name;
-  real          period_ns;
+  real          period_ns = 1.111;
   int           seed;
   int           errors;
   lane_tx       tx;
