@@ -10,29 +10,27 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 ![Routed partition, M2 to M6 (R5, from `make partition-image`, scaled to 900 px)](doc/images/partition.png)
 
-The design is **not signed off**. The partition is routed to GDS at full size
-(run R5), and its sign-off run fails only clock-pin slew (61.9 ps against 60 ps),
-signal slew on 26 pins and buffers at 9 scan outputs. The top has been placed and
-taken through a trial clock tree, and its trial global route overflowed. The
-trial top grid misses the top's share of the IR limit. The table below says what has
-been measured so far.
+The design is **not signed off**. Both levels are routed to GDS: the partition
+in run R6 and the top with all eight partitions in run T3, each with a complete
+`signoff run`. Both verdicts are SIGNOFF FAIL, and every failing item stands in
+`signoff/pending` with its figure (see [runs/](runs/README.rst)).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition routed: setup +3.4 ps (SS), hold +4.4 ps (FF); top: placed only | R5 |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +2.4 ps, hold +11.2 ps; top: setup -27.8 ps, hold -8.9 ps | R6, T3 |
 | Receive accepted at full Gen 2x2 rate | 100% | 100.000% at both levels (`test=workload`) | benches |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | benches |
 | SLVT share | at most 35% of cells | 3.9% partition, 4.2% top (placed) | R3, R4 |
 | Partition outline | 2:1, 52% utilization | 220.32 x 110.16 um, 51.08% | R5 |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` | CI |
-| Scan chains | one domain each, under 1,000 flops | 11 core chains of 900 or 901 flops, 1 receive chain of 747 | CI |
+| Scan chains | one domain each, under 1,000 flops | 11 core chains of 901 or 902 flops, 1 receive chain of 747; scan flush passed 12 of 12 on R6 | CI, R6 |
 | Top channels | at most 12 um | 10.8 um | R4 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 54,990 synthesized and 60,306 placed cells a partition at 6 matchers; about 24,000 of the top's own | R2, R5, R4 |
-| Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.59% at peak (estimate); trial top grid 2.80% worst instance at estimated peak, over the top's 1.6% share | R5, trial top grid |
-| Power of one partition | report | 44.0 mW on the drain-busy window, 18.4 mW of it SRAM (estimate) | R5 |
-| Sign-off | SIGNOFF PASS at both levels | partition: FAIL on clocks and electrical; top: not run | R5 |
+| Static IR at 1.25 x peak | at most 3% per rail (0.8% partition, 1.6% top at peak) | partition 0.43% at peak; top 1.6041% (VDD) at peak, over its 1.6% share; SRAM power is an estimate | R6, T3 |
+| Power | report | partition 43.3 mW (18.4 mW SRAM, estimate); top with eight partitions 366.0 mW | R6, T3 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (clock slew, port skew, one slew pin, gate-level runs); top FAIL (see pending) | R6, T3 |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
 
