@@ -110,7 +110,8 @@ foreach command $commands {
   }
 }
 
-# Count unannotated drivers, leaving out outputs that drive no net (the tree's dummy loads)
+# Count unannotated drivers, leaving out outputs with no load, such as the tree's dummy loads, which have
+# no wire to extract
 report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
 set channel [open $prefix.annotation.rpt]
 set lines [split [read $channel] \n]
@@ -121,7 +122,8 @@ foreach line $lines {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin ne "" && ($net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 1)} {
     incr floating
   } else {
     lappend unannotated $name
@@ -134,7 +136,7 @@ if {[llength $unannotated]} {
   fail "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0] (see $prefix.annotation.rpt)"
 }
 puts "flat_timing: $scene parasitics read, [llength $unannotated] drivers unannotated,\
-  $floating outputs without a net left out ([elapsed])"
+  $floating outputs without a load left out ([elapsed])"
 
 # Read the top's constraints after the tree, so that port budgets count from the propagated clocks
 set ::clock_tree_built 1
@@ -151,6 +153,7 @@ if {[array exists ::clock_arrival::chosen]} {
 puts "flat_timing: $scene top constraints read ([elapsed])"
 
 # Sort out the partition's own exceptions and derates. Its port constraints are the top's.
+set early_failures [llength $failures]
 proc sdc_commands {file} {
   set channel [open $file]
   set text [read $channel]
@@ -236,7 +239,7 @@ foreach instance $partitions {
 }
 puts "flat_timing: $scene [llength $local_commands] commands of the partition's constraints applied in each copy\
   ([elapsed])"
-if {[llength $failures]} { finish "not timed" }
+if {[llength $failures] > $early_failures} { finish "not timed" }
 
 # Release clock gates whose test enable is held at 1, as in shift. OpenSTA passes no clock edge through
 # such a gate and would leave its registers unconstrained. Held at 0 instead, the gate still passes the
