@@ -206,7 +206,10 @@ Scan          ``scan_en``, ``scan_in`` / ``scan_out``   ``core_clk``    40%     
 
 The last column is the period less the setup uncertainty and the budget,
 which the partition keeps between its pin and its pin register. The scan
-budgets apply in ``shift`` and are 40% of the 10 ns period.
+budgets apply in ``shift`` and are 40% of the 10 ns period. In ``func``,
+``scan_en`` is held at 0, so the top's ``scan_in`` reaches no register and
+``scan_out`` carries no data: those ports have no external delay there, and
+the top's sign-off configuration states that budget.
 
 - The receive lanes come straight from the top's edge pins, with the top's
   1.8 ns budget, over at most about 30 um of wire to the partition's north
@@ -405,8 +408,11 @@ synchronizer.
 
 The top has 106 chains on ``scan_in[105:0]``. Every partition chain is a
 top chain of its own, so that each stays under 1,000 flops, and each
-partition's receive chain keeps its own receive clock. The top's own flops
-form ten chains. The integration notes give the port of each chain.
+partition's receive chain keeps its own receive clock. The top's RTL wires
+partition ``N``'s chains to ``scan_in[12N+11:12N]`` and
+``scan_out[12N+11:12N]``. The top's own flops form ten chains on
+``scan_in[105:96]``, stitched after placement. The integration notes give
+the port of each chain.
 
 Global trigger
 --------------

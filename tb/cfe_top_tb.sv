@@ -168,8 +168,8 @@ module cfe_top_tb;
   logic         rb1_out_valid;
   logic         xtrig_out;
   logic         scan_en;
-  logic [43:0]  scan_in;
-  logic [43:0]  scan_out;
+  logic [105:0] scan_in;
+  logic [105:0] scan_out;
 
   cfe_top dut (
     .core_clk      (core_clk),
