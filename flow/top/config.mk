@@ -80,9 +80,13 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_PS = 20
 export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
-export SLEW_MARGIN = 20
+export TOP_LEAF_SPAN = 35
+# Run T3 missed setup by 27.8 ps on trace_ready and hold by 8.9 ps (slow) and 7.1 ps (fast) at sign-off,
+# with margins of 10 and 15 ps, and 27 pins broke the 320 ps slew limit on the routed wires at a slew
+# margin of 20%. The margins below cover those differences.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 22
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
 

@@ -75,6 +75,12 @@ foreach {half half_x first} [list west $west_x 0 east $east_x 2] {
 }
 puts "post_cts: H-tree from the port to the partitions' clock pins"
 
+# Split the register tree's long leaves
+# The tree builder left leaves of up to 17 registers spread over 245 um of the spine and channels, whose
+# clock pins read up to 200 ps of slew at the typical corner in run T3.
+source flow/common/split_leaves.tcl
+split_leaves $::env(TOP_LEAF_SPAN)
+
 # Time the built tree, with the constraints the flow carried from placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
