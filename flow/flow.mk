@@ -83,12 +83,25 @@ partition-route: partition-grt
 
 partition-eco: $(PARTITION_RESULTS)/5_route.odb
 
-# The full round (ECO_REPAIR=1) runs the detailed router over the whole block again. ECO_REPAIR=vt only
-# swaps threshold voltages, which keeps every wire, and 0 only reports.
-ECO_REPAIR ?= vt
-ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef ECO_SLEW_MARGIN=20
+# Two rounds, each on freshly extracted wires. The first makes the clock edits of
+# flow/partition/eco_clock.tcl and routes the nets that they touch. The second repairs slew and slack on
+# the result: the full round (ECO_REPAIR=1) runs the detailed router over the whole block again,
+# ECO_REPAIR=vt only swaps threshold voltages, which keeps every wire, and 0 only reports.
+ECO_REPAIR ?= 1
+ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=flow/partition/eco_clock.tcl ECO_CLOCK_SLEW_PS=50 \
+	ECO_PORT_LATE_PS=35 ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_clock.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_clock
+ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=5_4_clock.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_MARKERS=5_4_clock_drc.rpt
 
-$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+$(PARTITION_RESULTS)/5_4_clock.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl \
+		flow/partition/eco_clock.tcl flow/common/split_leaves.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(ECO_CLOCK_VARS)
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_clock $(ECO_CLOCK_VARS) \
+		ECO_TARGET=$@
+	test -f $@
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_4_clock.odb flow/common/eco.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(ECO_VARS)
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS) \
 		ECO_TARGET=$@

@@ -24,7 +24,14 @@ foreach corner $::env(CORNERS) {
 
 # Count the router's markers
 set markers 0
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# ECO_MARKERS names the last router report, ECO_STEM this round's own
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set report $::env(REPORTS_DIR)/[eco_setting ECO_MARKERS 5_route_drc.rpt]
 if {[file exists $report]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $report]]]
 }
@@ -87,20 +94,29 @@ if {$::env(ECO_REPAIR) eq "vt"} {
   exit
 }
 
-# Buffer the output ports that the scan chains drive directly
 source flow/common/port_buffers.tcl
 remove_fillers
 global_route -start_incremental
-set changes [buffer_output_ports BUFx2_ASAP7_75t_L]
+set edit_nets {}
+if {$::env(ECO_REPAIR) eq "edit"} {
+  # Make the level's own edits (ECO_EDIT_TCL) and no repair. A later round times them on new extracted
+  # wires and repairs what they broke.
+  source $::env(ECO_EDIT_TCL)
+  set edit_nets $::eco_edit_nets
+  set changes $::eco_edit_count
+} else {
+  # Buffer the output ports that the scan chains drive directly
+  set changes [buffer_output_ports BUFx2_ASAP7_75t_L]
 
-# Mend slew and capacitance on the extracted wires, then the slack that is left
-if {$slews || $caps} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-  incr changes
-}
-if {$violations} {
-  repair_timing_helper
-  incr changes
+  # Mend slew and capacitance on the extracted wires, then the slack that is left
+  if {$slews || $caps} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+    incr changes
+  }
+  if {$violations} {
+    repair_timing_helper
+    incr changes
+  }
 }
 
 # Nothing to mend, so the routed database passes on as it is
@@ -112,9 +128,11 @@ if {!$changes && !$markers} {
   exit
 }
 
-# Legalize the new and resized cells only
+# Legalize the new, resized and moved cells only
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && \
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -143,6 +161,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $edit_nets {
+  if {![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -153,7 +176,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the changed nets and clear the markers, then fill again
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
