@@ -13,7 +13,7 @@ include flow/views.mk
 
 .PHONY: test function function-partition function-top early early-partition early-top \
 	check-floorplan check-floorplan-bad four-state four-state-bad scan-flush scan-flush-bad bump-sources bump-sources-check \
-	flat-timing flat-timing-bad ir-per-instance signoff signoff-partition signoff-top signoff-scripts clean
+	flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad signoff signoff-partition signoff-top signoff-scripts clean
 
 # Checks of every landing
 test: function early check-floorplan check-floorplan-bad four-state four-state-bad
@@ -106,6 +106,19 @@ ir-per-instance:
 	python3 scripts/ir_per_instance.py $(OUT)/cfe_top/ir $(OUT)/cfe_partition --supply 0.70 \
 		--json $(OUT)/ir_per_instance.json
 
+# The per-instance check must fail on a partition pin 40 mV low and on a missing partition
+ir-per-instance-bad:
+	python3 tests/cases/bad_ir_voltages.py $(OUT)/cfe_top/ir $(OUT)/ir_bad
+	@for case in low missing; do \
+		if python3 scripts/ir_per_instance.py $(OUT)/ir_bad/$$case $(OUT)/cfe_partition --supply 0.70 \
+			> $(OUT)/ir_bad/$$case.log 2>&1; then \
+			echo "ir-per-instance-bad: case $$case passed, but the check must fail on it"; exit 1; fi; \
+		cat $(OUT)/ir_bad/$$case.log; \
+	done
+	grep -q "FAIL 1 instance rails over" $(OUT)/ir_bad/low.log
+	grep -q "has no row for u_partition_2" $(OUT)/ir_bad/missing.log
+	@echo "ir-per-instance-bad: the check failed on both damaged copies, as it must"
+
 # Full sign-off from a clean checkout: both levels to GDS, the command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.
 signoff:
@@ -124,7 +137,7 @@ signoff-partition:
 signoff-top:
 	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS) --out $(OUT)/cfe_top
 
-signoff-scripts: bump-sources-check flat-timing flat-timing-bad ir-per-instance check-partition-layout check-top-layout \
+signoff-scripts: bump-sources-check flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad check-partition-layout check-top-layout \
 	check-layout-bad scan-flush scan-flush-bad four-state four-state-bad
 
 clean:
