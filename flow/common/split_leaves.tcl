@@ -32,8 +32,9 @@ proc leaf_split_sinks {sinks span_max} {
 }
 
 # The sinks {iterm x y} of a leaf: a net driven by a buffer whose loads are all register or clock-gate clock
-# pins. Returns an empty list for any other net.
-proc leaf_sinks {net} {
+# pins, or any loads when any is 1 (an SRAM or an inverter on a leaf). Returns an empty list for any other
+# net.
+proc leaf_sinks {net {any 0}} {
   set driver "NULL"
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -41,8 +42,8 @@ proc leaf_sinks {net} {
       set driver $iterm
       continue
     }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![string match *DF* $master] && ![string match ICG* $master]} {
+    set master [[$iterm getInst] getMaster]
+    if {![string match *DF* [$master getName]] && ![string match ICG* [$master getName]] && !$any} {
       return {}
     }
     lappend sinks [list $iterm {*}[leaf_sink_point $iterm]]
@@ -55,9 +56,9 @@ proc leaf_sinks {net} {
 }
 
 # Split one leaf into parts of at most span_max database units. Returns the nets of the added buffers.
-proc split_leaf {net span_max} {
+proc split_leaf {net span_max {any 0}} {
   set block [ord::get_db_block]
-  set sinks [leaf_sinks $net]
+  set sinks [leaf_sinks $net $any]
   if {[llength $sinks] < 2} {
     return {}
   }

@@ -15,8 +15,8 @@ set ::eco_edit_nets {}
 set ::eco_edit_count 0
 
 proc eco_iterm {pin} {
-  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} [get_full_name $pin]]]
-  if {$iterm eq "NULL"} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
     error "eco_clock: no pin [get_full_name $pin] in the database"
   }
   return $iterm
@@ -31,7 +31,8 @@ proc eco_driver {net} {
   return "NULL"
 }
 
-# Split each leaf with a clock pin over ECO_CLOCK_SLEW_PS at either corner into parts of half its span
+# Split each leaf with a clock pin over ECO_CLOCK_SLEW_PS at either corner into parts of half its span. An
+# SRAM clock pin on the leaf goes with its part.
 set slow_leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -41,13 +42,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 dict for {name net} $slow_leaves {
-  set sinks [leaf_sinks $net]
+  set sinks [leaf_sinks $net 1]
   if {[llength $sinks] < 2} {
     puts "eco_clock: $name has a slow clock pin but is not a buffered register leaf, left as it is"
     continue
   }
   lassign [leaf_sink_span $sinks] width height
-  set added [split_leaf $net [expr {max(1, ($width + $height) / 2)}]]
+  set added [split_leaf $net [expr {max(1, ($width + $height) / 2)}] 1]
   puts [format "eco_clock: %s, %d sinks over %.1f um, split into %d" $name [llength $sinks] \
     [expr {double($width + $height) / $dbu}] [expr {[llength $added] + 1}]]
   lappend ::eco_edit_nets $net [[[eco_driver $net] findITerm A] getNet] {*}$added
@@ -60,7 +61,14 @@ set registers [dict create]
 foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
   dict set registers [get_full_name $cell] 1
 }
-foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] {
+# The inputs with a budget: not the clocks, resets or scan enable, which reach every register of a domain
+set budget_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en core_rst_n rx_rst_n}} {
+    lappend budget_inputs $port
+  }
+}
+foreach cell [get_fanout -from $budget_inputs -endpoints_only -only_cells -flat] {
   dict set registers [get_full_name $cell] 1
 }
 set port_pins {}
@@ -74,8 +82,10 @@ foreach name [dict keys $registers] {
     lappend port_pins $pin
   }
 }
-if {![llength $port_pins]} {
-  error "eco_clock: no core_clk port registers found"
+# The port registers are a few hundred of the partition's registers; far more means the search above
+# took in a net that reaches every register
+if {![llength $port_pins] || [llength $port_pins] > 2000} {
+  error "eco_clock: [llength $port_pins] core_clk port registers found, expected a few hundred"
 }
 set total 0.0
 foreach pin $port_pins {
