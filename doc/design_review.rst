@@ -14,7 +14,9 @@ bench record in runs/ lists them). The flow and sign-off items are recorded
 in runs/ as they are reached. The trial top grid answered DR-11: the top's
 drop analysis conducts through the partitions' M6 pins, and the drop is
 still over the top's share. The routed partition reached 51.08% for DR-13.
-DR-10 waits for the routed top.
+The routed top of run T3 answered DR-10: ``xtrig_out`` met setup with
++285.4 ps at the slow corner in its sign-off run. DR-18 to DR-21 were
+found in the runs, not in a review of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,38 @@ DR-10 waits for the routed top.
        2^32-1), the own and the global triggers lost (each saturating at 255),
        and the first and last time of each kind.
      - partition ``test=overflow``
+   * - DR-18
+     - The plan put the top's port buffers nowhere in particular. The flow
+       placed them in the spine, the only rows of the trial top, so each
+       readback and receive wire ran from the die's edge across a partition
+       to the spine and back: global routing overflowed by 185,413.
+     - Serious
+     - Rows of 5.4 um between the core's edge and the partitions hold the
+       port buffers beside their ports (design plan, section Top floorplan).
+       Global routing of T2 and T3 had no overflow.
+     - runs: top strips trial, routed top (T3)
+   * - DR-19
+     - With the partition's M6 supply pins at 0.288 um every 5.4 um, the
+       top's drop stayed about 1.2 points over its share at every M7 pitch,
+       since the current spreads from the bumps along those pins.
+     - Serious
+     - The partition's M6 pins are 0.544 um every 2.7 um for each net (run
+       R6). The routed top's worst drop is 1.6041% against 1.6% (T3).
+     - runs: trial top grid, partition R6, routed top (T3)
+   * - DR-20
+     - The bump array of the plan ends at x = 875 um, 50 um short of the
+       die's east edge, so the east port strip has no bump over it. The
+       worst drop of T3 lies there.
+     - Moderate
+     - None yet: the bump positions are the plan's. Open in the pending list
+       with its figure.
+     - signoff ir (top)
+   * - DR-21
+     - The scan ports had budgets in shift only; the functional mode left
+       them without one, and the top's sign-off run could not judge their
+       delays.
+     - Minor
+     - The plan now says that in functional mode the scan ports carry no
+       data and have no external delay, and the top's sign-off
+       configuration states it.
+     - signoff sdc (top)
