@@ -152,7 +152,7 @@ partition-clean:
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 define top_report
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place \
@@ -182,7 +182,22 @@ top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-grt
-	$(TOP_ORFS) route
+	$(TOP_ORFS) $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory top-eco
+
+# ECO round on the routed top, on its extracted wires. TOP_ECO_REPAIR=vt swaps threshold voltages only,
+# faster on failing setup paths and slower on failing hold paths, which keeps every wire; 1 is the full
+# round, which runs the detailed router over the whole top again; 0 only reports.
+TOP_ECO_REPAIR ?= vt
+TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_eco.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco
+
+top-eco: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(TOP_ECO_VARS)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS) ECO_TARGET=$@
+	test -f $@
 
 top-final: top-route
 	$(TOP_ORFS) finish

@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltages only, which keeps every outline, pin and wire
-# repair_timing with only its vt_swap move crashed here, so the cells on failing paths are swapped by hand,
-# R to L and L to SL, a round at a time.
+# repair_timing with only its vt_swap move crashed here, so the cells on failing paths are swapped by hand:
+# on setup paths R to L and L to SL, then on hold paths back the other way, a round at a time.
 if {$::env(ECO_REPAIR) eq "vt"} {
   set faster {_R _L _L _SL}
   set db [ord::get_db]
@@ -86,6 +86,48 @@ if {$::env(ECO_REPAIR) eq "vt"} {
     report_corner_slack "eco_vt_round_$round"
     puts "eco: round $round swapped $swapped cells"
     if {!$swapped || [sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+      break
+    }
+  }
+
+  # Then slow the cells that drive failing hold paths, SL to L and L to R, where the worst setup slack
+  # through the cell leaves ECO_HOLD_SETUP_ROOM_PS (one step costs up to about a fifth of a cell's delay)
+  set slower {_SL _L _L _R}
+  set room [eco_setting ECO_HOLD_SETUP_ROOM_PS 60]
+  for {set round 0} {$round < 4} {incr round} {
+    set chosen {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} {
+        continue
+      }
+      set hold 1e9
+      set setup 1e9
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+          set hold [expr {min($hold, [get_property $pin slack_min])}]
+          set setup [expr {min($setup, [get_property $pin slack_max])}]
+        }
+      }
+      if {$hold >= 0 || $setup < $room} {
+        continue
+      }
+      set target [$db findMaster $base[dict get $slower $flavour]]
+      if {$target ne "NULL"} {
+        lappend chosen [list $inst $target]
+      }
+    }
+    foreach entry $chosen {
+      lassign $entry inst target
+      $inst swapMaster $target
+    }
+    report_corner_slack "eco_hold_round_$round"
+    puts "eco: hold round $round, [llength $chosen] cells slowed"
+    if {![llength $chosen]} {
       break
     }
   }
@@ -146,6 +188,7 @@ global_connect
 
 # Drop the wires of every net on a new, resized or moved cell
 set touched [dict create]
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -153,6 +196,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed_names $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -174,10 +218,64 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# Route the changed nets and clear the markers, then fill again
+# Drop the wires of every net on an instance beside a pin, so that the router finds access to the pin again
+proc drop_neighbour_wires {names} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set dropped 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      break
+    }
+  }
+  return $dropped
+}
+
+# Route the changed nets and clear the markers, then fill again. The router can stop with DRT-1231 on a pin
+# beside an edit that has lost its access point, on a net that was not touched; the wires around each
+# such pin are then dropped and the round routed again, at most twice.
+puts "eco: [drop_neighbour_wires $changed_names] wires dropped beside the [llength $changed_names] changed cells"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set route_log [file join $::env(LOG_DIR) [eco_setting RUN_LOG_NAME_STEM eco].log]
+for {set attempt 0} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt \
+    -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  if {[file readable $route_log]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
+  }
+  set names [lsort -unique [lmap {match pin} $pins { string range $pin 0 [expr {[string last / $pin] - 1}] }]]
+  if {$attempt >= 2 || ![llength $names]} {
+    error "eco: detailed_route failed: $message"
+  }
+  global_route -start_incremental
+  puts "eco: DRT-1231 on [llength $names] instances, [drop_neighbour_wires $names] wires dropped around them"
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
