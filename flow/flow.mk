@@ -94,18 +94,25 @@ ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=flow/partition/eco_clock.tcl ECO_C
 ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=5_4_clock.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef \
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_MARKERS=5_4_clock_drc.rpt
 
+# One ECO session, as eco_session,ORFS,STEM,VARIABLES,TARGET. When the router stops on DRT-1231, the session
+# names the instances in objects/STEM.drop, and a second session drops the wires around them before routing.
+define eco_session
+	$(1) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2) $(3) ECO_TARGET=$(4) \
+		ECO_DROP_FILE=$(dir $(4))../objects/$(2).drop || \
+	{ test -s $(dir $(4))../objects/$(2).drop && \
+	  $(1) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2)_again $(3) ECO_TARGET=$(4) \
+		ECO_DROP_FILE=$(dir $(4))../objects/$(2).drop; }
+	test -f $(4)
+endef
+
 $(PARTITION_RESULTS)/5_4_clock.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl \
 		flow/partition/eco_clock.tcl flow/common/split_leaves.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(ECO_CLOCK_VARS)
-	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_clock $(ECO_CLOCK_VARS) \
-		ECO_TARGET=$@
-	test -f $@
+	$(call eco_session,$(PARTITION_ORFS),5_4_clock,$(ECO_CLOCK_VARS),$@)
 
 $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_4_clock.odb flow/common/eco.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(ECO_VARS)
-	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS) \
-		ECO_TARGET=$@
-	test -f $@
+	$(call eco_session,$(PARTITION_ORFS),5_4_eco,$(ECO_VARS),$@)
 
 # Final report, extraction and GDS
 partition-final: partition-route
@@ -196,8 +203,7 @@ top-eco: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(TOP_ECO_VARS)
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS) ECO_TARGET=$@
-	test -f $@
+	$(call eco_session,$(TOP_ORFS),5_4_eco,$(TOP_ECO_VARS),$@)
 
 top-final: top-route
 	$(TOP_ORFS) finish

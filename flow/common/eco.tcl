@@ -253,28 +253,33 @@ proc drop_neighbour_wires {names} {
 }
 
 # Route the changed nets and clear the markers, then fill again. The router can stop with DRT-1231 on a pin
-# beside an edit that has lost its access point, on a net that was not touched; the wires around each
-# such pin are then dropped and the round routed again, at most twice.
-puts "eco: [drop_neighbour_wires $changed_names] wires dropped beside the [llength $changed_names] changed cells"
+# beside an edit that has lost its access point, on a net that was not touched, and a second detailed_route
+# in the same session then undid most of the block's routing (13,503 violations where the first had 245).
+# So the round writes such pins' instances to ECO_DROP_FILE and stops; the next session drops the wires
+# around them too, before routing.
+set drop_file [eco_setting ECO_DROP_FILE ""]
+set earlier {}
+if {$drop_file ne "" && [file readable $drop_file]} {
+  set earlier [split [string trim [exec cat $drop_file]] "\n"]
+}
+puts "eco: [drop_neighbour_wires [concat $changed_names $earlier]] wires dropped beside the\
+  [llength $changed_names] changed cells and [llength $earlier] instances of an earlier DRT-1231"
 global_route -end_incremental
 set route_log [file join $::env(LOG_DIR) [eco_setting RUN_LOG_NAME_STEM eco].log]
-for {set attempt 0} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt \
-    -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
-  if {!$failed} {
-    break
-  }
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt \
+    -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
   set pins {}
   if {[file readable $route_log]} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
   }
   set names [lsort -unique [lmap {match pin} $pins { string range $pin 0 [expr {[string last / $pin] - 1}] }]]
-  if {$attempt >= 2 || ![llength $names]} {
-    error "eco: detailed_route failed: $message"
+  if {$drop_file ne "" && [llength $names]} {
+    set channel [open $drop_file a]
+    puts $channel [join $names "\n"]
+    close $channel
+    puts "eco: DRT-1231 on [llength $names] instances, written to $drop_file for the next session"
   }
-  global_route -start_incremental
-  puts "eco: DRT-1231 on [llength $names] instances, [drop_neighbour_wires $names] wires dropped around them"
-  global_route -end_incremental
+  error "eco: detailed_route failed: $message"
 }
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
