@@ -298,9 +298,14 @@ estimate_parasitics -placement
 repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 
-# Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances
+# Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances.
+# Setup first, then hold with setup violations allowed, then setup again: in runs T4 and T4b, with setup
+# met above its margin, hold repair kept undoing its own buffers and stopped at -90 ps (fast) with 23 ns
+# of negative hold slack left, where T3, whose setup already failed, left 1.5 ns.
 if {$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper -max_buffer_percent 100
+  repair_timing_helper -setup
+  repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 100
+  repair_timing_helper -setup
 } else {
   repair_timing -setup -setup_margin 0 -verbose
 }
