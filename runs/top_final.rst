@@ -111,7 +111,12 @@ The project's scripts on T3
   registers (800 ps). The worst path through the partitions' pins that
   starts and ends at registers reads hold +18.0 ps at the slow corner
   (``u_partition_2`` drain data into the column node). Which reference is
-  right for the chip's ports was not settled in this run.
+  right for the chip's ports was not settled in this run. The script now
+  also reports paths between registers only: run again at func/fast, it
+  gave register-to-register setup +545.3 ps and hold -1.2 ps, from
+  ``u_cfg_router.g_stage[5].word_q[27]`` into ``u_partition_5``'s
+  configuration decoder, a miss that the top's sign-off run on the
+  partition's views does not show.
 - Flat timing's bad cases (``make flat-timing-bad``): a missing SPEF and a
   path slowed by 5 ns both failed, as they must.
 - Per-instance drop (``make ir-per-instance``): the worst instance is

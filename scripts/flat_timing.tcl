@@ -331,6 +331,25 @@ foreach {check delay} {setup max hold min} {
     -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} >> $prefix.rpt
 }
 
+# The same between registers only, apart from the top's ports, whose budgets the flat view counts from
+# another reference register than the top's own sign-off run does
+set register_starts [all_registers -clock_pins]
+set register_ends [all_registers -data_pins]
+foreach {check delay} {setup max hold min} {
+  set ends [worst_paths $delay -from $register_starts -through $boundary -to $register_ends]
+  if {![llength $ends]} {
+    fail "no $check path between registers through the partitions' pins"
+    dict set figures register_$check "none"
+    continue
+  }
+  set worst [lindex $ends 0]
+  if {[$worst slack] < 0} {
+    fail "$check slack [ps [$worst slack]] ps between registers through a partition's pins"
+  }
+  dict set figures register_$check "[ps [$worst slack]] ps"
+  puts "flat_timing: $scene crossing register $check worst [path_line $worst] ([elapsed])"
+}
+
 # List the unconstrained endpoints
 set unconstrained {}
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
@@ -347,4 +366,5 @@ if {[llength $unconstrained]} {
 
 finish "setup [dict get $figures setup], hold [dict get $figures hold],\
   crossing setup [dict get $figures crossing_setup], crossing hold [dict get $figures crossing_hold],\
+  register crossing setup [dict get $figures register_setup], register crossing hold [dict get $figures register_hold],\
   [llength $unconstrained] unconstrained, [llength $unannotated] unannotated"

@@ -299,12 +299,25 @@ repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin 
 write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 
 # Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances.
-# Setup first, then hold with setup violations allowed, then setup again: in runs T4 and T4b, with setup
-# met above its margin, hold repair kept undoing its own buffers and stopped at -90 ps (fast) with 23 ns
-# of negative hold slack left, where T3, whose setup already failed, left 1.5 ns.
+# Runs T4 and T4b stopped hold repair after the tree with RSZ-0064 at -90 ps (fast) and -23 ns of negative
+# hold slack, where T3 had left -1.5 ns. Setup violations allowed (run T5) gave the same figures to the
+# picosecond. Their logs show one pass over the failing endpoints (10,607 iterations), with the worst,
+# chain_out_data[216] SI at -91.7 ps, unchanged from the start; T3's worst improved, and its repair ran
+# 14,740 iterations. So setup is repaired first, then hold up to four times while its negative slack
+# falls by more than a tenth, then setup again.
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper -setup
-  repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 100
+  set hold_tns [sta::total_negative_slack_cmd min]
+  for {set pass 0} {$pass < 4 && $hold_tns < 0} {incr pass} {
+    repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 100
+    set before $hold_tns
+    set hold_tns [sta::total_negative_slack_cmd min]
+    puts [format "post_cts: hold pass %d, negative hold slack %.1f ps to %.1f ps" $pass \
+      [sta::time_sta_ui $before] [sta::time_sta_ui $hold_tns]]
+    if {$hold_tns < 0.9 * $before} {
+      break
+    }
+  }
   repair_timing_helper -setup
 } else {
   repair_timing -setup -setup_margin 0 -verbose
