@@ -23,7 +23,16 @@ R6   Partition, wide M6     Routed, GDS  60,469           +2.4      0        +11
      pins, tight clusters                                                                             2,809 SRAM
 T2   Top, port strips,      Global route about 47,400 own -41.3     \-       +15.0     0        \-    \-
      R5 views
-T3   Top, R6 views          Global route 48,962 own       -12.7     \-       +15.0     0        \-    \-
+T3   Top, R6 views          Routed, GDS  48,962 own       -27.8     -27.8    -8.9      0        0     6,491 own cells
+T4   Top, split leaves,     Global route \-               -34.4     \-       -91.9     0        \-    \-
+     scan wired, margins                                                     (stopped)
+     25/22 ps
+T4b  T4, margins 10/20 ps   Global route \-               \-        \-       -82.7     \-       \-    \-
+                                                                             (stopped)
+T5   T4, hold repair with   Clock tree   \-               +5.6      0        -90.1 FF  \-       \-    \-
+     setup misses allowed
+T6   T5, hold repair        Global route \-               +6.0      0        -11.1 FF  not      \-    \-
+     repeated                                             (tree)             (tree)    ended
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 The records are:
@@ -36,3 +45,4 @@ The records are:
 - ``partition_r6.rst``: R6, the partition with wide M6 pins, and its recorded sign-off run
 - ``top_strips_trial.rst``: T2, the top with port-buffer strips and the new clock tree
 - ``top_final.rst``: T3, the top with the views of R6, to GDS and sign-off
+- ``top_split_leaves.rst``: T4 to T6, the top with split clock leaves and wired scan chains
