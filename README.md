@@ -17,6 +17,14 @@ in run R6 and the top with all eight partitions in run T3, each with a complete
 frozen at commit `c9df993`; one change has followed it, the top's wiring of the
 partitions' scan chains to its ports, for T3's equivalence report.
 
+The flow at the head of `main` is ahead of those runs and has not reached GDS
+at the top: T4 to T6 (split clock leaves, the wired scan chains, repeated hold
+repair) met hold after the clock tree in T6, but its 28,382 hold buffers
+overflowed the spine in global routing (`runs/top_split_leaves.rst`). T3, on
+the flow of commit `1f59ddb`, stays the top of record. The partition's flow
+now ends in two ECO rounds on the extracted wires (run R7,
+`runs/partition_r7.rst`).
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -92,4 +100,17 @@ before the scan wiring), and the project's scripts on those databases at commit
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. Besides them:
+
+- Flat timing counts the top's port budgets from a partition register, and the
+  top's sign-off run from the mean of the top's port registers; which is right
+  for the chip's ports is not settled. Between registers, flat timing finds a
+  hold miss of 1.2 ps at the fast corner that the views hide (T3).
+- The top's drop file gives one voltage per partition supply pin, so the
+  per-instance drop is taken at that point, not at the worst of the pin.
+- The bump array of the plan ends 50 um short of the die's east edge, where
+  the top's worst drop lies (design review DR-20).
+- The top's hold repair needs 20,000 to 28,000 buffers, mostly on scan hops;
+  the kit's hold-delay cells are barred by the flow's `DONT_USE_CELLS`.
+- `make signoff` has not run as one command from a clean checkout; its steps
+  have run one at a time on R6 and T3.
