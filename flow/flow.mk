@@ -83,16 +83,20 @@ partition-route: partition-grt
 
 partition-eco: $(PARTITION_RESULTS)/5_route.odb
 
-# Two rounds, each on freshly extracted wires. The first makes the clock edits of
-# flow/partition/eco_clock.tcl and routes the nets that they touch. The second repairs slew and slack on
-# the result: the full round (ECO_REPAIR=1) runs the detailed router over the whole block again,
-# ECO_REPAIR=vt only swaps threshold voltages, which keeps every wire, and 0 only reports.
-ECO_REPAIR ?= 1
+# The ECO on the routed partition. With PARTITION_ECO_CLOCK=1 a first round makes the clock edits of
+# flow/partition/eco_clock.tcl on freshly extracted wires and routes the nets that they touch. The last
+# round repairs slew and slack on freshly extracted wires: ECO_REPAIR=vt only swaps threshold voltages,
+# which keeps every wire, 1 is the full round, which runs the detailed router over the block again, and 0
+# only reports. The defaults give R6's flow; the clock round and the full repair gave R7, whose sign-off
+# was worse (runs/partition_r7.rst).
+PARTITION_ECO_CLOCK ?= 0
+ECO_REPAIR ?= vt
 ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=flow/partition/eco_clock.tcl ECO_CLOCK_SLEW_PS=50 \
 	ECO_PORT_LATE_PS=35 ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_clock.spef \
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_clock
-ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=5_4_clock.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef \
-	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_MARKERS=5_4_clock_drc.rpt
+ECO_INPUT = $(if $(filter 1,$(PARTITION_ECO_CLOCK)),5_4_clock,5_3_fillcell)
+ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=$(ECO_INPUT).odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco $(if $(filter 1,$(PARTITION_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
 
 # One ECO session, as eco_session,ORFS,STEM,VARIABLES,TARGET. When the router stops on DRT-1231, the session
 # names the instances in objects/STEM.drop, and a second session drops the wires around them before routing.
@@ -110,7 +114,7 @@ $(PARTITION_RESULTS)/5_4_clock.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/c
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(ECO_CLOCK_VARS)
 	$(call eco_session,$(PARTITION_ORFS),5_4_clock,$(ECO_CLOCK_VARS),$@)
 
-$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_4_clock.odb flow/common/eco.tcl
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/$(ECO_INPUT).odb flow/common/eco.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(ECO_VARS)
 	$(call eco_session,$(PARTITION_ORFS),5_4_eco,$(ECO_VARS),$@)
 

@@ -21,6 +21,8 @@ R5   Partition, MATCHERS 6  Routed, GDS  60,306           +3.4      0        +4.
                                                                                                       2,809 SRAM
 R6   Partition, wide M6     Routed, GDS  60,469           +2.4      0        +11.2 FF  0        0     8,781 cells,
      pins, tight clusters                                                                             2,809 SRAM
+R7   R6, clock ECO on       Routed, GDS  61,072           -21.7     -97.2    -2.7 FF   \-       0     8,831 cells,
+     extracted wires                                                                                  2,809 SRAM
 T2   Top, port strips,      Global route about 47,400 own -41.3     \-       +15.0     0        \-    \-
      R5 views
 T3   Top, R6 views          Routed, GDS  48,962 own       -27.8     -27.8    -8.9      0        0     6,491 own cells
@@ -45,4 +47,5 @@ The records are:
 - ``partition_r6.rst``: R6, the partition with wide M6 pins, and its recorded sign-off run
 - ``top_strips_trial.rst``: T2, the top with port-buffer strips and the new clock tree
 - ``top_final.rst``: T3, the top with the views of R6, to GDS and sign-off
+- ``partition_r7.rst``: R7, the clock ECO on R6's routed database, not taken
 - ``top_split_leaves.rst``: T4 to T6, the top with split clock leaves and wired scan chains

@@ -49,3 +49,46 @@ The repair changed 579 cells and routed 1,154 nets again. Its first session
 stopped with ``DRT-1231`` on ``u_capture_packer.data_word[3][4]`` SI, and
 the second dropped the wires within 2 um of every changed cell and of that
 instance (30,598 wires).
+Round 2 then routed with no violation, and the finish stage wrote the GDS.
+
+Sign-off
+--------
+
+A complete ``signoff run signoff/cfe_partition.toml`` on R7 (from a
+separate checkout of the same commit, whose ``build/`` held R7), against
+R6's run:
+
+================================== ===================== =====================
+Figure (sign-off)                  R6                    R7
+================================== ===================== =====================
+Setup WNS, SS                      +2.4 ps               -21.7 ps (5 endpoints)
+Hold WNS, FF                       +11.2 ps              -2.7 ps (1 endpoint)
+Clock-pin slew at TT, worst        114.65 ps (38 pins)   82.7 ps (27 pins)
+Port-register skew, SS             64.0 ps (19 over)     72.8 ps (106 over)
+Signal slew over 0.32 ns at SS     1 pin                 0 pins
+DRC, LVS, IR, gatesim, equiv       pass                  pass
+================================== ===================== =====================
+
+.. code-block:: text
+
+   FAIL  slack    setup/func/SS: -0.021711 ns, u_capture_packer.chain_high[37]$_SDFFE_PN0P_/QN to u_capture_packer.front_own_first[4]$_SDFFE_PP0P_/D; 5 of 21644 endpoints miss
+                  hold/func/FF: -0.002666 ns, u_trace_banks.g_bank[0].u_sram.write_data_q[8]$_SDFF_PN0_/QN to u_trace_banks.g_bank[2].u_sram.u_macro/wd_in[8]
+   OPEN  clocks   port_skew/func/SS/core_clk: 0.072757 ns (at most 0.05555), u_readback_stage.rb_out[247]$_DFF_P_/CLK at 0.3411, mean 0.2684; 106 of 876 port registers over
+                  slew/func/TT: 82.749 ps (at most 60), u_readback_stage.rb_out[202]$_DFF_P_/CLK; 27 of 10685 pins over
+
+The verdict was ``SIGNOFF FAIL`` on slack, electrical (only its pending row,
+which R7 no longer needs), record (setup -21.7 ps against R6's recorded
++2.4 ps) and, open, clocks; 25 groups passed, among them gatesim, equiv,
+rtl, crossings, ir, drc and lvs. The slew pin is mended and the worst
+clock-pin slew fell by a third, but the
+port skew grew and setup and hold now miss, so R7 is not taken: R6 stays the
+partition of record, and the top's runs use R6's views. The cause is
+round 2: its repair changed 579 cells and dropped 30,598 wires within 2 um
+of them, so the readback area's clock leaves were routed a third time, after
+round 1 had chosen which registers to move on round 1's wires. The flow's
+defaults are back to R6's single threshold-voltage round
+(``PARTITION_ECO_CLOCK=0``, ``ECO_REPAIR=vt``); ``PARTITION_ECO_CLOCK=1
+ECO_REPAIR=1`` gives R7's rounds. The worst
+clock pins are now on the readback output registers themselves.
+Moving those registers needs the routed leaves kept as they are, or the
+lateness judged again after the last routing.

@@ -21,9 +21,11 @@ The flow at the head of `main` is ahead of those runs and has not reached GDS
 at the top: T4 to T6 (split clock leaves, the wired scan chains, repeated hold
 repair) met hold after the clock tree in T6, but its 28,382 hold buffers
 overflowed the spine in global routing (`runs/top_split_leaves.rst`). T3, on
-the flow of commit `1f59ddb`, stays the top of record. The partition's flow
-now ends in two ECO rounds on the extracted wires (run R7,
-`runs/partition_r7.rst`).
+the flow of commit `1f59ddb`, stays the top of record. A clock ECO on the
+routed partition (run R7, `runs/partition_r7.rst`) mended its slew pin and
+cut its worst clock-pin slew from 114.65 to 82.7 ps, but widened the port skew
+and broke setup (-21.7 ps), so R6 stays the partition of record and the flow's
+defaults give R6's ECO.
 
 ## Targets and results
 
