@@ -8,7 +8,7 @@ banks. It is placed eight times under the top, `cfe_top`, which routes
 configuration, combines the cross-trigger, counts the timestamp and drains all
 32 banks into one 256-bit trace stream.
 
-![Routed partition, M2 to M6 (R5, from `make partition-image`, scaled to 900 px)](doc/images/partition.png)
+![Routed partition, M2 to M6 (R6, from `make partition-image`)](doc/images/partition.png)
 
 The design is **not signed off**. Both levels are routed to GDS: the partition
 in run R6 and the top with all eight partitions in run T3, each with a complete
