@@ -199,6 +199,6 @@ found in the runs, not in a review of the plan.
        delays.
      - Minor
      - The plan now says that in functional mode the scan ports carry no
-       data and have no external delay, and the top's sign-off
-       configuration states it.
+       data and have no external delay. A stated budget of [0, 0] ns failed
+       the ``sdc`` check, so the item is open.
      - signoff sdc (top)

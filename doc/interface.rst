@@ -11,11 +11,7 @@ registers of both levels, fully enough to verify the design from it.
 
 The RTL is frozen at commit ``c9df993``, and this document describes that
 RTL. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. One change has followed: the top's RTL now wires
-partition ``N``'s scan chains to ``scan_in[12N+11:12N]`` and
-``scan_out[12N+11:12N]``, for the top's sign-off run T3, whose equivalence
-checks found those partition pins tied in the RTL. It changes nothing that
-this document specifies.
+test, named in its commit.
 
 All multi-byte fields are little-endian. Byte 0 of a 32-bit word is bits
 [7:0]. Byte 0 of a lane symbol group is the first symbol in time. All core

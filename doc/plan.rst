@@ -208,8 +208,10 @@ The last column is the period less the setup uncertainty and the budget,
 which the partition keeps between its pin and its pin register. The scan
 budgets apply in ``shift`` and are 40% of the 10 ns period. In ``func``,
 ``scan_en`` is held at 0, so the top's ``scan_in`` reaches no register and
-``scan_out`` carries no data: those ports have no external delay there, and
-the top's sign-off configuration states that budget.
+``scan_out`` carries no data: those ports have no external delay there. A
+budget of [0, 0] ns stated in the top's sign-off configuration failed the
+sign-off command's ``sdc`` check ("max above 0"), so none is stated, and the
+item stays open.
 
 - The receive lanes come straight from the top's edge pins, with the top's
   1.8 ns budget, over at most about 30 um of wire to the partition's north
@@ -408,11 +410,8 @@ synchronizer.
 
 The top has 106 chains on ``scan_in[105:0]``. Every partition chain is a
 top chain of its own, so that each stays under 1,000 flops, and each
-partition's receive chain keeps its own receive clock. The top's RTL wires
-partition ``N``'s chains to ``scan_in[12N+11:12N]`` and
-``scan_out[12N+11:12N]``. The top's own flops form ten chains on
-``scan_in[105:96]``, stitched after placement. The integration notes give
-the port of each chain.
+partition's receive chain keeps its own receive clock. The top's own flops
+form ten chains. The integration notes give the port of each chain.
 
 Global trigger
 --------------

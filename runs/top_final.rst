@@ -84,7 +84,9 @@ Diagnosis
   the mean clock arrival at SS (max above 0)": the SDC counts its delays
   from a reference register (``u_drain_arbiter.g_entry[11].entry_q[212]``,
   clocked at 852 ps at SS in the setup report) and the mean is 800 ps. The
-  other 26 items passed.
+  other 26 items passed. CI's early run on the top then failed on the same
+  entry ("[0, 0] ns as written at SS (max above 0)"), where it had passed
+  without it, so the entry was taken out again and the item stays open.
 
 The project's scripts on T3
 ---------------------------

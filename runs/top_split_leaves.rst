@@ -64,3 +64,8 @@ spine: T3 already spent 20,620 buffers there, mostly on scan hops, and the
 kit's hold-delay cells (``HB1xp67`` to ``HB4xp67``) are barred by the
 pattern ``*xp*_ASAP7*`` that ``flow/flow.mk`` passes in ``DONT_USE_CELLS``. The split leaves and the wired scan
 chains have not been judged by sign-off.
+
+The wired scan chains were taken back out of the RTL after these runs: with
+the partitions' scan ports driven, CI's early sign-off run of the top failed
+them for want of a functional budget, and a stated budget of [0, 0] ns
+failed too.

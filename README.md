@@ -14,12 +14,14 @@ The design is **not signed off**. Both levels are routed to GDS: the partition
 in run R6 and the top with all eight partitions in run T3, each with a complete
 `signoff run`. Both verdicts are SIGNOFF FAIL, and every failing item stands in
 `signoff/pending` with its figure (see [runs/](runs/README.rst)). The RTL is
-frozen at commit `c9df993`; one change has followed it, the top's wiring of the
-partitions' scan chains to its ports, for T3's equivalence report.
+frozen at commit `c9df993`. A change that wired the partitions' scan chains to
+the top's ports in the RTL, for T3's equivalence report, was taken back: with
+those ports driven, CI's early sign-off run of the top failed them for want of
+a functional budget.
 
 The flow at the head of `main` is ahead of those runs and has not reached GDS
-at the top: T4 to T6 (split clock leaves, the wired scan chains, repeated hold
-repair) met hold after the clock tree in T6, but its 28,382 hold buffers
+at the top: T4 to T6 (split clock leaves, the wired scan chains since taken
+back, repeated hold repair) met hold after the clock tree in T6, but its 28,382 hold buffers
 overflowed the spine in global routing (`runs/top_split_leaves.rst`). T3, on
 the flow of commit `1f59ddb`, stays the top of record. A clock ECO on the
 routed partition (run R7, `runs/partition_r7.rst`) mended its slew pin and
