@@ -62,7 +62,8 @@ Diagnosis
 
 - equiv and rtl: the RTL tied the partitions' ``scan_in`` pins to 0, and
   ``flow/top/scan.tcl`` joined them to the top's ports after placement.
-  The RTL now wires them (a change after RTL freeze, for this report).
+  Wiring them in the RTL was tried after RTL freeze and taken back, since
+  CI's early run of the top then failed the driven ports.
 - crossings: the top's resets had no entries. With entries added, a
   sign-off run of ``crossings`` alone on T3 passed.
 - Clock-pin slew: the tree builder left leaves of up to 17 registers
