@@ -69,7 +69,10 @@
    "+test=flood",
    "+test=overflow",
    "+test=skew",
-   "+test=stress"
+   "+test=stress",
+   "+test=gen1_trigger_rate",
+   "+test=gen2_trigger_limit",
+   "+test=gen2_com"
   ]
  },
  "spec": "doc/interface.rst",

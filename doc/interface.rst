@@ -177,7 +177,13 @@ EDB              ``7C 7C 7C F7``            End of a nullified data payload
 ================ ========================== ==========================================
 
 In Gen 2 the lane alignment marker is the SYNC block, a control block whose
-16 bytes are all ``BC``. It counts as four COM ordered sets.
+16 bytes are all ``BC``. It gives one marker, at its last byte, and the
+Gen 2 LFSR loads its seed only after a whole SYNC block. A control block
+with fewer than four COM dwords is not a marker. Its dwords stay in the
+symbol stream in their own places, and its four dwords keep their turn of
+the striping. Its COM dwords then reach the delineator as COM ordered sets
+(for example, a lane block ``BCBCBCBC BCBCBCBC FDFDFDF7 FBFBFBF7`` gives
+COM, COM, END and SHP, in that order).
 
 Scrambling
 ~~~~~~~~~~
@@ -529,11 +535,27 @@ Word         Contents
 4            [63:60] 7, [59:56] 4, [55:0] time of the last global trigger lost
 ============ =====================================================================
 
-The partition writes at most one word per core cycle. When records come
-faster than that for long enough to fill its record queues, for example
-own triggers firing every few evaluations during back-to-back payloads,
-records are dropped whole and counted as in a bank overflow, although the
-banks may still have space.
+The partition writes at most one word per core cycle. Records wait in the
+packer's queues for their turn, and events and triggers also wait there
+while a payload segment is open, because they follow the segment. The
+queue of events and triggers has 16 entries, one for each cycle with an
+event or a trigger, so it holds the own triggers of a whole segment
+(16 evaluations). A record that finds its queue full is dropped whole and
+counted as in a bank overflow, although the banks may still have space.
+This happens when the records need more than one word per cycle for long
+enough, or when more than 16 cycles with an event or a global trigger fall
+within a segment that arrives slowly.
+
+Own triggers during back-to-back payloads can reach the write rate. A
+64-byte segment with ``k`` trigger records behind it takes ``8 + 4k``
+words: nine for the segment, three for its first trigger record with
+filler, and a whole row for each further one. The segment's
+16 dwords arrive in about 24 core cycles at full Gen 2x2 rate and in about
+58 at full Gen 1x2 rate. Own triggers every 4 evaluations or less often
+(``k`` up to 4) fit at Gen 2x2, and every 2 evaluations or less often
+(``k`` up to 8) fit at Gen 1x2. Own triggers every 3 evaluations at
+Gen 2x2 (about 29 words per segment) or every evaluation at Gen 1x2 (72
+words) exceed the write rate, and records are then dropped.
 
 A time with no trigger lost behind it reads 0. The words lost count the
 words of each dropped record, without timestamp records. A timestamp

@@ -1550,6 +1550,7 @@ package cfe_model_pkg;
         OS_SLC: return CLASS_LINK;
         OS_END: return 4;
         OS_EDB: return 5;
+        OS_COM, OS_SKP: return 6;
         default: return 0;
       endcase
     endfunction
@@ -1595,7 +1596,7 @@ package cfe_model_pkg;
         end
         case (kind)
           CLASS_HEADER, CLASS_PAYLOAD, CLASS_LINK: start_packet(kind, sid);
-          4, 5: ;
+          4, 5, 6: ;
           default: emit_event(EV_FRAMING, sid);
         endcase
         return;

@@ -116,6 +116,7 @@ module cfe_partition_tb;
   bit           req_in_reset;
   bit [63:0]    no_words[$];
   bit           no_overflow_expected;
+  bit           overflow_required;
 
   // Readback bus
   bit [256:0]   rb_hist[$];
@@ -138,6 +139,8 @@ module cfe_partition_tb;
   int           switch_gap_left;
   bit           rx_phase;
   longint       rx_beats;
+  sdw_t         com_headers[$][$];
+  sdw_t         com_payloads[$][$];
 
   // ---------------------------------------------------------------
   // Reporting
@@ -526,6 +529,10 @@ module cfe_partition_tb;
     chk.dump = $test$plusargs("dump");
     chk.held_fit_check = (test_name == "overflow");
     chk.check(segments, seg_cut, sb, se);
+    if (no_overflow_expected && chk.overflow_records > 0)
+      fail($sformatf("%0d overflow records in a run that must not overflow", chk.overflow_records));
+    if (overflow_required && chk.overflow_records == 0)
+      fail("no overflow record in a run that must drop records");
     foreach (chk.triggers[t])
       if (chk.triggers[t].matched == 0 && trig_seg[t] == segments.size() - 1)
         fail($sformatf("trigger of kind %0d at time %0d missing from the trace", chk.triggers[t].kind, chk.triggers[t].time56));
@@ -536,8 +543,6 @@ module cfe_partition_tb;
     fires_lo = p.fires - p.fires_spread;
     if (own_pulses < fires_lo || own_pulses > p.fires + p.fires_spread_up)
       fail($sformatf("%0d trig_out pulses, model fires %0d to %0d", own_pulses, fires_lo, p.fires + p.fires_spread_up));
-    if (no_overflow_expected && chk.overflow_records > 0)
-      fail($sformatf("%0d overflow records in a run that must not overflow", chk.overflow_records));
     accept_pct = (chk.expected_symbols == 0) ? 100.0 : 100.0 * chk.exact_symbols / chk.expected_symbols;
     $display("bench: %0d records checked, %0d trigger records, %0d timestamp records, %0d filler words, %0d overflow records, %0d fires, %0d readback cycles",
              chk.checked_records, chk.trigger_records, chk.timestamp_records, chk.filler_words, chk.overflow_records, own_pulses, rb_checked);
@@ -549,6 +554,8 @@ module cfe_partition_tb;
     real pct;
     settle(300);
     finish_drain();
+    if (test_name == "gen2_com")
+      check_com_records();
     check_trace(pct);
     if (test_name == "workload")
       $display("FIGURE rx_accept_pct %0.3f", pct);
@@ -1010,36 +1017,198 @@ module cfe_partition_tb;
   // ---------------------------------------------------------------
   // Own triggers at a steady rate during back-to-back 1 KB payloads
 
-  task automatic run_stress();
-    int limits[$];
-    start(RATE_GEN2, 24);
+  // Fire and clear counter 0 once it reaches its limit, else count the evaluation
+  task automatic stress_setup(int rate, int skew);
+    start(rate, skew);
     tx.marker_period = 400;
     tx.skp_period = 90;
     capture_all();
     drain_policy = DRAIN_FULL;
-
-    // Fire and clear counter 0 once it reaches its limit, else count the evaluation
     clear_rules();
     write_rule(0, 0, rule_word(16'h1000, 0, 0, 1, 2'd2));
     write_rule(0, 1, rule_word(16'h0000, 0, 0, 0, 2'd1));
     cfg_wait();
     train();
+  endtask
+
+  task automatic payloads_at_limit(int limit);
+    $display("bench: fire every %0d evaluations from cycle %0d, %0d fires so far", limit + 1, cyc, own_pulses);
+    cfg_write(16'h010, limit);
+    cfg_write(16'h030, 1);
+    cfg_wait();
+    for (int k = 0; k < 10; k++) begin
+      tr.data_packet(1024);
+      while (tx.pending.size() > 600)
+        cycles(8);
+    end
+    settle();
+  endtask
+
+  // Stop firing and send one more record. The overflow record of a drop is written only ahead of a
+  // record that follows it, and a run that ended in a drop would leave that drop uncounted.
+  task automatic stress_close();
+    cfg_write(16'h030, 0);
+    cfg_wait();
+    $display("bench: sequencer stopped at cycle %0d, closing link command", cyc);
+    tr.send(tr.link_command(0));
+    finish();
+  endtask
+
+  // Every 10 down to every 4 evaluations fits the write rate at Gen 2x2
+  task automatic run_stress();
+    int limits[$];
+    no_overflow_expected = 1;
+    stress_setup(RATE_GEN2, 24);
     limits = '{9, 7, 6, 5, 4, 3};
     if ($value$plusargs("stress_limit=%d", limits[0]))
       limits = limits[0:0];
-    foreach (limits[i]) begin
-      $display("bench: fire every %0d evaluations from cycle %0d, %0d fires so far", limits[i] + 1, cyc, own_pulses);
-      cfg_write(16'h010, limits[i]);
-      cfg_write(16'h030, 1);
-      cfg_wait();
-      for (int k = 0; k < 10; k++) begin
-        tr.data_packet(1024);
-        while (tx.pending.size() > 600)
-          cycles(8);
-      end
-      settle();
+    foreach (limits[i])
+      payloads_at_limit(limits[i]);
+    stress_close();
+  endtask
+
+  // Every 2 evaluations fits the write rate at Gen 1x2
+  task automatic run_gen1_trigger_rate();
+    no_overflow_expected = 1;
+    stress_setup(RATE_GEN1, 0);
+    payloads_at_limit(1);
+    stress_close();
+  endtask
+
+  // Every 3 evaluations at Gen 2x2 exceeds the write rate, so records drop with the banks nearly empty
+  task automatic run_gen2_trigger_limit();
+    overflow_required = 1;
+    stress_setup(RATE_GEN2, 24);
+    payloads_at_limit(2);
+    stress_close();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Gen 2 control blocks that open with COM dwords but are not SYNC blocks
+
+  // Header packet whose control block is COM, COM, END, SHP
+  function automatic sdw_q_t com_header(int length);
+    sdw_t q[$];
+    q = tr.header_packet(length, 0);
+    q[0] = mk_os(OS_COM);
+    q[0].sop = 1;
+    q[1] = mk_os(OS_COM);
+    return q;
+  endfunction
+
+  // Send a stream whose first block falls to the given lane, then check the lane of its first COM dword
+  task automatic send_at_turn(sdw_t q[$], int lane);
+    int first;
+    int found;
+    settle(20);
+    if (lane == 1)
+      tr.idle(4);
+    first = tx.log.size();
+    tr.send(q);
+    settle(20);
+    found = -1;
+    for (int i = first; i < tx.log.size() && found < 0; i++)
+      if (tx.log[i].dw.k == 4'hF && tx.log[i].dw.data == OS_COM && !tx.log[i].marker)
+        found = i;
+    if (found < 0)
+      fail("COM block not found in the stream log");
+    else if (tx.log[found].lane != lane)
+      fail($sformatf("COM block sent on lane %0d, meant for lane %0d", tx.log[found].lane, lane));
+  endtask
+
+  task automatic run_gen2_com();
+    sdw_t h[$];
+    sdw_t p[$];
+    sdw_t q[$];
+    no_overflow_expected = 1;
+    start(RATE_GEN2, 0);
+    tx.marker_period = 60;
+    tx.skp_period = 45;
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    for (int i = 0; i < 4; i++)
+      tr.random_packet(100);
+    for (int n = 0; n < 8; n++) begin
+      $display("bench: COM, COM, END, SHP block on lane %0d at cycle %0d", n % 2, cyc);
+
+      // Header packet opened by the block, then normal traffic
+      h = com_header($urandom_range(1023));
+      com_headers.push_back(h);
+      send_at_turn(h, n % 2);
+      tr.send(tr.link_command(0));
+      tr.random_packet(200);
+      tr.data_packet(70);
+
+      // The block inside an open payload, after 48 payload bytes
+      h = com_header($urandom_range(1023));
+      h[0].sop = 0;
+      com_headers.push_back(h);
+      p = tr.payload(150, 0, 0);
+      com_payloads.push_back(p);
+      q = tr.header_packet(150, 0);
+      q = {q, p[0:15], h};
+      send_at_turn(q, n % 2);
+      tr.send(tr.link_command(0));
+      tr.random_packet(200);
+      tr.send(tr.header_packet(9, 0));
     end
     finish();
+  endtask
+
+  // Records of the COM blocks found in the trace, apart from the model
+  task automatic check_com_records();
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec all[$];
+    int found;
+    int events[int];
+    bit [7:0] b[16];
+    reader = new();
+    foreach (segments[g]) begin
+      reader.parse(segments[g], recs);
+      foreach (recs[i])
+        all.push_back(recs[i]);
+      recs.delete();
+    end
+
+    // One header record each, with its 16 bytes and no flags
+    foreach (com_headers[n]) begin
+      for (int i = 0; i < 16; i++)
+        b[i] = com_headers[n][4 + i / 4].data[8 * (i % 4) +: 8];
+      found = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_HEADER && all[r].data.size() == 2 && all[r].data[0] == {b[7], b[6], b[5], b[4], b[3], b[2], b[1], b[0]}
+            && all[r].data[1] == {b[15], b[14], b[13], b[12], b[11], b[10], b[9], b[8]}) begin
+          found++;
+          if (all[r].word0[59:56] != 0)
+            fail($sformatf("header after COM block %0d has flags %b", n, all[r].word0[59:56]));
+        end
+      if (found != 1)
+        fail($sformatf("header after COM block %0d: %0d records, expected 1", n, found));
+    end
+
+    // The payload cut by the block ends with one truncated segment of 48 bytes
+    foreach (com_payloads[n]) begin
+      found = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_SEGMENT && all[r].data.size() > 0 && all[r].data[0][31:0] == com_payloads[n][4].data) begin
+          found++;
+          if (all[r].word0[39:32] != 0 || all[r].word0[6:0] != 48 || all[r].word0[58] != 1)
+            fail($sformatf("payload cut by COM block %0d: segment %0d of %0d bytes, flags %b", n, all[r].word0[39:32], all[r].word0[6:0], all[r].word0[59:56]));
+        end
+      if (found != 1)
+        fail($sformatf("payload cut by COM block %0d: %0d segment records, expected 1", n, found));
+    end
+
+    // Only the lock events of training
+    foreach (all[r])
+      if (all[r].rtype == REC_EVENT)
+        events[all[r].word0[59:56]]++;
+    foreach (events[code])
+      if (!((code == EV_LANE0_LOCKED || code == EV_LANE1_LOCKED) && events[code] == 1))
+        fail($sformatf("%0d event records of code %0d", events[code], code));
+    $display("bench: %0d headers after COM blocks and %0d payloads cut by them found in the trace", com_headers.size(), com_payloads.size());
   endtask
 
   // ---------------------------------------------------------------
@@ -1547,6 +1716,9 @@ module cfe_partition_tb;
       "resets": run_resets();
       "skew": run_skew();
       "stress": run_stress();
+      "gen1_trigger_rate": run_gen1_trigger_rate();
+      "gen2_trigger_limit": run_gen2_trigger_limit();
+      "gen2_com": run_gen2_com();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;
@@ -1605,6 +1777,7 @@ module cfe_partition_tb;
     core_assert_cyc = 0;
     req_in_reset = 0;
     no_overflow_expected = 0;
+    overflow_required = 0;
     $display("bench: run %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     // Start with the resets released, so that the power-up reset asserts them with an edge. Gate models of

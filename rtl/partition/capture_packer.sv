@@ -25,7 +25,7 @@ module capture_packer #(
 );
 
   localparam int PacketDepth = 8;
-  localparam int SingleDepth = 8;
+  localparam int SingleDepth = 16;
   localparam int DataDepth = 16;
   localparam int HighDepth = 2;
 
@@ -103,7 +103,9 @@ module capture_packer #(
   logic [3:0]  packet_read_ptr;
   logic [3:0]  packet_count;
 
-  // Events and triggers of one cycle, tagged with the packet records ahead of them
+  // Events and triggers of one cycle, tagged with the packet records ahead of them.
+  // They wait until the open segment closes, so the queue holds the own triggers
+  // of a whole 64-byte segment (16 evaluations)
   logic        single_event [SingleDepth];
   logic [2:0]  single_code [SingleDepth];
   logic        single_own [SingleDepth];
@@ -111,9 +113,9 @@ module capture_packer #(
   logic [15:0] single_low [SingleDepth];
   logic        single_long [SingleDepth];
   logic [3:0]  single_tag [SingleDepth];
-  logic [3:0]  single_write_ptr;
-  logic [3:0]  single_read_ptr;
-  logic [3:0]  single_count;
+  logic [4:0]  single_write_ptr;
+  logic [4:0]  single_read_ptr;
+  logic [4:0]  single_count;
 
   // Link words and the data words of headers and payload segments
   logic [63:0] data_word [DataDepth];
@@ -318,7 +320,7 @@ module capture_packer #(
   // Queue the events and triggers of this cycle behind every record opened so far
   assign single_any = keep_event || own_trigger || global_trigger;
   assign single_long_now = start_ok ? 1'b0 : first_ok ? (empty_segment && !event_same_open) : !event_same_chain;
-  assign single_push = single_any && !drop_now && !first_lost && !start_lost && (single_count < 4'(SingleDepth))
+  assign single_push = single_any && !drop_now && !first_lost && !start_lost && (single_count < 5'(SingleDepth))
                        && (!single_long_now || (high_free > ({1'b0, first_high} + {1'b0, start_high})));
   assign single_lost = single_any && !single_push;
   assign single_high = single_push && single_long_now;
@@ -451,7 +453,7 @@ module capture_packer #(
   logic        tail_pending;
   logic [32:0] front_words_sum;
 
-  assign drop_exit = drop_mode && (packet_count == 4'd0) && (single_count == 4'd0) && (open_kind == KindNone)
+  assign drop_exit = drop_mode && (packet_count == 4'd0) && (single_count == 5'd0) && (open_kind == KindNone)
                      && !chosen_valid && !staged_valid && !writer_active;
   assign drop_now = drop_mode && !drop_exit;
 
@@ -599,17 +601,17 @@ module capture_packer #(
       end
     end else begin
       if (single_pop) begin
-        single_read_ptr <= single_read_ptr + 4'd1;
+        single_read_ptr <= single_read_ptr + 5'd1;
       end
       if (single_push) begin
-        single_write_ptr <= single_write_ptr + 4'd1;
-        single_event[single_write_ptr[2:0]] <= keep_event;
-        single_code[single_write_ptr[2:0]] <= dl_event_code;
-        single_own[single_write_ptr[2:0]] <= own_trigger;
-        single_global[single_write_ptr[2:0]] <= global_trigger;
-        single_low[single_write_ptr[2:0]] <= event_time[15:0];
-        single_long[single_write_ptr[2:0]] <= single_long_now;
-        single_tag[single_write_ptr[2:0]] <= packet_write_next;
+        single_write_ptr <= single_write_ptr + 5'd1;
+        single_event[single_write_ptr[3:0]] <= keep_event;
+        single_code[single_write_ptr[3:0]] <= dl_event_code;
+        single_own[single_write_ptr[3:0]] <= own_trigger;
+        single_global[single_write_ptr[3:0]] <= global_trigger;
+        single_low[single_write_ptr[3:0]] <= event_time[15:0];
+        single_long[single_write_ptr[3:0]] <= single_long_now;
+        single_tag[single_write_ptr[3:0]] <= packet_write_next;
       end
     end
   end
@@ -636,7 +638,7 @@ module capture_packer #(
   // Record selection
 
   logic [2:0]  packet_head;
-  logic [2:0]  single_head;
+  logic [3:0]  single_head;
   logic        packet_ready;
   logic        single_ready;
   logic        head_event_done;
@@ -673,9 +675,9 @@ module capture_packer #(
   logic        select_trigger;
 
   assign packet_head = packet_read_ptr[2:0];
-  assign single_head = single_read_ptr[2:0];
+  assign single_head = single_read_ptr[3:0];
   assign packet_ready = (packet_count != 4'd0) && packet_complete[packet_head];
-  assign single_ready = (single_count != 4'd0) && (single_tag[single_head] == packet_read_ptr);
+  assign single_ready = (single_count != 5'd0) && (single_tag[single_head] == packet_read_ptr);
 
   // Take the event first, then the own trigger, then the global trigger of one cycle
   assign event_pending = single_event[single_head] && !head_event_done;

@@ -149,6 +149,16 @@ module descrambler (
     end
   end
 
+  // Gen 2: hold the leading COM dwords of a block until the block shows
+  // whether it is a SYNC block, then release them in place as ordered sets
+  logic       com_prefix;
+  logic       hold;
+  logic [1:0] release_count;
+
+  assign com_prefix = com && (in_first || sync_run);
+  assign hold = in_rate && com_prefix && (position != 2'd3);
+  assign release_count = (in_rate && !com_prefix && !in_first && sync_run) ? position : 2'd0;
+
   logic        s1_valid;
   logic        s1_lock;
   logic        s1_loss;
@@ -160,6 +170,8 @@ module descrambler (
   logic        s1_com;
   logic        s1_skp;
   logic        s1_sync_done;
+  logic        s1_hold;
+  logic [1:0]  s1_release;
   logic [1:0]  s1_key_select [4];
   logic [2:0]  s1_advance_total;
 
@@ -184,6 +196,8 @@ module descrambler (
     s1_com <= com;
     s1_skp <= skp;
     s1_sync_done <= com && (position == 2'd3) && sync_run;
+    s1_hold <= hold;
+    s1_release <= release_count;
     for (int i = 0; i < 4; i++) begin
       s1_key_select[i] <= advance_before[i][1:0];
     end
@@ -270,26 +284,141 @@ module descrambler (
   // ---------------------------------------------------------------------------
   // Output, with SKP ordered sets removed
 
+  // A Gen 2 SYNC block gives one marker, at its last dword. A queue entry
+  // carries the count of COM dwords released ahead of it, and each of them
+  // takes one output cycle. The cycles in which they were held gave no
+  // output, so the queue never holds more than four entries.
+  localparam int QueueDepth = 4;
+
+  logic        entry_show;
+  logic        entry_marker;
+  logic [31:0] entry_data;
+  logic        entry_push;
+
+  assign entry_show = s1_valid && !s1_skp && !(s1_rate && s1_hold);
+  assign entry_marker = s1_rate ? s1_sync_done : s1_com;
+  assign entry_data = s1_rate ? gen2_data : gen1_data;
+  assign entry_push = s1_lock || s1_loss || entry_show || (s1_valid && (s1_release != 2'd0));
+
+  logic [1:0]  queue_release [QueueDepth];
+  logic        queue_lock [QueueDepth];
+  logic        queue_loss [QueueDepth];
+  logic        queue_show [QueueDepth];
+  logic        queue_marker [QueueDepth];
+  logic [31:0] queue_data [QueueDepth];
+  logic [3:0]  queue_k [QueueDepth];
+  logic        queue_err [QueueDepth];
+  logic        queue_rate [QueueDepth];
+  logic [4:0]  queue_tag [QueueDepth];
+  logic [1:0]  queue_wr;
+  logic [1:0]  queue_rd;
+  logic [2:0]  queue_count;
+  logic        queue_empty;
+  logic [1:0]  head_release;
+  logic        bypass;
+  logic        queue_push;
+  logic        queue_pop;
+
+  assign queue_empty = (queue_count == 3'd0);
+  assign head_release = queue_release[queue_rd];
+  assign bypass = queue_empty && (s1_release == 2'd0);
+  assign queue_push = entry_push && !bypass;
+  assign queue_pop = !queue_empty && (head_release == 2'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (queue_push) begin
+      queue_lock[queue_wr] <= s1_lock;
+      queue_loss[queue_wr] <= s1_loss;
+      queue_show[queue_wr] <= entry_show;
+      queue_marker[queue_wr] <= entry_marker;
+      queue_data[queue_wr] <= entry_data;
+      queue_k[queue_wr] <= s1_k;
+      queue_err[queue_wr] <= s1_err;
+      queue_rate[queue_wr] <= s1_rate;
+      queue_tag[queue_wr] <= s1_tag;
+    end
+  end
+
+  // Count down the released COM dwords of the head
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < QueueDepth; i++) begin
+      if (queue_push && (queue_wr == 2'(i))) begin
+        queue_release[i] <= s1_release;
+      end else if (!queue_empty && (queue_rd == 2'(i)) && (head_release != 2'd0)) begin
+        queue_release[i] <= head_release - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      queue_wr <= 2'd0;
+      queue_rd <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (queue_push) begin
+        queue_wr <= queue_wr + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_rd <= queue_rd + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  // Send a released COM dword, the queue head, or the new entry
+  logic        send_com;
+  logic        send_head;
+  logic        send_entry;
+
+  assign send_com = !queue_empty && (head_release != 2'd0);
+  assign send_head = !queue_empty && (head_release == 2'd0);
+  assign send_entry = entry_push && bypass;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_marker <= 1'b0;
       out_lock <= 1'b0;
       out_loss <= 1'b0;
+    end else if (send_com) begin
+      out_valid <= 1'b1;
+      out_marker <= 1'b0;
+      out_lock <= 1'b0;
+      out_loss <= 1'b0;
+    end else if (send_head) begin
+      out_valid <= queue_show[queue_rd];
+      out_marker <= queue_show[queue_rd] && queue_marker[queue_rd];
+      out_lock <= queue_lock[queue_rd];
+      out_loss <= queue_loss[queue_rd];
     end else begin
-      out_valid <= s1_valid && !s1_skp;
-      out_marker <= s1_valid && s1_com;
-      out_lock <= s1_lock;
-      out_loss <= s1_loss;
+      out_valid <= send_entry && entry_show;
+      out_marker <= send_entry && entry_show && entry_marker;
+      out_lock <= send_entry && s1_lock;
+      out_loss <= send_entry && s1_loss;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    out_data <= s1_rate ? gen2_data : gen1_data;
-    out_k <= s1_k;
-    out_err <= s1_err;
-    out_rate <= s1_rate;
-    out_tag <= s1_tag;
+    if (send_com) begin
+      out_data <= ComWord;
+      out_k <= 4'hF;
+      out_err <= 1'b0;
+      out_rate <= 1'b1;
+      out_tag <= queue_tag[queue_rd];
+    end else if (send_head) begin
+      out_data <= queue_data[queue_rd];
+      out_k <= queue_k[queue_rd];
+      out_err <= queue_err[queue_rd];
+      out_rate <= queue_rate[queue_rd];
+      out_tag <= queue_tag[queue_rd];
+    end else begin
+      out_data <= entry_data;
+      out_k <= s1_k;
+      out_err <= s1_err;
+      out_rate <= s1_rate;
+      out_tag <= s1_tag;
+    end
   end
 
 endmodule
