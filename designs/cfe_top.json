@@ -141,8 +141,8 @@
    "+test=triggers",
    "+test=config",
    "+test=resets",
-   "+test=drain",
-   "+test=gen1",
+   "+test=drain,ready_drop,ready_toggle,ready_stall",
+   "+test=gen1,scan_func",
    "+test=errors",
    "+test=overflow",
    "+test=program",

@@ -57,6 +57,164 @@ DR-9   Router that does not discard after a reset                       Top (``t
                                                                         ``XTRIG_MASK``
 ====== ================================================================ ===================================================
 
+Trace stream ready and scan inputs
+----------------------------------
+
+Four tests of the top bench check the trace stream's ready rule and the
+scan inputs in functional mode. Sign-off allows twelve runs for a bench and
+the top bench already had twelve, so the new tests follow an existing test
+in two of the listed runs: ``+test=drain,ready_drop,ready_toggle,ready_stall``
+and ``+test=gen1,scan_func``. A run that lists several tests runs each from
+its own power-up reset and checks it in full before the next one starts.
+You can run any of them alone with ``+test=NAME``.
+
+Every bank row is one beat, so a beat's position is its place in one turn
+of the round-robin while every partition has rows. ``ready_drop`` fills the
+banks for 2,700 cycles with ``trace_ready`` at 0, as the workload run does,
+and then drops ``trace_ready`` for one cycle once per turn at each of the
+eight positions, in three sweeps with different spacings, followed by drops
+1 to 9 cycles apart (33 drops in all). ``ready_toggle`` fills the banks for
+1,000 cycles and toggles ``trace_ready`` in every cycle for 2,000 cycles.
+``ready_stall`` fills the banks for 600 cycles and holds ``trace_ready`` at 0
+for 400, 600 and 700 cycles while the links keep writing, with 150 or 250
+cycles at 1 around the stalls. ``scan_func`` is the workload run with
+``scan_en`` at 0 and every bit of ``scan_in`` drawn anew in every cycle from
+power-up. Its trace signature (3,166 beats, ``081c6d6b039ad179``) is the
+workload run's, because the scan bits come from a shift register of their
+own and leave the ``$urandom`` sequence alone.
+
+Each test ends with the bench's comparison of every record with the
+reference model, and fails on a lost symbol or an overflow record. Two
+checks are new for every run. An assertion requires ``trace_valid``,
+``trace_data`` and ``trace_source`` to hold into the next cycle while
+``trace_valid`` is 1 and ``trace_ready`` is 0. In the measured windows,
+which end before the backlog in the banks can run out, every cycle with
+``trace_ready`` at 1 must carry a beat, and the run prints the count.
+
+The runs below passed with ``signoff run signoff/cfe_top.toml --only bench
+-j 4`` on the RTL of the working tree, which held a reworked output stage
+that was not yet committed. They also passed on the committed RTL in a
+private copy. The bench step took 307 s, compilation included, and all
+twelve runs took about 21 s together.
+
+============== ========================================= ============================ ==========
+Test           Run                                       Beats in cycles with ready 1 Result
+============== ========================================= ============================ ==========
+workload       ``test=workload``                         2,000 of 2,000               pass
+ready_drop     ``test=drain,ready_drop,...``             473 of 473                   pass
+ready_toggle   ``test=drain,ready_drop,...``             1,000 of 1,000               pass
+ready_stall    ``test=drain,ready_drop,...``             900 of 900                   pass
+scan_func      ``test=gen1,scan_func``                   2,000 of 2,000               pass
+============== ========================================= ============================ ==========
+
+Each fault was planted in a private copy of the committed RTL. The stream
+faults sit in a wrapper at the output stage's ports, so the stage's own
+logic was left as it is. The scan fault joins ``scan_in[7:0]`` to
+partition 0's ``trig_in`` whenever the byte is ``A5`` and ``scan_en`` is 0.
+
+===================================================== ======================================================
+Planted fault                                         Failure seen
+===================================================== ======================================================
+Beat offered as ``trace_ready`` falls is taken and    Hold assertion and ``stalled beat changed`` in
+lost                                                  ready_drop, ready_toggle and ready_stall, then the
+                                                      model comparison
+Beat taken as ``trace_ready`` rises is offered again  Model comparison in all three (``unknown record
+                                                      type``, filler mismatches), and in the workload run
+One idle cycle after the first beat that follows a    Beat rate check: ready_drop 461 of 492, ready_stall
+stall, nothing lost                                   896 of 900, workload 1,999 of 2,000. ready_toggle
+                                                      passed, since it never has two cycles at 1
+Data changes from the third cycle of a stall          Hold assertion in every test with a stall,
+                                                      workload included
+Beat two cycles after a rise dropped with             Beat rate check (ready_drop 437 of 468) and the
+``trace_valid`` at 0                                  model comparison
+``scan_in`` reaches partition 0's ``trig_in``         scan_func: 2,002 model errors (records outside their
+                                                      windows). workload and the ready tests passed
+===================================================== ======================================================
+
+Gen 2 COM blocks and the packer's write rate
+--------------------------------------------
+
+Three runs of the partition bench follow the specification's rules for a
+Gen 2 control block with fewer than four COM dwords and for the packer's
+queues. ``gen2_com`` trains both lanes at Gen 2 with no skew and then sends
+16 control blocks of ``COM COM END SHP``, alternately on lane 0 and lane 1.
+Half of them open a header packet after idle, and half cut a payload after
+48 bytes. The run checks the lane of each block in the transmit log. Apart
+from the comparison with the reference model, it requires one header
+record with the sent bytes and no flags for each block, one truncated
+segment of 48 bytes for each cut payload, and no event record but the two
+lock events of training.
+
+``gen1_trigger_rate`` and ``gen2_trigger_limit`` use the stress run's
+rules: own triggers every ``limit + 1`` evaluations during ten
+back-to-back 1 KB payloads, with the drain taking every row.
+``gen1_trigger_rate`` fires every 2 evaluations at Gen 1x2 and must see no
+overflow record. The stress run itself now fails on an overflow record as
+well. ``gen2_trigger_limit`` fires every 3 evaluations at Gen 2x2 and must
+see at least one overflow record. The model comparison then requires every
+record after an overflow record to match a sent record in full, every
+count of words lost to equal the words of the skipped records and lost
+triggers, and every count of triggers lost to equal the triggers between
+the record's first and last times that are missing from the trace.
+
+These three runs end by stopping the sequencer and sending one link
+command. An overflow record is written only ahead of the next record, so a
+run that ends while records are dropped has no overflow record for its
+last drop. An earlier probe of ``gen2_trigger_limit``'s stimulus without
+that link command failed with ``missing record payload segment 7`` and 49
+triggers missing from the trace. The last 1 KB payload had lost segments 7
+to 15 and its triggers, and nothing followed them. The RTL behaves as the
+specification says there, and the checker's message was right for the
+trace it saw. With the closing link command the run gets 10 overflow
+records, and every count matches.
+
+The runs below passed with ``signoff run signoff/cfe_partition.toml --only
+bench -j 4`` on the working tree. The bench step took 47 s, compilation
+included, and the twelve runs took 2.6 s of simulation together.
+
+============================== ======= ================================================== ======
+Run                            Cycles  Result                                             Time s
+============================== ======= ================================================== ======
+``test=stress``                28,373  1,023 records, 2,559 trigger records, no overflow  0.22
+``test=gen1_trigger_rate``     10,635  173 records, 1,300 trigger records, no overflow    0.10
+``test=gen2_trigger_limit``    6,876   10 overflow records with 38 to 55 own triggers and 0.06
+                                       101 to 145 words lost each, all counts matched
+``test=gen2_com``              5,225   115 records, 16 headers and 8 cut payloads found   0.04
+============================== ======= ================================================== ======
+
+Each fault was planted in a private copy of the RTL, and the bench was
+built on that copy with the same Verilator options as sign-off.
+
+=============================================== ====================== =============================================
+Planted fault                                   Run                    Failure seen
+=============================================== ====================== =============================================
+Every COM dword marked as a marker (the         ``gen2_com``           No header record for 14 of 16 blocks and no
+committed ``descrambler.sv``)                                          segment for 5 of 8 cut payloads, then model
+                                                                       mismatches with CRC and truncated flags
+Event and trigger queue of 8 entries (the       ``gen1_trigger_rate``  10 overflow records in a run that must not
+committed ``capture_packer.sv``)                                       overflow
+Writer takes the next record one cycle after    ``stress``             10 overflow records in a run that must not
+the last word, not with it                                             overflow
+Own triggers lost saturate at 40                ``gen2_trigger_limit`` Overflow record 0 counts 40 own triggers
+                                                                       lost, 48 expected
+Triggers lost not counted in the words lost     ``gen2_trigger_limit`` Overflow record 0 counts 81 words lost, 129
+                                                                       expected
+Later words of a voided segment still queued    ``gen2_trigger_limit`` A header record of stale words matches no
+                                                                       expected record after an overflow record,
+                                                                       and the word counts are off
+=============================================== ====================== =============================================
+
+The 8-entry queue also passes ``stress`` at Gen 2x2, so only
+``gen1_trigger_rate`` tells the two queue depths apart. Two faults in the
+packer's void path passed ``gen2_trigger_limit``: voided words not taken
+back from the data queue, and a record closing in its void cycle not
+marked void. Neither change showed in the trace, probably because this
+stimulus voids a segment only at its first data word, which was not
+confirmed. Drops caused by events or global triggers within a slowly
+arriving segment are not sent by any run. No run checks directly that the
+banks have space while records drop. The drain takes every row, so they
+stay nearly empty.
+
 What the benches do not check is listed in the next section.
 
 Not checked
@@ -72,7 +230,16 @@ Not checked
 - Record times to the cycle. A record's time must fall 4 to 96 core cycles
   after the last bit of its first dword reached the lane pins, which the
   specification does not bound. The RTL measured 19 to 64 cycles.
-- Scan, which the benches hold at 0, and clock periods other than 1.111 ns.
+- Scan shift, and clock periods other than 1.111 ns. In the RTL the
+  partitions' ``scan_in`` pins reach no register, because the chains are
+  stitched after synthesis, so scan_func can only find a leak in the top's
+  wiring. It reaches the scan multiplexers only when gate-level simulation
+  repeats the run on a netlist with chains, which was not run here.
+- The phase of a ready drop against the output stage's own registers. The
+  drops are placed by ``trace_source`` and by spacing, from outside.
+- Whether the measured windows have rows in every partition. That follows
+  from the fill times, not from a reading of the banks, so a slower link
+  mix could make a legal bubble fail the rate check.
 - The top's timestamp record ahead of a delta above ``0xFFFF``, which only
   the partition bench reaches.
 - The model's own Gen 1 receiver locks on the first comma without the hunt

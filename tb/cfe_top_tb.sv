@@ -273,6 +273,16 @@ module cfe_top_tb;
   bit           check_busy;
   int           last_source;
   longint       rotation_beats;
+  bit           ready_toggle;
+  bit           check_rate;
+  longint       rate_cycles;
+  longint       rate_beats;
+  int           ready_drops;
+  bit [63:0]    trace_sig [PARTS];
+
+  // Scan inputs
+  bit           scan_random;
+  bit [63:0]    scan_state;
 
   // Readback
   bit           rb_busy;
@@ -377,6 +387,7 @@ module cfe_top_tb;
     link[source].row_cyc[seg].push_back(cyc);
     link[source].rows++;
     beats_total++;
+    trace_sig[source] = {trace_sig[source][62:0], trace_sig[source][63]} ^ data[63:0] ^ data[127:64] ^ data[191:128] ^ data[255:192];
   endfunction
 
   function automatic void router_accept(bit [31:0] word, bit last);
@@ -469,6 +480,15 @@ module cfe_top_tb;
     if (beat)
       last_source = int'(trace_source);
 
+    // Beat rate while trace_ready is 1 and every partition has rows
+    if (check_rate && core_rst_n && trace_ready === 1'b1) begin
+      rate_cycles++;
+      if (beat)
+        rate_beats++;
+      else
+        fail("no trace beat in a cycle with trace_ready at 1 while every partition has rows");
+    end
+
     // Global trigger pulses
     if (core_rst_n && xtrig_out === 1'b1)
       xtrig_cyc.push_back(cyc);
@@ -500,7 +520,26 @@ module cfe_top_tb;
     drive_readback();
     if (ready_random)
       trace_ready = ($urandom_range(99) < ready_pct);
+    if (ready_toggle)
+      trace_ready = !trace_ready;
+    if (scan_random)
+      scan_in = 106'({scan_word(), scan_word()});
   end
+
+  // Draw scan inputs from a shift register of their own, since $random with a seed moves the
+  // $urandom sequence in Verilator and the stimulus would then differ from the workload run
+  function automatic bit [63:0] scan_word();
+    scan_state ^= scan_state << 13;
+    scan_state ^= scan_state >> 7;
+    scan_state ^= scan_state << 17;
+    return scan_state;
+  endfunction
+
+  // Stalled beats hold valid, data and source into the next cycle
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                   trace_valid === 1'b1 && trace_ready !== 1'b1 |=>
+                   trace_valid === 1'b1 && trace_data === $past(trace_data) && trace_source === $past(trace_source))
+    else fail("trace stream protocol: a beat offered with trace_ready at 0 did not hold into the next cycle");
 
   task automatic drive_readback();
     logic [255:0] d0;
@@ -1202,13 +1241,17 @@ module cfe_top_tb;
     busy_to = cyc + 1 + 2000;
     @(posedge core_clk);
     busy_from_ns = $realtime;
+    #(DRIVE_NS);
+    check_rate = 1;
     cycles(2000);
+    check_rate = 0;
     @(posedge core_clk);
     busy_to_ns = $realtime;
     for (int n = 0; n < PARTS; n++)
       link[n].feed = FEED_NONE;
     settle(200);
     check_all();
+    report_rate(test);
     for (int n = 0; n < PARTS; n++) begin
       fill = words_before(n, to_ts(release_at));
       $display("top: workload: partition %0d held about %0d of 1024 words when trace_ready rose", n, fill);
@@ -2028,17 +2071,135 @@ module cfe_top_tb;
     check_all();
   endtask
 
+  // Banks filled on every link at full Gen 2 rate with trace_ready at 0, as in the workload run.
+  // Partition 5 fires once to relate time stamps to cycles.
+  task automatic fill_banks(int fill);
+    int fill_skew[PARTS] = '{0, 3, -4, 7, -9, 12, 5, -2};
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, RATE_GEN2, fill_skew[n]);
+    power_up();
+    rb_started = 1;
+    rb_busy = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(5, MAGIC | 5);
+    start_links();
+    wait_trained();
+    for (int n = 0; n < PARTS; n++)
+      link[n].feed = FEED_MIX;
+    $display("top: %s: links fill the banks for %0d cycles, trace_ready held at 0", test, fill);
+    cycles(400);
+    link[5].tx.send(magic_header(link[5], MAGIC | 5));
+    cycles(fill - 400);
+  endtask
+
+  // Hold trace_ready at 0 for exactly one cycle
+  task automatic drop_ready();
+    trace_ready = 0;
+    tick();
+    trace_ready = 1;
+    ready_drops++;
+  endtask
+
+  function automatic void report_rate(string name);
+    $display("top: %s: %0d beats in %0d cycles with trace_ready at 1 and rows in every partition (%0.3f%%)",
+             name, rate_beats, rate_cycles, rate_cycles == 0 ? 0.0 : 100.0 * rate_beats / rate_cycles);
+    if (rate_cycles == 0)
+      fail("no cycle measured for the beat rate");
+  endfunction
+
+  // Stop the links, drain the trace and compare it with the prediction
+  task automatic drain_and_check(string name);
+    for (int n = 0; n < PARTS; n++)
+      link[n].feed = FEED_NONE;
+    settle(200);
+    check_all();
+    report_rate(name);
+    $display("FIGURE rx_accept_pct %0.3f", total_expected == 0 ? 0.0 : 100.0 * total_exact / total_expected);
+    if (total_exact != total_expected)
+      fail($sformatf("symbols lost in the %s run", name));
+    if (overflow_total != 0)
+      fail($sformatf("overflow record in the %s run", name));
+  endtask
+
+  // Every bank row is one beat, so a beat's position is its place in one turn of the round-robin
+  // while every partition has rows. trace_ready falls for one cycle once per turn, at each
+  // partition's beat in turn, with three spacings, and then at spacings of 1 to 9 cycles.
+  task automatic run_ready_drop();
+    int lead[3] = '{PARTS, PARTS + 3, 2 * PARTS + 5};
+    fill_banks(2700);
+    $display("top: ready_drop: trace_ready rises with the banks full");
+    trace_ready = 1;
+    cycles(ROTATION_AFTER);
+    check_rate = 1;
+    foreach (lead[r])
+      for (int p = 0; p < PARTS; p++) begin
+        cycles(lead[r]);
+        while (!(trace_valid === 1'b1 && int'(trace_source) == p))
+          tick();
+        drop_ready();
+      end
+    for (int gap = 1; gap <= 9; gap++) begin
+      drop_ready();
+      cycles(gap);
+    end
+    cycles(16);
+    check_rate = 0;
+    $display("top: ready_drop: %0d one-cycle drops", ready_drops);
+    drain_and_check("ready_drop");
+  endtask
+
+  // trace_ready toggles in every cycle for 2,000 cycles. The banks start a third full, since
+  // the links write a little faster than half a beat per cycle.
+  task automatic run_ready_toggle();
+    fill_banks(1000);
+    $display("top: ready_toggle: trace_ready toggles in every cycle");
+    trace_ready = 1;
+    cycles(ROTATION_AFTER);
+    check_rate = 1;
+    ready_toggle = 1;
+    cycles(2000);
+    ready_toggle = 0;
+    #(0.0);
+    trace_ready = 1;
+    check_rate = 0;
+    drain_and_check("ready_toggle");
+  endtask
+
+  // trace_ready held at 0 for 400, 600 and 700 cycles while the links keep writing, so that rows
+  // back up in the banks. The rate is measured after each release, for less time than the
+  // backlog lasts.
+  task automatic run_ready_stall();
+    int stall[3] = '{400, 600, 700};
+    fill_banks(600);
+    trace_ready = 1;
+    check_rate = 1;
+    cycles(150);
+    foreach (stall[i]) begin
+      check_rate = 0;
+      $display("top: ready_stall: trace_ready held at 0 for %0d cycles", stall[i]);
+      trace_ready = 0;
+      cycles(stall[i]);
+      trace_ready = 1;
+      check_rate = 1;
+      cycles(250);
+    end
+    check_rate = 0;
+    drain_and_check("ready_stall");
+  endtask
+
   // ---------------------------------------------------------------
   // Main
 
-  initial begin
-    errors = 0;
-    cyc = 0;
+  // Per-test state, cleared again when a run lists several tests
+  function automatic void clear_test_state();
     seg = 0;
     beats_total = 0;
-    rb_driven = 0;
-    rb_checked = 0;
-    cfg_accepted = 0;
+    release_cyc.delete();
+    reset_cyc.delete();
+    xtrig_cyc.delete();
+    mask_cyc.delete();
+    mask_val.delete();
     rotation_beats = 0;
     prev_stall = 0;
     ready_pct = 0;
@@ -2050,14 +2211,43 @@ module cfe_top_tb;
     busy_from = -1;
     busy_to = -1;
     busy_beats = 0;
-    rb_started = 0;
-    rb_busy = 0;
     ready_random = 0;
     check_rotation = 0;
     check_busy = 0;
     last_source = -1;
     check_promptness = 0;
     own_from_pulses = 0;
+    ready_toggle = 0;
+    check_rate = 0;
+    rate_cycles = 0;
+    rate_beats = 0;
+    ready_drops = 0;
+    foreach (trace_sig[n])
+      trace_sig[n] = 0;
+    scan_random = 0;
+  endfunction
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  initial begin
+    string names[$];
+    errors = 0;
+    cyc = 0;
+    rb_driven = 0;
+    rb_checked = 0;
+    cfg_accepted = 0;
+    rb_started = 0;
+    rb_busy = 0;
+    scan_state = 64'h5EED_0F5C_A11B_175F;
+    clear_test_state();
     // Start with the resets released, so that the power-up reset asserts them with an edge. Gate models of
     // flops with an asynchronous clear react to that edge only.
     core_rst_n = 1;
@@ -2069,22 +2259,39 @@ module cfe_top_tb;
     core_rst_n = 0;
     for (int n = 0; n < PARTS; n++)
       rx_rst_n[n] = 0;
-    $display("top: test %s, core clock %0.3f ns", test, period_ns);
-    case (test)
-      "workload": run_workload();
-      "triggers": run_triggers();
-      "config": run_config();
-      "resets": run_resets();
-      "drain": run_drain();
-      "gen1": run_gen1();
-      "errors": run_errors();
-      "overflow": run_overflow();
-      "program": run_program();
-      "long": run_long();
-      "burst": run_burst();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
-    $display("top: %0d readback cycles checked, %0d trace beats", rb_checked, beats_total);
+
+    // Run each listed test in turn, each from its own power-up reset
+    split_tests(test, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        clear_test_state();
+      test = names[i];
+      $display("top: test %s, core clock %0.3f ns", test, period_ns);
+      case (test)
+        "workload": run_workload();
+        "triggers": run_triggers();
+        "config": run_config();
+        "resets": run_resets();
+        "drain": run_drain();
+        "gen1": run_gen1();
+        "errors": run_errors();
+        "overflow": run_overflow();
+        "program": run_program();
+        "long": run_long();
+        "burst": run_burst();
+        "ready_drop": run_ready_drop();
+        "ready_toggle": run_ready_toggle();
+        "ready_stall": run_ready_stall();
+        "scan_func": begin
+          scan_random = 1;
+          run_workload();
+        end
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+      $display("top: %s: %0d trace beats, signature %h", test, beats_total,
+               trace_sig[0] ^ trace_sig[1] ^ trace_sig[2] ^ trace_sig[3] ^ trace_sig[4] ^ trace_sig[5] ^ trace_sig[6] ^ trace_sig[7]);
+    end
+    $display("top: %0d readback cycles checked", rb_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2092,11 +2299,17 @@ module cfe_top_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, 80 us for each listed test
   initial begin
+    string list;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if ($test$plusargs("test=long"))
       #(140000.0);
     #(80000.0);
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",")
+        #(80000.0);
     $display("BENCH FAIL watchdog: the run did not finish");
     $finish;
   end
