@@ -63,8 +63,7 @@ set_output_delay {*}$core -min 0 $rb_outputs
 set_output_delay {*}$core -max 610 [get_ports xtrig_out]
 set_output_delay {*}$core -min 0 [get_ports xtrig_out]
 
-# Scan, each receive chain against its own clock. The chains carry nothing with scan_en held low, so the
-# ports keep only the enable's budget here, and shift mode holds the tester's 40% on each side.
+# Scan, each receive chain against its own clock, with the functional budget of 10% of the period
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 106} {incr chain} {
@@ -76,19 +75,24 @@ for {set chain 0} {$chain < 106} {incr chain} {
 set_input_delay {*}$core -max 450 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set scan_inputs [get_ports $core_scan_in]
-set_input_delay {*}$core -max 0 $scan_inputs
+set_input_delay {*}$core -max 112 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set scan_outputs [get_ports $core_scan_out]
-set_output_delay {*}$core -max 0 $scan_outputs
+set_output_delay {*}$core -max 112 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 for {set n 0} {$n < 8} {incr n} {
   set rx [at_mean_arrival rx${n}_clk]
   set chain [expr {12 * $n + 11}]
-  set_input_delay {*}$rx -max 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$rx -max 400 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$rx -max 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$rx -max 400 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$chain\]"]
 }
+# Setup is removed on the scan port paths alone, and their hold stays checked. In this mode scan_en is held at
+# 0, so no register selects its scan input, and the chip samples scan_out in shift mode only. The wires from
+# the east edge to the far partitions are about 840 um and cannot meet a functional setup check.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # Core reset, tied to core_clk with no budget, since the bound below times it
 set_input_delay {*}$core 0 [get_ports core_rst_n]

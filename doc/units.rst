@@ -106,3 +106,44 @@ domain. ``rx_fifo`` also takes each into the other domain. It gives the
 core side a reset for the receive path (``rx_fifo`` read side, aligners,
 descramblers and merge), which is the OR of the core reset and the
 receive reset as seen in the core domain.
+
+Trace output stage
+------------------
+
+The top's drain arbiter (``rtl/top/drain_arbiter.sv``) ends in a beat
+buffer and a two-entry skid buffer in front of the trace pins. While
+``trace_ready`` stays 1, the skid register stays empty and every beat
+passes from the last drain node, or from the head of the buffer, into the
+output register, one beat per cycle. A beat reaches the trace pins one cycle
+after it leaves the last node.
+
+When ``trace_ready`` is 0 while ``trace_valid`` is 1, the output register
+holds its beat, and a beat that the stage takes in that cycle is kept in the
+skid register. ``skid_valid_q`` then stops the buffer. When ``trace_ready``
+returns to 1, the output register loads the skid register and, in the next
+cycle, the head of the buffer, so the stream goes on at one beat per cycle.
+
+========================= ====== ======================== ==========================================
+Register                  Width  Clock                    Loaded when
+========================= ====== ======================== ==========================================
+``g_entry[i].entry_q``    259    ``u_entry_gate``         A beat arrives and slot ``i`` is next
+``skid_q``                259    ``u_skid_gate``          The stage takes a beat (``take``)
+``out_q``                 259    ``clk``, load on D side  ``out_free`` and a beat is waiting
+``out_valid_q``           1      ``clk``                  Every cycle
+``skid_valid_q``          1      ``clk``                  Every cycle
+========================= ====== ======================== ==========================================
+
+``trace_ready`` reaches only the D inputs of ``out_q``, ``out_valid_q`` and
+``skid_valid_q`` (the load select of ``out_q`` included). No clock gate's
+enable depends on it, because the port's 560 ps input delay leaves too little
+of the cycle for an ICG enable. The buffer pointers, the pop and the credit
+return see only ``skid_valid_q``. Note that ``skid_q`` is written with every
+beat the stage takes, also one that goes straight on to the output register,
+which keeps its gate's enable clear of ``trace_ready``.
+
+The credits count only the buffer. A grant in cycle ``g`` puts its row into
+the last node's register in cycle ``g+13``, and the stage can take it in that
+cycle. ``credit_return_q`` is set in ``g+14`` and the credit can be granted
+again in ``g+15``, so 15 credits keep one beat per cycle. The buffer has 15
+entries and holds every credit while the output stage is full, and the two
+registers of the output stage bring the beats held in the top to 17.

@@ -184,8 +184,9 @@ module cfe_top (
   assign rb1_out = rb_link[7];
   assign rb1_out_valid = rb_link_valid[7];
 
-  // Scan chains are stitched into scan_in and scan_out after synthesis
-  assign scan_out = '0;
+  // Each partition's twelve chains take their own top ports, partition N on scan_in[12N+11:12N]. The
+  // top's own ten chains on scan_in[105:96] and scan_out[105:96] are stitched after placement.
+  assign scan_out[105:96] = '0;
 
   // Partition 0
   cfe_partition u_partition_0 (
@@ -213,8 +214,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[0]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[11:0]),
+    .scan_out       (scan_out[11:0])
   );
 
   // Partition 1
@@ -243,8 +244,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[1]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[23:12]),
+    .scan_out       (scan_out[23:12])
   );
 
   // Partition 2
@@ -273,8 +274,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[2]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[35:24]),
+    .scan_out       (scan_out[35:24])
   );
 
   // Partition 3
@@ -303,8 +304,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[3]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[47:36]),
+    .scan_out       (scan_out[47:36])
   );
 
   // Partition 4
@@ -333,8 +334,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[4]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[59:48]),
+    .scan_out       (scan_out[59:48])
   );
 
   // Partition 5
@@ -363,8 +364,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[5]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[71:60]),
+    .scan_out       (scan_out[71:60])
   );
 
   // Partition 6
@@ -393,8 +394,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[6]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[83:72]),
+    .scan_out       (scan_out[83:72])
   );
 
   // Partition 7
@@ -423,8 +424,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[7]),
     .scan_en        (scan_en),
-    .scan_in        (12'd0),
-    .scan_out       ()
+    .scan_in        (scan_in[95:84]),
+    .scan_out       (scan_out[95:84])
   );
 
 endmodule

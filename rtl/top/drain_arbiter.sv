@@ -19,13 +19,14 @@ module drain_arbiter (
   output logic [2:0]        trace_source
 );
 
-  // A grant takes one credit, which can be granted again 16 cycles later at the earliest.
-  // The row reaches the last node's register 13 cycles after the grant and the output
-  // register one cycle later, and the credit comes back two cycles after the beat is taken.
-  // The output register and the buffer hold 16 beats, so the stream keeps one beat per
-  // cycle and loses none when trace_ready falls.
-  localparam int CREDITS = 16;
-  localparam int DEPTH = CREDITS - 1;
+  // A grant takes one credit. Its row leaves the last node's register 13 cycles after the
+  // grant and can pass into the output stage in that same cycle, and the credit comes back
+  // two cycles after that pass, so it can be granted again 15 cycles after the grant. 15
+  // credits therefore keep one beat per cycle. The credits count only the buffer, which must
+  // hold every one of them while the output stage is full. The output stage's own two
+  // registers are guarded by its registered ready instead.
+  localparam int CREDITS = 15;
+  localparam int DEPTH = CREDITS;
 
   logic [7:0]       row_done;
   logic [7:0][8:0]  rows_q;
@@ -57,11 +58,17 @@ module drain_arbiter (
   logic                     empty_q;
   logic [258:0]             buffer_head;
   logic [258:0]             head;
-  logic                     load_out;
+  logic                     head_valid;
+  logic                     stage_ready;
+  logic                     take;
   logic                     push;
   logic                     pop;
   logic                     fill_zero;
-  logic                     out_clk;
+  logic                     skid_clk;
+  logic                     skid_valid_q;
+  logic [258:0]             skid_q;
+  logic                     out_free;
+  logic                     load_out;
   logic                     out_valid_q;
   logic [258:0]             out_q;
 
@@ -125,7 +132,7 @@ module drain_arbiter (
     end
   end
 
-  // Count free places in the output register and buffer
+  // Count free places in the buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= 5'(CREDITS);
@@ -179,8 +186,8 @@ module drain_arbiter (
   assign beat_valid = chain_valid[4];
   assign beat = {chain_source[4], chain_data[4]};
 
-  // Write every arriving beat into the next free entry, even one that passes straight to the
-  // output register, so that trace_ready stays out of the entry enables.
+  // Write every arriving beat into the next free entry, even one that passes straight on to the
+  // output stage, so that the entry enables need only beat_valid and the write slot.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [258:0] entry_q;
@@ -208,11 +215,13 @@ module drain_arbiter (
   end
 
   assign head = empty_q ? beat : buffer_head;
+  assign head_valid = beat_valid | !empty_q;
 
-  // trace_ready from the pin steers only the output register and the buffer pointers
-  assign load_out = !out_valid_q | trace_ready;
-  assign pop = load_out & !empty_q;
-  assign push = beat_valid & !(load_out & empty_q);
+  // Hand the head to the output stage while its skid register is empty
+  assign stage_ready = !skid_valid_q;
+  assign take = head_valid & stage_ready;
+  assign pop = stage_ready & !empty_q;
+  assign push = beat_valid & !(stage_ready & empty_q);
   assign fill_zero = ((fill_q == 4'd0) & !push) | ((fill_q == 4'd1) & pop & !push);
 
   always_ff @(posedge clk) begin
@@ -221,7 +230,6 @@ module drain_arbiter (
       read_slot_q <= DEPTH'(1);
       fill_q <= '0;
       empty_q <= 1'b1;
-      out_valid_q <= 1'b0;
       credit_return_q <= 1'b0;
     end else begin
       if (push) begin
@@ -236,23 +244,43 @@ module drain_arbiter (
         fill_q <= fill_q - 4'd1;
       end
       empty_q <= fill_zero;
-      if (load_out) begin
-        out_valid_q <= !empty_q | beat_valid;
-      end
-      credit_return_q <= out_valid_q & trace_ready;
+      credit_return_q <= take;
     end
   end
 
-  // Output register at the trace pins
-  clock_gate u_out_gate (
+  // Output stage, a two-entry skid buffer. trace_ready reaches only the D side of its
+  // registers, never a clock gate, and the pipeline above sees only skid_valid_q.
+  assign out_free = !out_valid_q | trace_ready;
+  assign load_out = out_free & (skid_valid_q | head_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= !out_free | skid_valid_q | head_valid;
+      skid_valid_q <= !out_free & (skid_valid_q | head_valid);
+    end
+  end
+
+  // Write every beat taken into the skid register, even one that goes straight on to the
+  // output register, so that the gate's enable stays clear of trace_ready.
+  clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (load_out & (!empty_q | beat_valid)),
+    .enable    (take),
     .scan_en   (scan_en),
-    .gated_clk (out_clk)
+    .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_q <= head;
+  always_ff @(posedge skid_clk) begin
+    skid_q <= head;
+  end
+
+  // Output register at the trace pins, a plain flop with its load on the D side
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_q <= skid_valid_q ? skid_q : head;
+    end
   end
 
   assign trace_valid = out_valid_q & async_rst_n;
