@@ -101,23 +101,27 @@ bump-sources-check:
 	sed -n '/^# BEGIN bump sources/,/^# END bump sources/p' signoff/cfe_top.toml | diff -q - build/bump_sources.txt
 	@echo "bump-sources-check: the committed bump sources match the top's grid"
 
-# Drop at each instance's pins, from the top's and the partition's sign-off runs, at the typical corner
+# Drop over each instance's supply pins, from the top's and the partition's sign-off runs, at the typical corner
 ir-per-instance:
 	python3 scripts/ir_per_instance.py $(OUT)/cfe_top/ir $(OUT)/cfe_partition --supply 0.70 \
 		--json $(OUT)/ir_per_instance.json
 
-# The per-instance check must fail on a partition pin 40 mV low and on a missing partition
+# The per-instance check must fail on a partition pin 40 mV low, on a missing partition and on twenty times the
+# current along one partition's VDD pin
 ir-per-instance-bad:
-	python3 tests/cases/bad_ir_voltages.py $(OUT)/cfe_top/ir $(OUT)/ir_bad
-	@for case in low missing; do \
+	python3 tests/cases/bad_ir_voltages.py $(OUT)/cfe_top/ir $(OUT)/ir_bad --def $(OUT)/cfe_top/layout/final.def \
+		--lef $(PARTITION_RESULTS)/cfe_partition.lef
+	@for case in low missing hot; do \
 		if python3 scripts/ir_per_instance.py $(OUT)/ir_bad/$$case $(OUT)/cfe_partition --supply 0.70 \
+			--def $(OUT)/cfe_top/layout/final.def --lef $(PARTITION_RESULTS)/cfe_partition.lef \
 			> $(OUT)/ir_bad/$$case.log 2>&1; then \
 			echo "ir-per-instance-bad: case $$case passed, but the check must fail on it"; exit 1; fi; \
 		cat $(OUT)/ir_bad/$$case.log; \
 	done
 	grep -q "FAIL 1 instance rails over" $(OUT)/ir_bad/low.log
 	grep -q "has no row for u_partition_2" $(OUT)/ir_bad/missing.log
-	@echo "ir-per-instance-bad: the check failed on both damaged copies, as it must"
+	grep -q "FAIL 1 instance rails over" $(OUT)/ir_bad/hot.log
+	@echo "ir-per-instance-bad: the check failed on all three damaged copies, as it must"
 
 # Full sign-off from a clean checkout: both levels to GDS, the command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.

@@ -61,7 +61,11 @@ set_output_delay {*}$core -min 0 [get_ports trig_out]
 # Readback bus
 set rb_inputs [get_ports {rb_in*}]
 set_input_delay {*}$core -max 500 $rb_inputs
-set_input_delay {*}$core -min 0 $rb_inputs
+# The west neighbour's east stage can be clocked up to 10 ps before this stage, and the top's tree can reach
+# the two instances up to 10 ps apart, while the channel between them takes no cell. The minimum delay takes
+# both off, counting the neighbour's clock-to-output and wire as zero, so that this partition's own hold
+# repair pads the west stage's inputs.
+set_input_delay {*}$core -min -20 $rb_inputs
 set rb_outputs [get_ports {rb_out*}]
 set_output_delay {*}$core -max 500 $rb_outputs
 set_output_delay {*}$core -min 0 $rb_outputs

@@ -5,18 +5,25 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Each finding below gives the case that fails,
 its severity, the fix now in the plan and the interface specification (or
 the reason for none), and the run that covers it. Findings DR-15 to DR-17
-come from a second review of the plan.
+come from a second review of the plan. Findings DR-22 to DR-29 come from a
+review of the amendments that the plan took after the first full pass
+(partition R6, top T3).
 
 Partition runs are runs of ``tb/cfe_partition_tb.sv`` and top runs of
-``tb/cfe_top_tb.sv``. Every bench run named below passes, and each serious
-finding failed a run once when it was planted in a copy of the RTL (the
-bench record in runs/ lists them). The flow and sign-off items are recorded
-in runs/ as they are reached. The trial top grid answered DR-11: the top's
-drop analysis conducts through the partitions' M6 pins, and the drop is
-still over the top's share. The routed partition reached 51.08% for DR-13.
-The routed top of run T3 answered DR-10: ``xtrig_out`` met setup with
-+285.4 ps at the slow corner in its sign-off run. DR-18 to DR-21 were
-found in the runs, not in a review of the plan.
+``tb/cfe_top_tb.sv``, named by their plusargs. A run that lists several
+tests runs each in turn from its own reset, so the top's run
+``test=drain,ready_drop,ready_toggle,ready_stall`` is the drain test
+followed by the three ready tests. Every bench run named below passes, and
+each serious finding on the RTL failed a run once when it was planted in a
+copy of the RTL (the bench record in runs/ lists them). The flow and
+sign-off items are recorded in runs/ as they are reached. The trial top grid
+answered DR-11: the top's drop analysis conducts through the partitions' M6
+pins, and the drop is still over the top's share. The routed partition
+reached 51.08% for DR-13. The routed top of run T3 answered DR-10:
+``xtrig_out`` met setup with +285.4 ps at the slow corner in its sign-off
+run. DR-18 to DR-21 were found in the runs, not in a review of the plan.
+The next sign-off runs are R8 for the partition and T8 for the top, and no
+item named for either of them has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +85,8 @@ found in the runs, not in a review of the plan.
        only when the delta would overflow. Every traffic mix costs at most 0.5
        words per cycle (design plan, section Throughput), and the drain arbiter
        pipelines its row requests to sustain one beat per cycle.
-     - partition ``test=flood``, top ``test=workload``, ``test=drain``
+     - partition ``test=flood``, top ``test=workload``,
+       ``test=drain,ready_drop,ready_toggle,ready_stall``
    * - DR-7
      - The ``trig_out`` pin register adds a cycle, so with a further register
        per column the trigger latency measured from the trace reads 4 or 5
@@ -190,15 +198,130 @@ found in the runs, not in a review of the plan.
        die's east edge, so the east port strip has no bump over it. The
        worst drop of T3 lies there.
      - Moderate
-     - None yet: the bump positions are the plan's. Open in the pending list
-       with its figure.
+     - None in T3: the bump positions were the plan's. The array is now
+       centred on the die (changed by DR-28), and the item stays open in the
+       pending list until a top run is judged on it.
      - signoff ir (top)
    * - DR-21
      - The scan ports had budgets in shift only; the functional mode left
        them without one, and the top's sign-off run could not judge their
        delays.
      - Minor
-     - The plan now says that in functional mode the scan ports carry no
-       data and have no external delay. A stated budget of [0, 0] ns failed
-       the ``sdc`` check, so the item is open.
+     - The plan said that in functional mode the scan ports carry no data
+       and have no external delay. A stated budget of [0, 0] ns failed the
+       ``sdc`` check. The specification's limits now give them 10% of the
+       period in that mode (changed by DR-22).
      - signoff sdc (top)
+   * - DR-22
+     - In functional mode a scan port's budget of 10% of the period leaves
+       about 65 ps for the 840 um between the east edge and the scan pins of
+       ``u_partition_0``. With no output delay at all, the flat check on T3
+       already read -8.5 ps at ``scan_out[10]``.
+     - Serious
+     - The 10% budget stays, as the chip's stated environment. In this mode
+       ``scan_en`` is 0, so no register selects its scan input, and the chip
+       samples ``scan_out`` in shift mode only. The top's functional SDC
+       therefore removes setup on the scan port paths alone, with that reason
+       written above it, and keeps their hold check.
+     - top ``test=gen1,scan_func`` (in the RTL it reaches no scan
+       multiplexer); ``constraints/cfe_top.func.sdc``; sign-off run of T8:
+       ``sdc``, ``constrained``, ``exceptions``, ``slack`` in func, and
+       ``gatesim`` of scan_func on the netlist with chains, not yet run
+   * - DR-23
+     - A tree tuned to 60 ps of clock-pin slew at the typical corner is
+       slower at the slow corner, and the input pins of the tree's buffers
+       and gates are not clock pins, so the tuned figure does not hold for
+       them.
+     - Moderate
+     - Partly rejected. The SDC sets no transition limit on clock paths, and
+       sign-off's clock-pin limit is taken at the typical corner. The
+       partition's tree is still built with margin (about 50 ps at typical):
+       clusters of 12 sinks within 20 um, each SRAM clock pin on a leaf
+       buffer of its own, and clock nets routed on M4 to M6.
+     - ``flow/partition/config.mk``, ``flow/partition/post_cts.tcl``,
+       ``flow/common/global_route.tcl``; ``clocks`` slew in the sign-off runs
+       of R8 and T8, not yet run. No script of the project reports clock-pin
+       slew at the slow and fast corners yet.
+   * - DR-24
+     - The east readback stage of one instance clocked 55 ps early and the
+       west stage of the next 55 ps late, across a channel hop of 20 to
+       40 ps at the fast corner, miss hold by about 86 ps, and the channel
+       can take no buffer.
+     - Serious
+     - The partition's ``rb_in`` minimum delay is -20 ps, taken from the
+       neighbour path at the fast corner: 10 ps between the two stages and
+       10 ps between the two instances, with the neighbour's clock-to-output
+       and the wire counted as zero. The partition's own hold repair then
+       pads the west stage's inputs. The tree keeps the two stages'
+       latencies within 10 ps, and the flat check reads every hop at both
+       corners.
+     - ``constraints/cfe_partition.func.sdc``; ``make flat-timing`` on T8
+       (hold between registers through the partitions' pins at the fast
+       corner) and ``slack`` hold/func/FF in the sign-off runs of R8 and T8,
+       not yet run. On T3 the flat check read +18.0 ps at the slow corner
+       and -1.2 ps at the fast corner, on other paths.
+   * - DR-25
+     - A chain ordered strictly by clock arrival begins at its latest
+       register and ends at its earliest. Both ends are port registers, so
+       one of them would stand at least 63 ps from the mean arrival at the
+       top.
+     - Serious
+     - The first and last register of each chain keep their places beside
+       the chain's scan pins, and the order by clock leaf and arrival applies
+       only between them. A hop that then misses hold gets a lock-up latch
+       (DR-26).
+     - ``flow/common/scan_reorder.tcl``; ``clocks`` port-register skew in
+       the sign-off runs of R8 and T8, and ``make scan-flush`` on their
+       netlists, not yet run
+   * - DR-26
+     - A hop that goes the wrong way by 20 ps with 25 ps of hop delay gets
+       no latch under a rule of "skew above the hop's delay", yet misses hold
+       once the 10 ps uncertainty and the hold time are counted.
+     - Moderate
+     - Each hop is judged by its own hold slack at the slow and fast
+       corners, with OCV, the library's hold time and the uncertainty,
+       against a routing margin of 10 ps. A hop under the margin gets a
+       ``DLLx1`` lock-up latch, clocked from the launching register's leaf
+       and transparent while that clock is low. The latches are placed and
+       the clock nets repaired before timing repair, at both levels.
+     - ``flow/common/scan_reorder.tcl`` (its log and
+       ``results/scan_chains.txt``); the top's hold buffer count, recorded
+       with each top run from T8; ``slack`` hold at SS and FF in func and
+       shift in the sign-off runs of R8 and T8; ``make scan-flush``, which
+       reads the latches from the chain map; not yet run
+   * - DR-27
+     - A two-entry skid buffer still loads its output register on
+       ``trace_ready``. Read literally, a rule that the port may reach only
+       a D pin cannot be met without losing or repeating beats.
+     - Moderate
+     - The rule is that ``trace_ready`` drives no clock gate. It reaches the
+       D inputs of the output stage's registers, the load select of
+       ``out_q`` included, within its 560 ps budget, and the arbiter's
+       pipeline sees only a registered ready (Partition units, section Trace
+       output stage). The stream's rules are unchanged.
+     - top ``test=drain,ready_drop,ready_toggle,ready_stall`` and the hold
+       assertion in every top run; ``slack`` setup/func/SS on
+       ``trace_ready`` in the sign-off run of T8, not yet run
+   * - DR-28
+     - If the chip places the block at the first plan's bump offset, the
+       drop of 1.6041% at the east edge returns.
+     - Moderate
+     - ``scripts/bump_sources.py`` centres a 19 x 6 array on the die. The
+       integration notes give this offset as a requirement on the chip's
+       placement of the block, and the IR results hold for it alone.
+     - ``make bump-sources`` and ``make bump-sources-check`` on T8's grid;
+       ``make ir-per-instance``, which names the array that the run fed;
+       ``ir`` in the sign-off run of T8; not yet run. The top's sign-off
+       configuration still holds the 18 x 5 array of T3.
+   * - DR-29
+     - Setting ``MATCHERS`` to 6 cuts function to chase the first size
+       estimate, and the plan's Test section still spoke of eight core
+       chains.
+     - Moderate
+     - Partly rejected. The requirements accept 6 to 12 matchers and name the
+       count as the sizing parameter, so it is set to the value nearest the
+       estimate. The plan's size is corrected to the first synthesis
+       instead, and its Test section gives eleven core chains per partition
+       and 106 chains at the top.
+     - runs: first synthesis (R1, R2); the README's size row against the
+       estimate; design plan, sections Levels and instances and Test

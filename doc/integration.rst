@@ -45,13 +45,22 @@ Supply
 
 Each partition's supply pins are its M6 horizontal straps, which run across
 its full width. The top joins them with M7 vertical straps over the whole
-die, and those M7 straps are the top's supply pins. Land the bumps on them
-at 50 um pitch: bump ``(i, j)`` at ``(25 + 50i, 25 + 50j)`` um from the
-top's origin, VDD where ``i + j`` is even and VSS where it is odd, each with
-a 20 x 20 um footprint. The IR figures of the block take the strap points
-under these footprints as its supply sources, so a different bump map voids
-them. Those figures rest on an SRAM power of 2 mW per access per cycle, which
-is an estimate.
+die, and those M7 straps are the top's supply pins. The bumps land on them
+in an array of 19 columns by 6 rows at 50 um pitch, centred on the
+926.64 x 276.48 um die. Bump ``(i, j)``, with ``i`` from 0 to 18 and ``j``
+from 0 to 5, has its centre at ``(13.32 + 50i, 13.24 + 50j)`` um from the
+die's lower-left corner. It is VDD where ``i + j`` is even and VSS where it
+is odd, and it has a 20 x 20 um footprint.
+
+This offset is a requirement on the chip's placement of the block. You must
+place the block so that the package's bumps fall on these centres. The IR
+figures of the block take the strap points under these footprints as its
+supply sources, and they hold only for this offset. An array that starts at
+``(25, 25)`` um, as in run T3, leaves the east port strip without a bump
+and gave a drop of 1.6041% there against the top's share of 1.6%. The
+figures for the centred array come from the top's next sign-off run (T8),
+which has not been run. All IR figures rest on an SRAM power of 2 mW per
+access per cycle, which is an estimate.
 
 Clocks
 ------
@@ -105,12 +114,23 @@ first word with ``cfg_last`` at 1, because it cannot tell whether a packet
 was cut by the reset. Send a one-word no-op packet first after every reset
 (``0xF0000000`` with ``cfg_last`` at 1), so that no real packet is lost.
 
+Trace stream
+------------
+
+The stream follows the rules of the interface specification, section Trace
+stream, and the output stage changes none of them. ``trace_ready`` has a
+budget of 560 ps outside the block. Inside, it drives no clock gate. It
+reaches only the load select and the other D inputs of the output stage's
+registers, which form a two-entry skid buffer, and the drain arbiter's
+pipeline sees a registered copy of it (Partition units, section Trace output
+stage).
+
 Scan
 ----
 
-The block has 106 scan chains. Each chain stays within one clock domain, so
-there are no lockup latches. The scan flops are ``SDFH`` cells, which have
-only a QN output, so a chain of odd length returns its pattern inverted.
+The block has 106 scan chains, and each chain stays within one clock domain.
+The scan flops are ``SDFH`` cells, which have only a QN output, so a chain
+of odd length returns its pattern inverted.
 
 ===================================== ================================================ ============
 ``scan_in`` and ``scan_out`` bit      Chain                                            Clock
@@ -122,6 +142,24 @@ only a QN output, so a chain of odd length returns its pattern inverted.
 
 Every chain holds fewer than 1,000 flops. Scan ports have 40% of the 10 ns shift period
 outside the block in each direction.
+
+A chain can contain lock-up latches. After the clock tree is built, the flow
+orders each chain by clock leaf and arrival, and it puts a latch
+(``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) into every hop that would
+otherwise miss hold. The latch is clocked from the launching flop's leaf and
+is transparent while that clock is low, so it adds no shift cycle. The chain
+map of each level, ``results/scan_chains.txt`` in ``build/cfe_partition``
+and ``build/cfe_top``, lists every chain in shift order, with each latch on
+the line ahead of the flop that it feeds. The order follows the placement
+and the clock tree, so read it from the map of the same run as the netlist.
+
+Sample ``scan_out`` in shift mode only. In ``func`` you hold ``scan_en`` at
+0, so no register takes its scan input and the scan ports carry no data.
+Their stated budget there is 10% of the period on each side (of
+``core_clk``, or of ``rxN_clk`` for a receive chain), counted from the mean
+clock arrival like that of every other port. The block's functional
+constraints check hold on the scan port paths but not setup, because the
+wires to the far partitions are about 840 um long.
 
 Hand-off views
 --------------

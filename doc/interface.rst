@@ -9,9 +9,23 @@ records in four SRAM banks. The top drains all banks into one 256-bit trace
 stream. This document gives everything that you can see at the ports and
 registers of both levels, fully enough to verify the design from it.
 
-The RTL is frozen at commit ``c9df993``, and this document describes that
-RTL. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL is frozen at commit ``c9df993``. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. These
+changes have followed, and this document describes the RTL with them:
+
+- The top wires partition ``N``'s scan chains to ``scan_in[12N+11:12N]``
+  and ``scan_out[12N+11:12N]`` in the RTL. Reason: the equivalence report of
+  the top's sign-off run T3, which found the 96 partition ``scan_in`` pins
+  tied in the RTL.
+- The top's trace output stage is a two-entry skid buffer, and the stream's
+  rules are unchanged. Reason: the setup report of T3, -27.8 ps from
+  ``trace_ready`` to the enable of the output stage's clock gate.
+- A Gen 2 control block with fewer than four COM dwords is not an alignment
+  marker (section K symbols and ordered sets). Reason: the partition run
+  ``gen2_com``, which failed on the frozen RTL.
+- The packer's queue of events and triggers holds 16 entries, not 8
+  (section Banks and overflow). Reason: the partition run
+  ``gen1_trigger_rate``, which failed on the frozen RTL.
 
 All multi-byte fields are little-endian. Byte 0 of a 32-bit word is bits
 [7:0]. Byte 0 of a lane symbol group is the first symbol in time. All core

@@ -14,12 +14,21 @@ is given in the interface specification.
 Levels and instances
 --------------------
 
-========= ================= ====== ==================== ==================== ========
-Level     Module            Copies Cells (estimate)     Memories             Layers
-========= ================= ====== ==================== ==================== ========
-Partition ``cfe_partition`` 8      26,000 at 8 matchers 4 ``fakeram_256x64`` M1 to M6
-Top       ``cfe_top``       1      15,000 of its own    none                 M1 to M7
-========= ================= ====== ==================== ==================== ========
+========= ================= ====== ==================== ========================== ==================== ========
+Level     Module            Copies Cells (estimate)     Cells (first runs)         Memories             Layers
+========= ================= ====== ==================== ========================== ==================== ========
+Partition ``cfe_partition`` 8      26,000 at 8 matchers about 55,000 at 6 matchers 4 ``fakeram_256x64`` M1 to M6
+                                                        (about 60,500 placed)
+Top       ``cfe_top``       1      15,000 of its own    about 28,000 of its own,   none                 M1 to M7
+                                                        before hold repair
+========= ================= ====== ==================== ========================== ==================== ========
+
+The estimate of 26,000 cells a partition, 223,000 in all, is the
+requirements' figure. The first runs corrected it. The partition
+synthesizes to about 55,000 cells at six matchers, of which the receive path
+takes about 14,800 and the capture packer about 12,700, and it places about
+60,500. The top's own logic is about 28,000 cells before hold repair.
+Neither level is padded or cut to meet the estimate.
 
 ====================================== ===== ========== ===== ===========
 Instances                              Port  Direction  Row   Orientation
@@ -32,7 +41,8 @@ Both directions of one port stand in one column and face each other across
 the top's spine. The parameter ``MATCHERS`` (6 to 12, planned 8) moves the
 partition's size more than anything else, and throughput does not depend on
 it. Its value is chosen at the first synthesis, and runs/ records the cell
-count with it. The top instantiates the partition without a parameter
+count with it. The first synthesis set it to 6, the value nearest the
+estimate. The top instantiates the partition without a parameter
 override.
 
 Partition pipeline
@@ -116,9 +126,14 @@ Clock trees
 
 In the partition, ``core_clk`` enters at the south edge and the tree
 builder clocks every register and clock gate from that pin, with clusters
-of at most 16 sinks within 35 um and BUFx12 buffers. The SRAM clock pins
-are taken off the net before the tree is built and hung on the nearest
-register leaf afterwards, so the banks are clocked with their registers.
+of at most 12 sinks within 20 um and BUFx12 buffers. The SRAM clock pins
+are taken off the net before the tree is built. Afterwards each gets a
+BUFx12 leaf buffer of its own beside the pin, driven from the net that
+feeds the nearest register leaf, so the banks are clocked at the depth of
+their registers. Clock nets are routed on M4 to M6. The tree must meet the
+clock-pin slew of 60 ps at the typical corner and the port-register skew by
+these choices when it is built, because a clock edit after routing (run R7)
+moved latencies after timing repair and left timing worse than R6.
 ``rx_clk`` enters at the north edge and gets its own tree.
 
 At the top, the tree builder clocks the top's registers and clock gates from
@@ -201,17 +216,22 @@ Readback      ``rb_in``, ``rb_in_valid`` / ``rb_out``,  ``core_clk``    0.50 ns 
               ``rb_out_valid``
 Scan          ``scan_en``, ``scan_in`` / ``scan_out``   ``core_clk``    40%       40%
                                                         (``rx_clk`` for
-                                                        chain 8)
+                                                        chain 11)
 ============= ========================================= =============== ========= ========== ===========
 
 The last column is the period less the setup uncertainty and the budget,
 which the partition keeps between its pin and its pin register. The scan
 budgets apply in ``shift`` and are 40% of the 10 ns period. In ``func``,
-``scan_en`` is held at 0, so the top's ``scan_in`` reaches no register and
-``scan_out`` carries no data: those ports have no external delay there. A
-budget of [0, 0] ns stated in the top's sign-off configuration failed the
-sign-off command's ``sdc`` check ("max above 0"), so none is stated, and the
-item stays open.
+``scan_en`` is held at 0, so no register selects its scan input and the
+chip does not sample ``scan_out``. The top's scan ports then have a stated
+budget of 10% of the period on each side, in the specification's limits,
+counted from the mean clock arrival like every other port (112 ps on
+``core_clk``, 400 ps on the receive clocks). The wires from the top's east
+edge to the far partitions are about 840 um long and cannot meet a
+functional setup check on that budget, so the top's functional SDC removes
+setup on the scan port paths alone, with that reason written above it, and
+keeps their hold check. Inside the partition the scan ports take the
+0.40 ns of the other south pins in ``func``.
 
 - The receive lanes come straight from the top's edge pins, with the top's
   1.8 ns budget, over at most about 30 um of wire to the partition's north
@@ -228,6 +248,14 @@ item stays open.
   east pins to the next one's west pins across a channel of at most 12 um,
   so the partition takes the top's 0.50 ns unchanged. The flat timing check
   across the hierarchy covers the paths between neighbours.
+- The channel takes no hold buffer, so hold on the readback hop is met inside
+  the partition. The ``rb_in`` minimum delay is -20 ps: the neighbour's east
+  stage may be clocked up to 10 ps before this west stage, the top's tree may
+  reach the two instances up to 10 ps apart, and the neighbour's
+  clock-to-output and the channel wire are counted as zero. The partition's
+  hold repair then pads the west stage's inputs by that amount. The tree keeps
+  the two stages' latencies within 10 ps at every corner, and the ``rb_out``
+  minimum delay stays at 0.
 
 Partition floorplan
 -------------------
@@ -356,11 +384,19 @@ Top       M7       Vertical straps over the whole die, joining the partitions'
                    M6 pins, widths from the kit's width table (at most 0.544 um)
 ========= ======== =============================================================
 
-Supply enters from bumps at 50 um pitch. Bump ``(i, j)`` lies at
-``(25 + 50i, 25 + 50j)`` um from the top's origin, and it is VDD where
-``i + j`` is even and VSS where it is odd. Each bump lands on the M7 straps
-under a 20 x 20 um footprint, and those strap points are the top's supply
-sources in sign-off. M7 over the partitions is mostly supply, and the top
+Supply enters from bumps at 50 um pitch, in the largest array whose
+20 um footprints lie on the die, centred on it. On the 926.64 x 276.48 um
+die that is 19 columns by 6 rows, and bump ``(i, j)`` lies at
+``(13.32 + 50i, 13.24 + 50j)`` um from the die's lower-left corner. It is
+VDD where ``i + j`` is even and VSS where it is odd. Each bump lands on the
+M7 straps under a 20 x 20 um footprint, and those strap points are the
+top's supply sources in sign-off. ``scripts/bump_sources.py`` derives the
+array from the die, so a new outline moves it. The first array, 18 by 5
+from ``(25, 25)`` um, had its last column 51.6 um from the east edge and its
+last row 51.5 um from the north edge, and T3's worst drop lay in the east
+port strip. The chip's package is not the block's to move, so the
+integration notes give this offset as a requirement on the chip's placement
+of the block, and the IR results hold for it alone. M7 over the partitions is mostly supply, and the top
 routes no signals there. The partition pitch is not a multiple of 50 um, so
 each instance sees the bumps at another offset. Whether the top's drop
 analysis conducts through the partitions' M6 pins is measured on the first
@@ -396,17 +432,42 @@ every IR figure is an estimate as well.
 Test
 ----
 
-Scan chains stay within one clock domain, so no lockup latches are needed.
-The partition has eleven core chains on ``core_clk`` (``scan_in[10:0]``)
-and one receive chain on ``rx_clk`` (``scan_in[11]``), each under 1,000
-flops. The first synthesis gave 10,445 core flops, which eight chains could
-not hold under 1,000 each, so the plan's eight core chains became eleven.
+Scan chains stay within one clock domain. The partition has eleven core
+chains on ``core_clk`` (``scan_in[10:0]``) and one receive chain on
+``rx_clk`` (``scan_in[11]``), twelve chains in all, each under 1,000 flops.
+The first synthesis gave 10,445 core flops, which eight chains could not
+hold under 1,000 each, so the first plan's eight core chains became
+eleven.
 ``scan_replace`` does not work on ASAP7, so an odb script swaps the flops to
 ``SDFH`` cells and stitches them by location. ``SDFH`` has only a QN
 output, so every flop inverts, and a chain of odd length returns its pattern
 inverted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
 wrapper, with SE on ``scan_en``. No chain ends on the first stage of a
 synchronizer.
+
+The stitch by location ignores the clock tree, so each chain is ordered
+again after the tree is built (``flow/common/scan_reorder.tcl``, at both
+levels). A hop stays within one clock leaf where it can. Otherwise it goes
+from a register with a later clock arrival to one with an equal or earlier
+arrival. The script takes the leaves in bins of 30 ps of arrival, latest
+first, so a hop inside one bin can still go up to 30 ps the wrong way, and
+the hold check below catches it. The first and last register of each chain
+keep their places beside the chain's scan pins, and the ordering applies
+only between them. Both are port registers, so they must sit on the leaves
+of matched latency that serve the port registers.
+
+Each hop is then judged by its own hold slack at the slow and fast corners,
+with OCV, the library's hold time, the 10 ps uncertainty and a margin of
+10 ps for routing. A hop under that margin gets a lock-up latch
+(``DLLx1_ASAP7_75t_L``) between its two registers. The latch is clocked from
+the launching register's leaf and is transparent while that clock is low,
+so it adds half a period of hold and no shift cycle. The latches are placed
+and the clock nets repaired before timing repair, and the arrivals are read
+again. The scan input pins are timed in ``func`` as well, so this applies at
+both levels, and the top's hold repair is left with functional paths. Each
+top run records its hold buffer count. The chain map
+(``results/scan_chains.txt``) lists each latch ahead of the flop that it
+feeds.
 
 The top has 106 chains on ``scan_in[105:0]``. Every partition chain is a
 top chain of its own, so that each stays under 1,000 flops, and each

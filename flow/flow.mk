@@ -127,7 +127,11 @@ partition-final: partition-route
 PARTITION_VIEWS = $(addprefix $(PARTITION_RESULTS)/,cfe_partition.lef cfe_partition_slow.lib \
 	cfe_partition_fast.lib cfe_partition_typical.lib)
 
-partition-views: $(PARTITION_VIEWS)
+# The early top's abstract of the placed partition takes the same file names, so views from any stage but
+# 6_final are written again
+partition-views:
+	grep -qx 6_final $(PARTITION_RESULTS)/views_source 2>/dev/null || rm -f $(PARTITION_VIEWS)
+	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef flow/common/write_abstract.tcl
 	$(foreach corner,slow fast typical,$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
@@ -161,7 +165,7 @@ partition-clean:
 
 # Top, with the routed partition's views by default. An early top names others with TOP_PARTITION_VIEWS=
 TOP_RESULTS = $(TOP_BUILD)/results
-TOP_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+TOP_PARTITION_VIEWS ?= partition-views
 
 .PHONY: top-cts top-grt top-route top-eco top-final
 

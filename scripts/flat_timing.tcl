@@ -138,19 +138,152 @@ if {[llength $unannotated]} {
 puts "flat_timing: $scene parasitics read, [llength $unannotated] drivers unannotated,\
   $floating outputs without a load left out ([elapsed])"
 
-# Read the top's constraints after the tree, so that port budgets count from the propagated clocks
-set ::clock_tree_built 1
+# Read the top's constraints with the clocks still ideal, so that at_mean_arrival gives each port delay its clock
+# alone and no reference pin, which OpenSTA could not replace later
+unset -nocomplain ::clock_tree_built
 if {[catch {read_sdc $top_sdc} message]} {
   fail "$top_sdc: $message"
   finish "not run"
 }
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  fail "$top_sdc does not source /opt/signoff/sdc.tcl, so there is no at_mean_arrival to count port budgets from"
+  finish "not run"
+}
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts "flat_timing: $scene port budgets of [string map {, " from "} $key]"
+sta::worst_slack_cmd max
+puts "flat_timing: $scene top constraints read, clocks propagated ([elapsed])"
+
+# Release clock gates whose test enable is held at 1, as in shift. OpenSTA passes no clock edge through
+# such a gate and would leave its registers unconstrained. Held at 0 instead, the gate still passes the
+# clock, and the enable's own checks are those of func.
+set held_gates {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] eq "SE" && [sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_gates $pin
+    }
   }
 }
-puts "flat_timing: $scene top constraints read ([elapsed])"
+if {[llength $held_gates]} {
+  set_case_analysis 0 $held_gates
+}
+puts "flat_timing: $scene [llength $held_gates] clock gates with the test enable held at 1 released"
+
+# Find the top's own registers, the ones that at_mean_arrival sees in the top's sign-off run, where each
+# partition is a macro, and those of them on port paths. Ports held by case analysis carry no path.
+sta::worst_slack_cmd max
+set register_of {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[lindex [split [get_full_name $pin] /] 0] in $partitions} continue
+  dict lappend register_of [$pin instance] $pin
+}
+set driven_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} { lappend driven_inputs $port }
+}
+set port_ends [concat [get_fanout -flat -endpoints_only -from $driven_inputs] \
+  [get_fanin -flat -startpoints_only -to [all_outputs]]]
+set port_registers {}
+foreach pin $port_ends {
+  if {[catch {$pin instance} instance]} continue
+  if {[dict exists $register_of $instance]} { dict set port_registers $instance 1 }
+}
+puts "flat_timing: $scene [llength $driven_inputs] inputs not held by case analysis and [llength [all_outputs]] outputs reach\
+  [dict size $port_registers] of the top's [dict size $register_of] registers ([elapsed])"
+
+# Take each clock's mean arrival over the top's registers, midway between early and late at the active edge,
+# and the register whose rising arrival is nearest it, as at_mean_arrival does in the top's sign-off run
+proc clock_arrivals {instances} {
+  set arrivals {}
+  foreach instance $instances {
+    foreach pin [dict get $::register_of $instance] {
+      set vertex [lindex [$pin vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} continue
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+        dict for {analysis time} $corners { dict lappend arrivals $clock $pin $time }
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set arrivals [clock_arrivals [dict keys $register_of]]
+set port_arrivals [clock_arrivals [dict keys $port_registers]]
+set references {}
+foreach clock [lsort [dict keys $arrivals]] {
+  set times [dict values [dict get $arrivals $clock]]
+  set clock_mean [mean $times]
+  set ranked {}
+  foreach pin [dict keys [dict get $arrivals $clock]] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set time [lindex [dict get $rising $clock] 1]
+    lappend ranked [list [expr {abs($time - $clock_mean)}] [get_full_name $pin] $pin $time]
+  }
+  if {![llength $ranked]} {
+    fail "$clock reaches every register of the top inverted"
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin time
+  dict set references $clock $pin
+  set port_note "none of them on port paths"
+  if {[dict exists $port_arrivals $clock]} {
+    set port_times [dict values [dict get $port_arrivals $clock]]
+    set port_note "[ps [mean $port_times]] ps over the [llength $port_times] on port paths,\
+      [ps [tcl::mathfunc::min {*}$port_times]] to [ps [tcl::mathfunc::max {*}$port_times]] ps"
+  }
+  puts "flat_timing: $scene port budgets of $clock from $label at [ps $time] ps, mean [ps $clock_mean] ps over\
+    [llength $times] of the top's registers ($port_note)"
+}
+foreach clock [lsort [lmap each [all_clocks] { get_name $each }]] {
+  if {![dict exists $references $clock]} {
+    puts "flat_timing: $scene port budgets of $clock from the clock alone, since it reaches no register of the top,\
+      as at_mean_arrival gives in the top's sign-off run"
+  }
+}
+
+# Write the port delays as read, and set each again from its clock's reference register
+set delays_file $prefix.port_delays.sdc
+write_sdc -no_timestamp $delays_file
+set channel [open $delays_file]
+set delay_lines [regexp -all -inline -line {^set_(?:input|output)_delay .*$} [read $channel]]
+close $channel
+set moved 0
+set ports_seen {}
+foreach line $delay_lines {
+  # Replace the delay as read with the port's first line, and keep any further clock of the port beside it
+  if {![regexp {\[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]\s*$} $line -> braced bare]} {
+    fail "port delay on no single port: $line"
+    continue
+  }
+  set port $braced$bare
+  set line [string map {" -add_delay" ""} $line]
+  if {[dict exists $ports_seen $port]} {
+    set line [string map {" -clock " " -add_delay -clock "} $line]
+  }
+  dict set ports_seen $port 1
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock] || [string match "*-reference_pin*" $line]} {
+    fail "port delay without a clock or already referenced: $line"
+    continue
+  }
+  if {[dict exists $references $clock]} {
+    set reference [get_full_name [dict get $references $clock]]
+    set line [string map [list " -clock " " -reference_pin \[get_pins \{$reference\}\] -clock "] $line]
+  }
+  if {[catch {uplevel #0 $line} message]} {
+    fail "'$line': $message"
+  } elseif {[string match "*-reference_pin*" $line]} {
+    incr moved
+  }
+}
+puts "flat_timing: $scene [llength $delay_lines] port delays read, $moved counted from a reference register ([elapsed])"
+if {[llength $failures]} { finish "not timed" }
 
 # Sort out the partition's own exceptions and derates. Its port constraints are the top's.
 set early_failures [llength $failures]
@@ -241,22 +374,6 @@ puts "flat_timing: $scene [llength $local_commands] commands of the partition's 
   ([elapsed])"
 if {[llength $failures] > $early_failures} { finish "not timed" }
 
-# Release clock gates whose test enable is held at 1, as in shift. OpenSTA passes no clock edge through
-# such a gate and would leave its registers unconstrained. Held at 0 instead, the gate still passes the
-# clock, and the enable's own checks are those of func.
-set held_gates {}
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
-  foreach pin [get_pins -of_objects $gate] {
-    if {[get_property $pin lib_pin_name] eq "SE" && [sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held_gates $pin
-    }
-  }
-}
-if {[llength $held_gates]} {
-  set_case_analysis 0 $held_gates
-}
-puts "flat_timing: $scene [llength $held_gates] clock gates with the test enable held at 1 released"
-
 # Time the whole design
 proc worst_paths {delay args} {
   set ends [find_timing_paths -path_delay $delay -group_path_count $::path_count -endpoint_path_count 1 \
@@ -331,8 +448,7 @@ foreach {check delay} {setup max hold min} {
     -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} >> $prefix.rpt
 }
 
-# The same between registers only, apart from the top's ports, whose budgets the flat view counts from
-# another reference register than the top's own sign-off run does
+# The same between registers only, apart from the top's ports
 set register_starts [all_registers -clock_pins]
 set register_ends [all_registers -data_pins]
 foreach {check delay} {setup max hold min} {

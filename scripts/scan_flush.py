@@ -74,7 +74,24 @@ def read_chains(path):
 def check_chains(module_name, module, chains, indices):
     if sorted(chains) != list(indices):
         raise SetupError(f"{module_name}: chains {sorted(chains)} listed, expected {indices[0]} to {indices[-1]}")
-    scan_flops = {name for master, name, _ in module["instances"] if master.startswith("SDFH")}
+    masters = {name: master for master, name, _ in module["instances"]}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+
+    # Take out the lock-up latches, each listed right ahead of the flop that it feeds. A latch passes
+    # its flop's data while the clock is low, so it adds no shift cycle.
+    latches = {name for name, master in masters.items() if master.startswith("DLL")}
+    listed_latches = 0
+    for chain, names in chains.items():
+        for position, name in enumerate(names):
+            if name not in latches:
+                continue
+            following = names[position + 1] if position + 1 < len(names) else None
+            if position == 0 or following is None or following in latches:
+                raise SetupError(f"{module_name}: latch {name} in chain {chain} stands between no two flops")
+            listed_latches += 1
+        chains[chain] = [name for name in names if name not in latches]
+    if listed_latches != len(latches):
+        raise SetupError(f"{module_name}: {len(latches)} DLL latches in the netlist, {listed_latches} in the chains")
     listed = [name for flops in chains.values() for name in flops]
     missing = [name for name in listed if name not in scan_flops]
     if missing:
@@ -83,7 +100,8 @@ def check_chains(module_name, module, chains, indices):
         raise SetupError(f"{module_name}: a flop is listed twice in the chains")
     if len(scan_flops) != len(listed):
         raise SetupError(f"{module_name}: {len(scan_flops)} scan flops in the netlist, {len(listed)} in the chains")
-    log(f"{module_name}: {len(scan_flops)} scan flops in the netlist, all in {len(chains)} chains")
+    log(f"{module_name}: {len(scan_flops)} scan flops in the netlist, all in {len(chains)} chains, "
+        f"with {listed_latches} lock-up latches")
 
 
 # Build cell models from Liberty

@@ -78,6 +78,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# scan lock-up latches, placed by flow/common/scan_reorder.tcl after the clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each lock-up latch sits on a scan hop that would miss hold. It is clocked from its launching register's leaf and is transparent while that clock is low, so the hop gains half a period of hold."
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

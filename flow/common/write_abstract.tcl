@@ -59,4 +59,7 @@ if {[string match {[0-3]_*} $stage]} {
 # Write the views
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(RESULTS_DIR)/${name}_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+set marker [open $::env(RESULTS_DIR)/views_source w]
+puts $marker $stage
+close $marker
 puts "write_abstract: ${name}_$view_corner.lib and $name.lef from $stage"

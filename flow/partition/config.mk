@@ -57,19 +57,23 @@ export SCAN_CHAIN_MAX = 999
 export PRE_CTS_TCL = flow/partition/cts.tcl
 export POST_CTS_TCL = flow/partition/post_cts.tcl
 export PARTITION_FUNC_SDC = constraints/cfe_partition.func.sdc
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clusters of 16 sinks within 35 um, because leaves of the builder's default size reached 61.9 ps of
-# clock-pin slew at typical
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 \
+# Clusters of 12 sinks within 20 um. Run R6's leaves of 16 sinks within 35 um straddled the SRAM channels
+# and reached 114.7 ps of clock-pin slew at typical once routed.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
 	-repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 
-# Repair margins in ps, for both corners
-export SETUP_SLACK_MARGIN = 10
+# Repair margins in ps, for both corners. The partition must close with 10 ps of setup and hold slack at
+# sign-off, since flat timing reads a few ps worse across the boundary. Run R6 came out 7.6 ps under its
+# setup margin of 10 and 3.8 ps under its hold margin of 15. A hold margin of 20, with the readback inputs'
+# -20 ps, took 11,089 hold buffers on R6's placement against 6,961 at 15 without them.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Slew and capacitance margins in percent, since extracted slews came out up to 9% over the global-route
 # estimate on the long readback and SRAM wires
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 
 # Routing

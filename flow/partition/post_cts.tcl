@@ -32,17 +32,23 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Find where a net is driven
-proc driver_location {net} {
+# Find the pin that drives a net
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
-  return {}
+  return "NULL"
 }
 
-# Hang each SRAM clock pin on the nearest register leaf of its old net
+# Give each SRAM clock pin a leaf of its own, from the net that drives the nearest register leaf
+# A leaf shared with registers reached 85.8 ps of clock-pin slew at typical in run R6. The new buffer sits at
+# the depth of the leaf buffers, beside the SRAM's clock pin.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
 foreach entry $::sram_clocks {
   lassign $entry name net_name
   set inst [$block findInst $name]
@@ -52,11 +58,11 @@ foreach entry $::sram_clocks {
   set best "NULL"
   set best_distance 0
   foreach leaf [clock_leaves $root] {
-    set location [driver_location $leaf]
-    if {![llength $location]} {
+    set driver [driver_iterm $leaf]
+    if {$driver eq "NULL"} {
       continue
     }
-    lassign $location x y
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $leaf
@@ -64,11 +70,22 @@ foreach entry $::sram_clocks {
     }
   }
   if {$best eq "NULL"} {
-    set best $root
+    error "post_cts: no register leaf for $name"
   }
-  $clock connect $best
-  puts [format "post_cts: %s/clk on %s, driver %.1f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set parent [[[driver_iterm $best] getInst] findITerm A]
+  set parent_net [$parent getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set leaf [odb::dbNet_create $block clknet_sram_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf
+  $clock connect $leaf
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$pin_x - $width - 2 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %s/clk on clkbuf_sram_%d, driven from %s, %.1f um from the nearest leaf buffer" \
+    $name $index [$parent_net getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }
 
 # Read the committed constraints again, so that port budgets count from the built tree
@@ -82,6 +99,9 @@ set_false_path -from [get_ports scan_en]
 # Buffer the output ports that the scan chains hand to their last flops
 source flow/common/port_buffers.tcl
 buffer_output_ports BUFx2_ASAP7_75t_L
+
+# Order the scan chains by clock leaf and add lock-up latches
+source flow/common/scan_reorder.tcl
 
 # Repair setup and hold at both corners
 set_propagated_clock [all_clocks]

@@ -89,6 +89,7 @@ export HOLD_SLACK_MARGIN = 22
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
+export TOP_HOLD_CELLS ?= 1
 
 # Routing and GDS, with the routed partition's layout once it exists
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl

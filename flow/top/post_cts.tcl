@@ -293,6 +293,9 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf and add lock-up latches
+source flow/common/scan_reorder.tcl
+
 # Repair slew and long wires, then setup and hold at both corners. Wires longer than 150 um get
 # repeaters, since the scan chains run up to 810 um along the spine from their east-edge ports.
 repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -305,6 +308,10 @@ write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 # chain_out_data[216] SI at -91.7 ps, unchanged from the start; T3's worst improved, and its repair ran
 # 14,740 iterations. So setup is repaired first, then hold up to four times while its negative slack
 # falls by more than a tenth, then setup again.
+# Free the kit's hold cells (HB1xp67 to HB4xp67), which the flow's *xp* pattern bars, for hold repair alone
+if {$::env(TOP_HOLD_CELLS)} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+}
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper -setup
   set hold_tns [sta::total_negative_slack_cmd min]
