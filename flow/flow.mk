@@ -83,7 +83,8 @@ partition-route: partition-grt
 
 partition-eco: $(PARTITION_RESULTS)/5_route.odb
 
-# The ECO on the routed partition. With PARTITION_ECO_CLOCK=1 a first round makes the clock edits of
+# The ECO on the routed partition. Its swaps aim at 12 ps of slack at both corners, since the partition must
+# close with 10 ps and run R8 came out of routing at +2.6 ps of setup (slow) and +8.9 ps of hold (fast). With PARTITION_ECO_CLOCK=1 a first round makes the clock edits of
 # flow/partition/eco_clock.tcl on freshly extracted wires and routes the nets that they touch. The last
 # round repairs slew and slack on freshly extracted wires: ECO_REPAIR=vt only swaps threshold voltages,
 # which keeps every wire, 1 is the full round, which runs the detailed router over the block again, and 0
@@ -96,7 +97,7 @@ ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=flow/partition/eco_clock.tcl ECO_C
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_clock
 ECO_INPUT = $(if $(filter 1,$(PARTITION_ECO_CLOCK)),5_4_clock,5_3_fillcell)
 ECO_VARS = ECO_REPAIR=$(ECO_REPAIR) ECO_SOURCE=$(ECO_INPUT).odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_eco.spef \
-	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco $(if $(filter 1,$(PARTITION_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_SETUP_TARGET_PS=12 ECO_HOLD_TARGET_PS=12 $(if $(filter 1,$(PARTITION_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
 
 # One ECO session, as eco_session,ORFS,STEM,VARIABLES,TARGET. When the router stops on DRT-1231, the session
 # names the instances in objects/STEM.drop, and a second session drops the wires around them before routing.

@@ -55,7 +55,10 @@ foreach inst [$block getInsts] {
 # Swap threshold voltages only, which keeps every outline, pin and wire
 # repair_timing with only its vt_swap move crashed here, so the cells on failing paths are swapped by hand:
 # on setup paths R to L and L to SL, then on hold paths back the other way, a round at a time.
+# ECO_SETUP_TARGET_PS and ECO_HOLD_TARGET_PS give the slack that the swaps aim at, in ps
 if {$::env(ECO_REPAIR) eq "vt"} {
+  set setup_target [eco_setting ECO_SETUP_TARGET_PS 0]
+  set hold_target [eco_setting ECO_HOLD_TARGET_PS 0]
   set faster {_R _L _L _SL}
   set db [ord::get_db]
   for {set round 0} {$round < 4} {incr round} {
@@ -74,7 +77,7 @@ if {$::env(ECO_REPAIR) eq "vt"} {
           }
         }
       }
-      if {$worst >= 2.0} {
+      if {$worst >= $setup_target + 2.0} {
         continue
       }
       set target [$db findMaster $base[dict get $faster $flavour]]
@@ -85,7 +88,7 @@ if {$::env(ECO_REPAIR) eq "vt"} {
     }
     report_corner_slack "eco_vt_round_$round"
     puts "eco: round $round swapped $swapped cells"
-    if {!$swapped || [sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+    if {!$swapped || [sta::worst_slack_scene [sta::find_scene slow] max] >= [sta::time_ui_sta $setup_target]} {
       break
     }
   }
@@ -113,7 +116,7 @@ if {$::env(ECO_REPAIR) eq "vt"} {
           set setup [expr {min($setup, [get_property $pin slack_max])}]
         }
       }
-      if {$hold >= 0 || $setup < $room} {
+      if {$hold >= $hold_target || $setup < $room} {
         continue
       }
       set target [$db findMaster $base[dict get $slower $flavour]]
