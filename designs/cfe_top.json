@@ -140,15 +140,15 @@
    "+test=workload",
    "+test=triggers",
    "+test=config",
-   "+test=resets",
+   "+test=resets,gen2_com",
    "+test=drain,ready_drop,ready_toggle,ready_stall",
    "+test=gen1,scan_func",
    "+test=errors",
-   "+test=overflow",
+   "+test=overflow,empty_payload",
    "+test=program",
    "+test=errors +swap",
    "+test=long",
-   "+test=burst"
+   "+test=burst,burst_own"
   ]
  },
  "spec": "doc/interface.rst",

@@ -215,6 +215,88 @@ arriving segment are not sent by any run. No run checks directly that the
 banks have space while records drop. The drain takes every row, so they
 stay nearly empty.
 
+Top bench tests for surviving mutants
+-------------------------------------
+
+At commit "Order scan chains after the tree with lock-up latches", the
+top's mutant check in ``make function`` caught 13 of 20 control mutants,
+one short of the 14 that it needs. Three tests were added to the top bench for
+the behaviours that the survivors break at the top's ports. The bench
+already had twelve runs, so each test follows an existing test in one run,
+from its own power-up reset.
+
+``gen2_com`` sends the partition run's ``COM COM END SHP`` control block
+on every link at Gen 2: four rounds on alternate lanes, each with one
+block that opens a header packet and one that cuts a payload after 48
+bytes. The lane of each block is checked in the transmit log. Besides the
+model comparison, each partition must hold one header record with the
+sent bytes and no flags for each block, and one truncated segment of 48
+bytes for each cut payload. ``empty_payload`` sends, on every link, empty
+payloads with 0, 120 and 240 pad dwords (plus the link number) before END
+or EDB. An empty segment takes the time of its payload's SDP, so each
+empty segment record must lie 4 to 96 cycles after its SDP, however late
+the END arrives. ``burst_own`` is the burst run with a 64-byte packet, so
+that partition 3 loses own triggers as well as global ones in the queue
+ahead of the banks, and its overflow record must give the first and last
+time of both kinds.
+
+Each mutant was applied by hand to a private copy of the RTL, in the one
+instance that the draw names, and the bench was built on that copy with
+the same Verilator options as sign-off.
+
+================= =============================== =================================== =======================================
+Test              Run                             Mutant                              Failure seen
+================= =============================== =================================== =======================================
+``gen2_com``      ``test=resets,gen2_com``        103: ``descrambler.sv:347``,        Partition 1: 0 of 997 symbols exact,
+                                                  ``queue_rd == 2'(i)`` inverted in   and none of the 8 headers or 4 cut
+                                                  partition 1, lane 0                 segments found
+``empty_payload`` ``test=overflow,empty_payload`` 91: ``capture_packer.sv:392``,      Partition 0: the four padded empty
+                                                  ``keep_start`` inverted for         segments 204 to 392 cycles after their
+                                                  ``open_time`` in partition 0        SDP. The model comparison passed
+``burst_own``     ``test=burst,burst_own``        94: ``capture_packer.sv:498``,      ``overflow record 0: first lost trigger
+                                                  ``front_own == 8'd0`` stuck at 0 in of kind 1 at 2005, record says 0``
+                                                  partition 3
+================= =============================== =================================== =======================================
+
+The burst run alone (40 bytes) loses only global triggers and passes on
+mutant 94. ``burst_own`` does not check by itself that own triggers are
+lost. In the sign-off run (seed 1, after the burst test) it lost 3 own and
+6 global triggers.
+
+The bench step passed with ``signoff run signoff/cfe_top.toml --only
+bench -j 4`` (23 of 23 items, 476 s with compilation on a loaded machine).
+The three runs that gained a test took 1.5 s, 1.5 s and 0.6 s of wall
+time, and the twelve runs about 23 s together. The mutant check then
+passed with ``--only mutants -j 5`` in 1,244 s:
+
+========= ==================== ==================== =========
+Draw      Before               After                Bar
+========= ==================== ==================== =========
+All       28 of 30             28 of 30             26
+Control   13 of 20 (65 %)      16 of 20 (80 %)      14 (70 %)
+========= ==================== ==================== =========
+
+Mutants 91, 94 and 103 were caught by the runs named above, with the
+failures seen in the private copies. Four control mutants still survive,
+and none of them was found to change a port:
+
+- 109, counter 3 of partition 4 not cleared by the core reset. The reset
+  clears ``SEQ_CTRL``, the sequencer takes no step while ``SEQ_CTRL[0]``
+  is 0, and the write that enables it clears all four counters in the same
+  cycle, so the stale count is never read.
+- 104, ``single_event`` of the packer's trigger queue reset to 1. Every
+  entry is written when it is pushed, before it can be read.
+- 99, the delineator's event queue reset to ones. Entries beyond the count
+  are never delivered as valid, and the event code reaches only the
+  packer's queue, which reads it only for an entry that holds an event.
+- 97, ``packet_kept`` of partition 7 stuck at 1. The packer acts on a
+  passed dword only while a kept record is open, and every record opens
+  with ``keep_start``, which also sets ``packet_kept``. No case in which a
+  record stays open into a packet that was not kept was found.
+
+These reasons were read from the RTL and were not proved. Sign-off's
+equivalence search on the full top stopped undecided for all four.
+
 What the benches do not check is listed in the next section.
 
 Not checked

@@ -2043,9 +2043,7 @@ module cfe_top_tb;
   // Trigger records faster than the writer: partition 3 fires on every window shift of a short
   // data packet, so that its own and global trigger records overflow the queue ahead of the
   // banks. The packet is short enough for one overflow episode per partition.
-  task automatic run_burst();
-    int burst_bytes;
-    burst_bytes = 40;
+  task automatic run_burst(int burst_bytes);
     void'($value$plusargs("burst=%d", burst_bytes));
     for (int n = 0; n < PARTS; n++)
       link[n] = new(n, RATE_GEN2, 2 * n - 7);
@@ -2059,7 +2057,7 @@ module cfe_top_tb;
     own_from_pulses = 8'h08;
     start_links();
     wait_trained();
-    $display("top: burst: partition 3 fires on every window shift of a %0d-byte data packet", burst_bytes);
+    $display("top: %s: partition 3 fires on every window shift of a %0d-byte data packet", test, burst_bytes);
     link[3].tr.idle(40);
     link[3].tr.data_packet(burst_bytes);
     quiesce();
@@ -2188,6 +2186,236 @@ module cfe_top_tb;
     drain_and_check("ready_stall");
   endtask
 
+
+  // ---------------------------------------------------------------
+  // Gen 2 control blocks that open with COM dwords but are not SYNC blocks
+
+  sdw_t com_headers[PARTS][$][$];
+  sdw_t com_payloads[PARTS][$][$];
+  int   com_first[PARTS];
+
+  // Header packet whose control block is COM, COM, END, SHP
+  function automatic sdw_q_t com_header(link_ctx l, int length);
+    sdw_t q[$];
+    q = l.tr.header_packet(length, 0);
+    q[0] = mk_os(OS_COM);
+    q[0].sop = 1;
+    q[1] = mk_os(OS_COM);
+    return q;
+  endfunction
+
+  // Wait until every link has sent all it holds, so that the next block goes to lane 0
+  task automatic wait_sent();
+    while (!links_drained())
+      cycles(4);
+    cycles(8);
+  endtask
+
+  // Check the lane that took the first COM dword sent since com_first
+  function automatic void check_com_lane(int n, int lane);
+    int found;
+    found = -1;
+    for (int i = com_first[n]; i < link[n].tx.log.size() && found < 0; i++)
+      if (link[n].tx.log[i].dw.k == 4'hF && link[n].tx.log[i].dw.data == OS_COM && !link[n].tx.log[i].marker)
+        found = i;
+    if (found < 0)
+      fail($sformatf("partition %0d: COM block not found in the stream log", n));
+    else if (link[n].tx.log[found].lane != lane)
+      fail($sformatf("partition %0d: COM block sent on lane %0d, meant for lane %0d", n, link[n].tx.log[found].lane, lane));
+  endfunction
+
+  // Every link sends a COM, COM, END, SHP block on the given lane: first as the block that
+  // opens a header packet, then inside an open payload after 48 payload bytes
+  task automatic com_round(int lane);
+    sdw_t h[$];
+    sdw_t p[$];
+    sdw_t q[$];
+    wait_sent();
+    for (int n = 0; n < PARTS; n++) begin
+      com_first[n] = link[n].tx.log.size();
+      if (lane == 1)
+        link[n].tr.idle(4);
+      h = com_header(link[n], $urandom_range(1023));
+      com_headers[n].push_back(h);
+      link[n].tr.send(h);
+    end
+    wait_sent();
+    for (int n = 0; n < PARTS; n++) begin
+      check_com_lane(n, lane);
+      link[n].tr.send(link[n].tr.link_command(0));
+      link[n].tr.random_packet(200);
+      link[n].tr.data_packet(70);
+    end
+    wait_sent();
+    for (int n = 0; n < PARTS; n++) begin
+      com_first[n] = link[n].tx.log.size();
+      if (lane == 1)
+        link[n].tr.idle(4);
+      h = com_header(link[n], $urandom_range(1023));
+      h[0].sop = 0;
+      com_headers[n].push_back(h);
+      p = link[n].tr.payload(150, 0, 0);
+      com_payloads[n].push_back(p);
+      q = link[n].tr.header_packet(150, 0);
+      q = {q, p[0:15], h};
+      link[n].tr.send(q);
+    end
+    wait_sent();
+    for (int n = 0; n < PARTS; n++) begin
+      check_com_lane(n, lane);
+      link[n].tr.send(link[n].tr.link_command(0));
+      link[n].tr.random_packet(200);
+      link[n].tr.send(link[n].tr.header_packet(9, 0));
+    end
+  endtask
+
+  // Records of the COM blocks in one partition's trace, apart from the prediction
+  function automatic void check_com_records(int n);
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec all[$];
+    int found;
+    bit [7:0] b[16];
+    reader = new();
+    foreach (link[n].segs[g]) begin
+      recs.delete();
+      reader.parse(link[n].segs[g], recs);
+      foreach (recs[i])
+        all.push_back(recs[i]);
+    end
+
+    // One header record each, with its 16 bytes and no flags
+    for (int k = 0; k < com_headers[n].size(); k++) begin
+      for (int i = 0; i < 16; i++)
+        b[i] = com_headers[n][k][4 + i / 4].data[8 * (i % 4) +: 8];
+      found = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_HEADER && all[r].data.size() == 2 && all[r].data[0] == {b[7], b[6], b[5], b[4], b[3], b[2], b[1], b[0]}
+            && all[r].data[1] == {b[15], b[14], b[13], b[12], b[11], b[10], b[9], b[8]}) begin
+          found++;
+          if (all[r].word0[59:56] != 0)
+            fail($sformatf("partition %0d: header after COM block %0d has flags %b", n, k, all[r].word0[59:56]));
+        end
+      if (found != 1)
+        fail($sformatf("partition %0d: header after COM block %0d: %0d records, expected 1", n, k, found));
+    end
+
+    // The payload cut by the block ends with one truncated segment of 48 bytes
+    for (int k = 0; k < com_payloads[n].size(); k++) begin
+      found = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_SEGMENT && all[r].data.size() > 0 && all[r].data[0][31:0] == com_payloads[n][k][4].data) begin
+          found++;
+          if (all[r].word0[39:32] != 0 || all[r].word0[6:0] != 48 || all[r].word0[58] != 1)
+            fail($sformatf("partition %0d: payload cut by COM block %0d: segment %0d of %0d bytes, flags %b", n, k, all[r].word0[39:32], all[r].word0[6:0], all[r].word0[59:56]));
+        end
+      if (found != 1)
+        fail($sformatf("partition %0d: payload cut by COM block %0d: %0d segment records, expected 1", n, k, found));
+    end
+    $display("top: gen2_com: partition %0d: %0d headers after COM blocks and %0d payloads cut by them found", n, com_headers[n].size(), com_payloads[n].size());
+  endfunction
+
+  // Partial COM blocks on both lanes of every Gen 2 link
+  task automatic run_gen2_com();
+    for (int n = 0; n < PARTS; n++) begin
+      link[n] = new(n, RATE_GEN2, 2 * n - 5);
+      com_headers[n].delete();
+      com_payloads[n].delete();
+    end
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(2, MAGIC | 2);
+    start_links();
+    wait_trained();
+    link[2].tx.send(magic_header(link[2], MAGIC | 2));
+    for (int round = 0; round < 4; round++) begin
+      $display("top: gen2_com: COM, COM, END, SHP blocks on lane %0d at cycle %0d", round % 2, cyc);
+      com_round(round % 2);
+    end
+    settle(200);
+    check_all();
+    for (int n = 0; n < PARTS; n++)
+      check_com_records(n);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Empty payloads whose pad lasts longer than the record latency
+
+  // An empty segment takes the time of its payload's SDP, however late its END arrives. Only
+  // magic headers and empty payloads are sent, so the n-th SDP in the log belongs to the
+  // n-th segment record.
+  task automatic run_empty_payload();
+    bit [7:0] none[$];
+    int pad[3] = '{0, 120, 240};
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec acts[$];
+    act_rec ovf[$];
+    int sdp[$];
+    int k;
+    longint lag;
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, (n % 2 == 0) ? RATE_GEN2 : RATE_GEN1, 3 - n);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(4, MAGIC | 4);
+    start_links();
+    wait_trained();
+    link[4].tx.send(magic_header(link[4], MAGIC | 4));
+    $display("top: empty_payload: empty payloads with 0, 120 and 240 pad dwords, ending with END and EDB");
+    for (int n = 0; n < PARTS; n++)
+      foreach (pad[i])
+        for (int edb = 0; edb < 2; edb++) begin
+          link[n].tr.send(link[n].tr.header_packet(0, 0));
+          link[n].tr.send(link[n].tr.pb.data_payload(none, 0, edb, pad[i] + n));
+          link[n].tr.idle(8);
+        end
+    settle(200);
+    check_all();
+
+    // Compare each empty segment's time with its SDP's
+    for (int n = 0; n < PARTS; n++) begin
+      sdp.delete();
+      foreach (link[n].tx.log[i])
+        if (link[n].tx.log[i].dw.k == 4'hF && link[n].tx.log[i].dw.data == OS_SDP && !link[n].tx.log[i].marker)
+          sdp.push_back(i);
+      reader = new();
+      acts.delete();
+      foreach (link[n].segs[g]) begin
+        recs.delete();
+        reader.parse(link[n].segs[g], recs);
+        reader.check_rules(recs, acts, ovf, g);
+      end
+      k = 0;
+      foreach (acts[a])
+        if (acts[a].rtype == REC_SEGMENT) begin
+          if (acts[a].word0[6:0] != 0)
+            fail($sformatf("partition %0d: segment record of %0d bytes from an empty payload", n, acts[a].word0[6:0]));
+          else if (k < sdp.size()) begin
+            lag = acts[a].abs_time - (link[n].tx.log[sdp[k]].sent_ts & 64'h00FF_FFFF_FFFF_FFFF);
+            if (lag < 4 || lag > LAT_HI)
+              fail($sformatf("partition %0d: empty segment %0d at time %0d, %0d after its SDP", n, k, acts[a].abs_time, lag));
+          end
+          k++;
+        end
+      if (k != sdp.size())
+        fail($sformatf("partition %0d: %0d empty segment records for %0d payloads", n, k, sdp.size()));
+    end
+  endtask
+
+  // Own and global trigger records lost in the queue ahead of the banks: as the burst run, with
+  // a packet long enough that own triggers are lost too, so the overflow record carries the
+  // first and last time of both kinds
+  task automatic run_burst_own();
+    run_burst(64);
+  endtask
+
   // ---------------------------------------------------------------
   // Main
 
@@ -2278,7 +2506,10 @@ module cfe_top_tb;
         "overflow": run_overflow();
         "program": run_program();
         "long": run_long();
-        "burst": run_burst();
+        "burst": run_burst(40);
+        "burst_own": run_burst_own();
+        "gen2_com": run_gen2_com();
+        "empty_payload": run_empty_payload();
         "ready_drop": run_ready_drop();
         "ready_toggle": run_ready_toggle();
         "ready_stall": run_ready_stall();
