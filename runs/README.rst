@@ -35,7 +35,32 @@ T5   T4, hold repair with   Clock tree   \-               +5.6      0        -90
      setup misses allowed
 T6   T5, hold repair        Global route \-               +6.0      0        -11.1 FF  not      \-    \-
      repeated                                             (tree)             (tree)    ended
+R8   Partition, new RTL,    Routed, GDS  58,508 synth     +2.6 est  \-       +8.9 FF   0        0     \-
+     rebuilt tree                                             (ECO)              est
+R8b  R8, ECO aimed at 12 ps Routed, GDS  58,508 synth     +18.6 est \-       +12.3 FF  0        0     \-
+                                                                                 est
+T7   Top, ordered chains,   Global route \-               \-        \-       -47.2 FF  0        \-    \-
+     HB cells, R6 views                                                         (tree)
+T7b  T7, small clusters,    Clock tree   \-               \-        \-       -53 SS    \-       \-    \-
+     no split leaves                                                            (tree)
+T8   T7 on R8 views         Detailed     \-               +27.2     \-       -5.0 FF   0        \-    \-
+                            route (lost)                  (tree)             (tree)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
+
+Hold buffers inserted by each run's repair, the tree's and global
+routing's together, where the run reached them:
+
+==== ============= ====================================
+Run  Hold buffers  Note
+==== ============= ====================================
+R6   6,961         at the tree
+R8   4,790         4,435 at the tree, 355 at global route
+T3   20,620        mostly scan hops
+T6   28,382        overflowed the spine
+T7   10,748        446 lock-up latches
+T7b  10,983
+T8   10,540        at the tree
+==== ============= ====================================
 
 The records are:
 
@@ -49,3 +74,5 @@ The records are:
 - ``top_final.rst``: T3, the top with the views of R6, to GDS and sign-off
 - ``partition_r7.rst``: R7, the clock ECO on R6's routed database, not taken
 - ``top_split_leaves.rst``: T4 to T6, the top with split clock leaves and wired scan chains
+- ``partition_r8.rst``: R8 and R8b, the partition with the rebuilt tree and the new RTL
+- ``top_t7_t8.rst``: T7, T7b and T8, the top with ordered scan chains and lock-up latches
