@@ -164,18 +164,30 @@ wires to the far partitions are about 840 um long.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views under ``build/views/``.
+``make views`` builds both levels if needed and copies their hand-off views
+to ``build/views/cfe_top`` and ``build/views/cfe_partition``. It stops
+before copying if any view is missing or empty.
 
-======= =========================================================================
-View    Contents
-======= =========================================================================
-GDS     Layout of ``cfe_top`` with the eight partitions
-LEF     Abstract of ``cfe_top``: outline, pins, M7 supply straps and obstructions
-Liberty Timing at the ports of ``cfe_top``, one file for each sign-off corner
-Netlist Verilog netlist of ``cfe_top`` and ``cfe_partition`` with scan stitched
-SPEF    Parasitics of the routed design
-SDC     Constraints for the modes ``func`` and ``shift``
-======= =========================================================================
+======= ============================================================================================
+View    How it is made
+======= ============================================================================================
+GDS     ``6_final.gds`` of each level, streamed by the flow's final stage
+LEF     Abstract of the routed database (``write_abstract_lef -bloat_occupied_layers``), with the
+        outline, the pins and the supply straps on the top layer
+Liberty One file for each of the slow, fast and typical corners, from ``write_timing_model`` on the
+        routed database with its extracted wires and propagated clocks. Each corner is written in a
+        session of its own, since with several corners loaded the fast view took the slow
+        clock-to-output. The ports' driving cells are left out, since one on the clock port would
+        count in every arc.
+Netlist ``6_final.v`` of each level, with the scan chains stitched and the lock-up latches in place
+SPEF    ``6_final.spef`` of each level. The kit gives one set of extraction rules, so one SPEF serves
+        every corner.
+SDC     The constraints of each level for ``func`` and ``shift``
+======= ============================================================================================
+
+The Liberty views model the ports' timing only. They hold no power figures
+and no internal register-to-register arcs, so judge the power of a level from
+its own power report and its inner timing from its own sign-off run.
 
 Sign-off status
 ---------------

@@ -1,8 +1,10 @@
 # Hand-off views
 
+.PHONY: views top-views
+
 VIEWS_DIR = $(abspath $(FLOW_BUILD)/views)
 
-# Source and view name of each file, per level. The top needs no LEF or Liberty of its own.
+# Source and view name of each file, per level
 PARTITION_HANDOFF = \
 	$(PARTITION_RESULTS)/6_final.gds:cfe_partition.gds \
 	$(foreach view,$(PARTITION_VIEWS),$(view):$(notdir $(view))) \
@@ -11,8 +13,11 @@ PARTITION_HANDOFF = \
 	constraints/cfe_partition.func.sdc:cfe_partition.func.sdc \
 	constraints/cfe_partition.shift.sdc:cfe_partition.shift.sdc
 
+TOP_VIEWS = $(addprefix $(TOP_RESULTS)/,cfe_top.lef cfe_top_slow.lib cfe_top_fast.lib cfe_top_typical.lib)
+
 TOP_HANDOFF = \
 	$(TOP_RESULTS)/6_final.gds:cfe_top.gds \
+	$(foreach view,$(TOP_VIEWS),$(view):$(notdir $(view))) \
 	$(TOP_RESULTS)/6_final.v:cfe_top.v \
 	$(TOP_RESULTS)/6_final.spef:cfe_top.spef \
 	constraints/cfe_top.func.sdc:cfe_top.func.sdc \
@@ -26,8 +31,17 @@ define copy_views
 	$(foreach entry,$(2),cp $(subst :, $(VIEWS_DIR)/$(1)/,$(entry)) &&) true
 endef
 
+# Write the top's abstract and timing views from its routed database, one session per corner
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/common/write_abstract.tcl
+	$(foreach corner,slow fast typical,$(TOP_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
+		ABSTRACT_SDC=constraints/cfe_top.func.sdc ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef &&) true
+
+top-views: top-final
+	$(MAKE) --no-print-directory $(TOP_VIEWS)
+
 # Build both levels if needed, collect the views, and stop before copying if any is missing or empty
-views: partition-views top-final
+views: partition-views top-views
 	@missing=0; \
 	for file in $(call handoff_sources,$(PARTITION_HANDOFF) $(TOP_HANDOFF)); do \
 		if [ ! -s $$file ]; then echo "views: missing $$file"; missing=1; fi; \

@@ -7,6 +7,7 @@ export PLATFORM = asap7
 export PARTITION_LEF = $(PARTITION_BUILD)/results/cfe_partition.lef
 export PARTITION_SLOW_LIB = $(PARTITION_BUILD)/results/cfe_partition_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_BUILD)/results/cfe_partition_fast.lib
+export PARTITION_TYPICAL_LIB = $(PARTITION_BUILD)/results/cfe_partition_typical.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB)
 
@@ -24,6 +25,9 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# Typical corner, for the hand-off view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIB)
 
 # Floorplan, two rows of four partitions around the spine with plain channels between them, and a strip of
 # rows between the partitions and the core's edge for the port buffers of the receive and readback ports
