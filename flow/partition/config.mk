@@ -59,6 +59,8 @@ export POST_CTS_TCL = flow/partition/post_cts.tcl
 export PARTITION_FUNC_SDC = constraints/cfe_partition.func.sdc
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Half-perimeter in um above which a register leaf is split after the tree is built
+export PARTITION_LEAF_SPAN_UM = 24
 # Clusters of 12 sinks within 20 um. Run R6's leaves of 16 sinks within 35 um straddled the SRAM channels
 # and reached 114.7 ps of clock-pin slew at typical once routed.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \

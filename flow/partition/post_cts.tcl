@@ -88,6 +88,12 @@ foreach entry $::sram_clocks {
   incr index
 }
 
+# Split register leaves whose sinks spread past the clusters' diameter
+# Run R8's worst clock pins (72.8 ps at typical) sat on a leaf of 12 sinks spread over 36.8 um, although the
+# builder was given 20 um. Each part gets a copy of the leaf buffer at its centre, at the same level.
+source flow/common/split_leaves.tcl
+split_leaves $::env(PARTITION_LEAF_SPAN_UM)
+
 # Read the committed constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_FUNC_SDC)
