@@ -45,6 +45,13 @@ T7b  T7, small clusters,    Clock tree   \-               \-        \-       -53
      no split leaves                                                            (tree)
 T8   T7 on R8 views         Detailed     \-               +27.2     \-       -5.0 FF   0        \-    \-
                             route (lost)                  (tree)             (tree)
+R9   R8 rebuilt after the   Global route 58,508 synth     \-        \-       \-        0        \-    \-
+     machine's reset
+R9b  R9 with leaves split   Routed, GDS  61,063 placed    +25.2     0        +12.4 FF  0        0     9,134 cells,
+     over 24 um                                                                                       2,809 SRAM
+T9a  Top placed on R9b's    Clock tree   \-               +22.4     0        -56.7 FF  \-       \-    \-
+     placed abstract                                      (tree)             (tree)
+T9   Top on R9b's views     Global route \-               +18.9     0        +18.1     0        \-    \-
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -60,6 +67,9 @@ T6   28,382        overflowed the spine
 T7   10,748        446 lock-up latches
 T7b  10,983
 T8   10,540        at the tree
+R9b  4,624         4,433 at the tree, 191 at global route
+T9a  10,718        at the tree
+T9   10,555        10,554 at the tree, 1 at global route
 ==== ============= ====================================
 
 The records are:
@@ -76,3 +86,5 @@ The records are:
 - ``top_split_leaves.rst``: T4 to T6, the top with split clock leaves and wired scan chains
 - ``partition_r8.rst``: R8 and R8b, the partition with the rebuilt tree and the new RTL
 - ``top_t7_t8.rst``: T7, T7b and T8, the top with ordered scan chains and lock-up latches
+- ``partition_r9.rst``: R9 and R9b, the partition rebuilt after the machine's reset, with split leaves
+- ``top_t9.rst``: T9a and T9, the top on R9b's views
