@@ -13,7 +13,8 @@ include flow/views.mk
 
 .PHONY: test function function-partition function-top early early-partition early-top \
 	check-floorplan check-floorplan-bad four-state four-state-bad scan-flush scan-flush-bad bump-sources bump-sources-check \
-	flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad signoff signoff-partition signoff-top signoff-scripts clean
+	flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad power-report power-report-bad signoff signoff-partition signoff-top \
+	signoff-scripts clean
 
 # Checks of every landing
 test: function early check-floorplan check-floorplan-bad four-state four-state-bad
@@ -123,6 +124,29 @@ ir-per-instance-bad:
 	grep -q "FAIL 1 instance rails over" $(OUT)/ir_bad/hot.log
 	@echo "ir-per-instance-bad: the check failed on all three damaged copies, as it must"
 
+# Peak-workload power of both levels by unit, from their sign-off runs. The SRAMs' configured power
+# (power.macro_mw in the limits) counts in signoff's total but not in its instance list.
+POWER_MACRO = --macro-mw fakeram_256x64=2.0
+
+power-report:
+	@for level in cfe_partition cfe_top; do \
+		test -f $(OUT)/$$level/report.json || { echo "power-report: no finished run in $(OUT)/$$level"; exit 1; }; \
+		python3 scripts/power_report.py $(OUT)/$$level $(POWER_MACRO) --rst $(OUT)/power_$$level.rst || exit 1; \
+	done
+
+# The report must fail on an unparsable line, a missing column and a short instance list
+power-report-bad:
+	python3 tests/cases/bad_power_report.py $(OUT)/cfe_partition $(OUT)/power_bad
+	@for case in unparsed no_column short; do \
+		if python3 scripts/power_report.py $(OUT)/power_bad/$$case $(POWER_MACRO) > $(OUT)/power_bad/$$case.log 2>&1; then \
+			echo "power-report-bad: case $$case passed, but the report must fail on it"; exit 1; fi; \
+		cat $(OUT)/power_bad/$$case.log; \
+	done
+	grep -q "FAIL .*line [0-9]* not parsed" $(OUT)/power_bad/unparsed.log
+	grep -q "FAIL .*has no leakage column" $(OUT)/power_bad/no_column.log
+	grep -q "FAIL instances sum to" $(OUT)/power_bad/short.log
+	@echo "power-report-bad: the report failed on all three damaged copies, as it must"
+
 # Full sign-off from a clean checkout: both levels to GDS, the command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.
 signoff:
@@ -142,7 +166,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS) --out $(OUT)/cfe_top
 
 signoff-scripts: bump-sources-check flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad check-partition-layout check-top-layout \
-	check-layout-bad scan-flush scan-flush-bad four-state four-state-bad
+	check-layout-bad scan-flush scan-flush-bad four-state four-state-bad power-report power-report-bad
 
 clean:
 	rm -rf build/cfe_partition build/cfe_top build/signoff build/views build/four_state build/four_state_bad \

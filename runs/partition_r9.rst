@@ -67,7 +67,16 @@ DRC, LVS, IR                       pass                    pass
 The ``record`` check failed because ``runs/signoff.csv`` still held R6's
 figures, and the new RTL moved them (cell area, power, setup slack,
 synthesized cells, timed endpoints, wire length). A second whole run with
-``--record`` wrote them. Its verdict is given in the runs table.
+``--record`` (``-j 7``, 1 h 14 min beside the top's routing) wrote them to
+``runs/signoff.csv``. Its verdict is OPEN, since every miss is pending:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 4268 s
+   SIGNOFF OPEN cfe_partition (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its power check annotated 100% of 223,931 pins from the workload, and the
+power report by unit (``make power-report``) is in ``power_r9b.rst``.
 
 The layout check passed (utilization 52.65%, SLVT 5.66%, skew 83.4 ps and
 insertion up to 336.5 ps at the slow corner on extracted wires). The scan

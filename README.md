@@ -42,8 +42,8 @@ the RTL disagreed on).
 | Clock-pin slew | at most 60 ps at typical | partition 73.6 ps on 5 pins (open); top 200.45 ps on 149 pins (old RTL) | R9b, T3 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,063 placed; top not routed on the current RTL | R9b |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition passes its share; the top has not been judged with the centred bump array; SRAM power is an estimate | R9b |
-| Power | report | partition 46.2 mW on the drain-busy window (SRAM power an estimate) | R9b |
-| Sign-off | SIGNOFF PASS at both levels | partition: see the runs table; top: FAIL (T3, old RTL) | R9b, T3 |
+| Power | report | partition 46.2 mW on the drain-busy window, 18.4 mW of it SRAM (an estimate), 100% of pins annotated (`runs/power_r9b.rst`) | R9b |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, clock-pin slew pending; top: FAIL (T3, old RTL) | R9b, T3 |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
 
@@ -114,5 +114,6 @@ Open items stand in `signoff/pending` with their figures. Besides them:
 - `make signoff` has not run as one command from a clean checkout. R9b's
   synthesis to GDS took 3 h 18 min and a top took 2 h 24 min (T3), so the
   whole run is longer than one working session here.
-- The per-instance IR table, the power reports and the release of issue 10
-  are not written.
+- The per-instance IR table, the top's power report and the release of
+  issue 10 are not written. The power report of the partition is
+  (`make power-report`, `runs/power_r9b.rst`).
