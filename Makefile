@@ -13,7 +13,7 @@ include flow/views.mk
 
 .PHONY: test function function-partition function-top early early-partition early-top \
 	check-floorplan check-floorplan-bad four-state four-state-bad scan-flush scan-flush-bad bump-sources bump-sources-check \
-	flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad power-report power-report-bad signoff signoff-partition signoff-top \
+	flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad drop-maps power-report power-report-bad signoff signoff-partition signoff-top \
 	signoff-scripts clean
 
 # Checks of every landing
@@ -123,6 +123,14 @@ ir-per-instance-bad:
 	grep -q "has no row for u_partition_2" $(OUT)/ir_bad/missing.log
 	grep -q "FAIL 1 instance rails over" $(OUT)/ir_bad/hot.log
 	@echo "ir-per-instance-bad: the check failed on all three damaged copies, as it must"
+
+# Drop map of each of the top's rails, from its sign-off run, with the partitions and the bumps drawn in
+drop-maps:
+	@for rail in VDD VSS; do \
+		python3 scripts/drop_map.py $(OUT)/cfe_top/ir/$$rail.voltage.csv --rail $$rail --supply 0.70 \
+			--def $(OUT)/cfe_top/layout/final.def --lef $(PARTITION_RESULTS)/cfe_partition.lef \
+			--bumps signoff/cfe_top.toml --out $(OUT)/drop_map_$$rail.png || exit 1; \
+	done
 
 # Peak-workload power of both levels by unit, from their sign-off runs. The SRAMs' configured power
 # (power.macro_mw in the limits) counts in signoff's total but not in its instance list.

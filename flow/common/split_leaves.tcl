@@ -31,6 +31,21 @@ proc leaf_split_sinks {sinks span_max} {
     [leaf_split_sinks [lrange $sorted $half end] $span_max]]
 }
 
+# A load that drives nothing, such as the tree builder's clkload inverters
+# These balance a leaf's load and stay on the leaf's first part. Counting them as foreign loads left every leaf
+# that carries one unsplit in run R9b, clknet_leaf_468 among them.
+proc leaf_dummy_load {inst} {
+  if {![regexp {^(INV|BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The sinks {iterm x y} of a leaf: a net driven by a buffer whose loads are all register or clock-gate clock
 # pins, or any loads when any is 1 (an SRAM or an inverter on a leaf). Returns an empty list for any other
 # net.
@@ -43,6 +58,9 @@ proc leaf_sinks {net {any 0}} {
       continue
     }
     set master [[$iterm getInst] getMaster]
+    if {[leaf_dummy_load [$iterm getInst]]} {
+      continue
+    }
     if {![string match *DF* [$master getName]] && ![string match ICG* [$master getName]] && !$any} {
       return {}
     }
