@@ -90,13 +90,14 @@ export TOP_LEAF_SPAN = 35
 # margin of 20%. The margins below cover those differences.
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 22
+export TOP_SCAN_HOLD_MARGIN ?= 10
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
 export TOP_HOLD_CELLS ?= 1
 
 # Routing and GDS, with the routed partition's layout once it exists
-export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/top/global_route.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_BUILD)/results/6_final.gds)

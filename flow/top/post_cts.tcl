@@ -312,11 +312,12 @@ write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 if {$::env(TOP_HOLD_CELLS)} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 }
+source flow/top/hold_repair.tcl
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper -setup
   set hold_tns [sta::total_negative_slack_cmd min]
   for {set pass 0} {$pass < 4 && $hold_tns < 0} {incr pass} {
-    repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 100
+    repair_hold_by_class -allow_setup_violations -max_buffer_percent 100
     set before $hold_tns
     set hold_tns [sta::total_negative_slack_cmd min]
     puts [format "post_cts: hold pass %d, negative hold slack %.1f ps to %.1f ps" $pass \
