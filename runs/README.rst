@@ -55,6 +55,8 @@ T9   Top on R9b's views     Global route \-               +18.9     0        +18
 T10a T9 placed, hold by     Global route \-               +27.0     0        -24.9 FF  0        \-    \-
      class, dummy loads
      split
+T10b T10a, crowded clock    Clock tree   \-               +26.3     0        -42.5 FF  \-       \-    \-
+     nets split                                           (tree)             (tree)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -74,6 +76,7 @@ R9b  4,624         4,433 at the tree, 191 at global route
 T9a  10,718        at the tree
 T9   10,555        10,554 at the tree, 1 at global route
 T10a 4,995         4,112 at 10 ps and 883 at 22 ps at the tree, none at global route
+T10b 4,741         at the tree, stopped there
 ==== ============= ====================================
 
 The records are:
@@ -92,4 +95,4 @@ The records are:
 - ``top_t7_t8.rst``: T7, T7b and T8, the top with ordered scan chains and lock-up latches
 - ``partition_r9.rst``: R9 and R9b, the partition rebuilt after the machine's reset, with split leaves
 - ``top_t9.rst``: T9a and T9, the top on R9b's views
-- ``top_t10a.rst``: T10a, the top with hold repaired by path class
+- ``top_t10a.rst``: T10a and T10b, the top with hold repaired by path class

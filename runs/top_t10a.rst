@@ -1,5 +1,5 @@
-Top with hold repaired by path class (T10a)
-===========================================
+Top with hold repaired by path class (T10a, T10b)
+=================================================
 
 T10a takes T9's placed top (R9b's views, placement of the flow of commit
 2b5d7a4) and builds the tree and global route again with two changes of
@@ -84,7 +84,35 @@ the fast corner than the ordering's estimate. The second change, splitting
 the leaves with dummy loads, loaded the nets above the leaves and cost the
 trace stream's hold. T10a was not routed.
 
-The next attempt is to split or rebuffer the nets above the leaves whose
-load the copies raised, in the same step, so that the leaf arrivals stay
-within the tree's skew, and to measure the hops' slack for ordering at the
-fast corner.
+Splitting the crowded nets (T10b)
+---------------------------------
+
+T10b ran T10a's tree again with one more step after ``split_leaves``: every
+clock net that drove more than 16 tree buffers (the tree builder's own
+fanout there) was cut in halves by location, with a copy of its driver at
+each part's centre. Nine nets were split. After the tree:
+
+.. code-block:: text
+
+   split_crowded_nets: 9 clock nets over 16 buffers split, 9 buffers added
+   [INFO RSZ-0032] Inserted 4164 hold buffers.
+   [INFO RSZ-0032] Inserted 577 hold buffers.
+   post_cts: slow hold wns -15.2 ps tns -58.6 ps
+   post_cts: fast hold wns -42.5 ps tns -653.9 ps
+
+It was worse. With placement's wire estimate, the output stage's registers
+missed hold by up to 108 ps at the fast corner, and their leaf buffer
+``clkbuf_leaf_83_core_clk_regs`` read 140.9 ps, again mostly the wire from
+the net above it. Moving drivers to the centres of their parts lengthens
+the wires to the leaf buffers that the first move left far away. T10b was
+stopped after the tree and the step was not kept in the flow.
+
+Next step
+---------
+
+Both runs show that the output stage's registers, which take
+``trace_ready`` at the port's minimum delay, have no room for a late leaf.
+The next attempt is to leave the tree's upper nets as the builder made
+them, with the split copies of a leaf driven from the leaf's own input pin
+position rather than from the centre of their part, and to measure the
+hops' slack for ordering at the fast corner.
