@@ -133,14 +133,18 @@ drop-maps:
 	done
 
 # Peak-workload power of both levels by unit, from their sign-off runs. The SRAMs' configured power
-# (power.macro_mw in the limits) counts in signoff's total but not in its instance list.
+# (power.macro_mw in the limits) counts in signoff's total but not in its instance list, and so does each
+# partition at the top, which counts with the power of the partition's own run.
 POWER_MACRO = --macro-mw fakeram_256x64=2.0
 
 power-report:
 	@for level in cfe_partition cfe_top; do \
 		test -f $(OUT)/$$level/report.json || { echo "power-report: no finished run in $(OUT)/$$level"; exit 1; }; \
-		python3 scripts/power_report.py $(OUT)/$$level $(POWER_MACRO) --rst $(OUT)/power_$$level.rst || exit 1; \
 	done
+	python3 scripts/power_report.py $(OUT)/cfe_partition $(POWER_MACRO) --rst $(OUT)/power_cfe_partition.rst
+	python3 scripts/power_report.py $(OUT)/cfe_top $(POWER_MACRO) --rst $(OUT)/power_cfe_top.rst \
+		--macro-mw cfe_partition=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+		$(OUT)/cfe_partition/report.json)
 
 # The report must fail on an unparsable line, a missing column and a short instance list
 power-report-bad:

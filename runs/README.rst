@@ -51,7 +51,10 @@ R9b  R9 with leaves split   Routed, GDS  61,063 placed    +25.2     0        +12
      over 24 um                                                                                       2,809 SRAM
 T9a  Top placed on R9b's    Clock tree   \-               +22.4     0        -56.7 FF  \-       \-    \-
      placed abstract                                      (tree)             (tree)
-T9   Top on R9b's views     Global route \-               +18.9     0        +18.1     0        \-    \-
+T9   Top on R9b's views     Routed, GDS  39,208 placed    +25.8     0        +1.5 FF   0        0     6,349 cells
+R10  R9b placed, dummy      Routed, GDS  61,286 placed    +23.4     0        +12.1 FF  0        0     9,158 cells,
+     loads split, signed                                                                              2,809 SRAM
+     off (PASS)
 T10a T9 placed, hold by     Global route \-               +27.0     0        -24.9 FF  0        \-    \-
      class, dummy loads
      split
@@ -75,6 +78,7 @@ T8   10,540        at the tree
 R9b  4,624         4,433 at the tree, 191 at global route
 T9a  10,718        at the tree
 T9   10,555        10,554 at the tree, 1 at global route
+R10  4,818         4,422 at the tree, 396 at global route
 T10a 4,995         4,112 at 10 ps and 883 at 22 ps at the tree, none at global route
 T10b 4,741         at the tree, stopped there
 ==== ============= ====================================
@@ -95,4 +99,5 @@ The records are:
 - ``top_t7_t8.rst``: T7, T7b and T8, the top with ordered scan chains and lock-up latches
 - ``partition_r9.rst``: R9 and R9b, the partition rebuilt after the machine's reset, with split leaves
 - ``top_t9.rst``: T9a and T9, the top on R9b's views
+- ``partition_r10.rst``: R10, the partition with leaves that carry dummy loads split, SIGNOFF PASS
 - ``top_t10a.rst``: T10a and T10b, the top with hold repaired by path class

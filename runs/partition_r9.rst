@@ -76,7 +76,7 @@ synthesized cells, timed endpoints, wire length). A second whole run with
    SIGNOFF OPEN cfe_partition (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Its power check annotated 100% of 223,931 pins from the workload, and the
-power report by unit (``make power-report``) is in ``power_r9b.rst``.
+power report by unit (``make power-report``) gave 46.2 mW, 18.4 mW of it the SRAM estimate; R10's report replaced it (``power_r10.rst``).
 
 The layout check passed (utilization 52.65%, SLVT 5.66%, skew 83.4 ps and
 insertion up to 336.5 ps at the slow corner on extracted wires). The scan

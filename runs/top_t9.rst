@@ -68,15 +68,101 @@ of the tracks used, and the repair there closed both setup and hold:
 The setup repair ended at +18.9 ps and the hold repair at +18.1 ps, short
 of its 22 ps margin on the output stage's registers (``out_q``), which
 sit on late leaves as in T7. Hold was repaired by resizing 137 cells and
-one buffer. Detailed routing started at 05:52 and was still running when
-this session's time ended, so T9 has no routed database and no sign-off
-run. Its stages up to global routing are saved, so the flow resumes at
-detailed routing.
+one buffer.
 
-The hold buffers after the tree, 10,554, are five times the aim of fewer
-than 2,000. Ordering the chains took the scan hops under 10 ps of hold
-slack from 5,170 to 401, and the 419 lock-up latches took them to none.
-The hold repair after the tree works to a margin of 22 ps, though, so
-every hop between 10 and 22 ps still gets buffers. The split between scan
-hops and functional paths among the 10,554 was not counted. The next
-attempt is to place latches up to the repair's margin.
+Routing
+-------
+
+Detailed routing was stopped by the end of a session and resumed from
+``5_1_grt.odb`` (``make top-final`` in the same copy). The resumed run took
+2 h 54 min at eight threads beside R10's router and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_before: slow setup wns 28.7 ps tns 0.0 ps
+   eco_before: fast hold wns 1.5 ps tns 0.0 ps
+   eco: round 0 swapped 0 cells
+
+The top's ECO works to 0 ps, so it swapped nothing.
+
+Sign-off
+--------
+
+Sign-off read setup +25.8 ps (func, SS) and hold +1.5 ps (FF), 0.813%
+of static drop on VSS, and 390.3 mW. The ``signoff run`` of T9 left out ``drc``, which is most of a top run, and
+the function checks that CI runs on the same RTL (``design``, ``bench``,
+``coverage``, ``mutants``), so its verdict is PARTIAL. It ran on the copy of
+commit 2b5d7a4 with the pending list of that time, at six threads, for
+about 80 minutes.
+
+========================= ========== =================================================
+Check                     Result     Items
+========================= ========== =================================================
+equiv, rtl                PASS       every partition chain reaches the top's ports; the pending rows of T3 no longer fail
+slack                     PASS       every corner and mode (the pending row of T3 no longer fails)
+electrical                PASS       signal slew at SS within 0.32 ns (the row of T3 no longer fails)
+sdc                       PASS       the scan ports' functional budget (the row of T3 no longer fails)
+crossings                 FAIL       96 partition ``scan_in`` paths taken as asynchronous in func
+clocks                    OPEN       clock-pin slew 210.94 ps at TT on 38 of 8,427 pins
+levels                    OPEN       R9b's own run is OPEN
+ir                        PASS       0.813% VSS, 0.712% VDD against 1.6% (the row of T3 no longer fails)
+goals                     ERROR      the bench figures that the goals use were not measured, since bench was left out
+gatesim, lvs, power,      PASS
+grid, macros, routing,
+placement, structure,
+size, corners, parasitics,
+constrained, exceptions
+========================= ========== =================================================
+
+The crossings failure comes from the functional SDC, which removes setup
+on the scan ports (DR-22): sign-off takes any input with a false path as
+asynchronous. The paths are now listed as a crossing of scheme ``other``
+with that reason (commit def6d28), and a crossings run on T9 with that entry
+passed (1 of 1 checks). The pending rows that T9 closed were removed in the
+same commit and in the one after it.
+
+The clock-pin slew misses sit on seven leaves of the register tree, which
+spread their sinks over 132 to 243 um:
+
+.. code-block:: text
+
+   clknet_leaf_94_core_clk_regs   sinks 17 over 17 worst 210.9 span 242.8
+   clknet_leaf_11_core_clk_regs   sinks 18 over  2 worst 127.3 span 137.9
+   clknet_leaf_119_core_clk_regs  sinks 16 over  2 worst 105.4 span 153.5
+   clknet_leaf_133_core_clk_regs  sinks 16 over  2 worst 102.6 span 134.9
+   clknet_leaf_126_core_clk_regs  sinks 16 over  1 worst  95.2 span 151.7
+   clknet_leaf_9_core_clk_regs    sinks 16 over  9 worst  84.9 span 145.4
+   clknet_leaf_7_core_clk_regs    sinks 16 over  5 worst  74.7 span 131.6
+
+Every one of them carries a ``clkload`` dummy inverter, which stopped
+``split_leaves`` from cutting it, as in the partition's R9b. The fix of
+commit 59cc589 splits them (T10a), at the cost that ``top_t10a.rst``
+records.
+
+Project checks
+--------------
+
+On T9 with R9b, from the same copy:
+
+- ``make bump-sources-check`` passed: the committed sources match the
+  grid of the 19 x 6 centred array.
+- The top's scan flush passed all 106 chains.
+- ``make ir-per-instance`` passed (estimate): the worst instance is
+  ``u_partition_1`` on VSS, 0.626% at the top plus 0.411% of its own, 1.037%
+  at peak and 1.297% at 1.25 times peak, against 3%. The table is in
+  ``doc/integration.rst``.
+- ``make check-top-layout`` passed: SLVT 2.83% of the top's cells and
+  5.45% of all 527,712 with the partitions, channels of 10.8 um with no
+  cells, skew 131.3 ps and insertion up to 867.6 ps at the slow corner
+  (limits 150 and 900 ps).
+- ``make power-report`` gave 390.3 mW over the drain-busy window, 370.0 mW
+  of it the eight partitions at R9b's 46.25 mW, and 20.4 mW the top's own
+  logic (``power_t9.rst``). It first failed on the top, because the
+  partitions' power counts in the total but not in the instance list; the
+  target now passes each partition's power from the partition's run.
+- ``make drop-maps`` drew ``images/t9_drop_VDD.png`` (worst 0.712% of the
+  supply, at (577.6, 138.0) um in the spine) and ``images/t9_drop_VSS.png``
+  (0.813%). Inside the partitions the map shows only the run's one reading
+  for each supply pin, so the worst points of the table come from the
+  per-instance check, not from the map.

@@ -8,16 +8,17 @@ banks. It is placed eight times under the top, `cfe_top`, which routes
 configuration, combines the cross-trigger, counts the timestamp and drains all
 32 banks into one 256-bit trace stream.
 
-![Routed partition, M1 to M6 (R9b, from `make partition-image`)](doc/images/partition.png)
+![Routed partition, M1 to M6 (R10, from `make partition-image`)](doc/images/partition.png)
 
-The design is **not signed off**. The partition of record is R9b, routed to
-GDS with the flow of commit `2b5d7a4` and judged by a whole `signoff run`:
-every check passes but clock-pin slew, which stands in `signoff/pending`
-(73.6 ps at typical against 60 ps, on 5 of 11,426 pins) after four attempts
-(`runs/partition_r9.rst`). The top has not been routed on the current RTL.
-T3, on the RTL before the skid buffer and the scan wiring, is the last top
-with a sign-off run (SIGNOFF FAIL). T9, the top on R9b's views, has reached
-global routing (`runs/top_t9.rst`).
+The partition is **signed off**: R10, routed to GDS with the flow of commit
+`59cc589` from the clock tree on, says SIGNOFF PASS in a whole `signoff run`
+with `--record` (`runs/partition_r10.rst`). The top is **not signed off**.
+T9, the top on the views of the earlier partition R9b, is routed to GDS with
+no router violations. Its sign-off run without `drc` passes timing, signal
+slew, IR drop, equivalence and gate-level simulation, and leaves clock-pin
+slew open (210.94 ps at typical against 60 ps, on 38 of 8,427 pins), with
+`levels` open because T9 holds R9b rather than R10 (`runs/top_t9.rst`). No
+top has been built on R10's views yet.
 
 The RTL was frozen at commit `c9df993`. Two changes came after freeze,
 each with its reason in its commit: the skid-buffer output stage and the
@@ -29,21 +30,21 @@ the RTL disagreed on).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +25.2 ps, hold +12.4 ps (FF); top (old RTL): setup -27.8 ps, hold -8.9 ps | R9b, T3 |
-| Flat timing across the hierarchy | met | not run on the current RTL; T3 with R6 said FAIL, with the worst paths all at top ports | T3 |
-| Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`) | R9b |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +25.8 ps, hold +1.5 ps (FF) | R10, T9 |
+| Flat timing across the hierarchy | met | see below: on T9 with R9b, in progress at the time of writing | T9 |
+| Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`) | R10 |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T3 sign-off |
-| SLVT share | at most 35% of cells | 5.66% partition | R9b |
-| Partition outline | 2:1, 52% utilization, at most 24,271 um2 | 220.32 x 110.16 um (24,270 um2), 52.65% | R9b |
-| Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI, R9b |
-| Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; scan flush passed 12 of 12 | R9b |
-| Top channels | at most 12 um | 10.8 um, no cells in them | T3 |
-| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 83.4 ps, 336.5 ps (extracted); top 126.1 ps, 865.6 ps | R9b, T3 |
-| Clock-pin slew | at most 60 ps at typical | partition 73.6 ps on 5 pins (open); top 200.45 ps on 149 pins (old RTL) | R9b, T3 |
-| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,063 placed; top not routed on the current RTL | R9b |
-| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition passes its share; the top has not been judged with the centred bump array; SRAM power is an estimate | R9b |
-| Power | report | partition 46.2 mW on the drain-busy window, 18.4 mW of it SRAM (an estimate), 100% of pins annotated (`runs/power_r9b.rst`) | R9b |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, clock-pin slew pending; top: FAIL (T3, old RTL) | R9b, T3 |
+| SLVT share | at most 35% of cells | 5.65% partition, 5.45% of all cells of the top with its partitions | R10, T9 |
+| Partition outline | 2:1, 52% utilization, at most 24,271 um2 | 220.32 x 110.16 um (24,270 um2), 52.76% | R10 |
+| Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI, R10 |
+| Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches, flush passed 12 of 12; top: 106 chains with 419 latches, flush passed 106 of 106 | R10, T9 |
+| Top channels | at most 12 um | 10.8 um, no cells in them | T9 |
+| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (`make check-top-layout`, extracted) | R10, T9 |
+| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 210.94 ps on 38 of 8,427 pins (open) | R10, T9 |
+| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 39,208 placed, 527,712 cells with its partitions | R10, T9 |
+| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.297% (estimate); top's own 0.813%, partition's own 0.55% | T9, R10 |
+| Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 390.3 mW with its partitions, 20.4 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t9.rst`) | R10, T9 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: clock-pin slew and levels open, `drc` not yet run | R10, T9 |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
 
@@ -92,28 +93,31 @@ insertion delay), scan flush, the four-state check and the bump sources, each
 with its bad case. `make views` collects the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF, SDC). Builds go to `build/`.
 
-The partition's figures above come from R9b, built from a copy of commit
-`2b5d7a4` (synthesis to GDS in 3 h 18 min at seven threads), and its
-sign-off runs on that copy. The top's come from T3, on the flow of commit
-`1f59ddb` with the frozen RTL and R6's views.
+`make drop-maps` draws the top's drop on each rail from its sign-off run,
+and `make power-report` writes the power by unit of both levels.
+
+The partition's figures above come from R10, built with the flow of commit
+`59cc589` from R9b's placed database (the stages from the tree to GDS took
+2 h 36 min at seven threads) and signed off on a copy of commit `def6d28`. The
+top's come from T9, built with the flow of commit `2b5d7a4` on R9b's views
+and signed off without `drc` on that copy; its figures for the partitions
+(power, own drop) are R9b's.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. Besides them:
 
-- The top on the current RTL has not reached GDS. T9 reached global
-  routing on R9b's views with 10,554 hold buffers after the tree (the aim
-  was fewer than 2,000), setup +39.0 ps and hold -17.4 ps at the fast
-  corner after the tree's repair.
-- The partition's clock-pin slew is limited by the slew of the clock nets
-  above the leaves, which the tree builder does not repair
-  (`runs/partition_r9.rst`).
-- Flat timing, the per-instance drop with the centred bump array and the
-  top's scan flush have not run on the current RTL, since they need a
-  routed top.
-- `make signoff` has not run as one command from a clean checkout. R9b's
-  synthesis to GDS took 3 h 18 min and a top took 2 h 24 min (T3), so the
-  whole run is longer than one working session here.
-- The per-instance IR table, the top's power report and the release of
-  issue 10 are not written. The power report of the partition is
-  (`make power-report`, `runs/power_r9b.rst`).
+- The top has not been built on R10's views, and its flow at this commit
+  has not been routed. T10a, which repairs hold by path class and splits
+  the leaves that carry dummy loads, halved the hold buffers (4,995 against
+  T9's 10,554; the aim is fewer than 2,000) but missed hold by 24.9 ps at
+  global route on `trace_ready` into the output stage, because the split
+  copies loaded the nets above the leaves (`runs/top_t10a.rst`). That is
+  the top's clock-pin slew fix too, so both wait on the same change to the
+  tree.
+- The top's sign-off has not run `drc`, and no top run has been recorded
+  with `--record`.
+- `make signoff` has not run as one command from a clean checkout. A
+  partition takes over 3 hours from synthesis to GDS and a top about 4 here,
+  so the whole run is longer than one working session.
+- The release run of issue 10 has not been made.
