@@ -108,11 +108,7 @@ clocks                    OPEN       clock-pin slew 210.94 ps at TT on 38 of 8,4
 levels                    OPEN       R9b's own run is OPEN
 ir                        PASS       0.813% VSS, 0.712% VDD against 1.6% (the row of T3 no longer fails)
 goals                     ERROR      the bench figures that the goals use were not measured, since bench was left out
-gatesim, lvs, power,      PASS
-grid, macros, routing,
-placement, structure,
-size, corners, parasitics,
-constrained, exceptions
+other checks              PASS       gatesim, lvs, power, grid, macros, routing, placement, structure, size, corners, parasitics, constrained, exceptions
 ========================= ========== =================================================
 
 The crossings failure comes from the functional SDC, which removes setup
