@@ -162,3 +162,23 @@ On T9 with R9b, from the same copy:
   (0.813%). Inside the partitions the map shows only the run's one reading
   for each supply pin, so the worst points of the table come from the
   per-instance check, not from the map.
+- ``make flat-timing`` failed on hold in every session, with setup met
+  (+25.2 ps at func/slow):
+
+  .. code-block:: text
+
+     flat_timing: FAIL func/slow setup 25.2 ps (TNS 0.0 ps, 0 violating), hold -23.9 ps (TNS -30.2 ps, 2 violating), crossing setup 54.1 ps, crossing hold -23.9 ps, register crossing setup 119.4 ps, register crossing hold -23.9 ps, 0 unconstrained, 0 unannotated (3 failures, 552 s)
+     flat_timing: FAIL func/fast setup 263.1 ps (TNS 0.0 ps, 0 violating), hold -43.2 ps (TNS -142.0 ps, 9 violating), crossing setup 330.8 ps, crossing hold -43.2 ps, register crossing setup 448.9 ps, register crossing hold -43.2 ps, 0 unconstrained, 0 unannotated (3 failures, 640 s)
+     flat_timing: func/fast crossing register hold worst -43.2 ps core_clk u_partition_3/u_cfg_decoder.ready$_DFF_P_/CLK -> u_cfg_router.partition_valid[3]$_SDFFE_PN0P_/D (595 s)
+
+  The shift sessions read the same paths. The worst runs from a
+  partition's configuration decoder out of its ``cfg_ready`` pin into the
+  top's router, a register path across the boundary that the top's own
+  sign-off, timed with the partition's Liberty views, passed at +1.5 ps.
+  Why the views read it so much later has not been traced; it stands in
+  ``signoff/pending``.
+
+``make check-top-layout``, the IR table, the drop maps, the power report,
+the scan flush and flat timing ran on T9 from the copy of commit 2b5d7a4
+with the scripts of this commit. Nothing of T9 ran ``drc``.
+

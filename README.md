@@ -31,7 +31,7 @@ the RTL disagreed on).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +25.8 ps, hold +1.5 ps (FF) | R10, T9 |
-| Flat timing across the hierarchy | met | see below: on T9 with R9b, in progress at the time of writing | T9 |
+| Flat timing across the hierarchy | met | FAIL on hold: -23.9 ps (slow) and -43.2 ps (fast) from a partition's configuration decoder into the top's router; setup +25.2 ps | T9 |
 | Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`) | R10 |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T3 sign-off |
 | SLVT share | at most 35% of cells | 5.65% partition, 5.45% of all cells of the top with its partitions | R10, T9 |
