@@ -226,13 +226,26 @@ LEF     Abstract of the routed database (``write_abstract_lef -bloat_occupied_la
 Liberty One file for each of the slow, fast and typical corners, from ``write_timing_model`` on the
         routed database with its extracted wires and propagated clocks. Each corner is written in a
         session of its own, since with several corners loaded the fast view took the slow
-        clock-to-output. The ports' driving cells are left out, since one on the clock port would
-        count in every arc.
+        clock-to-output. The ports' driving cells and loads are left out, since a driving cell on
+        the clock port would count in every arc and a port load would count twice. The fast
+        view's clock-to-output arcs give the earliest arrival at each output, and the slow and
+        typical views the latest (see below).
 Netlist ``6_final.v`` of each level, with the scan chains stitched and the lock-up latches in place
 SPEF    ``6_final.spef`` of each level. The kit gives one set of extraction rules, so one SPEF serves
         every corner.
 SDC     The constraints of each level for ``func`` and ``shift``
 ======= ============================================================================================
+
+``write_timing_model`` builds every clock-to-output arc from the latest
+arrival at the output, and the same arc serves setup and hold. Where an
+output has a short and a long path, the arc hides hold misses at the
+receiving register. On the partition's ``cfg_ready``, which is the decoder's
+ready register gated by the core reset, the latest path runs from the reset
+synchronizer and arrives 134 ps after the decoder's own register at the fast
+corner. The fast view's arcs are therefore moved to the earliest arrival of
+each output, measured in the session that writes the view. You must use the
+fast view for hold only and the slow view for setup, because the fast view
+is optimistic for setup by the same amount.
 
 The Liberty views model the ports' timing only. They hold no power figures
 and no internal register-to-register arcs, so judge the power of a level from

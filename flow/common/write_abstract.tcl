@@ -8,7 +8,9 @@ set name $::env(DESIGN_NAME)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# Drop the ports' driving cells, since one on a clock port would count in every arc of the model
+# Drop the ports' driving cells and loads. A driving cell on a clock port would count in every arc of the
+# model, and a port load would count twice, once in the arrival behind each arc and again in the arc's own
+# load table at the top (13 ps on most outputs of R9b's fast view).
 if {[info exists ::env(ABSTRACT_SDC)] && $::env(ABSTRACT_SDC) ne ""} {
   set source [open $::env(ABSTRACT_SDC)]
 } else {
@@ -17,7 +19,7 @@ if {[info exists ::env(ABSTRACT_SDC)] && $::env(ABSTRACT_SDC) ne ""} {
 set sdc $::env(OBJECTS_DIR)/${stage}_${view_corner}_abstract.sdc
 set target [open $sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
     puts $target $line
   }
 }
@@ -57,7 +59,50 @@ if {[string match {[0-3]_*} $stage]} {
 }
 
 # Write the views
-write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(RESULTS_DIR)/${name}_$view_corner.lib
+set view $::env(RESULTS_DIR)/${name}_$view_corner.lib
+write_timing_model -scene $view_corner -library_name ${name}_$view_corner $view
+
+# Give the fast view the earliest clock-to-output arcs
+# write_timing_model builds each arc from the latest arrival at the output, and the top reads that arc for
+# hold too. In R9b's fast view, cfg_ready took its arc from the reset synchronizer, 141 ps after the decoder's
+# own register, which hid a hold miss of 43 ps into the top's router. The fast view serves hold at the top,
+# so its tables move to the earliest arrival, measured here without derates as the model is. Setup through
+# the outputs is read from the slow view, which keeps the latest arcs.
+if {$view_corner eq "fast"} {
+  unset_timing_derate
+  report_worst_slack -max
+  report_worst_slack -min
+  set arrivals $::env(OBJECTS_DIR)/${stage}_${view_corner}_arrivals.tsv
+  set channel [open $arrivals w]
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    set found [dict create]
+    foreach side {min max} {
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [v^](min|max) (\S+) ([v^]) } [$path tag] -> path_side clock edge] || \
+              $path_side ne $side} {
+            continue
+          }
+          set key [list $clock $edge $transition $side]
+          set time [$path arrival]
+          if {![dict exists $found $key] || \
+              ($side eq "min" ? $time < [dict get $found $key] : $time > [dict get $found $key])} {
+            dict set found $key $time
+          }
+        }
+        $paths finish
+      }
+    }
+    dict for {key time} $found {
+      puts $channel "[get_full_name $port]\t[join $key \t]\t[format %.4f [expr {$time * 1e12}]]"
+    }
+  }
+  close $channel
+  puts [exec python3 flow/common/earliest_arcs.py $view $arrivals]
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
 set marker [open $::env(RESULTS_DIR)/views_source w]
 puts $marker $stage
