@@ -60,6 +60,17 @@ T10a T9 placed, hold by     Global route \-               +27.0     0        -24
      split
 T10b T10a, crowded clock    Clock tree   \-               +26.3     0        -42.5 FF  \-       \-    \-
      nets split                                           (tree)             (tree)
+T11  Top on R10's views,    Clock tree   \-               +26.3     0        -79.8 FF  \-       \-    \-
+     leaves over 70 um                                    (tree)             (tree)
+     split
+T11a T11, far leaf buffers  Clock tree   \-               +25.5     0        -58.6 FF  \-       \-    \-
+     on driver copies                                     (tree)             (tree)
+T11b T11a, leaves over      Clock tree   \-               +25.4     0        -59.5 FF  \-       \-    \-
+     35 um split                                          (tree)             (tree)
+T11c T11a, no buffer        Clock tree   \-               +24.9     0        -33.6 FF  \-       \-    \-
+     removal after hold                                   (tree)             (tree)
+T11d T11c, leaves over      Global route 33,992           +37.1     0        +10.0 FF  0        \-    5,835 cells
+     35 um split
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -81,6 +92,7 @@ T9   10,555        10,554 at the tree, 1 at global route
 R10  4,818         4,422 at the tree, 396 at global route
 T10a 4,995         4,112 at 10 ps and 883 at 22 ps at the tree, none at global route
 T10b 4,741         at the tree, stopped there
+T11d 5,776         4,337 at 10 ps and 1,024 at 22 ps at the tree, 415 at global route
 ==== ============= ====================================
 
 The records are:
@@ -101,3 +113,4 @@ The records are:
 - ``top_t9.rst``: T9a and T9, the top on R9b's views
 - ``partition_r10.rst``: R10, the partition with leaves that carry dummy loads split, SIGNOFF PASS
 - ``top_t10a.rst``: T10a and T10b, the top with hold repaired by path class
+- ``top_t11.rst``: T11 to T11d, the top on R10's views, the fast views' earliest arcs and far leaf buffers on driver copies

@@ -84,7 +84,13 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_PS = 20
 export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
-export TOP_LEAF_SPAN = 35
+# Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
+# clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
+# 211 ps. Every part adds a load to the net above its leaf, so leaf buffers far from their driver get a copy
+# of it (TOP_FAR_LOAD_RADIUS). T11c, with leaves split above 70 um, missed hold by 33.6 ps at the fast
+# corner after the tree, and T11d, above 35 um, by 16.3 ps.
+export TOP_LEAF_SPAN ?= 35
+export TOP_FAR_LOAD_RADIUS ?= 50
 # Run T3 missed setup by 27.8 ps on trace_ready and hold by 8.9 ps (slow) and 7.1 ps (fast) at sign-off,
 # with margins of 10 and 15 ps, and 27 pins broke the 320 ps slew limit on the routed wires at a slew
 # margin of 20%. The margins below cover those differences.

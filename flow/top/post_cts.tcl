@@ -81,6 +81,87 @@ puts "post_cts: H-tree from the port to the partitions' clock pins"
 source flow/common/split_leaves.tcl
 split_leaves $::env(TOP_LEAF_SPAN)
 
+# Give the far leaf buffers of a net their own copy of its driver
+# The leaves' parts hang on the net above them, and in T10a and T11 the net above the output stage's leaves
+# grew from 16 to 25 and 32 loads over 130 um. Its east leaves, 95 um from the driver, came out 120 to 170 ps
+# late, which broke hold from trace_ready. Leaf buffers farther than TOP_FAR_LOAD_RADIUS from their driver
+# move to a copy of the driver at their centre, driven from the same net, so they stay at their level.
+proc leaf_buffer {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![llength [leaf_sinks [$output getNet] 1]]} {
+    return 0
+  }
+  foreach sink [[$output getNet] getITerms] {
+    if {[string match *DF* [[[$sink getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc peel_far_loads {radius_um} {
+  global block dbu
+  set radius [expr {round($radius_um * $dbu)}]
+  set nets_peeled 0
+  set loads_moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2)} {
+        continue
+      }
+      if {![leaf_buffer [$iterm getInst]]} {
+        set loads {}
+        break
+      }
+      lappend loads [list $iterm {*}[leaf_sink_point $iterm]]
+    }
+    if {$driver eq "NULL" || ![llength $loads] || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set far {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $radius} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] < 2} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]))}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create $block "[$net getName]_far"]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr nets_peeled
+    incr loads_moved [llength $far]
+  }
+  puts "peel_far_loads: $nets_peeled nets, $loads_moved leaf buffers farther than $radius_um um moved to copies of their driver"
+}
+peel_far_loads $::env(TOP_FAR_LOAD_RADIUS)
+
 # Time the built tree, with the constraints the flow carried from placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -313,6 +394,7 @@ if {$::env(TOP_HOLD_CELLS)} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 }
 source flow/top/hold_repair.tcl
+source flow/common/slack.tcl
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper -setup
   set hold_tns [sta::total_negative_slack_cmd min]
@@ -326,7 +408,16 @@ if {$::env(TOP_HOLD_REPAIR)} {
       break
     }
   }
+  report_corner_slack post_cts_hold
+
+  # Repair setup again without removing buffers
+  # T11a's hold repair ended at +22 ps, and the stage's report read -58.6 ps at the fast corner after a
+  # setup repair that removed five buffers (RSZ-0059), on the output stage whose trace_ready fanout
+  # carries hold cells.
+  set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_timing_helper -setup
+  unset ::env(SKIP_BUFFER_REMOVAL)
+  report_corner_slack post_cts_setup
 } else {
   repair_timing -setup -setup_margin 0 -verbose
 }
@@ -340,5 +431,7 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-source flow/common/slack.tcl
 report_corner_slack post_cts
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+}

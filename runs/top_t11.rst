@@ -1,0 +1,140 @@
+Top on R10's views (T11 to T11d)
+================================
+
+T11 is the first top on the views of R10, the partition of record. It was
+synthesized, floorplanned and placed again with the flow of this record at
+eight threads, and four variants of the clock tree were judged after the
+tree and at global route. T11d was taken to detailed routing.
+
+Two changes came before the tree. The first is in the partition's views,
+and the second in the top's leaf splitting.
+
+Views that hid a hold miss
+--------------------------
+
+Flat timing of T9 failed hold by 43.2 ps from ``u_partition_3``'s
+``u_cfg_decoder.ready`` into ``u_cfg_router.partition_valid[3]``, while the
+top's sign-off on the views passed with +1.5 ps (``top_t9.rst``). The worst
+path was compared term by term in both analyses at the fast corner. Every
+term agreed within 3 ps except the partition's clock-to-output arc of
+``cfg_ready``:
+
+============================================== ========= =========
+Term (fast corner, ps)                         Flat      View
+============================================== ========= =========
+Clock at ``u_partition_3/core_clk``            307.6     308.2
+Partition clock pin to ``cfg_ready``           206.2     349.2
+Data arrival at ``partition_valid[3]/D``       564.7     705.1
+Capture clock at ``partition_valid[3]/CLK``    587.3     587.3
+Slack                                          -43.2     +97.2
+============================================== ========= =========
+
+``cfg_ready`` is the decoder's ready register gated by the core reset. In
+the partition alone its earliest arrival is 215.5 ps, from the decoder's
+register, and its latest 356.5 ps, from the reset synchronizer through a
+net of fanout 52. ``write_timing_model`` builds each clock-to-output arc
+from the latest arrival, and the top reads the same arc for hold. The port
+load of 10 fF in the partition's SDC added 13 ps more, because it counted
+once in the arrival behind the arc and again in the arc's own load table.
+Together they made the view 140.4 ps optimistic for hold on this path and
+about 20 ps on the other outputs.
+
+``flow/common/write_abstract.tcl`` now drops ``set_load`` with
+``set_driving_cell``, and moves the fast view's tables to the earliest
+arrival of each output (``flow/common/earliest_arcs.py``). The slow and
+typical views keep the latest arcs. Rewritten for R10:
+
+.. code-block:: text
+
+   earliest_arcs: 1058 tables moved in .../cfe_partition_fast.lib, largest -134.3 ps on cfg_ready rise
+
+========================================= ========= =========
+Arc at 1.44 fF (ps)                       Before    After
+========================================= ========= =========
+``cfg_ready`` rise, fast view             351.7     204.2
+``drain_data[0]`` rise, slow view         383.2     355.1
+========================================= ========= =========
+
+With views corrected this way in a probe of T9, the view-based hold of the
+eight ``cfg_ready`` paths came out 5 to 7 ps below the flat figures, which
+is the clock slew at the partition's pin that the arc cannot see.
+
+Leaf splitting and the net above the leaves
+-------------------------------------------
+
+T9's routed leaves were read at the typical corner to size the split.
+Unsplit leaves of 62 to 77 um read at most 38 ps, those of 89 to 108 um up
+to 59 ps, and those of 131 um and more 75 to 211 ps. T11 split leaves over
+70 um, taking the dummy-load leaves too. After the tree, hold missed by
+79.8 ps at the fast corner on the output stage. In a probe with the
+platform's clock wire estimate, the capturing leaf buffer ``clkbuf_leaf_75``
+read 169 ps at the slow corner. The net above it,
+``clknet_4_15__leaf``, drove 25 leaf buffers over 130 um from a driver at
+its west end (16 in T9). T11 was stopped in global routing.
+
+``peel_far_loads`` in ``flow/top/post_cts.tcl`` now moves the leaf buffers
+that lie more than 50 um from their driver to a copy of the driver at their
+centre, driven from the driver's own input net, so that they stay at their
+level. The tree builder's dummy loads are left on the driver.
+
+The first two variants with it (T11a at 70 um and T11b at 35 um) still
+read -58.6 and -59.5 ps at the fast corner. In T11a the hold repair had
+ended at +22 ps, and the stage's report read the miss after a last setup
+repair that removed five buffers. That repair now runs with
+``SKIP_BUFFER_REMOVAL``, and the stage reports slack after the hold passes,
+after the setup repair and at the end. T11a and T11b also missed nets whose
+dummy load was a ``CKINVDCx10`` cell, which the first version did not skip.
+
+==================================== ========= ========= =========
+Figure                               T11c      T11d      T10a
+==================================== ========= ========= =========
+Leaf split above (um)                70        35        35
+Leaves split, buffers added          36, 75    284, 385  291, 388
+Nets peeled, leaf buffers moved      15, 105   17, 127   \-
+Hold buffers at the tree             5,809     5,361     4,995
+Setup after hold passes, SS (ps)     -379.5    -147.3    \-
+Setup after the tree, SS (ps)        +24.9     +25.9     +25.1
+Hold after the tree, SS (ps)         -31.6     -1.3      +9.8
+Hold after the tree, FF (ps)         -33.6     -16.3     -22.5
+==================================== ========= ========= =========
+
+After the tree, T11d's misses lay on the input ports' paths:
+``u_cfg_router.pin_skid_q[27]`` and ``[8]`` from ``cfg_data``, and
+``u_drain_arbiter.out_q`` from ``trace_ready``. The capturing leaves sit
+up to 74 ps after the register that the port delays count from, and the
+setup repair that follows the hold passes took back part of their delay.
+
+Global route (T11d)
+-------------------
+
+.. code-block:: text
+
+   Total          8384304       1145592           13.66%             0 /  0 /  0
+   [INFO RSZ-0059] Removed 57 buffers.
+   repair_hold_by_class: 8006 scan inputs and 420 latch inputs at 10 ps
+   [INFO RSZ-0032] Inserted 143 hold buffers.
+   [INFO RSZ-0032] Inserted 272 hold buffers.
+   report_stage: 5_1_grt 33992 cells, 5834.5 um2 cells, utilization 78.9%
+   report_stage: 5_1_grt: slow setup wns 37.1 ps tns 0.0 ps
+   report_stage: 5_1_grt: slow hold wns 33.0 ps tns 0.0 ps
+   report_stage: 5_1_grt: fast hold wns 10.0 ps tns 0.0 ps
+
+Global routing had no overflow, and its repair met hold at both margins
+(10 ps on scan hops, 22 ps elsewhere). The fast-corner worst of +10.0 ps is
+a scan hop. T11d went on to detailed routing at eight threads.
+
+Not done or not met
+-------------------
+
+- The aim of fewer than 2,000 hold buffers is missed: T11d inserted 5,361
+  at the tree and 415 at global route.
+- The setup repair after the hold passes is where the port paths lose
+  their hold margin. No step balances the port registers' leaves against
+  the ports' reference register.
+- The clock pins of two of the router's skid clock gates in T9 read 167 ps
+  of slew at the typical corner, on a net that ``post_cts.tcl`` moved up the
+  tree to balance the gates (``net13695``, 146 um from its buffer). Sign-off
+  does not count clock-gate pins among its clock pins. T11d has not been
+  measured for it.
+- Sign-off, flat timing, scan flush and the layout checks of T11d wait for
+  its routing.
