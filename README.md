@@ -17,8 +17,8 @@ T9, the top on the views of the earlier partition R9b, is routed to GDS with
 no router violations. Its sign-off run without `drc` passes timing, signal
 slew, IR drop, equivalence and gate-level simulation, and leaves clock-pin
 slew open (210.94 ps at typical against 60 ps, on 38 of 8,427 pins), with
-`levels` open because T9 holds R9b rather than R10 (`runs/top_t9.rst`). No
-top has been built on R10's views yet.
+`levels` open because T9 holds R9b rather than R10 (`runs/top_t9.rst`).
+T11d, the first top on R10's views, is in detailed routing.
 
 The RTL was frozen at commit `c9df993`. Two changes came after freeze,
 each with its reason in its commit: the skid-buffer output stage and the
@@ -107,14 +107,16 @@ and signed off without `drc` on that copy; its figures for the partitions
 
 Open items stand in `signoff/pending` with their figures. Besides them:
 
-- The top has not been built on R10's views, and its flow at this commit
-  has not been routed. T10a, which repairs hold by path class and splits
-  the leaves that carry dummy loads, halved the hold buffers (4,995 against
-  T9's 10,554; the aim is fewer than 2,000) but missed hold by 24.9 ps at
-  global route on `trace_ready` into the output stage, because the split
-  copies loaded the nets above the leaves (`runs/top_t10a.rst`). That is
-  the top's clock-pin slew fix too, so both wait on the same change to the
-  tree.
+- T11d, the first top on R10's views, is in detailed routing with the flow
+  of commit `4630b43` (`runs/top_t11.rst`). It splits every leaf over 35 um,
+  moves leaf buffers that lie far from their driver to a copy of it, and met
+  hold at global route (+10.0 ps at FF, setup +37.1 ps, no overflow). It
+  inserted 5,776 hold buffers, so the aim of fewer than 2,000 is missed.
+- Flat timing on T9 failed hold because the partition's fast view gave
+  `cfg_ready` the latest of its paths, 141 ps after the one that the top's
+  router sees first, and counted the port load twice. The fast views now
+  carry the earliest arcs (commit `5d4108c`, `runs/top_t11.rst`). No flat
+  timing run has been made on a top built with them.
 - The top's sign-off has not run `drc`, and no top run has been recorded
   with `--record`.
 - `make signoff` has not run as one command from a clean checkout. A
