@@ -114,3 +114,4 @@ The records are:
 - ``partition_r10.rst``: R10, the partition with leaves that carry dummy loads split, SIGNOFF PASS
 - ``top_t10a.rst``: T10a and T10b, the top with hold repaired by path class
 - ``top_t11.rst``: T11 to T11d, the top on R10's views, the fast views' earliest arcs and far leaf buffers on driver copies
+- ``release.rst``: ``make signoff`` from a clean checkout, the partition signed off (SIGNOFF PASS) and the top under way

@@ -119,7 +119,9 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   timing run has been made on a top built with them.
 - The top's sign-off has not run `drc`, and no top run has been recorded
   with `--record`.
-- `make signoff` has not run as one command from a clean checkout. A
-  partition takes over 3 hours from synthesis to GDS and a top about 4 here,
-  so the whole run is longer than one working session.
+- `make signoff` from a clean checkout is under way (`runs/release.rst`).
+  Its partition reproduced R10 byte for byte in the routed database and said
+  SIGNOFF PASS; its top had not reached GDS at this commit. A partition
+  takes over two hours to GDS and a top about four and a half here, so the
+  run is made in parts that resume from the stages already built.
 - The release run of issue 10 has not been made.
