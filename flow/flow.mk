@@ -28,7 +28,7 @@ TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/top/config.mk \
 .PHONY: partition-synth partition-floorplan partition-place partition-gate partition-dplace \
 	partition-report partition-cts partition-grt partition-route partition-eco partition-final \
 	partition-views partition-abstract partition-stage-report partition-image partition-clean \
-	top-synth top-floorplan top-place top-report top-clean
+	top-synth top-floorplan top-place top-report top-image top-clean
 
 # Partition, with the gate after global placement and the report after detailed placement
 define partition_gate
@@ -218,6 +218,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 top-final: top-route
 	$(TOP_ORFS) finish
 	test -f $(TOP_RESULTS)/6_final.gds
+
+# Picture of the routed top, with its partitions' layout merged
+top-image: $(TOP_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd image=$(TOP_BUILD)/top.png \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/common/layout_image.py
 
 top-clean:
 	rm -rf $(TOP_BUILD)

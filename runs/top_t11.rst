@@ -123,6 +123,31 @@ Global routing had no overflow, and its repair met hold at both margins
 (10 ps on scan hops, 22 ps elsewhere). The fast-corner worst of +10.0 ps is
 a scan hop. T11d went on to detailed routing at eight threads.
 
+Detailed routing and ECO (T11d)
+-------------------------------
+
+Detailed routing at eight threads took 2 h 32 min and ended with no
+violations. The routed ECO round (``TOP_ECO_REPAIR=vt``) read the extracted
+wires and swapped threshold voltages on the failing hold paths:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_before: slow setup wns 37.0 ps tns 0.0 ps
+   eco_before: slow hold wns 30.4 ps tns 0.0 ps
+   eco_before: fast hold wns -7.8 ps tns -262.2 ps
+   eco: hold round 0, 54 cells slowed
+   eco_hold_round_1: fast hold wns -1.1 ps tns -3.3 ps
+   eco: hold round 1, 0 cells slowed
+
+Hold at the fast corner was left at -1.1 ps, because the swaps had no
+slower threshold voltage left on the failing paths. The stages from the
+tree to GDS took 3 h 31 min of wall-clock time.
+
+.. figure:: images/t11d_top.png
+
+   T11d routed, M2 to M6, from ``make top-image``
+
 Not done or not met
 -------------------
 
@@ -136,5 +161,5 @@ Not done or not met
   tree to balance the gates (``net13695``, 146 um from its buffer). Sign-off
   does not count clock-gate pins among its clock pins. T11d has not been
   measured for it.
-- Sign-off, flat timing, scan flush and the layout checks of T11d wait for
-  its routing.
+- The ECO round left hold at -1.1 ps at the fast corner. A round that adds
+  hold cells needs another detailed route of the top.

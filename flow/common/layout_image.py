@@ -19,5 +19,6 @@ while not layer.at_end():
 view.zoom_fit()
 
 # Write the picture at the die's aspect
-view.save_image(image, 2400, 1200)
+box = view.active_cellview().cell.dbbox()
+view.save_image(image, 2400, round(2400 * box.height() / box.width()))
 print(f"layout_image: {image} from {gds}")
