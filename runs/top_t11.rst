@@ -148,6 +148,37 @@ tree to GDS took 3 h 31 min of wall-clock time.
 
    T11d routed, M2 to M6, from ``make top-image``
 
+Sign-off (T11d)
+---------------
+
+``signoff run`` of T11d without ``drc`` (and with ``bench``) started at
+19:41 UTC in a copy of commit ``26c34e2``'s files. Its first verdicts:
+
+.. code-block:: text
+
+   PASS  bench        23 of 23 items passed, 1420 s
+   PASS  equiv        6 of 6 items passed, 1430 s
+   PASS  gatesim      24 of 24 items passed, 1653 s
+   PASS  crossings    6 of 6 items passed, 2074 s
+   PASS  lvs          7 of 7 items passed, 2185 s
+   FAIL  electrical   7 of 13 items passed, 2972 s
+           fail capacitance/func/SS: 1 pins over; worst _20338_/Y 24.86 fF (at most 23.04)
+   FAIL  slack        34 of 36 items passed, 2975 s
+           fail hold/func/FF: -0.0011 ns (at least 0), u_timestamp_counter.g_copy[5].copy_q[34]$_DFF_P_/QN to u_partition_5/ts[34]; 6 of 20017 endpoints miss, by 0.00327 ns in all
+
+The hold miss is the ECO's -1.1 ps, on the timestamp copies into
+``u_partition_5``. The capacitance miss is the one that the ECO round
+counted and that a threshold-voltage round cannot mend.
+
+T11e takes T11d's routed database through a full ECO round
+(``TOP_ECO_REPAIR=1``, hold margin 5 ps, setup margin 0): 144 hold buffers
+and 28 repair buffers, 344 nets routed again.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 144 hold buffers.
+   eco: 344 nets to route again
+
 Not done or not met
 -------------------
 
@@ -161,5 +192,5 @@ Not done or not met
   tree to balance the gates (``net13695``, 146 um from its buffer). Sign-off
   does not count clock-gate pins among its clock pins. T11d has not been
   measured for it.
-- The ECO round left hold at -1.1 ps at the fast corner. A round that adds
-  hold cells needs another detailed route of the top.
+- T11d's sign-off fails hold by 1.1 ps and capacitance on one pin. T11e's
+  ECO had not ended when this record was written.

@@ -18,7 +18,8 @@ no router violations. Its sign-off run without `drc` passes timing, signal
 slew, IR drop, equivalence and gate-level simulation, and leaves clock-pin
 slew open (210.94 ps at typical against 60 ps, on 38 of 8,427 pins), with
 `levels` open because T9 holds R9b rather than R10 (`runs/top_t9.rst`).
-T11d, the first top on R10's views, is in detailed routing.
+T11d, the first top on R10's views, is routed and misses hold by 1.1 ps in
+its sign-off so far.
 
 The RTL was frozen at commit `c9df993`. Two changes came after freeze,
 each with its reason in its commit: the skid-buffer output stage and the
@@ -107,11 +108,15 @@ and signed off without `drc` on that copy; its figures for the partitions
 
 Open items stand in `signoff/pending` with their figures. Besides them:
 
-- T11d, the first top on R10's views, is in detailed routing with the flow
-  of commit `4630b43` (`runs/top_t11.rst`). It splits every leaf over 35 um,
-  moves leaf buffers that lie far from their driver to a copy of it, and met
-  hold at global route (+10.0 ps at FF, setup +37.1 ps, no overflow). It
-  inserted 5,776 hold buffers, so the aim of fewer than 2,000 is missed.
+- T11d, the first top on R10's views, is routed with no violations
+  (`runs/top_t11.rst`, picture `runs/images/t11d_top.png`). It splits every
+  leaf over 35 um and moves leaf buffers that lie far from their driver to
+  a copy of it. Its sign-off without `drc` passes bench, equiv, rtl,
+  gatesim, crossings, lvs, macros and power, and fails hold by 1.1 ps at FF
+  on 6 endpoints and capacitance on one pin; the rest of that run had not
+  reported at this commit. T11e, a full ECO round on T11d with 144 hold
+  buffers, is being routed. T11d inserted 5,776 hold buffers, so the aim of
+  fewer than 2,000 is missed.
 - Flat timing on T9 failed hold because the partition's fast view gave
   `cfg_ready` the latest of its paths, 141 ps after the one that the top's
   router sees first, and counted the port load twice. The fast views now
