@@ -166,6 +166,26 @@ Sign-off (T11d)
    FAIL  slack        34 of 36 items passed, 2975 s
            fail hold/func/FF: -0.0011 ns (at least 0), u_timestamp_counter.g_copy[5].copy_q[34]$_DFF_P_/QN to u_partition_5/ts[34]; 6 of 20017 endpoints miss, by 0.00327 ns in all
 
+Later verdicts of the same run:
+
+.. code-block:: text
+
+   PASS  corners      11 of 11 items passed, 2975 s
+   PASS  exceptions   3 of 3 items passed, 4313 s
+   PASS  constrained  19 of 19 items passed, 4314 s
+   OPEN  clocks       8 of 10 items passed, 4314 s
+           fail slew/func/TT: 88.195 ps (at most 60), u_timestamp_counter.g_copy[7].copy_q[25]$_DFF_P_/CLK; 11 of 8428 pins over
+   PASS  sdc          28 of 28 items passed, 4318 s
+
+Clock-pin slew fell from T9's 210.94 ps on 38 pins to 88.195 ps on 11. The
+worst pins sit on ``clknet_leaf_115``, whose buffer stands at x = 740 um and
+whose registers lie from 770 to 810 um. The leaf also drives
+``max_length13658``, a repeater that the tree builder's
+``repair_clock_nets`` put there, which carries the clock 90 um further
+west to ``u_cfg_router.target_q[0]`` and another repeater. ``split_leaves``
+leaves a net with a buffer among its loads whole, so this leaf was never
+split.
+
 The hold miss is the ECO's -1.1 ps, on the timestamp copies into
 ``u_partition_5``. The capacitance miss is the one that the ECO round
 counted and that a threshold-voltage round cannot mend.

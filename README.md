@@ -112,9 +112,11 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   (`runs/top_t11.rst`, picture `runs/images/t11d_top.png`). It splits every
   leaf over 35 um and moves leaf buffers that lie far from their driver to
   a copy of it. Its sign-off without `drc` passes bench, equiv, rtl,
-  gatesim, crossings, lvs, macros and power, and fails hold by 1.1 ps at FF
-  on 6 endpoints and capacitance on one pin; the rest of that run had not
-  reported at this commit. T11e, a full ECO round on T11d with 144 hold
+  gatesim, crossings, lvs, macros, power, corners, exceptions, constrained
+  and sdc. It fails hold by 1.1 ps at FF on 6 endpoints and capacitance on
+  one pin, and clock-pin slew is 88.195 ps on 11 pins (T9: 210.94 ps on
+  38), on a leaf that ends in a repeater chain and was not split. The rest
+  of that run had not reported at this commit. T11e, a full ECO round on T11d with 144 hold
   buffers, is being routed. T11d inserted 5,776 hold buffers, so the aim of
   fewer than 2,000 is missed.
 - Flat timing on T9 failed hold because the partition's fast view gave
