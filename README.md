@@ -41,7 +41,7 @@ the RTL disagreed on).
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches, flush passed 12 of 12; top: 106 chains with 419 latches, flush passed 106 of 106 | R10, T9 |
 | Top channels | at most 12 um | 10.8 um, no cells in them | T9 |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (`make check-top-layout`, extracted) | R10, T9 |
-| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 210.94 ps on 38 of 8,427 pins (open) | R10, T9 |
+| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 88.195 ps on 11 of 8,428 pins (open; T9 210.94 ps on 38) | R10, T11d |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 39,208 placed, 527,712 cells with its partitions | R10, T9 |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.297% (estimate); top's own 0.813%, partition's own 0.55% | T9, R10 |
 | Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 390.3 mW with its partitions, 20.4 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t9.rst`) | R10, T9 |
