@@ -199,6 +199,13 @@ and 28 repair buffers, 344 nets routed again.
    [INFO RSZ-0032] Inserted 144 hold buffers.
    eco: 344 nets to route again
 
+``split_leaves`` now takes a second argument that the top sets. A leaf
+with a repeater among its loads is split as well, and every part gets a
+copy of the buffer while the repeater stays on the buffer in place. On
+T11d's tree with its latches ignored, ``clknet_leaf_115`` came out as
+three parts of 2 to 12 um, with the repeater alone on the original buffer.
+No tree has been built with this change yet.
+
 Not done or not met
 -------------------
 

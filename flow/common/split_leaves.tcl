@@ -46,10 +46,16 @@ proc leaf_dummy_load {inst} {
   return 1
 }
 
+# A buffer on a leaf that carries the clock on to a net of its own, such as the repeaters that the tree
+# builder's repair_clock_nets chains from a leaf
+proc leaf_repeater {inst} {
+  return [expr {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] && ![leaf_dummy_load $inst]}]
+}
+
 # The sinks {iterm x y} of a leaf: a net driven by a buffer whose loads are all register or clock-gate clock
 # pins, or any loads when any is 1 (an SRAM or an inverter on a leaf). Returns an empty list for any other
 # net.
-proc leaf_sinks {net {any 0}} {
+proc leaf_sinks {net {any 0} {repeaters 0}} {
   set driver "NULL"
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -58,7 +64,7 @@ proc leaf_sinks {net {any 0}} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[leaf_dummy_load [$iterm getInst]]} {
+    if {[leaf_dummy_load [$iterm getInst]] || ($repeaters && [leaf_repeater [$iterm getInst]])} {
       continue
     }
     if {![string match *DF* [$master getName]] && ![string match ICG* [$master getName]] && !$any} {
@@ -74,9 +80,9 @@ proc leaf_sinks {net {any 0}} {
 }
 
 # Split one leaf into parts of at most span_max database units. Returns the nets of the added buffers.
-proc split_leaf {net span_max {any 0}} {
+proc split_leaf {net span_max {any 0} {repeaters 0}} {
   set block [ord::get_db_block]
-  set sinks [leaf_sinks $net $any]
+  set sinks [leaf_sinks $net $any $repeaters]
   if {[llength $sinks] < 2} {
     return {}
   }
@@ -93,6 +99,15 @@ proc split_leaf {net span_max {any 0}} {
   set input [[$buffer findITerm A] getNet]
   set outputs {}
   set part_index 0
+
+  # Leave a leaf's repeaters on its own buffer, in place, and give every part a copy
+  if {$repeaters} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [leaf_repeater [$iterm getInst]]} {
+        set part_index 1
+      }
+    }
+  }
   foreach part $parts {
     set xs [lmap sink $part { lindex $sink 1 }]
     set ys [lmap sink $part { lindex $sink 2 }]
@@ -123,13 +138,13 @@ proc split_leaf {net span_max {any 0}} {
 
 # Split every leaf whose sinks span more than span_um. Returns the counts of leaves split and of buffers
 # added.
-proc split_leaves {span_um} {
+proc split_leaves {span_um {repeaters 0}} {
   set block [ord::get_db_block]
   set span_max [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set leaves_split 0
   set leaf_copies 0
   foreach net [$block getNets] {
-    set added [split_leaf $net $span_max]
+    set added [split_leaf $net $span_max 0 $repeaters]
     if {[llength $added]} {
       incr leaves_split
       incr leaf_copies [llength $added]

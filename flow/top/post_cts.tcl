@@ -78,8 +78,11 @@ puts "post_cts: H-tree from the port to the partitions' clock pins"
 # Split the register tree's long leaves
 # The tree builder left leaves of up to 17 registers spread over 245 um of the spine and channels, whose
 # clock pins read up to 200 ps of slew at the typical corner in run T3.
+# Leaves that also drive a repeater of the tree builder's repair_clock_nets are split too, with the repeater
+# left on the leaf's own buffer. T11d's worst clock pins (88.2 ps at the typical corner) sat on such a leaf,
+# clknet_leaf_115, which split_leaves had left whole.
 source flow/common/split_leaves.tcl
-split_leaves $::env(TOP_LEAF_SPAN)
+split_leaves $::env(TOP_LEAF_SPAN) 1
 
 # Give the far leaf buffers of a net their own copy of its driver
 # The leaves' parts hang on the net above them, and in T10a and T11 the net above the output stage's leaves
