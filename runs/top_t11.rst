@@ -177,6 +177,24 @@ Later verdicts of the same run:
            fail slew/func/TT: 88.195 ps (at most 60), u_timestamp_counter.g_copy[7].copy_q[25]$_DFF_P_/CLK; 11 of 8428 pins over
    PASS  sdc          28 of 28 items passed, 4318 s
 
+The run ended at 21:42 UTC:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5508 s
+   PASS  ir           2 of 2 items passed, 6558 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/cfe_partition: nothing fails under the pending row cfe_top:levels:cfe_partition: remove the row
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL cfe_top (not signed off): 21 passed; failed: slack, electrical, levels; open: clocks; not applicable: frozen, antenna, rebuilt, faults; not run: design, coverage, mutants, drc, record
+
+``levels`` failed only on the pending row that T9 needed, since T11d holds
+R10's layout, whose own run passes. The row is removed. Static IR read
+0.828% (5.80 mV) on the top's own grid, setup +38.7 ps at SS, power
+391.8 mW with the partitions, port skew 30.3 ps. ``make check-top-layout``
+passed: skew 128.4 ps and insertion up to 833.6 ps at the slow corner on
+the extracted wires.
+
 Clock-pin slew fell from T9's 210.94 ps on 38 pins to 88.195 ps on 11. The
 worst pins sit on ``clknet_leaf_115``, whose buffer stands at x = 740 um and
 whose registers lie from 770 to 810 um. The leaf also drives

@@ -115,8 +115,9 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   gatesim, crossings, lvs, macros, power, corners, exceptions, constrained
   and sdc. It fails hold by 1.1 ps at FF on 6 endpoints and capacitance on
   one pin, and clock-pin slew is 88.195 ps on 11 pins (T9: 210.94 ps on
-  38), on a leaf that ends in a repeater chain and was not split. The rest
-  of that run had not reported at this commit. T11e, a full ECO round on T11d with 144 hold
+  38), on a leaf that ends in a repeater chain and was not split. Routing,
+  IR (0.828%), levels (R10 inside) and goals pass; `drc` was not run.
+  The top's flow at this commit also splits such leaves, untried. T11e, a full ECO round on T11d with 144 hold
   buffers, is being routed. T11d inserted 5,776 hold buffers, so the aim of
   fewer than 2,000 is missed.
 - Flat timing on T9 failed hold because the partition's fast view gave
