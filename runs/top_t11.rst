@@ -224,6 +224,27 @@ T11d's tree with its latches ignored, ``clknet_leaf_115`` came out as
 three parts of 2 to 12 um, with the repeater alone on the original buffer.
 No tree has been built with this change yet.
 
+Flat timing (T11d)
+------------------
+
+``make flat-timing`` on T11d took 31 min:
+
+.. code-block:: text
+
+   flat_timing: PASS func/slow setup 23.4 ps (TNS 0.0 ps, 0 violating), hold 29.1 ps (TNS 0.0 ps, 0 violating), ...
+   flat_timing: FAIL func/fast setup 220.3 ps (TNS 0.0 ps, 0 violating), hold -15.5 ps (TNS -1600.8 ps, 201 violating), ...
+   flat_timing: PASS shift/slow setup 1023.5 ps ...
+   flat_timing: FAIL shift/fast ... hold -15.5 ps (TNS -1600.8 ps, 201 violating), ...
+   flat_timing: func/fast hold path 1 -15.5 ps core_clk u_timestamp_counter.g_copy[5].copy_q[34]$_DFF_P_/CLK -> u_partition_5/ts_q[34]$_SDFF_PN0_/D
+
+The slow corner now passes in both modes, and the ``cfg_ready`` paths that
+failed on T9 no longer appear. At the fast corner, hold fails on the
+timestamp copies into the partitions' ``ts_q`` registers, the paths that
+sign-off on the views read at -1.1 ps. Flat timing reads them about 14 ps
+worse, so the views are still optimistic for hold on inputs, in the
+partition's hold constraints, which were not examined. Flat timing is the
+gate for these paths until that is traced.
+
 Not done or not met
 -------------------
 

@@ -32,7 +32,7 @@ the RTL disagreed on).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +25.8 ps, hold +1.5 ps (FF) | R10, T9 |
-| Flat timing across the hierarchy | met | FAIL on hold: -23.9 ps (slow) and -43.2 ps (fast) from a partition's configuration decoder into the top's router; setup +25.2 ps | T9 |
+| Flat timing across the hierarchy | met | FAIL on hold at the fast corner: -15.5 ps on 201 endpoints, timestamp copies into the partitions; slow corner passes (setup +23.4 ps, hold +29.1 ps) | T11d |
 | Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`) | R10 |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T3 sign-off |
 | SLVT share | at most 35% of cells | 5.65% partition, 5.45% of all cells of the top with its partitions | R10, T9 |
@@ -123,8 +123,10 @@ Open items stand in `signoff/pending` with their figures. Besides them:
 - Flat timing on T9 failed hold because the partition's fast view gave
   `cfg_ready` the latest of its paths, 141 ps after the one that the top's
   router sees first, and counted the port load twice. The fast views now
-  carry the earliest arcs (commit `5d4108c`, `runs/top_t11.rst`). No flat
-  timing run has been made on a top built with them.
+  carry the earliest arcs (commit `5d4108c`, `runs/top_t11.rst`). On
+  T11d, built with them, those misses are gone and the slow corner passes;
+  the fast corner fails hold by 15.5 ps on the timestamp copies into the
+  partitions, about 14 ps worse than sign-off on the views reads them.
 - The top's sign-off has not run `drc`, and no top run has been recorded
   with `--record`.
 - `make signoff` from a clean checkout is under way (`runs/release.rst`).
