@@ -37,5 +37,18 @@ Top
 The same clone was pulled to commit ``463cf0c`` and ``make signoff`` was
 started there at 18:22 UTC. Its top is built on the partition views above,
 so it is a run of its own and not T11d, whose tree and global route ran at
-four threads on views written before the port loads were dropped. It had
-not reached GDS when this record was written.
+four threads on views written before the port loads were dropped. Its detailed route took 2 h 46 min and ended at
+0 violations. The threshold-voltage ECO read the extracted wires:
+
+.. code-block:: text
+
+   eco_before: slow setup wns -23.9 ps tns -23.9 ps
+   eco_before: fast hold wns -3.2 ps tns -17.8 ps
+   eco: 2 slack checks negative, 0 slew and 1 capacitance misses, 0 router markers
+   eco_hold_round_1: slow setup wns 3.2 ps tns 0.0 ps
+   eco_hold_round_1: fast hold wns 0.2 ps tns 0.0 ps
+
+The top was writing its GDS at 22:10 UTC. Its sign-off and the project's
+scripts had not run when this record was written, and the run stops with
+the session; ``make signoff`` in the same clone resumes from the stages
+built.
