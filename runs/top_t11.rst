@@ -245,6 +245,23 @@ worse, so the views are still optimistic for hold on inputs, in the
 partition's hold constraints, which were not examined. Flat timing is the
 gate for these paths until that is traced.
 
+Project scripts (T11d)
+----------------------
+
+The scripts queued after sign-off all ran:
+
+.. code-block:: text
+
+   scan_flush: 106 passed, 0 failed
+   ir_per_instance: worst u_partition_1 VSS at (237.616, 208.413) um, 1.365% at 1.25 x peak power against 3.0% (estimate)
+   ir_per_instance: pass (estimate)
+   drop_map: VSS worst 0.828 % (5.80 mV) at (577.64, 138.24) um
+   power_report: cfe_top: verdict FAIL, power check pass, total 391.805 mW
+
+The power report's verdict line repeats the sign-off run's verdict. The
+IR and power figures of ``doc/integration.rst`` still come from T9 and
+were not refreshed from T11d.
+
 Not done or not met
 -------------------
 
