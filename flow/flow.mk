@@ -135,7 +135,7 @@ partition-views:
 	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef flow/common/write_abstract.tcl \
-	flow/common/earliest_arcs.py
+	flow/common/earliest_arcs.py flow/common/derated_checks.py
 	$(foreach corner,slow fast typical,$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
 		ABSTRACT_SDC=constraints/cfe_partition.func.sdc ABSTRACT_SPEF=$(PARTITION_RESULTS)/6_final.spef &&) true

@@ -33,7 +33,7 @@ endef
 
 # Write the top's abstract and timing views from its routed database, one session per corner
 $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/common/write_abstract.tcl \
-	flow/common/earliest_arcs.py
+	flow/common/earliest_arcs.py flow/common/derated_checks.py
 	$(foreach corner,slow fast typical,$(TOP_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
 		ABSTRACT_SDC=constraints/cfe_top.func.sdc ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef &&) true

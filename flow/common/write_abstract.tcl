@@ -40,6 +40,19 @@ if {![string match {[0-3]_*} $stage]} {
 read_sdc $sdc
 set_clock_latency -source 0 [all_clocks]
 
+# Give the partition's clock ports the slew of the top's tree
+# write_timing_model writes scalar checks and output tables indexed by load alone, so the slew at a clock
+# port is built into every arc. With the driving cell stripped it would be 0 ps, while T11d's tree delivered
+# 37 to 61 ps at the partition pins: the fast view's hold checks on the inputs read 6.3 ps optimistic. The
+# values are the highest of the eight copies at each corner, so each view errs safe on the check it signs
+# off. Read them again from the top whenever its tree is rebuilt.
+set clock_slews [dict create fast {core_clk 45 rx_clk 11} typical {core_clk 50 rx_clk 15} slow {core_clk 61 rx_clk 22}]
+if {$routed && $name eq "cfe_partition"} {
+  dict for {port slew} [dict get $clock_slews $view_corner] {
+    set_input_transition $slew [get_ports $port]
+  }
+}
+
 # Keep scan_en free, as the flow does, so that the shift arcs through SI stay in the model
 if {[info exists ::env(ABSTRACT_SDC)] && $::env(ABSTRACT_SDC) ne ""} {
   unset_case_analysis [get_ports scan_en]
@@ -61,6 +74,49 @@ if {[string match {[0-3]_*} $stage]} {
 # Write the views
 set view $::env(RESULTS_DIR)/${name}_$view_corner.lib
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner $view
+
+# Write the inputs' setup and hold checks with the constraints' derates
+# write_timing_model sets the derates aside, and at the top they apply to the arcs' delays but never to a
+# check, so every input check lost its on-chip margin: 11.2 ps of the 14.4 ps by which T11d's fast view
+# read hold on ts[34] better than flat timing. Each check is measured here as the worst over the input's
+# paths to registers: the clock's latency against the data delay from the pin, plus the register's own
+# check. Routed views only, since the placed abstract has ideal clocks.
+if {$routed} {
+  set checks $::env(OBJECTS_DIR)/${stage}_${view_corner}_checks.tsv
+  set channel [open $checks w]
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    if {$port_name in $clock_ports || $port_name eq "scan_en"} {
+      continue
+    }
+    foreach side {min max} {
+      foreach transition {rise fall} {
+        foreach clock [all_clocks] {
+          set worst ""
+          foreach end [find_timing_paths -path_delay $side -${transition}_from $port -to $clock \
+              -group_path_count 20 -endpoint_path_count 1] {
+            if {![$end is_check]} {
+              continue
+            }
+            set path [$end path]
+            set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+            set latency [$end target_clk_delay]
+            set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+            if {$worst eq "" || $margin > $worst} {
+              set worst $margin
+            }
+          }
+          if {$worst ne ""} {
+            puts $channel "$port_name\t[get_name $clock]\t$side\t$transition\t[format %.5f [expr {$worst * 1e12}]]"
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  puts [exec python3 flow/common/derated_checks.py $view $checks]
+}
 
 # Give the fast view the earliest clock-to-output arcs
 # write_timing_model builds each arc from the latest arrival at the output, and the top reads that arc for
