@@ -34,11 +34,13 @@ puts [format "report_stage: %s %d cells, %.1f um2 cells, utilization %.1f%%" $st
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # Read the committed constraints against the built tree, with wires by stage
+# Estimate the wires first. The port budgets count from the register nearest the mean clock arrival, chosen
+# when the SDC is read: chosen with no wires, it clocked 135 ps after T13's mean at global route.
 if {[string match 5_1* $stage]} {
+  estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_sdc $::env(REPORT_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
 } elseif {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(REPORT_SPEF)
@@ -47,10 +49,10 @@ if {[string match 5_1* $stage]} {
   read_sdc $::env(REPORT_SDC)
   set_propagated_clock [all_clocks]
 } else {
+  estimate_parasitics -placement
   set ::clock_tree_built 1
   read_sdc $::env(REPORT_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 }
 report_corner_slack "report_stage: $stage"
 

@@ -91,6 +91,7 @@ export TOP_CLOCK_BALANCE_ROUNDS = 6
 # corner after the tree, and T11d, above 35 um, by 16.3 ps.
 export TOP_LEAF_SPAN ?= 35
 export TOP_FAR_LOAD_RADIUS ?= 50
+export TOP_LEAF_OFFSET ?= 15
 # Run T3 missed setup by 27.8 ps on trace_ready and hold by 8.9 ps (slow) and 7.1 ps (fast) at sign-off,
 # with margins of 10 and 15 ps, and 27 pins broke the 320 ps slew limit on the routed wires at a slew
 # margin of 20%. The margins below cover those differences.
@@ -98,7 +99,9 @@ export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 22
 export TOP_SCAN_HOLD_MARGIN ?= 10
 export SLEW_MARGIN = 35
-export CAP_MARGIN = 10
+# T11d's one capacitance miss, _20338_/Y (24.86 fF against 23.04 fF), read 17.8 fF on the global routes,
+# so the routed net had 40% more than the repair saw.
+export CAP_MARGIN = 30
 export TOP_HOLD_REPAIR ?= 1
 export TOP_HOLD_CELLS ?= 1
 

@@ -84,6 +84,34 @@ puts "post_cts: H-tree from the port to the partitions' clock pins"
 source flow/common/split_leaves.tcl
 split_leaves $::env(TOP_LEAF_SPAN) 1
 
+# Move each leaf buffer to the centre of its registers
+# The tree builder placed some leaf buffers well away from their sinks. In T12, with every long leaf split,
+# the worst clock pins (68.5 ps at the typical corner after the tree, estimated) were the 14 registers of
+# clknet_2_3__leaf_u_cfg_router.centre_word_clk, 50 um east of their buffer. Leaves that drive a repeater
+# stay where they are, since the repeater's input would grow by the same distance.
+proc centre_leaf_buffers {offset_um} {
+  global block dbu
+  set offset [expr {round($offset_um * $dbu)}]
+  set moved 0
+  foreach net [$block getNets] {
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double([llength $sinks]))}]
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance > $offset} {
+      $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  puts "centre_leaf_buffers: $moved leaf buffers farther than $offset_um um from their registers' centre moved"
+}
+centre_leaf_buffers $::env(TOP_LEAF_OFFSET)
+
 # Give the far leaf buffers of a net their own copy of its driver
 # The leaves' parts hang on the net above them, and in T10a and T11 the net above the output stage's leaves
 # grew from 16 to 25 and 32 loads over 130 um. Its east leaves, 95 um from the driver, came out 120 to 170 ps
