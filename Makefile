@@ -107,7 +107,7 @@ ir-per-instance:
 	python3 scripts/ir_per_instance.py $(OUT)/cfe_top/ir $(OUT)/cfe_partition --supply 0.70 \
 		--json $(OUT)/ir_per_instance.json
 
-# The per-instance check must fail on a partition pin 40 mV low, on a missing partition and on twenty times the
+# The per-instance check must fail on a partition pin 40 mV low, on a missing partition and on a thousand times the
 # current along one partition's VDD pin
 ir-per-instance-bad:
 	python3 tests/cases/bad_ir_voltages.py $(OUT)/cfe_top/ir $(OUT)/ir_bad --def $(OUT)/cfe_top/layout/final.def \

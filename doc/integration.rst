@@ -247,6 +247,26 @@ each output, measured in the session that writes the view. You must use the
 fast view for hold only and the slow view for setup, because the fast view
 is optimistic for setup by the same amount.
 
+The model writes each input's setup and hold check as one value, with no
+index for the clock's slew, and it sets the SDC's derates aside. Both made
+the partition's input checks optimistic at the top: in T11d the fast view
+read hold on ``ts[34]`` 14.4 ps better than flat timing, 11.2 ps of it from
+the derates and 6.3 ps from the clock slew. The partition's views are
+therefore written with the highest clock slew that the top's tree delivers
+at the eight partition pins, and every input check is measured again with
+the derates and written into the view.
+
+============ ============ ============
+Corner       ``core_clk`` ``rx_clk``
+============ ============ ============
+fast         45 ps        11 ps
+typical      50 ps        15 ps
+slow         61 ps        22 ps
+============ ============ ============
+
+These slews come from T11d's tree. If your top's tree delivers more at a
+partition clock pin, write the views again with your figures.
+
 The Liberty views model the ports' timing only. They hold no power figures
 and no internal register-to-register arcs, so judge the power of a level from
 its own power report and its inner timing from its own sign-off run.

@@ -56,8 +56,10 @@ def main():
     def missing(row):
         return None if row["Instance"].replace("\\", "") == "u_partition_2" else row
 
-    # Case hot: twenty times the current in every segment on u_partition_6's VDD pin, whose one pin point
-    # stays as it was, so only the reading over the footprint can see it
+    # Case hot: a thousand times the current in every segment on u_partition_6's VDD pin, whose one pin point
+    # stays as it was, so only the reading over the footprint can see it. Twenty times was enough on T11d but
+    # not on the clean checkout's top, whose pin read 0.202% with it, since a path along the straps can
+    # bypass the pin.
     _, places, _, _ = read_def(arguments.layout)
     size, pins = read_lef(arguments.lef)
     shapes = footprint(pins["VDD"], size, places["u_partition_6"])
@@ -70,7 +72,7 @@ def main():
     def hot(row):
         if on_pin(row["Node0 Layer"], row["Node0 X location"], row["Node0 Y location"]) and \
                 on_pin(row["Node1 Layer"], row["Node1 X location"], row["Node1 Y location"]):
-            row["Current"] = f"{20 * float(row['Current']):.4g}"
+            row["Current"] = f"{1000 * float(row['Current']):.4g}"
         return row
 
     for case, change, kind, rails in (("low", low, "voltage.csv", RAILS), ("missing", missing, "voltage.csv", RAILS),
