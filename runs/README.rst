@@ -71,6 +71,14 @@ T11c T11a, no buffer        Clock tree   \-               +24.9     0        -33
      removal after hold                                   (tree)             (tree)
 T11d T11c, leaves over      Global route 33,992           +37.1     0        +10.0 FF  0        \-    5,835 cells
      35 um split
+T12  T11d, repeater leaves  Global route 34,849           -2.9      -7.4     +10.1 FF  0        \-    5,910 cells
+     split
+T13  T12, leaf buffers      Global route 35,190           -5.1      -16.8    +4.6 FF   0        \-    5,987 cells
+     centred, CAP_MARGIN
+     30
+T14  T13 on views with      Global route 35,265           -6.8      -22.1    +10.0 FF  0        \-    6,005 cells
+     clock slew and
+     derated checks
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -93,6 +101,9 @@ R10  4,818         4,422 at the tree, 396 at global route
 T10a 4,995         4,112 at 10 ps and 883 at 22 ps at the tree, none at global route
 T10b 4,741         at the tree, stopped there
 T11d 5,776         4,337 at 10 ps and 1,024 at 22 ps at the tree, 415 at global route
+T12  6,452         6,018 at the tree, 434 at global route
+T13  5,587         5,583 at the tree, 4 at global route
+T14  6,151         6,102 at the tree, 49 at global route
 ==== ============= ====================================
 
 The records are:
@@ -114,4 +125,5 @@ The records are:
 - ``partition_r10.rst``: R10, the partition with leaves that carry dummy loads split, SIGNOFF PASS
 - ``top_t10a.rst``: T10a and T10b, the top with hold repaired by path class
 - ``top_t11.rst``: T11 to T11d, the top on R10's views, the fast views' earliest arcs and far leaf buffers on driver copies
+- ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``release.rst``: ``make signoff`` from a clean checkout, the partition signed off (SIGNOFF PASS) and the top under way

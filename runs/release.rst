@@ -48,7 +48,73 @@ four threads on views written before the port loads were dropped. Its detailed r
    eco_hold_round_1: slow setup wns 3.2 ps tns 0.0 ps
    eco_hold_round_1: fast hold wns 0.2 ps tns 0.0 ps
 
-The top was writing its GDS at 22:10 UTC. Its sign-off and the project's
-scripts had not run when this record was written, and the run stops with
-the session; ``make signoff`` in the same clone resumes from the stages
-built.
+The top reached GDS at 22:23 UTC, and the run stopped with the session in
+the partition's sign-off. In the next session (2026-12-26) the three steps
+of ``make signoff`` were made by hand in the same clone without pulling, the
+top's sign-off beside the partition's to fit the session:
+``make signoff-top JOBS=6`` and ``make signoff-partition JOBS=4``, then
+``make signoff-scripts``. The partition said SIGNOFF PASS again (29
+passed). The top:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3947 s
+   FAIL  electrical   7 of 13 items passed, 3946 s
+           fail capacitance/func/FF: 1 pins over; worst _20338_/Y 24.82 fF (at most 23.04)
+   OPEN  clocks       8 of 10 items passed, 5528 s
+           fail slew/func/TT: 83.87 ps (at most 60), u_timestamp_counter.g_copy[4].copy_q[29]$_DFF_P_/CLK; 17 of 8427 pins over
+   PASS  drc          3 of 3 items passed, 12418 s
+           note: the deck ran on 521 of the die's 2604 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail cfe_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       13 of 20 items passed, 0 s
+   SIGNOFF FAIL cfe_top (not signed off): 26 passed; failed: electrical, record; open: clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Timing passes at every corner and mode on the partition views of that
+commit: the ECO's setup of +3.2 ps and hold of +0.2 ps held in sign-off.
+This is the first top on which ``drc`` has run, and it passes. The
+capacitance miss is T11d's pin again, since this top has T11d's placement
+(runs/top_t12_t13.rst gives its cause). The clock-pin slew miss lies on
+``net13612`` and ``net13611``, repeater nets of the tree builder.
+
+Three results of this run come from running the two levels side by side,
+and not from the design. ``levels`` and the top's ``power`` look for the
+partition's own run under ``build/signoff``, which was not finished when
+the top's sign-off started: ``levels`` stayed open, and ``power_mw`` read
+20.707 mW, the top's own logic without its partitions, so the power report
+stops (``instances sum to 391.904 mW, +1792.59% off the reported
+20.707 mW``). Run afterwards with ``--only levels``, ``levels`` found the
+partition's run and passed it, and failed only on a pending row of that
+commit that no longer fails (removed from ``signoff/pending`` since). The
+``power``, ``ir`` and ``levels`` checks are being run again with
+``--only``. ``record`` fails because ``runs/signoff.csv`` still holds T3's
+figures; no top has been recorded since.
+
+The project's scripts:
+
+============================ ======================================================================
+Script                       Result
+============================ ======================================================================
+bump-sources-check           pass, the committed bump sources match the top's grid
+flat-timing                  FAIL: func/slow setup -8.7 ps (``u_partition_0/trig_out`` to
+                             ``u_xtrig_combiner.trig_in``); fast hold -12.7 ps on 159 endpoints
+                             in both modes (``u_cfg_router.g_stage[1].word_q[21]`` to
+                             ``u_partition_1/u_cfg_decoder.word[21]``); shift/slow passes
+flat-timing-bad              both damaged cases failed, as they must
+ir-per-instance              pass, worst u_partition_3 VDD 0.829% at 1.25 x peak (estimate), on
+                             the ``ir`` run that may lack the partitions' power (see above)
+ir-per-instance-bad          FAIL: the hot case (20 times the current on one pin) read 0.937% and
+                             passed; the case now takes 1,000 times (8.6% on the same data)
+check-partition-layout       pass (utilization 52.76%, SLVT 5.65%, skew 88.3 ps at slow)
+check-top-layout             pass (skew 133.3 ps and insertion 881.2 ps at slow, 10.8 um channels)
+check-layout-bad             both damaged levels and a missing database failed, as they must
+scan-flush, scan-flush-bad   106 of 106 top chains and 12 of 12 partition chains; 3 damaged chains
+                             caught
+four-state, four-state-bad   pass; the damaged copy failed in 6 of 6 cases
+power-report                 FAIL: the top's ``power_mw`` lacks the partitions (see above)
+power-report-bad             all three damaged copies failed, as they must
+============================ ======================================================================
+
+The flat timing misses are the partition views' optimism that
+``runs/top_t12_t13.rst`` traces. No release commit is named, and
+``make views`` has not run on these databases.

@@ -12,14 +12,18 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 The partition is **signed off**: R10, routed to GDS with the flow of commit
 `59cc589` from the clock tree on, says SIGNOFF PASS in a whole `signoff run`
-with `--record` (`runs/partition_r10.rst`). The top is **not signed off**.
-T9, the top on the views of the earlier partition R9b, is routed to GDS with
-no router violations. Its sign-off run without `drc` passes timing, signal
-slew, IR drop, equivalence and gate-level simulation, and leaves clock-pin
-slew open (210.94 ps at typical against 60 ps, on 38 of 8,427 pins), with
-`levels` open because T9 holds R9b rather than R10 (`runs/top_t9.rst`).
-T11d, the first top on R10's views, is routed and misses hold by 1.1 ps in
-its sign-off so far.
+with `--record` (`runs/partition_r10.rst`), and `make signoff` from a clean
+checkout rebuilt it byte for byte and said SIGNOFF PASS again
+(`runs/release.rst`). The top is **not signed off**. The clean checkout's
+top (commit `463cf0c`) passes timing at every corner in its sign-off on the
+partition views of that commit, and fails on one pin's capacitance and on
+clock-pin slew (83.87 ps at typical on 17 of 8,427 pins). Flat timing of that
+top fails by 8.7 ps of setup and 12.7 ps of hold across the partition pins,
+because those views read the partitions' input checks without derates and
+clock slew; the views are written with both since commit `fa636b9`. T14, the
+top on such views with its leaf buffers centred on their registers, met
+hold at global route with no overflow and is being routed
+(`runs/top_t12_t13.rst`).
 
 The RTL was frozen at commit `c9df993`. Two changes came after freeze,
 each with its reason in its commit: the skid-buffer output stage and the
@@ -31,8 +35,8 @@ the RTL disagreed on).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +25.8 ps, hold +1.5 ps (FF) | R10, T9 |
-| Flat timing across the hierarchy | met | FAIL on hold at the fast corner: -15.5 ps on 201 endpoints, timestamp copies into the partitions; slow corner passes (setup +23.4 ps, hold +29.1 ps) | T11d |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +3.2 ps, hold +0.2 ps (FF) on the partition views of commit `463cf0c` | R10, clean checkout |
+| Flat timing across the hierarchy | met | FAIL: setup -8.7 ps at the slow corner (`trig_out` into the cross-trigger), hold -12.7 ps at the fast corner on 159 endpoints (configuration words into the partitions); the views' optimism behind it is traced and fixed in the views, not yet in a routed top | clean checkout |
 | Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`) | R10 |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T3 sign-off |
 | SLVT share | at most 35% of cells | 5.65% partition, 5.45% of all cells of the top with its partitions | R10, T9 |
@@ -41,11 +45,11 @@ the RTL disagreed on).
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches, flush passed 12 of 12; top: 106 chains with 419 latches, flush passed 106 of 106 | R10, T9 |
 | Top channels | at most 12 um | 10.8 um, no cells in them | T9 |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (`make check-top-layout`, extracted) | R10, T9 |
-| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 88.195 ps on 11 of 8,428 pins (open; T9 210.94 ps on 38) | R10, T11d |
+| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 83.87 ps on 17 of 8,427 pins (open; T11d 88.195 ps on 11); T13 and T14 read no pin over 45 ps after the tree (estimate) | R10, clean checkout, T13 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 39,208 placed, 527,712 cells with its partitions | R10, T9 |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.297% (estimate); top's own 0.813%, partition's own 0.55% | T9, R10 |
 | Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 390.3 mW with its partitions, 20.4 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t9.rst`) | R10, T9 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: clock-pin slew and levels open, `drc` not yet run | R10, T9 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 26 passed, `drc` among them; capacitance (one pin) and `record` fail, clock-pin slew open | R10, clean checkout |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
 
@@ -99,39 +103,39 @@ and `make power-report` writes the power by unit of both levels.
 
 The partition's figures above come from R10, built with the flow of commit
 `59cc589` from R9b's placed database (the stages from the tree to GDS took
-2 h 36 min at seven threads) and signed off on a copy of commit `def6d28`. The
-top's come from T9, built with the flow of commit `2b5d7a4` on R9b's views
-and signed off without `drc` on that copy; its figures for the partitions
-(power, own drop) are R9b's.
+2 h 36 min at seven threads) and signed off on a copy of commit `def6d28`;
+`make signoff` from a clean checkout rebuilt it byte for byte. The top's
+timing, slew, flat timing and sign-off figures come from that clean
+checkout's top, built and signed off at commit `463cf0c`
+(`runs/release.rst`). Its IR and power figures in the table are still T9's,
+since the clean checkout's `power` and `ir` ran before its partition's own
+run had finished and left the partitions out.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. Besides them:
 
-- T11d, the first top on R10's views, is routed with no violations
-  (`runs/top_t11.rst`, picture `runs/images/t11d_top.png`). It splits every
-  leaf over 35 um and moves leaf buffers that lie far from their driver to
-  a copy of it. Its sign-off without `drc` passes bench, equiv, rtl,
-  gatesim, crossings, lvs, macros, power, corners, exceptions, constrained
-  and sdc. It fails hold by 1.1 ps at FF on 6 endpoints and capacitance on
-  one pin, and clock-pin slew is 88.195 ps on 11 pins (T9: 210.94 ps on
-  38), on a leaf that ends in a repeater chain and was not split. Routing,
-  IR (0.828%), levels (R10 inside) and goals pass; `drc` was not run.
-  The top's flow at this commit also splits such leaves, untried. T11e, a full ECO round on T11d with 144 hold
-  buffers, is being routed. T11d inserted 5,776 hold buffers, so the aim of
-  fewer than 2,000 is missed.
-- Flat timing on T9 failed hold because the partition's fast view gave
-  `cfg_ready` the latest of its paths, 141 ps after the one that the top's
-  router sees first, and counted the port load twice. The fast views now
-  carry the earliest arcs (commit `5d4108c`, `runs/top_t11.rst`). On
-  T11d, built with them, those misses are gone and the slow corner passes;
-  the fast corner fails hold by 15.5 ps on the timestamp copies into the
-  partitions, about 14 ps worse than sign-off on the views reads them.
-- The top's sign-off has not run `drc`, and no top run has been recorded
-  with `--record`.
-- `make signoff` from a clean checkout is under way (`runs/release.rst`).
-  Its partition reproduced R10 byte for byte in the routed database and said
-  SIGNOFF PASS; its top had not reached GDS at this commit. A partition
-  takes over two hours to GDS and a top about four and a half here, so the
-  run is made in parts that resume from the stages already built.
-- The release run of issue 10 has not been made.
+- The top of record is still open. T14 is the next candidate: T11's
+  placement, every long leaf split (those that end in a repeater too), each
+  leaf buffer moved to its registers' centre, capacitance repaired at 30%,
+  and the partition views with the top's clock slew and derated input
+  checks. At global route it had no overflow, setup -6.8 ps and hold
+  +10.0 ps (`runs/top_t12_t13.rst`), and it is being routed. T13, the same
+  without the new views, is being routed too, to read its clock-pin slew.
+- The port budgets count from the register nearest the mean clock arrival,
+  which the SDC chooses when it is read. The flow keeps the register chosen
+  after the tree, and sign-off chooses again on the routed top, so setup
+  and hold on the port paths can move by the difference (30 ps between the
+  two in T13 at global route).
+- Clock-gate clock pins read 155 to 240 ps of slew at the typical corner
+  after the tree (T12, T13). Sign-off counts only register and latch clock
+  pins.
+- Hold repair inserts about 6,000 buffers at the top (T14: 6,151), so the
+  aim of fewer than 2,000 is missed.
+- No top run has been recorded with `--record`, so the top's `record`
+  check fails on T3's figures in `runs/signoff.csv`.
+- The clean checkout's sign-off ran the two levels side by side, which left
+  its `levels`, `power` and `ir` without the partition's run; those three
+  are being run again (`runs/release.rst`). No release commit is named, and
+  `make views` has not run on final databases.
+- `doc/integration.rst` still carries T9's IR and power figures.
