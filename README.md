@@ -47,8 +47,8 @@ the RTL disagreed on).
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (`make check-top-layout`, extracted) | R10, T9 |
 | Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 83.87 ps on 17 of 8,427 pins (open; T11d 88.195 ps on 11); T13 and T14 read no pin over 45 ps after the tree (estimate) | R10, clean checkout, T13 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 39,208 placed, 527,712 cells with its partitions | R10, T9 |
-| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.297% (estimate); top's own 0.813%, partition's own 0.55% | T9, R10 |
-| Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 390.3 mW with its partitions, 20.4 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t9.rst`) | R10, T9 |
+| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_2 VSS 1.394% (estimate); top's own 0.832%, partition's own 0.548% | clean checkout, R10 |
+| Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 391.9 mW with its partitions, 20.7 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_release.rst`) | R10, clean checkout |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 26 passed, `drc` among them; capacitance (one pin) and `record` fail, clock-pin slew open | R10, clean checkout |
 
 Figures name the run in [runs/](runs/README.rst) that gave them.
@@ -107,9 +107,9 @@ The partition's figures above come from R10, built with the flow of commit
 `make signoff` from a clean checkout rebuilt it byte for byte. The top's
 timing, slew, flat timing and sign-off figures come from that clean
 checkout's top, built and signed off at commit `463cf0c`
-(`runs/release.rst`). Its IR and power figures in the table are still T9's,
-since the clean checkout's `power` and `ir` ran before its partition's own
-run had finished and left the partitions out.
+(`runs/release.rst`). Its `power` and `ir` checks ran before its
+partition's own run had finished and left the partitions out, so the IR and
+power figures come from those two checks run again with `--only`.
 
 ## Open items
 
@@ -135,7 +135,7 @@ Open items stand in `signoff/pending` with their figures. Besides them:
 - No top run has been recorded with `--record`, so the top's `record`
   check fails on T3's figures in `runs/signoff.csv`.
 - The clean checkout's sign-off ran the two levels side by side, which left
-  its `levels`, `power` and `ir` without the partition's run; those three
-  are being run again (`runs/release.rst`). No release commit is named, and
-  `make views` has not run on final databases.
-- `doc/integration.rst` still carries T9's IR and power figures.
+  its `levels`, `power` and `ir` without the partition's run; run again
+  with `--only`, `power` and `ir` pass and `levels` fails only on a pending
+  row of that commit that is removed since (`runs/release.rst`). No release
+  commit is named, and `make views` has not run on final databases.
