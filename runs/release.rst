@@ -78,16 +78,19 @@ capacitance miss is T11d's pin again, since this top has T11d's placement
 ``net13612`` and ``net13611``, repeater nets of the tree builder.
 
 Three results of this run come from running the two levels side by side,
-and not from the design. ``levels`` and the top's ``power`` look for the
+and not from the design. ``levels``, ``power`` and ``ir`` look for the
 partition's own run under ``build/signoff``, which was not finished when
-the top's sign-off started: ``levels`` stayed open, and ``power_mw`` read
-20.707 mW, the top's own logic without its partitions, so the power report
-stops (``instances sum to 391.904 mW, +1792.59% off the reported
+the top's sign-off started: ``levels`` stayed open, ``ir`` read 0.579% with
+no current in the partitions, and ``power_mw`` read 20.707 mW, the top's
+own logic without its partitions, so the power report stops (``instances sum to 391.904 mW, +1792.59% off the reported
 20.707 mW``). Run afterwards with ``--only levels``, ``levels`` found the
 partition's run and passed it, and failed only on a pending row of that
-commit that no longer fails (removed from ``signoff/pending`` since). The
-``power``, ``ir`` and ``levels`` checks are being run again with
-``--only``. ``record`` fails because ``runs/signoff.csv`` still holds T3's
+commit that no longer fails (removed from ``signoff/pending`` since).
+Run again with ``--only power,ir,levels`` (``--out
+build/signoff/cfe_top_power``), ``power`` passed at 391.9 mW with each
+partition counted at R10's 46.4 mW, ``ir`` passed at 0.832% (5.82 mV, VSS,
+in the spine), and ``levels`` passed the partition and failed on that
+pending row alone. ``record`` fails because ``runs/signoff.csv`` still holds T3's
 figures; no top has been recorded since.
 
 The project's scripts:
@@ -101,8 +104,9 @@ flat-timing                  FAIL: func/slow setup -8.7 ps (``u_partition_0/trig
                              in both modes (``u_cfg_router.g_stage[1].word_q[21]`` to
                              ``u_partition_1/u_cfg_decoder.word[21]``); shift/slow passes
 flat-timing-bad              both damaged cases failed, as they must
-ir-per-instance              pass, worst u_partition_3 VDD 0.829% at 1.25 x peak (estimate), on
-                             the ``ir`` run that may lack the partitions' power (see above)
+ir-per-instance              pass on the ``ir`` run made again: worst u_partition_2 VSS 1.394% at
+                             1.25 x peak (estimate); the first ``ir`` run, without the partitions'
+                             power, read 0.829%
 ir-per-instance-bad          FAIL: the hot case (20 times the current on one pin) read 0.937% and
                              passed; the case now takes 1,000 times (8.6% on the same data)
 check-partition-layout       pass (utilization 52.76%, SLVT 5.65%, skew 88.3 ps at slow)
@@ -111,10 +115,12 @@ check-layout-bad             both damaged levels and a missing database failed, 
 scan-flush, scan-flush-bad   106 of 106 top chains and 12 of 12 partition chains; 3 damaged chains
                              caught
 four-state, four-state-bad   pass; the damaged copy failed in 6 of 6 cases
-power-report                 FAIL: the top's ``power_mw`` lacks the partitions (see above)
+power-report                 FAIL on the first run, whose ``power_mw`` lacked the partitions; on
+                             the run made again it wrote ``runs/power_release.rst`` (391.9 mW)
 power-report-bad             all three damaged copies failed, as they must
 ============================ ======================================================================
 
 The flat timing misses are the partition views' optimism that
-``runs/top_t12_t13.rst`` traces. No release commit is named, and
+``runs/top_t12_t13.rst`` traces. The drop maps of the run made again are
+``images/release_drop_VDD.png`` and ``images/release_drop_VSS.png``. No release commit is named, and
 ``make views`` has not run on these databases.
