@@ -73,8 +73,8 @@ T11d T11c, leaves over      Global route 33,992           +37.1     0        +10
      35 um split
 T12  T11d, repeater leaves  Global route 34,849           -2.9      -7.4     +10.1 FF  0        \-    5,910 cells
      split
-T13  T12, leaf buffers      Global route 35,190           -5.1      -16.8    +4.6 FF   0        \-    5,987 cells
-     centred, CAP_MARGIN
+T13  T12, leaf buffers      Routed, ECO  35,190 at global +24.2     0        -7.0 FF   0        \-    5,987 cells
+     centred, CAP_MARGIN                 route                                                        at global route
      30
 T14  T13 on views with      Global route 35,265           -6.8      -22.1    +10.0 FF  0        \-    6,005 cells
      clock slew and

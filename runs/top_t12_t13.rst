@@ -76,6 +76,31 @@ at the fast corner on the output stage (``out_valid_q``, ``pin_ready_q``),
 after the last setup repair, as in T11d. Global routing's repair took both
 back above zero.
 
+T13 routed
+----------
+
+T13's detailed route took about 3 h at six threads, beside T14's and the
+clean checkout's sign-off, and ended with no violations. The ECO read its
+extracted wires:
+
+.. code-block:: text
+
+   eco_before: slow setup wns 24.2 ps tns 0.0 ps
+   eco_before: fast hold wns -17.4 ps tns -35.0 ps
+   eco: 1 slack checks negative, 0 slew and 0 capacitance misses, 0 router markers
+   eco: hold round 0, 4 cells slowed
+   eco_hold_round_1: fast hold wns -7.0 ps tns -7.0 ps
+
+The routed clock-pin slew was read with the project's own probe at the
+typical corner, on the ECO's extracted wires (``probe5/routed_tt.tcl``,
+not committed). On the clean checkout's routed top the same probe gave
+83.9 ps on 17 pins, the figures of its sign-off to the tenth of a
+picosecond. On T13 no register or latch clock pin reads over 45 ps. The
+clock gates' own clock pins read up to 187.2 ps. Sign-off has not run on
+T13, and its hold miss of 7.0 ps after the ECO was not traced. T13 carries
+the views without clock slew and derated checks, so it is not a candidate
+for sign-off.
+
 Capacitance
 -----------
 
@@ -83,8 +108,10 @@ T11d's one capacitance miss in sign-off, ``_20338_/Y`` (24.86 fF against
 23.04 fF), drives 86 um of wire between the drain arbiter's head and skid
 registers. At global route its net read 17.8 fF, so the routed net carries
 40% more than the repair saw, and ``CAP_MARGIN = 10`` left it alone. T13
-repairs at ``CAP_MARGIN = 30`` from the tree on. T13 kept T11's placed
-database, which was repaired at 10.
+repairs at ``CAP_MARGIN = 30`` from the tree on, and buffered that net at
+global route (3.5 fF with a ``BUFx4f`` 13 um from its driver). T13 kept
+T11's placed database, which was repaired at 10. Routed, T13 has no
+capacitance or slew miss on its extracted wires (ECO report above).
 
 Partition views
 ---------------

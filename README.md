@@ -45,7 +45,7 @@ the RTL disagreed on).
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches, flush passed 12 of 12; top: 106 chains with 419 latches, flush passed 106 of 106 | R10, T9 |
 | Top channels | at most 12 um | 10.8 um, no cells in them | T9 |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (`make check-top-layout`, extracted) | R10, T9 |
-| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 83.87 ps on 17 of 8,427 pins (open; T11d 88.195 ps on 11); T13 and T14 read no pin over 45 ps after the tree (estimate) | R10, clean checkout, T13 |
+| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 83.87 ps on 17 of 8,427 pins (open; T11d 88.195 ps on 11); T13, routed, no pin over 45 ps by the project's own probe, which reads the clean checkout's top as its sign-off does (not sign-off) | R10, clean checkout, T13 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 39,208 placed, 527,712 cells with its partitions | R10, T9 |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_2 VSS 1.394% (estimate); top's own 0.832%, partition's own 0.548% | clean checkout, R10 |
 | Power | report | partition 46.4 mW, 18.4 mW of it SRAM (an estimate); top 391.9 mW with its partitions, 20.7 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_release.rst`) | R10, clean checkout |
@@ -121,7 +121,10 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   and the partition views with the top's clock slew and derated input
   checks. At global route it had no overflow, setup -6.8 ps and hold
   +10.0 ps (`runs/top_t12_t13.rst`), and it is being routed. T13, the same
-  without the new views, is being routed too, to read its clock-pin slew.
+  without the new views, is routed with no violations: after its ECO, setup
+  +24.2 ps and hold -7.0 ps at FF on its extracted wires, no capacitance or
+  slew miss, and no register clock pin over 45 ps at typical by the
+  project's own probe. Sign-off has not run on T13 or T14.
 - The port budgets count from the register nearest the mean clock arrival,
   which the SDC chooses when it is read. The flow keeps the register chosen
   after the tree, and sign-off chooses again on the routed top, so setup
