@@ -99,7 +99,8 @@ picosecond. On T13 no register or latch clock pin reads over 45 ps. The
 clock gates' own clock pins read up to 187.2 ps. Sign-off has not run on
 T13, and its hold miss of 7.0 ps after the ECO was not traced. T13 carries
 the views without clock slew and derated checks, so it is not a candidate
-for sign-off.
+for sign-off. Its routed layout, drawn by ``make top-image``, is
+``images/t13_top.png``.
 
 Capacitance
 -----------
