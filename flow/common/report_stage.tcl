@@ -60,3 +60,71 @@ report_corner_slack "report_stage: $stage"
 foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner
 }
+
+# Registers on port paths against the mean clock arrival at each corner, as the specification's port-skew limit
+# (5% of the period for ASAP7) reads them. Judged here at the tree and at global route: T15's output registers
+# clocked 41 ps after the mean at the slow corner and failed that limit at sign-off.
+proc report_port_registers {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    error "report_stage: $clock has no propagated arrival at any register"
+  }
+  set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
+  set registers {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set found 0
+  set worst {}
+  set over {}
+  dict for {pin corners} $pins {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    incr found
+    dict for {corner time} $corners {
+      set off [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {![dict exists $worst $corner] || abs($off) > abs([lindex [dict get $worst $corner] 0])} {
+        dict set worst $corner [list $off [get_full_name $pin]]
+      }
+      if {abs($off) > $limit} {
+        dict incr over $corner
+      }
+    }
+  }
+  if {!$found} {
+    error "report_stage: no register of $clock on a port path"
+  }
+  # The whole tree's spread, as the plan's clock tree limits read it in scripts/check_layout.tcl
+  set times {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner [list [sta::time_sta_ui $time] [get_full_name $pin]]
+    }
+  }
+  dict for {corner values} $times {
+    set sorted [lsort -real -index 0 $values]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    puts [format "report_stage: registers of %s at %s, %.1f ps (%s) to %.1f ps (%s), skew %.1f ps over %d registers" \
+      $name $corner $low $low_pin $high $high_pin [expr {$high - $low}] [llength $values]]
+  }
+  dict for {corner entry} $worst {
+    lassign $entry off pin
+    puts [format "report_stage: port registers of %s at %s, mean %.1f ps, farthest %+.1f ps (%s), %d of %d over %.2f ps" \
+      $name $corner [sta::time_sta_ui [dict get $means $corner]] $off $pin \
+      [expr {[dict exists $over $corner] ? [dict get $over $corner] : 0}] $found $limit]
+  }
+}
+report_port_registers core_clk

@@ -84,6 +84,7 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_PS = 20
 export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
+export TOP_PORT_LATE_PS ?= 15
 # Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
 # clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
 # 211 ps. Every part adds a load to the net above its leaf, so leaf buffers far from their driver get a copy
@@ -102,6 +103,7 @@ export SLEW_MARGIN = 35
 # T11d's one capacitance miss, _20338_/Y (24.86 fF against 23.04 fF), read 17.8 fF on the global routes,
 # so the routed net had 40% more than the repair saw.
 export CAP_MARGIN = 30
+export TOP_MAX_FANOUT ?= 0
 export TOP_HOLD_REPAIR ?= 1
 export TOP_HOLD_CELLS ?= 1
 

@@ -117,6 +117,10 @@ centre_leaf_buffers $::env(TOP_LEAF_OFFSET)
 # grew from 16 to 25 and 32 loads over 130 um. Its east leaves, 95 um from the driver, came out 120 to 170 ps
 # late, which broke hold from trace_ready. Leaf buffers farther than TOP_FAR_LOAD_RADIUS from their driver
 # move to a copy of the driver at their centre, driven from the same net, so they stay at their level.
+# Other loads, such as a leaf buffer that drives a repeater, stay on the net. In T15 one such load
+# (clkbuf_leaf_62_core_clk_regs) made the step pass over clknet_4_15__leaf_core_clk_regs whole, and 13 leaf
+# buffers of the output stage stayed 80 to 110 um from their driver: a long-wire repeater then went in beside
+# the driver (wire13489), and the output registers clocked 41 ps after the mean at the slow corner.
 proc leaf_buffer {inst} {
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || ![llength [leaf_sinks [$output getNet] 1]]} {
@@ -151,8 +155,7 @@ proc peel_far_loads {radius_um} {
         continue
       }
       if {![leaf_buffer [$iterm getInst]]} {
-        set loads {}
-        break
+        continue
       }
       lappend loads [list $iterm {*}[leaf_sink_point $iterm]]
     }
@@ -322,6 +325,144 @@ for {set round 0} {$round < $::env(TOP_CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 
+# Bring late port registers up to the mean clock arrival
+# The specification holds the registers on port paths within 5% of the period of the mean arrival at every
+# corner. In T18 (T15's placement, with peel_far_loads keeping other loads on a net) the output registers still
+# clocked 31 to 39 ps after the mean at the slow corner after the tree, all below copies that peel_far_loads
+# had made of level-4 buffers (clkbuf_4_14__f_core_clk_regs_far and clkbuf_4_15__f_core_clk_regs_far, 15 loads
+# each, 90 um east of the buffers they copy); T15's had grown from 46 ps after the tree to 53 ps at global
+# route and 67 ps on its routed wires. Moving such a buffer up the tree did not converge in a trial on T18's
+# tree: the nets above lie as far away, and each move made the others later. So the buffers of a late group
+# are made faster in place, one step a round: the buffer above the leaves and its leaf buffers go to the
+# super-low threshold voltage, then the buffer above goes to BUFx16f and BUFx24, and back when the next round
+# reads it later than before (as below a clock gate in a trial, whose output then drove more). It runs after
+# repair_design, which changed the gated trees' arrival by up to 30 ps in that trial.
+proc port_register_insts {} {
+  set found {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  return $found
+}
+
+# The instance that drives a pin's net, or NULL
+proc net_driver {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "NULL"
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Give a buffer another master, by name; 0 when the master is missing or already in place
+proc swap_buffer {inst name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [[$inst getMaster] getName] eq $name} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc balance_port_registers {late_ps rounds} {
+  global block
+  set ports [port_register_insts]
+  set steps {}
+  set undo {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    set offsets {}
+    dict for {pin corners} $pins {
+      if {![dict exists $ports [get_full_name [$pin instance]]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set leaf [net_driver [$inst findITerm CLK]]
+      if {$leaf eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[$leaf getMaster] getName]]} {
+        continue
+      }
+      set above [net_driver [$leaf findITerm A]]
+      if {$above eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]]} {
+        continue
+      }
+      dict lappend offsets [$above getName] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    }
+    set worst 0.0
+    set changed 0
+    dict for {name values} $offsets {
+      set lag [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set worst [expr {max($worst, $lag)}]
+      if {$lag < $late_ps} {
+        continue
+      }
+      set above [$block findInst $name]
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0}]
+      if {[dict exists $undo $name]} {
+        lassign [dict get $undo $name] before master
+        dict unset undo $name
+        if {$lag >= $before} {
+          swap_buffer $above $master
+          dict set steps $name 3
+          puts [format "post_cts: port registers below %s %.1f ps late against %.1f ps before, back to %s" $name \
+            $lag $before $master]
+          incr changed
+          continue
+        }
+      }
+      set swapped 0
+      while {!$swapped && $step < 3} {
+        if {$step == 0} {
+          set group [list $above]
+          foreach iterm [[[$above findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+              lappend group [$iterm getInst]
+            }
+          }
+          foreach inst $group {
+            incr swapped [swap_buffer $inst [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]]
+          }
+          set what "$swapped buffers to the super-low threshold voltage"
+        } else {
+          set master [lindex {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} [expr {$step - 1}]]
+          set before [[$above getMaster] getName]
+          set swapped [swap_buffer $above $master]
+          if {$swapped} {
+            dict set undo $name [list $lag $before]
+          }
+          set what "the buffer to $master"
+        }
+        incr step
+      }
+      dict set steps $name $step
+      if {$swapped} {
+        puts [format "post_cts: port registers below %s %.1f ps late, %s" $name $lag $what]
+        incr changed
+      }
+    }
+    puts [format "post_cts: port round %d, mean %.1f ps, latest buffer above port registers %.1f ps late, %d made faster" \
+      $round $mean $worst $changed]
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
 # Read a partition clock pin's insertion delay from its slow view, in ps
 proc partition_insertion {} {
   set file [open $::env(PARTITION_SLOW_LIB)]
@@ -410,7 +551,16 @@ source flow/common/scan_reorder.tcl
 
 # Repair slew and long wires, then setup and hold at both corners. Wires longer than 150 um get
 # repeaters, since the scan chains run up to 810 um along the spine from their east-edge ports.
+# A fanout limit, when TOP_MAX_FANOUT is set, holds in the flow's sessions alone, and 4_cts.sdc carries it into
+# global routing. T15's output-stage enable net, 146 loads on one BUFx16f over 22 um by 16 um, read 136 ps of
+# slew on the global routes and 358 ps on its routed wires, where it took 229 ps of wire delay on the worst
+# setup path.
+if {$::env(TOP_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
+}
 repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+estimate_parasitics -placement
+balance_port_registers $::env(TOP_PORT_LATE_PS) $::env(TOP_CLOCK_BALANCE_ROUNDS)
 write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 
 # Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances.
