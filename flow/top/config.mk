@@ -84,6 +84,7 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_PS = 20
 export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
+# Groups of port registers that clock more than this after the mean are made faster after the tree
 export TOP_PORT_LATE_PS ?= 15
 # Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
 # clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
@@ -103,7 +104,11 @@ export SLEW_MARGIN = 35
 # T11d's one capacitance miss, _20338_/Y (24.86 fF against 23.04 fF), read 17.8 fF on the global routes,
 # so the routed net had 40% more than the repair saw.
 export CAP_MARGIN = 30
-export TOP_MAX_FANOUT ?= 0
+# Fanout is limited to 32 in the repair after the tree (flow/top/post_cts.tcl). T15's output-stage enable net,
+# 146 loads on one BUFx16f, read 136 ps of slew at global route and 358 ps on its routed wires, over the
+# 320 ps limit, with 229 ps of wire delay on the worst setup path. T19 and T21 carried the limit through
+# global route with no signal net over 40 pins and hold met.
+export TOP_MAX_FANOUT ?= 32
 export TOP_HOLD_REPAIR ?= 1
 export TOP_HOLD_CELLS ?= 1
 

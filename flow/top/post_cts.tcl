@@ -551,7 +551,7 @@ source flow/common/scan_reorder.tcl
 
 # Repair slew and long wires, then setup and hold at both corners. Wires longer than 150 um get
 # repeaters, since the scan chains run up to 810 um along the spine from their east-edge ports.
-# A fanout limit, when TOP_MAX_FANOUT is set, holds in the flow's sessions alone, and 4_cts.sdc carries it into
+# The fanout limit (TOP_MAX_FANOUT, 0 for none) holds in the flow's sessions alone, and 4_cts.sdc carries it into
 # global routing. T15's output-stage enable net, 146 loads on one BUFx16f over 22 um by 16 um, read 136 ps of
 # slew on the global routes and 358 ps on its routed wires, where it took 229 ps of wire delay on the worst
 # setup path.
