@@ -90,25 +90,30 @@ if {$routed} {
     if {$port_name in $clock_ports || $port_name eq "scan_en"} {
       continue
     }
+    # One search per side and transition, each end taken by the clock of its check: a search for each clock
+    # cost about the same as one for all of them, about 1 s per input and side on the top, whose 1,330 inputs
+    # had not finished the first corner in 35 minutes
     foreach side {min max} {
       foreach transition {rise fall} {
-        foreach clock [all_clocks] {
-          set worst ""
-          foreach end [find_timing_paths -path_delay $side -${transition}_from $port -to $clock \
-              -group_path_count 20 -endpoint_path_count 1] {
-            if {![$end is_check]} {
-              continue
-            }
-            set path [$end path]
-            set data [expr {[$path arrival] - [[$path start_path] arrival]}]
-            set latency [$end target_clk_delay]
-            set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
-            if {$worst eq "" || $margin > $worst} {
-              set worst $margin
-            }
+        set worst [dict create]
+        foreach end [find_timing_paths -path_delay $side -${transition}_from $port \
+            -group_path_count 20 -endpoint_path_count 1] {
+          if {![$end is_check]} {
+            continue
           }
-          if {$worst ne ""} {
-            puts $channel "$port_name\t[get_name $clock]\t$side\t$transition\t[format %.5f [expr {$worst * 1e12}]]"
+          set clock [get_name [$end target_clk]]
+          set path [$end path]
+          set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+          set latency [$end target_clk_delay]
+          set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+          if {![dict exists $worst $clock] || $margin > [dict get $worst $clock]} {
+            dict set worst $clock $margin
+          }
+        }
+        foreach clock [all_clocks] {
+          set name [get_name $clock]
+          if {[dict exists $worst $name]} {
+            puts $channel "$port_name\t$name\t$side\t$transition\t[format %.5f [expr {[dict get $worst $name] * 1e12}]]"
           }
         }
       }

@@ -1,0 +1,117 @@
+T18 to T21: the output stage's late clock leaves
+=================================================
+
+T18 to T21 take T15's placement (``3_place.odb`` of the second clean
+checkout, ``release.rst``) through the clock tree and global routing with
+the head's flow and one change each, at ten threads. Each is judged at the
+tree and at global route by the stage report, which now gives the port
+registers' distance from the mean clock arrival at each corner, as the
+specification's port-skew limit (5% of the period, 55.55 ps) reads it.
+T21 is routed (below).
+
+The stage report's port figure, run on T15's routed top with its extracted
+wires, reads what sign-off read:
+
+.. code-block:: text
+
+   report_stage: port registers of core_clk at slow, mean 787.4 ps, farthest +67.0 ps
+     (u_drain_arbiter.out_q[230]$_DFFE_PP_/CLK), 106 of 333 over 55.55 ps
+
+Sign-off read 66.98 ps on 106 of 331 port registers. On T15 the same figure
+reads +46.0 ps after the tree and +52.8 ps at global route, so the output
+stage lost about 14 ps between global and detailed routing.
+
+Cause
+-----
+
+A probe replayed T15's tree from its placement (the tree builder, then
+``flow/top/post_cts.tcl`` up to ``peel_far_loads``) and listed the loads of
+``clknet_4_15__leaf_core_clk_regs`` before the step. The net carried 31 leaf
+buffers, 13 of them 80 to 110 um from its driver, beyond the step's 50 um
+radius, and one load that is not a leaf buffer:
+``clkbuf_leaf_62_core_clk_regs``, which drives a repeater of the tree
+builder's ``repair_clock_nets``. The step gave up on a whole net at the
+first such load, so the 13 far leaf buffers stayed. ``repair_design`` then
+found the net longer than 150 um and put two repeaters beside the driver
+(``wire13489`` and ``max_length13490``, 3.6 um and 3.2 um from it in
+``4_0_balanced.odb``); ``wire13489`` is the repeater that T15's sign-off
+path runs through.
+
+Changes
+-------
+
+- ``peel_far_loads`` keeps loads that are not leaf buffers on the net and
+  moves the far leaf buffers alone. On T15's placement it now peels 18 nets
+  and 144 leaf buffers (17 and 130 before).
+- ``balance_port_registers``, after ``repair_design``: each buffer above the
+  leaves whose port registers clock more than ``TOP_PORT_LATE_PS`` (15 ps)
+  after the mean at the slow corner goes, with its leaf buffers, to the
+  super-low threshold voltage; if still late, the buffer above goes to
+  BUFx16f and then BUFx24, and back when the next round reads it later.
+- ``TOP_MAX_FANOUT`` (32): a fanout limit in the repair after the tree.
+  T15's enable net of the output stage drove 146 loads from one BUFx16f over
+  22 um by 16 um. Global routing estimated 136 ps of slew on it (probe on
+  T16's ``5_1_grt.odb``); its routed wires read 358 ps, over the 320 ps
+  limit, with 229 ps of wire delay on the worst setup path.
+
+Two forms of the balance were tried on T18's ``4_cts.odb`` before the runs:
+
+- Moving the buffer above up the tree, to the net ahead of its driver, did
+  not converge: the latest group read 36.8, 25.6, 55.5, 38.6, 60.0 and
+  26.4 ps over six rounds, since the nets above lie as far from the
+  registers and each move loaded them.
+- Making the group faster in place took the latest group from 36.8 ps to
+  20.2 ps and 14.1 ps in two rounds.
+
+Placed before ``repair_design`` in a first T20, the balance read a clock
+gate's tree (``clkbuf_0_u_cfg_router.pin_skid_clk``) 35.8 ps late, and the
+larger buffers made it later (28.8, 32.7, 38.2 ps), while T18's finished tree
+had that group 7 ps late. That T20 and T21 were stopped; the balance now
+runs after ``repair_design`` and takes back a size that made things later.
+
+Results
+-------
+
+Stage report at global route, each after the repair on the global routes
+(``flow/top/grt_repair.tcl``). Port registers are the farthest from the
+mean clock arrival at the slow corner.
+
+==================== ========== ========== ========== ========== ==========
+Global route         T15        T18        T19        T20        T21
+==================== ========== ========== ========== ========== ==========
+Change               none       peel fix   T18, fan-  T18,       T18, both
+                                           out 32     balance
+Setup at SS          -1.3 ps    +15.6 ps   +12.1 ps   +16.5 ps   +17.1 ps
+Hold at FF           +6.5 ps    +9.8 ps    +7.7 ps    +8.4 ps    +7.5 ps
+Port registers, SS   +52.8 ps   +34.5 ps   +32.7 ps   +17.8 ps   -18.8 ps
+Port registers, FF   +45.1 ps   +25.4 ps   -27.2 ps   +22.6 ps   -22.1 ps
+Nets over 40 pins    \-         136        0          134        0
+Overflow             0          0          0          0          0
+Cells                35,148     36,261     37,481     35,928     37,203
+==================== ========== ========== ========== ========== ==========
+
+T15's column is its stage report at global route, before the repair on the
+global routes existed. T20 and T21 made the same clock changes:
+
+.. code-block:: text
+
+   post_cts: port registers below clkbuf_4_6__f_core_clk_regs_far 30.6 ps late, 14 buffers to the super-low threshold voltage
+   post_cts: port registers below clkbuf_4_14__f_core_clk_regs_far 36.9 ps late, 14 buffers to the super-low threshold voltage
+   post_cts: port registers below clkbuf_4_15__f_core_clk_regs_far 34.9 ps late, 15 buffers to the super-low threshold voltage
+   post_cts: port round 0, mean 826.2 ps, latest buffer above port registers 36.9 ps late, 4 made faster
+   post_cts: port round 1, mean 825.3 ps, latest buffer above port registers 20.3 ps late, 3 made faster
+   post_cts: port round 2, mean 825.0 ps, latest buffer above port registers 14.2 ps late, 0 made faster
+
+Hold buffers: T18 4,962 and 1,724 at the tree, 335 at global route; T21
+4,931 and 1,708 at the tree. The aim of 2,000 is not met.
+
+The stage report also gives the spread of all register clock arrivals. It
+reads 234.3 ps at SS on T15's routed top, where ``scripts/check_layout.tcl``
+read 194.4 ps: the report takes each register's active edge, the check the
+rising edge at every register, and the latest register in both T18 and T21
+is a scan lock-up latch (``scan_lockup_102_114``). At global route it reads
+268.7 ps for T18 and 292.0 ps for T21, so the whole tree's skew, which
+check-top-layout fails on T15, is not mended by these changes.
+
+T21 was chosen for routing: it is the only one with both the port registers
+and the fanout within their limits at global route.
