@@ -115,3 +115,19 @@ check-top-layout fails on T15, is not mended by these changes.
 
 T21 was chosen for routing: it is the only one with both the port registers
 and the fanout within their limits at global route.
+
+The whole tree's skew
+---------------------
+
+On T15's routed top, ``scripts/check_layout.tcl``'s 194.4 ps spans the
+configuration router's ``centre_skid_q`` registers (706.2 ps at SS) to
+timestamp copies and the drain arbiter's fourth column (900.5 ps), from a
+probe that lists the earliest and latest rising arrivals. A step that
+delays leaves more than 60 ps before the mean and moves later ones and the
+buffer above them to the super-low threshold voltage was tried on T21's
+``4_0_balanced.odb`` and not kept: it found no early leaf, and the latest
+leaves stayed 121 ps after the mean. Those are the 13 and 5 registers behind
+two repeaters (``max_length13431`` and ``wire13430``) that the tree
+builder's ``repair_clock_nets`` chained from ``clkbuf_leaf_62_core_clk_regs``,
+two buffers deeper than the other leaves. The same leaf is the load that
+made ``peel_far_loads`` pass over its net in T15.
