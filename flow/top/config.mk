@@ -86,6 +86,8 @@ export TOP_CLOCK_BALANCE_PS = 12
 export TOP_CLOCK_BALANCE_ROUNDS = 6
 # Groups of port registers that clock more than this after the mean are made faster after the tree
 export TOP_PORT_LATE_PS ?= 15
+# Repeaters chained from a leaf are hung beside it after the tree when 1
+export TOP_LIFT_REPEATERS ?= 0
 # Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
 # clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
 # 211 ps. Every part adds a load to the net above its leaf, so leaf buffers far from their driver get a copy

@@ -82,6 +82,61 @@ puts "post_cts: H-tree from the port to the partitions' clock pins"
 # left on the leaf's own buffer. T11d's worst clock pins (88.2 ps at the typical corner) sat on such a leaf,
 # clknet_leaf_115, which split_leaves had left whole.
 source flow/common/split_leaves.tcl
+
+# Hang the repeaters that the tree builder's repair_clock_nets chains from a leaf beside the leaf, when
+# TOP_LIFT_REPEATERS is 1
+# In T21's tree the 18 registers behind two repeaters chained from clkbuf_leaf_62_core_clk_regs clocked 121 ps
+# after the mean at the slow corner, two buffers deeper than the other leaves. A repeater that drives registers
+# below a leaf buffer of the tree builder (clkbuf_leaf_*), or below a repeater already moved, is given the
+# leaf buffer's input net, so that it becomes a leaf of the same level, and split_leaves and peel_far_loads
+# treat it as one. Off (0) by default.
+proc lift_leaf_repeaters {} {
+  global block
+  set lifted {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver "NULL"
+      set repeaters {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {![string match clkbuf_* [$inst getName]] && [leaf_repeater $inst]} {
+          foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isOutputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+              lappend repeaters $inst
+              break
+            }
+          }
+        }
+      }
+      # Only below a leaf of the tree builder, or below a repeater already hung beside one
+      if {$driver eq "NULL" || ![llength $repeaters] || \
+          !([string match clkbuf_leaf_* [$driver getName]] || [dict exists $lifted [$driver getName]])} {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      foreach repeater $repeaters {
+        set pin [$repeater findITerm A]
+        $pin disconnect
+        $pin connect $input
+        dict set lifted [$repeater getName] 1
+        incr moved
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts "lift_leaf_repeaters: [dict size $lifted] repeaters hung beside the leaves that drove them"
+}
+if {$::env(TOP_LIFT_REPEATERS)} {
+  lift_leaf_repeaters
+}
 split_leaves $::env(TOP_LEAF_SPAN) 1
 
 # Move each leaf buffer to the centre of its registers
