@@ -103,7 +103,8 @@ global routes existed. T20 and T21 made the same clock changes:
    post_cts: port round 2, mean 825.0 ps, latest buffer above port registers 14.2 ps late, 0 made faster
 
 Hold buffers: T18 4,962 and 1,724 at the tree, 335 at global route; T21
-4,931 and 1,708 at the tree. The aim of 2,000 is not met.
+4,931 and 1,708 at the tree, 236 at global route. The aim of 2,000 is not
+met.
 
 The stage report also gives the spread of all register clock arrivals. It
 reads 234.3 ps at SS on T15's routed top, where ``scripts/check_layout.tcl``
@@ -131,3 +132,27 @@ two repeaters (``max_length13431`` and ``wire13430``) that the tree
 builder's ``repair_clock_nets`` chained from ``clkbuf_leaf_62_core_clk_regs``,
 two buffers deeper than the other leaves. The same leaf is the load that
 made ``peel_far_loads`` pass over its net in T15.
+
+T22 (T21 with ``TOP_LIFT_REPEATERS=1``, at four threads) hung the two
+repeaters beside the leaves (``lift_leaf_repeaters: 2 repeaters``) and read
+at global route, against T21:
+
+====================================== ============== ==============
+Global route                           T21            T22
+====================================== ============== ==============
+Setup at SS                            +17.1 ps       +25.2 ps
+Hold at FF                             +7.5 ps        +9.5 ps
+Port registers, SS                     -18.8 ps       +21.6 ps
+Spread of register arrivals, SS        292.0 ps       216.8 ps
+Rising arrivals at SS, as the layout   798.9 to       772.9 to
+check reads them (probe)               1002.1 ps      949.7 ps
+Hold buffers, tree and global route    6,639 and 236  5,941 and 6
+Overflow                               0              0
+====================================== ============== ==============
+
+By the layout check's reading, both still miss the plan's top tree (skew
+150 ps, insertion 900 ps at SS): T21 by 203.2 ps and 1,002.1 ps at global
+route, T22 by 176.8 ps and 949.7 ps. The latest registers are timestamp
+copies and the drain arbiter's nodes, the earliest the configuration
+router's ``centre_skid_q``. T22 was not routed in this session; its
+databases are in the build cache.
