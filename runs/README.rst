@@ -91,6 +91,16 @@ T16  T15's tree, repair on  Global route 35,263           +20.5     0        +5.
 T17  T16 with fanout at     Global route \-               +15.7     0        -26.9 FF  \-       \-    \-
      most 32 from the tree
      (not kept)
+T18  T15 placed, peel_far_  Global route 36,261           +15.6     0        +9.8 FF   0        \-    \-
+     loads keeps other loads
+T19  T18 with fanout at     Global route 37,481           +12.1     0        +7.7 FF   0        \-    \-
+     most 32
+T20  T18 with late port     Global route 35,928           +16.5     0        +8.4 FF   0        \-    \-
+     registers made faster
+T21  T18 with both          Routed, ECO  37,203 at global +15.8     0        +1.4 FF   0        0     6,186 cells
+                                         route                                                        at global route
+T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
+     hung beside leaves
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -118,6 +128,9 @@ T13  5,587         5,583 at the tree, 4 at global route
 T14  6,151         6,102 at the tree, 49 at global route
 T15  6,134         4,616 at 10 ps and 1,518 at 22 ps at the tree, none at global route
 T16  6,138         T15's 6,134 at the tree, 4 at global route
+T18  7,021         4,962 at 10 ps and 1,724 at 22 ps at the tree, 335 at global route
+T21  6,875         4,931 at 10 ps and 1,708 at 22 ps at the tree, 236 at global route
+T22  5,947         4,454 and 1,487 at the tree, 6 at global route
 ==== ============= ====================================
 
 The records are:
@@ -141,4 +154,5 @@ The records are:
 - ``top_t11.rst``: T11 to T11d, the top on R10's views, the fast views' earliest arcs and far leaf buffers on driver copies
 - ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
+- ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off for slack, electrical and clocks, and the lead on the tree's skew
 - ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15

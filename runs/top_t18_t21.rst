@@ -117,6 +117,61 @@ check-top-layout fails on T15, is not mended by these changes.
 T21 was chosen for routing: it is the only one with both the port registers
 and the fanout within their limits at global route.
 
+T21 routed and signed off for slack, electrical and clocks
+-----------------------------------------------------------
+
+T21 went on from its repaired global route at ten threads: detailed
+routing from 16:48 to 19:18 with 0 violations after the sixth iteration,
+the ECO on the extracted wires (threshold voltages only) and the finish to
+GDS at 19:38. The ECO read the committed SDC:
+
+.. code-block:: text
+
+   eco: reference core_clk,u_drain_arbiter.out_q[35]$_DFFE_PP_/CLK
+   eco_before: slow setup wns 15.8 ps tns 0.0 ps
+   eco_before: fast hold wns -6.1 ps tns -7.0 ps
+   eco: 1 slack checks negative, 0 slew and 0 capacitance misses, 0 router markers
+   eco: hold round 0, 4 cells slowed
+   eco_hold_round_0: fast hold wns 2.1 ps tns 0.0 ps
+
+Sign-off of slack, electrical and clocks alone (``signoff run
+signoff/cfe_top.toml --only slack,electrical,clocks -j 6``, signoff 1.6d, in a
+clone of commit ``41a254e`` whose ``build/`` is T21's build) passed every
+item at every corner and mode. Its only failures were the five pending rows
+under which nothing failed any more (setup, hold, slew, capacitance, port
+skew), which the run asked to remove and which are removed:
+
+========================= ================================================
+Item                      T21
+========================= ================================================
+Setup, func, SS           +15.8 ps, ``read_slot_q[11]`` to ``skid_q[205]``
+Hold, func, FF            +1.6 ps, ``trace_ready`` to ``out_q[120]``
+Hold, shift, FF           +1.4 ps, the same path
+Output setup, func, SS    +284.5 ps
+Port skew, func           26.0 ps SS, 26.8 ps TT, 29.0 ps FF, 0 of 331
+                          over 55.55 ps
+Clock-pin slew, TT        35.1 ps, 0 of 8,409 pins over 60 ps
+Signal slew               worst 305.2 ps at SS (320 ps), 0 pins over
+Capacitance               worst 19.94 fF at FF (23.04 fF), 0 pins over
+========================= ================================================
+
+The project's checks on T21, in the same clone:
+
+- ``make flat-timing``: PASS in all four sessions. func/slow setup
+  +15.8 ps, func/fast and shift/fast hold +1.6 ps, crossing setup
+  +46.3 ps, crossing hold +19.1 ps, register crossing setup +84.6 ps,
+  no unconstrained or unannotated endpoint.
+- ``make scan-flush``: 12 of 12 partition chains and 106 of 106 top chains.
+- ``make check-top-layout``: FAIL on the clock tree, skew 212.6 ps and
+  insertion 725.2 to 937.9 ps at SS (limits 150 ps and 900 ps), skew
+  162.2 ps at FF; utilization, SLVT (3.02% of the top's cells, 5.47% with
+  its partitions), channels and port sides pass.
+- ``make top-image``: ``runs/images/t21_top.png``.
+
+Not run on T21 in this session: the rest of sign-off (``drc``, ``lvs``,
+``equiv``, ``gatesim``, function checks, ``levels``, ``record``) and
+``--record``; ``ir-per-instance`` and the power report.
+
 The whole tree's skew
 ---------------------
 
