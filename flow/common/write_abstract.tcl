@@ -111,9 +111,9 @@ if {$routed} {
           }
         }
         foreach clock [all_clocks] {
-          set name [get_name $clock]
-          if {[dict exists $worst $name]} {
-            puts $channel "$port_name\t$name\t$side\t$transition\t[format %.5f [expr {[dict get $worst $name] * 1e12}]]"
+          set clock_name [get_name $clock]
+          if {[dict exists $worst $clock_name]} {
+            puts $channel "$port_name\t$clock_name\t$side\t$transition\t[format %.5f [expr {[dict get $worst $clock_name] * 1e12}]]"
           }
         }
       }
