@@ -309,6 +309,17 @@ chains and 106 of 106 top chains on T15's netlist. ``make views`` was
 started on T15's databases at 13:26 UTC. It wrote the top's slow Liberty
 model by 13:31 and then measured the top's input checks with their
 derates for more than 35 minutes, and it had not finished the first of
-the three corners at 14:06, when this record was last written. So ``make
-views`` has not completed on any top, and the top's three views are
-likely to take about two hours.
+the three corners at 14:06.
+
+Why ``peel_far_loads`` passed over that net was found later
+(``top_t18_t21.rst``): one of its loads was a leaf buffer that drives
+repeaters, and the step gave up on a whole net at such a load.
+
+The derated input checks searched each input's paths once for each of the
+nine clocks, about 1 s a search on the top's 1,330 inputs; since commit
+``48e9791`` they search once for all clocks. The top's three views of T15
+were then written in 30 minutes (the view target of ``make views`` alone,
+16:59 to 17:29 UTC, three threads), but that commit named the abstract LEF
+after the last clock (``rx7_clk.lef``); commit ``662478e`` mends it. The
+partition's checks files written the new way matched those of its views
+byte for byte at the slow and fast corners.

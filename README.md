@@ -10,6 +10,8 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 ![Routed partition, M1 to M6 (R10, from `make partition-image`)](doc/images/partition.png)
 
+![Routed top with its partitions merged (T21, from `make top-image`)](runs/images/t21_top.png)
+
 The partition is **signed off**: R10, routed to GDS with the flow of commit
 `59cc589` from the clock tree on, says SIGNOFF PASS in a whole `signoff run`
 with `--record` (`runs/partition_r10.rst`), and `make signoff` from a clean
