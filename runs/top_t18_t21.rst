@@ -168,8 +168,26 @@ The project's checks on T21, in the same clone:
   its partitions), channels and port sides pass.
 - ``make top-image``: ``runs/images/t21_top.png``.
 
-Not run on T21 in this session: the rest of sign-off (``drc``, ``lvs``,
-``equiv``, ``gatesim``, function checks, ``levels``, ``record``) and
+- The view target of ``make views`` (``cfe_top.lef`` and the slow, fast and
+  typical Liberty views, one session a corner, with the write_abstract.tcl
+  of commit ``662478e``) wrote all four files in 29 minutes at three
+  threads. The derated checks moved 2,622 hold and 2,410 setup checks in
+  each view (median 11.2 ps and 11.6 ps in the slow one), and the fast
+  view's earliest arcs moved 1,764 tables. The copy step of ``make views``
+  was not run: in that clone it would have made the whole flow again,
+  since the clone's sources are newer than the build it links to.
+
+A second sign-off run of more checks alone (``--only
+routing,antenna,crossings,sdc,constrained,exceptions,placement,macros,grid,corners,parasitics,size,structure,frozen,power,ir
+-j 8``, started at 20:07 UTC) passed size, structure, placement,
+crossings, parasitics, corners, grid, power, macros, exceptions,
+constrained and sdc; ``antenna`` and ``frozen`` are N/A (the kit has no
+antenna rules; the configuration freezes nothing). Its ``routing`` and
+``ir`` had not ended at 20:53, when this record was last written, and are
+not judged here.
+
+Not run on T21 in this session: ``drc``, ``lvs``, ``equiv``, ``gatesim``,
+the function checks, ``levels``, ``record`` and a whole run with
 ``--record``; ``ir-per-instance`` and the power report.
 
 The whole tree's skew

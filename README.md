@@ -26,10 +26,13 @@ passes every item at every corner and mode (setup +15.8 ps, hold +1.4 ps,
 port registers at most 29.0 ps from the mean clock arrival against
 55.55 ps, clock-pin slew 35.1 ps, no slew or capacitance pin over), and its
 flat timing passes in all four sessions (crossing setup +46.3 ps, crossing
-hold +19.1 ps). Its whole sign-off run has not been made, so `drc`, `lvs`,
-`equiv`, `gatesim`, `levels` and `record` have not been judged on it, and
-the project's layout check fails the plan's top clock tree (skew 212.6 ps
-against 150 ps, insertion 937.9 ps against 900 ps). The first clean
+hold +19.1 ps). A second run of more checks alone passed size, structure,
+placement, crossings, parasitics, corners, grid, power, macros, exceptions,
+constrained and sdc. Its whole sign-off run has not been made, so `drc`,
+`lvs`, `routing`, `ir`, `equiv`, `gatesim`, `levels` and `record` have not
+been judged on it, and the project's layout check fails the plan's top
+clock tree (skew 212.6 ps against 150 ps, insertion 937.9 ps against
+900 ps). Its hand-off views (LEF and three Liberty views) were written. The first clean
 checkout's top (commit `463cf0c`) passed `drc` and `lvs` in its whole run
 and failed on one pin's capacitance and on clock-pin slew (`runs/release.rst`).
 
@@ -164,5 +167,7 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   its `levels`, `power` and `ir` without the partition's run; run again
   with `--only`, `power` and `ir` pass and `levels` fails only on a pending
   row of that commit that is removed since (`runs/release.rst`). No release
-  commit is named. `make views` was started on T15's databases; see
-  `runs/release.rst` for how far it came.
+  commit is named. The view step of `make views` wrote the top's LEF and
+  three Liberty views of T21 in 29 minutes (`runs/top_t18_t21.rst`); the
+  whole `make views`, with its copy into `build/views`, has not run on a
+  final top.
