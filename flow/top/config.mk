@@ -88,6 +88,14 @@ export TOP_CLOCK_BALANCE_ROUNDS = 6
 export TOP_PORT_LATE_PS ?= 15
 # Repeaters chained from a leaf are hung beside it after the tree when 1
 export TOP_LIFT_REPEATERS ?= 0
+# The ends of the register tree are trimmed after the port balance when 1 (flow/top/trim_tree.tcl): groups
+# more than TOP_TRIM_PS from the mean, gated ones by their delay buffers and clock pins, free ones by joining
+# a leaf of the body within TOP_TRIM_REACH um
+export TOP_TRIM_TREE ?= 0
+export TOP_TRIM_PS ?= 55
+export TOP_TRIM_REACH ?= 60
+export TOP_TRIM_ROUNDS ?= 6
+export TOP_TRIM_FANOUT ?= 16
 # Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
 # clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
 # 211 ps. Every part adds a load to the net above its leaf, so leaf buffers far from their driver get a copy

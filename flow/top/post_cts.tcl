@@ -616,6 +616,11 @@ if {$::env(TOP_MAX_FANOUT) > 0} {
 repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 estimate_parasitics -placement
 balance_port_registers $::env(TOP_PORT_LATE_PS) $::env(TOP_CLOCK_BALANCE_ROUNDS)
+if {$::env(TOP_TRIM_TREE)} {
+  source flow/top/trim_tree.tcl
+  trim_tree $::env(TOP_TRIM_PS) $::env(TOP_TRIM_REACH) $::env(TOP_TRIM_ROUNDS)
+  balance_port_registers $::env(TOP_PORT_LATE_PS) $::env(TOP_CLOCK_BALANCE_ROUNDS)
+}
 write_db $::env(RESULTS_DIR)/4_0_balanced.odb
 
 # Hold on the top's 7,748 scan hops alone takes more buffers than the default 20% of its instances.
