@@ -101,6 +101,8 @@ T21  T18 with both          Routed, ECO  37,203 at global +15.8     0        +1.
                                          route                                                        at global route
 T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
      hung beside leaves
+T23  T22 with the tree's    Global route 35,165           +25.0     0        +10.0 FF  0        \-    \-
+     ends trimmed
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -131,6 +133,7 @@ T16  6,138         T15's 6,134 at the tree, 4 at global route
 T18  7,021         4,962 at 10 ps and 1,724 at 22 ps at the tree, 335 at global route
 T21  6,875         4,931 at 10 ps and 1,708 at 22 ps at the tree, 236 at global route
 T22  5,947         4,454 and 1,487 at the tree, 6 at global route
+T23  6,029         4,320 and 1,504 at the tree, 205 at global route
 ==== ============= ====================================
 
 The records are:
@@ -155,4 +158,5 @@ The records are:
 - ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off for slack, electrical and clocks, and the lead on the tree's skew
+- ``top_t23.rst``: T23, the ends of the top's register tree trimmed after the port balance
 - ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15

@@ -1,0 +1,119 @@
+T23: the ends of the top's register tree trimmed
+=================================================
+
+T23 takes T15's placement (``3_place.odb`` of the second clean checkout,
+``release.rst``) through the clock tree and global routing with the flow of
+commit ``aab4822``, ``TOP_LIFT_REPEATERS=1`` and ``TOP_TRIM_TREE=1`` (both
+off by default, so the head still builds T21), ``TOP_MAX_FANOUT=32``, at four
+threads. It is T22 with one change: ``flow/top/trim_tree.tcl``, run after
+the port balance.
+
+Cause
+-----
+
+A probe (``skew_groups.tcl``, outside the repository) lists every register's
+rising clock arrival at the slow corner, as ``scripts/check_layout.tcl``
+reads it, by the net on its clock pin with the chain of drivers above it.
+On T21's routed top with its extracted wires it read a mean of 796.5 ps and
+the body of the tree between 760 and 880 ps; the ends were two kinds of
+group:
+
+.. code-block:: text
+
+   probe: 8409 registers, mean 796.5 ps, min 725.2319578210376, max 937.8674226123707
+   probe: bin 720 111
+   ...
+   probe: bin 870 16
+   probe: bin 920 5
+   probe: bin 930 13
+   probe: group 725.2..725.6 n=7 net=clknet_2_3__leaf_u_cfg_router.g_stage\[3\].skid_clk ...
+     chain: ... u_cfg_router.g_stage\[3\].u_skid_gate.u_icg(ICGx1_R) < wire13485(BUFx16f_SL) < delaybuf_5_core_clk ...
+   probe: group 936.7..937.9 n=13 net=net13430 ...
+     chain: max_length13431(BUFx12f_SL) < clkbuf_leaf_62_core_clk_regs_far(BUFx12_L) < clkbuf_4_15__f_core_clk_regs ...
+
+- Gated groups. The 111 earliest registers are the configuration router's
+  skid stages below three clock gates. The gate balance of
+  ``flow/top/post_cts.tcl`` stopped after its six rounds with gates still
+  62.1 ps off on T22 (``gates round 5, ... farthest gate 62.1 ps off, 1
+  early, 18 late``): a late gate's clock pin moved up one whole buffer and
+  came out early, and delay buffers taken as 20 ps added 24 to 43 ps each.
+- Free groups behind long-wire repeaters. The 18 latest registers hang 200 um
+  from the leaf that feeds them, behind repeaters. In T22 the lifted
+  repeater ``wire13430`` got two more from ``repair_design``
+  (``wire13489``, ``wire13490``), and its five registers read 165 ps after
+  the mean after the tree and 949.7 ps at global route.
+
+The same probe after T22's tree (placement's estimated wires) found both
+kinds at 91 ps before and up to 165 ps after the mean, so the trim can read
+them at the tree.
+
+Change
+------
+
+``trim_tree`` measures every register clock pin (flops and latches) at the
+slow corner in each round and moves a group back when its mean lies more
+than ``TOP_TRIM_PS`` (55 ps) from the mean of all:
+
+- a late gate loses a delay buffer ahead of its clock pin, else its clock
+  pin moves up to the net ahead of its driver when that lies within
+  ``TOP_TRIM_REACH`` (60 um);
+- an early gate gets delay buffers, its lead over ``TOP_CLOCK_DELAY_PS``
+  rounded down;
+- a late group inside a gate that is not late as a whole gets the super-low
+  threshold voltage on the buffers from the gate down to it, then BUFx24 as
+  its driver;
+- the driver of a late free group takes the input net of the nearest leaf
+  buffer within reach whose registers clock near the mean and whose input
+  net has at most ``TOP_TRIM_FANOUT`` (16) loads, and repeaters left
+  without a load are removed.
+
+A first form classed groups by their registers' membership in a gate's tree
+alone and took the lock-up latches on gated leaves for free registers: in a
+probe on T22's ``4_0_balanced.odb`` it moved leaf buffers of the drain
+arbiter's entry gates onto other gates' nets. The gate's tree is now taken
+by its nets, and every group on them stays under its gate. That form never
+ran in a flow.
+
+Results
+-------
+
+In T23's tree (the flow's own estimate on the placement):
+
+.. code-block:: text
+
+   trim_tree: round 0, 8415 registers, mean 850.9 ps, 788.2 to 961.8 ps
+   trim_tree: gate u_cfg_router.g_stage\[3\].u_skid_gate.u_icg -62.0 ps early, 3 delay buffers
+   trim_tree: gate u_cfg_router.g_stage\[7\].u_skid_gate.u_icg -61.1 ps early, 3 delay buffers
+   trim_tree: gate u_cfg_router.u_centre_skid_gate.u_icg -61.2 ps early, 3 delay buffers
+   trim_tree: free group net13429 110.8 ps late, wire13430 joins the net of clkbuf_leaf_59_core_clk_regs 5.0 um away, 1 repeaters removed
+   trim_tree: round 1, 8415 registers, mean 850.7 ps, 808.3 to 916.6 ps
+   trim_tree: round 2, 8415 registers, mean 850.7 ps, 808.3 to 916.6 ps
+
+Thirteen free groups joined a leaf of the body and six gated groups were
+made faster. At global route, after the repair on the global routes:
+
+====================================== ============== ============== ==============
+Global route                           T21            T22            T23
+====================================== ============== ============== ==============
+Setup at SS                            +17.1 ps       +25.2 ps       +25.0 ps
+Hold at FF                             +7.5 ps        +9.5 ps        +10.0 ps
+Port registers, SS                     -18.8 ps       +21.6 ps       +25.7 ps
+Rising arrivals at SS, as the layout   798.9 to       772.9 to       779.1 to
+check reads them (probe)               1002.1 ps      949.7 ps       890.4 ps
+Their spread                           203.2 ps       176.8 ps       111.4 ps
+Hold buffers, tree and global route    6,639 and 236  5,941 and 6    5,824 and 205
+Overflow                               0              0              0
+Cells                                  37,203         35,990         35,165
+====================================== ============== ============== ==============
+
+T23 is the first tree inside the plan's 150 ps and 900 ps at global route,
+by the probe's reading. The latest registers are still the configuration
+router's ``centre_word_q[33]`` to ``[39]``, placed at x = 511 to 584 um, far from the
+rest of their gate's registers, at 890.4 ps behind a BUFx24. The stage
+report's spread, which takes each latch at its active edge, reads 188.6 ps
+(779.1 to 967.6 ps, a lock-up latch the latest); ``scripts/check_layout.tcl``
+takes the rising edge at every register, as the plan does.
+
+On T21 global route read the latest registers 64 ps later than the routed
+wires (1,002.1 against 937.9 ps) and the spread about the same (203.2
+against 212.6 ps), so global route is the reading that decides routing.
