@@ -128,17 +128,38 @@ partition-final: partition-route
 PARTITION_VIEWS = $(addprefix $(PARTITION_RESULTS)/,cfe_partition.lef cfe_partition_slow.lib \
 	cfe_partition_fast.lib cfe_partition_typical.lib)
 
+# Views are written over the old ones, and a view whose content came out the same gets its old file back,
+# date and all, so that the stages that read it (the top's synthesis reads the Liberty views) are not redone
+# for a new date alone. A stamp beside the views records when they were last written.
+define views_keep_before
+	for file in $(1); do if [ -f $$file ]; then cp -p $$file $$file.prev; fi; done
+endef
+
+define views_keep_after
+	for file in $(1); do \
+		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+		if [ -f $$file.prev ] && cmp -s $$file $$file.prev; then mv -f $$file.prev $$file; \
+			echo "views: $$file unchanged, its date kept"; \
+		else rm -f $$file.prev; echo "views: $$file written anew"; fi; \
+	done
+endef
+
 # The early top's abstract of the placed partition takes the same file names, so views from any stage but
 # 6_final are written again
-partition-views:
-	grep -qx 6_final $(PARTITION_RESULTS)/views_source 2>/dev/null || rm -f $(PARTITION_VIEWS)
-	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
+PARTITION_VIEWS_STAMP = $(PARTITION_RESULTS)/views.stamp
 
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef flow/common/write_abstract.tcl \
-	flow/common/earliest_arcs.py flow/common/derated_checks.py
+partition-views:
+	grep -qx 6_final $(PARTITION_RESULTS)/views_source 2>/dev/null || rm -f $(PARTITION_VIEWS) $(PARTITION_VIEWS_STAMP)
+	$(MAKE) --no-print-directory $(PARTITION_VIEWS_STAMP)
+
+$(PARTITION_VIEWS_STAMP): $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
+	flow/common/write_abstract.tcl flow/common/earliest_arcs.py flow/common/derated_checks.py
+	$(call views_keep_before,$(PARTITION_VIEWS))
 	$(foreach corner,slow fast typical,$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
 		ABSTRACT_SDC=constraints/cfe_partition.func.sdc ABSTRACT_SPEF=$(PARTITION_RESULTS)/6_final.spef &&) true
+	$(call views_keep_after,$(PARTITION_VIEWS))
+	touch $@
 
 # Abstract of the placed partition, for a top that starts before the partition is routed
 partition-abstract:

@@ -31,15 +31,21 @@ define copy_views
 	$(foreach entry,$(2),cp $(subst :, $(VIEWS_DIR)/$(1)/,$(entry)) &&) true
 endef
 
-# Write the top's abstract and timing views from its routed database, one session per corner
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/common/write_abstract.tcl \
+# Write the top's abstract and timing views from its routed database, one session per corner, keeping a view
+# whose content came out the same with its old date (views_keep_before and views_keep_after, flow/flow.mk)
+TOP_VIEWS_STAMP = $(TOP_RESULTS)/views.stamp
+
+$(TOP_VIEWS_STAMP): $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/common/write_abstract.tcl \
 	flow/common/earliest_arcs.py flow/common/derated_checks.py
+	$(call views_keep_before,$(TOP_VIEWS))
 	$(foreach corner,slow fast typical,$(TOP_ORFS) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) \
 		ABSTRACT_SDC=constraints/cfe_top.func.sdc ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef &&) true
+	$(call views_keep_after,$(TOP_VIEWS))
+	touch $@
 
 top-views: top-final
-	$(MAKE) --no-print-directory $(TOP_VIEWS)
+	$(MAKE) --no-print-directory $(TOP_VIEWS_STAMP)
 
 # Build both levels if needed, collect the views, and stop before copying if any is missing or empty
 views: partition-views top-views
