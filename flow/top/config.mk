@@ -96,6 +96,10 @@ export TOP_TRIM_PS ?= 55
 export TOP_TRIM_REACH ?= 60
 export TOP_TRIM_ROUNDS ?= 6
 export TOP_TRIM_FANOUT ?= 16
+# Fine steps on gates and free leaves more than TOP_TRIM_FINE_PS from the mean (0 for none): delay buffers of
+# about TOP_TRIM_DELAY_PS each ahead of early ones, the super-low threshold voltage for late ones
+export TOP_TRIM_FINE_PS ?= 0
+export TOP_TRIM_DELAY_PS ?= 30
 # Leaves are split above 35 um. In T9's routed top, unsplit leaves of 62 to 77 um read at most 38 ps of
 # clock slew at the typical corner, those of 89 to 108 um up to 59 ps, and those of 131 um and more 75 to
 # 211 ps. Every part adds a load to the net above its leaf, so leaf buffers far from their driver get a copy

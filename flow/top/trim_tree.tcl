@@ -125,6 +125,7 @@ proc trim_tree {trim_ps reach_um rounds} {
   global block dbu
   set reach [expr {round($reach_um * $dbu)}]
   set delay_ps $::env(TOP_CLOCK_DELAY_PS)
+  set ::trim_fast {}
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     # Measure every register once a round
@@ -141,7 +142,8 @@ proc trim_tree {trim_ps reach_um rounds} {
     set gated {}
     set gated_nets {}
     set gate_lag {}
-    dict for {gate tree} [trim_gate_groups] {
+    set gate_trees [trim_gate_groups]
+    dict for {gate tree} $gate_trees {
       lassign $tree nets pins
       foreach net $nets {
         dict set gated_nets $net $gate
@@ -313,6 +315,89 @@ proc trim_tree {trim_ps reach_um rounds} {
       puts [format "trim_tree: free group %s %.1f ps late, %s joins the net of %s %.1f um away, %d repeaters removed" \
         $net $lag [$driver getName] [$best getName] [expr {$best_distance / double($dbu)}] $removed]
       incr changed
+    }
+    # Fine steps, when TOP_TRIM_FINE_PS is above 0, on gates and free leaves between it and TOP_TRIM_PS from the
+    # mean. In T23's tree the drain arbiter's column nodes clocked up to 50 ps before the mean and most entry
+    # gates 10 to 20 ps before it, and 4,431 functional endpoints missed hold at the fast corner before hold
+    # repair, their median (-22.5 ps) on paths from the column nodes' chain_out_data to the entries. An early
+    # leaf or gate gets delay buffers ahead of its input, one per TOP_TRIM_DELAY_PS of its lead, rounded; a late
+    # one goes to the super-low threshold voltage, a gate with its whole tree, once.
+    # Delay buffers first, on parasitics brought up to date with the edits above, then the swaps, since
+    # insert_buffer stops on parasitics left stale by a swap (EST-0104 in a trial)
+    set fine $::env(TOP_TRIM_FINE_PS)
+    if {$fine > 0} {
+      if {$changed} {
+        estimate_parasitics -placement
+      }
+      set fine_delay $::env(TOP_TRIM_DELAY_PS)
+      set swaps {}
+      dict for {name lag} $gate_lag {
+        if {abs($lag) <= $fine || abs($lag) > $trim_ps} {
+          continue
+        }
+        if {$lag < 0} {
+          set count [expr {round(-$lag / double($fine_delay))}]
+          for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_BUFFER) -net [[[[$block findInst $name] findITerm CLK] getNet] getName] \
+              -load_pins [list "$name/CLK"] -buffer_name clk_trim_delay_${round}_$added
+            incr added
+          }
+          if {$count} {
+            puts [format "trim_tree: fine, gate %s %.1f ps early, %d delay buffers" $name $lag $count]
+            incr changed
+          }
+        } elseif {![dict exists $::trim_fast $name]} {
+          dict set ::trim_fast $name 1
+          lappend swaps [list gate $name $lag]
+        }
+      }
+      dict for {net lag} $free_lag {
+        if {abs($lag) <= $fine || abs($lag) > $trim_ps} {
+          continue
+        }
+        set output [[$block findNet $net] getFirstOutput]
+        if {$output eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$output getInst] getMaster] getName]]} {
+          continue
+        }
+        set leaf [$output getInst]
+        if {$lag < 0} {
+          set count [expr {round(-$lag / double($fine_delay))}]
+          for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_BUFFER) -net [[[$leaf findITerm A] getNet] getName] \
+              -load_pins [list "[$leaf getName]/A"] -buffer_name clk_trim_delay_${round}_$added
+            incr added
+          }
+          if {$count} {
+            puts [format "trim_tree: fine, leaf %s %.1f ps early, %d delay buffers" [$leaf getName] $lag $count]
+            incr changed
+          }
+        } elseif {![dict exists $::trim_fast [$leaf getName]]} {
+          dict set ::trim_fast [$leaf getName] 1
+          lappend swaps [list leaf [$leaf getName] $lag]
+        }
+      }
+      foreach swap $swaps {
+        lassign $swap kind name lag
+        if {$kind eq "gate"} {
+          set swapped 0
+          foreach net [lindex [dict get $gate_trees $name] 0] {
+            set output [[$block findNet $net] getFirstOutput]
+            if {$output ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$output getInst] getMaster] getName]]} {
+              set inst [$output getInst]
+              incr swapped [swap_buffer $inst [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]]
+            }
+          }
+          puts [format "trim_tree: fine, gate %s %.1f ps late, %d buffers of its tree to the super-low threshold voltage" \
+            $name $lag $swapped]
+          incr changed
+        } else {
+          set leaf [$block findInst $name]
+          if {[swap_buffer $leaf [regsub {_ASAP7_75t_(L|R)$} [[$leaf getMaster] getName] {_ASAP7_75t_SL}]]} {
+            puts [format "trim_tree: fine, leaf %s %.1f ps late, to the super-low threshold voltage" $name $lag]
+            incr changed
+          }
+        }
+      }
     }
     if {!$changed} {
       break
