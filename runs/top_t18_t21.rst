@@ -190,6 +190,50 @@ Not run on T21 in this session: ``drc``, ``lvs``, ``equiv``, ``gatesim``,
 the function checks, ``levels``, ``record`` and a whole run with
 ``--record``; ``ir-per-instance`` and the power report.
 
+T21's whole sign-off run
+------------------------
+
+``signoff run signoff/cfe_top.toml --record -j 10`` (signoff 1.6d), in a
+clone of commit ``fe76849`` whose ``build/`` is T21's, with
+``build/signoff/cfe_partition`` linked to the second clean checkout's
+partition run (SIGNOFF PASS, on the same GDS and RTL), ran from 22:27 to
+00:38 UTC:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2214 s
+   PASS  slack        36 of 36 items passed, 3194 s
+   PASS  clocks       10 of 10 items passed, 4373 s
+   PASS  routing      6 of 6 items passed, 6219 s
+   PASS  drc          3 of 3 items passed, 8250 s
+           note: the deck ran on 521 of the die's 2604 windows; --seed draws others
+           note: 421935 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 8350 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other checks that passed: lock, size, design, structure, crossings,
+placement, coverage, bench, rtl, equiv, gatesim, grid, macros, electrical,
+parasitics, corners, power, mutants, exceptions, constrained, sdc and goals.
+Its figures: setup +15.8 ps (func, SS), hold +1.4 ps (shift, FF; +1.6 ps in
+func), port skew 26.0 ps, 26.8 ps and 29.0 ps (SS, TT, FF) against
+55.55 ps, clock-pin slew 35.1 ps at TT, IR 0.770% (VSS) and 0.700% (VDD) at
+``clk_column_2_1`` against 1.6%, power 392.5 mW with the partitions,
+0 DRC violations, 0 router violations, 665,167 um of wire. The
+``record`` check is N/A in a run that writes the record; the figures
+replace T3's in ``runs/signoff.csv``.
+
+In the same clone after the run:
+
+- ``make ir-per-instance``: pass, worst ``u_partition_1`` VSS, 1.367% at
+  1.25 times peak against 3% (an estimate); the table is in
+  ``doc/integration.rst``.
+- ``make power-report``: both levels pass their checks; the top's report is
+  ``runs/power_t21.rst`` (392.5 mW, 21.4 mW of the top's own logic).
+- ``make drop-maps``: ``runs/images/t21_drop_VDD.png`` and
+  ``runs/images/t21_drop_VSS.png``.
+
 The whole tree's skew
 ---------------------
 
