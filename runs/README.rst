@@ -103,6 +103,8 @@ T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.
      hung beside leaves
 T23  T22 with the tree's    Global route 35,165           +25.0     0        +10.0 FF  0        \-    \-
      ends trimmed
+T24  T23 with the trim's    Global route 35,041           +25.8     0        +10.0 FF  0        \-    \-
+     fine steps at 15 ps
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -134,6 +136,7 @@ T18  7,021         4,962 at 10 ps and 1,724 at 22 ps at the tree, 335 at global 
 T21  6,875         4,931 at 10 ps and 1,708 at 22 ps at the tree, 236 at global route
 T22  5,947         4,454 and 1,487 at the tree, 6 at global route
 T23  6,029         4,320 and 1,504 at the tree, 205 at global route
+T24  5,475         3,997 and 1,229 at the tree, 249 at global route
 ==== ============= ====================================
 
 The records are:
@@ -158,5 +161,5 @@ The records are:
 - ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off for slack, electrical and clocks, and the lead on the tree's skew
-- ``top_t23.rst``: T23, the ends of the top's register tree trimmed after the port balance
+- ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, and where the top's hold buffers go
 - ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15

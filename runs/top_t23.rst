@@ -1,5 +1,5 @@
-T23: the ends of the top's register tree trimmed
-=================================================
+T23 and T24: the ends of the top's register tree trimmed
+=========================================================
 
 T23 takes T15's placement (``3_place.odb`` of the second clean checkout,
 ``release.rst``) through the clock tree and global routing with the flow of
@@ -117,3 +117,77 @@ takes the rising edge at every register, as the plan does.
 On T21 global route read the latest registers 64 ps later than the routed
 wires (1,002.1 against 937.9 ps) and the spread about the same (203.2
 against 212.6 ps), so global route is the reading that decides routing.
+
+Where the hold buffers go
+-------------------------
+
+A probe (``hold_classes.tcl``, outside the repository) listed the endpoints
+with less than 22 ps of hold slack at the fast corner on T23's
+``4_0_balanced.odb``, before hold repair, with ``scan_en`` free as the flow
+has it there:
+
+============================ ========= ==========================================
+Endpoints under 0 ps         Count     Median slack, a path at the median
+============================ ========= ==========================================
+Functional (register D)      4,431     -22.5 ps, ``g_column[3].u_node.chain_out_data[118]``
+                                       to ``g_entry[11].entry_q[118]``
+Partition input pins         1,738     -29.7 ps, ``rx6_lane0[14]`` to ``u_partition_6``
+Scan inputs and latch inputs 13        \-
+Scan ports                   18        \-
+============================ ========= ==========================================
+
+So the buffers go to functional paths, not to scan hops: the drain arbiter's
+column nodes (free registers, up to 50 ps before the mean) feed its entries
+(gated, most 10 to 20 ps before the mean, three 47 to 52 ps after it), so
+the capture clock runs later than the launch, and to the port paths into
+the partitions, whose registers the clock balance puts 10.7 ps after the
+top's.
+
+Fine steps
+----------
+
+``TOP_TRIM_FINE_PS`` (off by default) adds fine steps to the trim for gates
+and free leaves between it and ``TOP_TRIM_PS`` from the mean: delay buffers
+ahead of an early one, one per ``TOP_TRIM_DELAY_PS`` (30 ps) of its lead,
+rounded; the super-low threshold voltage for a late one, a gate with its
+whole tree, once. A first form swapped masters before inserting the delay
+buffers in the same round, and ``insert_buffer`` stopped on the stale
+parasitics (``EST-0104``) in a probe; the buffers now go in first.
+
+In a probe on T22's tree with the trim at 55 ps and fine steps at 15 ps,
+the functional endpoints under 0 ps at the fast corner fell to 2,398 (median
+-17.0 ps, now ``hold_data_q`` to ``chain_out_data`` inside a column node);
+the partition input pins stayed at 1,757.
+
+T24 is T23 with ``TOP_TRIM_FINE_PS=15``, from the same placement at four
+threads:
+
+.. code-block:: text
+
+   trim_tree: round 0, 8415 registers, mean 850.9 ps, 788.2 to 961.8 ps
+   trim_tree: round 1, 8415 registers, mean 850.4 ps, 823.4 to 916.7 ps
+   trim_tree: round 2, 8415 registers, mean 850.3 ps, 823.4 to 916.7 ps
+   trim_tree: 24 delay buffers added in 2 rounds
+
+====================================== ============== ==============
+Global route                           T23            T24
+====================================== ============== ==============
+Setup at SS                            +25.0 ps       +25.8 ps
+Hold at FF                             +10.0 ps       +10.0 ps
+Port registers, SS                     +25.7 ps       +23.3 ps
+Rising arrivals at SS (probe)          779.1 to       800.9 to
+                                       890.4 ps       890.9 ps
+Their spread                           111.4 ps       90.1 ps
+Hold buffers, tree and global route    5,824 and 205  5,226 and 249
+Overflow                               0              0
+Cells                                  35,165         35,041
+====================================== ============== ==============
+
+The hold buffers fell by 9%, far less than the probe's functional misses
+suggested, and the aim of 2,000 stays missed: the repair also counts the
+partition input pins, and its margin of 22 ps on functional paths keeps
+buffers on paths that the tighter tree brought only to near 0 ps.
+
+Both were started into detailed routing (T23 at five threads from 23:29
+UTC, T24 at six from 01:24 UTC); neither had finished when this record was
+written.
