@@ -234,6 +234,19 @@ In the same clone after the run:
 - ``make drop-maps``: ``runs/images/t21_drop_VDD.png`` and
   ``runs/images/t21_drop_VSS.png``.
 
+``make views`` in the same clone, after ``scripts/restore_mtime.py`` had
+dated its files by their last commits (commit ``f1aecfe``), from 00:45 to
+01:27 UTC at four threads: the partition's views were written again with
+the head's ``write_abstract.tcl`` (newer than R10's views) and all four came
+out byte for byte the same, so they kept their dates and the top was not
+made again; the top's views were written again for their new stamp, and its
+LEF, slow and typical views came out the same. Its fast view held the same
+arcs with one pin's setup arcs of ``rx1_clk`` in another order (7 lines
+moved). The copy step then collected 18 files (GDS, LEF, Liberty at three
+corners, netlist, SPEF and both modes' SDC of each level) into
+``build/views``. (A first try stopped itself after the partition's views:
+its own count of unchanged views also counted make's echo of the command.)
+
 The whole tree's skew
 ---------------------
 

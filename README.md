@@ -154,7 +154,8 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   nodes, which clock up to 50 ps before the mean, into its entries, and to
   port paths into the partitions. The trim's fine steps
   (`TOP_TRIM_FINE_PS=15`) halved the functional misses in a probe on T22's
-  tree (2,398); T24 tries them in the flow.
+  tree (2,398), but T24, which runs them in the flow, cut the hold buffers
+  only to 5,475; its tree reads 800.9 to 890.9 ps at global route.
 - The port budgets count from the register nearest the mean clock arrival,
   which the SDC chooses when it is read, so the flow's sessions and
   sign-off can choose different registers. The routed ECO and the timing
@@ -168,4 +169,9 @@ Open items stand in `signoff/pending` with their figures. Besides them:
   clean checkouts signed off the partition; T21 was routed from the second
   one's placement with a later flow), and `signoff run --release` has not
   run at either level.
-VIEWS_LINE
+- `make views` ran whole in the clone of T21 (`runs/top_t18_t21.rst`) and
+  collected 18 files of R10 and T21 into `build/views`. Its partition views
+  and three of the top's four came out byte for byte the same and kept their
+  dates; the top's fast Liberty view came out with the same arcs of one pin
+  in another order, so a byte compare takes it as new. Were that a
+  partition view, the top would be made again for it.
