@@ -47,8 +47,12 @@ $(TOP_VIEWS_STAMP): $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/
 top-views: top-final
 	$(MAKE) --no-print-directory $(TOP_VIEWS_STAMP)
 
-# Build both levels if needed, collect the views, and stop before copying if any is missing or empty
-views: partition-views top-views
+# Build both levels if needed, collect the views, and stop before copying if any is missing or empty. The
+# partition is taken to GDS first, since its views need its final database and nothing else asks for it
+views:
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-views
+	$(MAKE) --no-print-directory top-views
 	@missing=0; \
 	for file in $(call handoff_sources,$(PARTITION_HANDOFF) $(TOP_HANDOFF)); do \
 		if [ ! -s $$file ]; then echo "views: missing $$file"; missing=1; fi; \
