@@ -22,7 +22,8 @@ by the flow of commit `319b5bc` from the clock tree on, on the placement of
 the second clean checkout's top (T15), routed with no violations, says
 SIGNOFF PASS in a whole `signoff run signoff/cfe_top.toml --record`
 (29 checks passed, `drc`, `lvs`, `routing`, `ir`, `equiv`, `gatesim` and
-`levels` among them; frozen, antenna, rebuilt and faults not applicable),
+`levels` among them; frozen, antenna, rebuilt, faults and record not
+applicable, the last since the run writes the record),
 run in a clone of commit `fe76849` whose build is T21's, with the second
 clean checkout's partition run for `levels` (`runs/top_t18_t21.rst`). Its
 flat timing passes in all four sessions.
@@ -30,8 +31,9 @@ flat timing passes in all four sessions.
 Still open: the project's layout check fails the plan's top clock tree on
 T21 (skew 212.6 ps against 150 ps, insertion 937.9 ps against 900 ps at
 SS). T23, which trims the tree's ends after the port balance, reads
-111.4 ps and 890.4 ps at global route, inside both (`runs/top_t23.rst`),
-and was being routed when this was written. No release commit is named:
+111.4 ps and 890.4 ps at global route, inside both, and T24, with the
+trim's fine steps, 90.1 ps and 890.9 ps (`runs/top_t23.rst`); both were in
+detailed routing when this was written. No release commit is named:
 `make signoff` has not run from a clean checkout on one commit that holds
 both signed-off levels, and `signoff run --release` has not run.
 
