@@ -101,8 +101,8 @@ T21  T18 with both          Routed, ECO  37,203 at global +15.8     0        +1.
                                          route                                                        at global route
 T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
      hung beside leaves
-T23  T22 with the tree's    Global route 35,165           +25.0     0        +10.0 FF  0        \-    \-
-     ends trimmed
+T23  T22 with the tree's    Routed, ECO  35,165 at global +48.5     0        +1.2 FF   0        0     \-
+     ends trimmed                        route                (ECO)              (ECO)
 T24  T23 with the trim's    Global route 35,041           +25.8     0        +10.0 FF  0        \-    \-
      fine steps at 15 ps
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================

@@ -189,5 +189,19 @@ partition input pins, and its margin of 22 ps on functional paths keeps
 buffers on paths that the tighter tree brought only to near 0 ps.
 
 Both were started into detailed routing (T23 at five threads from 23:29
-UTC, T24 at six from 01:24 UTC); neither had finished when this record was
-written.
+UTC, T24 at six from 01:24 UTC). T23's detailed routing ended at 03:38 with
+0 violations after seven iterations (14,484, 1,886, 1,519, 44, 5, 5, 0).
+Its ECO on the extracted wires (threshold voltages only) read:
+
+.. code-block:: text
+
+   eco: reference core_clk,u_drain_arbiter.g_column[2].u_node.chain_out_data[72]$_DFF_P_/CLK
+   eco_before: slow setup wns 48.5 ps tns 0.0 ps
+   eco_before: fast hold wns -2.1 ps tns -2.1 ps
+   eco: 1 slack checks negative, 0 slew and 0 capacitance misses, 0 router markers
+   eco: hold round 0, 1 cells slowed
+   eco_hold_round_1: fast hold wns 1.2 ps tns 0.0 ps
+
+T21 read +15.8 ps of setup at the same point. T23's finish to GDS, its
+layout check and its sign-off had not run when this record was written;
+T24 was in its detailed routing.

@@ -32,8 +32,10 @@ Still open: the project's layout check fails the plan's top clock tree on
 T21 (skew 212.6 ps against 150 ps, insertion 937.9 ps against 900 ps at
 SS). T23, which trims the tree's ends after the port balance, reads
 111.4 ps and 890.4 ps at global route, inside both, and T24, with the
-trim's fine steps, 90.1 ps and 890.9 ps (`runs/top_t23.rst`); both were in
-detailed routing when this was written. No release commit is named:
+trim's fine steps, 90.1 ps and 890.9 ps (`runs/top_t23.rst`). T23 routed
+with no violations and read +48.5 ps of setup and +1.2 ps of hold after its
+routed ECO (T21: +15.8 ps and +2.1 ps); its layout check and sign-off had
+not run when this was written, and T24 was in detailed routing. No release commit is named:
 `make signoff` has not run from a clean checkout on one commit that holds
 both signed-off levels, and `signoff run --release` has not run.
 
