@@ -91,8 +91,9 @@ T16  T15's tree, repair on  Global route 35,263           +20.5     0        +5.
 T17  T16 with fanout at     Global route \-               +15.7     0        -26.9 FF  \-       \-    \-
      most 32 from the tree
      (not kept)
-T18  T15 placed, peel_far_  Global route 36,261           +15.6     0        +9.8 FF   0        \-    \-
-     loads keeps other loads
+T18  T15 placed, peel_far\_ Global route 36,261           +15.6     0        +9.8 FF   0        \-    \-
+     loads keeps other
+     loads
 T19  T18 with fanout at     Global route 37,481           +12.1     0        +7.7 FF   0        \-    \-
      most 32
 T20  T18 with late port     Global route 35,928           +16.5     0        +8.4 FF   0        \-    \-
@@ -102,7 +103,7 @@ T21  T18 with both          Routed, ECO  37,203 at global +15.8     0        +1.
 T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
      hung beside leaves
 T23  T22 with the tree's    Routed, ECO  35,165 at global +48.5     0        +1.2 FF   0        0     \-
-     ends trimmed                        route                (ECO)              (ECO)
+     ends trimmed                        route
 T24  T23 with the trim's    Global route 35,041           +25.8     0        +10.0 FF  0        \-    \-
      fine steps at 15 ps
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
