@@ -202,6 +202,17 @@ Its ECO on the extracted wires (threshold voltages only) read:
    eco: hold round 0, 1 cells slowed
    eco_hold_round_1: fast hold wns 1.2 ps tns 0.0 ps
 
-T21 read +15.8 ps of setup at the same point. T23's finish to GDS, its
-layout check and its sign-off had not run when this record was written;
-T24 was in its detailed routing.
+T21 read +15.8 ps of setup at the same point. T23 reached GDS at 04:00.
+``make check-top-layout FLOW_BUILD=/var/cache/solstice/t23`` on its
+extracted wires passes, the plan's top tree included:
+
+.. code-block:: text
+
+   check_layout: pass core_clk at slow: insertion 720.5 to 821.5 ps, mean 763.4 ps, skew 101.0 ps over 8415 registers (extracted), limits: skew 150 ps, insertion 900 ps
+   check_layout: pass core_clk at fast: insertion 460.1 to 531.7 ps, mean 486.9 ps, skew 71.6 ps over 8415 registers (extracted), limits: skew 150 ps, insertion 900 ps
+   check_layout: pass
+
+T21 read 212.6 ps and 937.9 ps there. T23's sign-off of slack, electrical
+and clocks was running when this record was written, and its whole
+sign-off has not run, so T21 stays the top of record. T24 was in its
+detailed routing.

@@ -34,8 +34,10 @@ SS). T23, which trims the tree's ends after the port balance, reads
 111.4 ps and 890.4 ps at global route, inside both, and T24, with the
 trim's fine steps, 90.1 ps and 890.9 ps (`runs/top_t23.rst`). T23 routed
 with no violations and read +48.5 ps of setup and +1.2 ps of hold after its
-routed ECO (T21: +15.8 ps and +2.1 ps); its layout check and sign-off had
-not run when this was written, and T24 was in detailed routing. No release commit is named:
+routed ECO (T21: +15.8 ps and +2.1 ps), and `make check-top-layout` passes
+on it: skew 101.0 ps, insertion 720.5 to 821.5 ps at SS. T23 is not signed
+off yet (its whole run has not been made), so T21 stays the top of record
+and the row stays pending; T24 was in detailed routing. No release commit is named:
 `make signoff` has not run from a clean checkout on one commit that holds
 both signed-off levels, and `signoff run --release` has not run.
 
@@ -58,7 +60,7 @@ the RTL disagreed on).
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI, R10 |
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches, flush passed 12 of 12; top: 106 chains with 419 latches (T9), flush passed 106 of 106 (T9, T21) | R10, T9, T21 |
 | Top channels | at most 12 um | 10.8 um, no cells in them | T9 |
-| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (T9) and 133.3 ps, 881.2 ps (first clean checkout); T15 194.4 ps, 900.5 ps; T21 212.6 ps, 937.9 ps (open) (`make check-top-layout`, extracted); T23 111.4 ps, 890.4 ps at global route (probe, not routed yet) | R10, T9, clean checkout, T15, T21, T23 |
+| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 131.3 ps, 867.6 ps (T9) and 133.3 ps, 881.2 ps (first clean checkout); T15 194.4 ps, 900.5 ps; T21 212.6 ps, 937.9 ps (open) (`make check-top-layout`, extracted); T23 101.0 ps, 821.5 ps (pass, routed, not yet signed off) | R10, T9, clean checkout, T15, T21, T23 |
 | Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 35.1 ps (T21; T15 passed too), where the first clean checkout's top read 83.87 ps on 17 of 8,427 pins | R10, T15, T21 |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 37,203 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`) | R10, T21 |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`); top's own 0.770% (VSS), partition's own 0.548% | T21, R10 |
