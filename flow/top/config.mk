@@ -87,11 +87,15 @@ export TOP_CLOCK_BALANCE_ROUNDS = 6
 # Groups of port registers that clock more than this after the mean are made faster after the tree
 export TOP_PORT_LATE_PS ?= 15
 # Repeaters chained from a leaf are hung beside it after the tree when 1
-export TOP_LIFT_REPEATERS ?= 0
+export TOP_LIFT_REPEATERS ?= 1
 # The ends of the register tree are trimmed after the port balance when 1 (flow/top/trim_tree.tcl): groups
 # more than TOP_TRIM_PS from the mean, gated ones by their delay buffers and clock pins, free ones by joining
-# a leaf of the body within TOP_TRIM_REACH um
-export TOP_TRIM_TREE ?= 0
+# a leaf of the body within TOP_TRIM_REACH um.
+# Both are on by default since trial T23, built with them from T15's placement: on its extracted wires the
+# plan's top tree passed at the slow corner (skew 101.0 ps, insertion 720.5 to 821.5 ps), where T21, built
+# without them, read 212.6 ps and 937.9 ps. T23 routed with 0 violations, with +48.5 ps of setup and +1.2 ps
+# of hold after its routed ECO.
+export TOP_TRIM_TREE ?= 1
 export TOP_TRIM_PS ?= 55
 export TOP_TRIM_REACH ?= 60
 export TOP_TRIM_ROUNDS ?= 6

@@ -129,9 +129,10 @@ and scan flush) come from T21: the second clean checkout's top (T15, commit
 tree to GDS at ten threads (2 h 30 min of detailed routing), signed off in
 a clone of commit `fe76849` with the build beside it
 (`runs/top_t18_t21.rst`); the whole sign-off run took 2 h 11 min at ten
-cores. The flow at the head builds T21, since the steps added after it
-(`TOP_LIFT_REPEATERS`, `TOP_TRIM_TREE`, `TOP_TRIM_FINE_PS`) are off by
-default. `scripts/restore_mtime.py` dates each tracked file by its last
+cores. The flow at the head builds T23's tree: `TOP_LIFT_REPEATERS` and
+`TOP_TRIM_TREE`, which T21 did not have, are on by default, and the trim's
+fine steps (`TOP_TRIM_FINE_PS`) stay off. T23 itself was built at four
+threads up to global routing and five in detailed routing. `scripts/restore_mtime.py` dates each tracked file by its last
 commit, so that a clone beside an existing build redoes only the stages
 whose inputs changed after it was built, and the view rules keep a view
 whose content came out the same with its old date.
