@@ -178,10 +178,11 @@ power-report:
 		--macro-mw cfe_partition=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
 		$(OUT)/cfe_partition/report.json)
 
-# The report must fail on an unparsable line, a missing column and a short instance list
+# The report must fail on an unparsable line, a missing column, a short instance list and totals that
+# do not add up
 power-report-bad:
 	python3 tests/cases/bad_power_report.py $(OUT)/cfe_partition $(OUT)/power_bad
-	@for case in unparsed no_column short; do \
+	@for case in unparsed no_column short totals; do \
 		if python3 scripts/power_report.py $(OUT)/power_bad/$$case $(POWER_MACRO) > $(OUT)/power_bad/$$case.log 2>&1; then \
 			echo "power-report-bad: case $$case passed, but the report must fail on it"; exit 1; fi; \
 		cat $(OUT)/power_bad/$$case.log; \
@@ -189,7 +190,8 @@ power-report-bad:
 	grep -q "FAIL .*line [0-9]* not parsed" $(OUT)/power_bad/unparsed.log
 	grep -q "FAIL .*has no leakage column" $(OUT)/power_bad/no_column.log
 	grep -q "FAIL instances sum to" $(OUT)/power_bad/short.log
-	@echo "power-report-bad: the report failed on all three damaged copies, as it must"
+	grep -q "FAIL internal, switching and leakage" $(OUT)/power_bad/totals.log
+	@echo "power-report-bad: the report failed on all four damaged copies, as it must"
 
 # Full sign-off from a clean checkout: both levels to GDS, the command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.

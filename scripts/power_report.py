@@ -205,10 +205,14 @@ def main():
             added[cell_name] = float(value)
         except ValueError:
             fail(f"--macro-mw {entry} is not CELL=MW")
+    added_total = 0.0
+    added_count = defaultdict(int)
     for name, cell, values in instances:
         if cell in added:
             values["internal"] += added[cell]
             values["total"] += added[cell]
+            added_total += added[cell]
+            added_count[cell] += 1
     if added:
         say("added per instance: " + ", ".join(f"{cell} {value:g} mW" for cell, value in added.items()))
 
@@ -228,6 +232,14 @@ def main():
     if abs(summed - total) > TOLERANCE * total:
         fail(f"instances sum to {summed:.3f} mW, {100 * (summed - total) / total:+.2f}% off the reported "
              f"{total:.3f} mW (at most {100 * TOLERANCE:g}%)")
+
+    # Check that the analysis's own power and the configured estimate make up the total
+    analysis = sum(figures[key] for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw"))
+    say(f"internal, switching and leakage {analysis:.3f} mW and configured estimate {added_total:.3f} mW "
+        f"against {total:.3f} mW reported")
+    if abs(analysis + added_total - total) > TOLERANCE * total:
+        fail(f"internal, switching and leakage ({analysis:.3f} mW) and the configured estimate ({added_total:.3f} mW) "
+             f"give {analysis + added_total:.3f} mW, not the reported total of {total:.3f} mW")
 
     # Find the annotated share
     annotation = find_annotation(power, folder)
@@ -255,6 +267,14 @@ def main():
         if key in figures:
             mark = " (estimate)" if key == "macro_power_mw" else " (holds SRAM estimate)" if key == "power_mw" and estimated else ""
             rows.append([label + mark, f"{figures[key]:.3f}", f"{100 * figures[key] / total:.1f}"])
+    if added_total:
+        cells = ", ".join(f"{added_count[cell]} x {cell} at {value:g} mW" for cell, value in added.items()
+                          if added_count[cell])
+        rows.append(["Configured estimate, in Total and Macro only", f"{added_total:.3f}",
+                     f"{100 * added_total / total:.1f}"])
+        lines += [f"The total is the internal, switching and leakage power of the analysis and the configured "
+                  f"estimate ({cells}). The macro figure holds that estimate and any power of the macros' own "
+                  "Liberty views, which also counts in the first three.", ""]
     lines += table("Totals", ["Figure", "mW", "%"], rows)
 
     columns = ["Unit", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW", "%"]

@@ -2,6 +2,7 @@
 """Damaged copies of a sign-off power run, for the power report"""
 
 import argparse
+import json
 import os
 import sys
 from pathlib import Path
@@ -49,6 +50,29 @@ def main():
         os.symlink(report.resolve(), target)
         (folder / "power" / "instances.tsv").write_text("\n".join(text) + "\n")
         say(f"case {case} written to {folder}")
+
+    # Case totals: internal power a fifth higher than the run gave, so the totals no longer add up
+    data = json.loads(report.read_text())
+    places = [data.get("figures", {}), data.get("checks", {}).get("power", {}).get("figures", {})]
+    raised = 0
+    for place in places:
+        entry = place.get("internal_power_mw")
+        if isinstance(entry, dict) and isinstance(entry.get("value"), (int, float)):
+            entry["value"] *= 1.2
+            raised += 1
+        elif isinstance(entry, (int, float)):
+            place["internal_power_mw"] = entry * 1.2
+            raised += 1
+    if not raised:
+        sys.exit(f"bad_power_report: {report} gives no internal_power_mw")
+    folder = arguments.output / "totals"
+    (folder / "power").mkdir(parents=True, exist_ok=True)
+    target = folder / "report.json"
+    if target.is_symlink() or target.exists():
+        target.unlink()
+    target.write_text(json.dumps(data))
+    (folder / "power" / "instances.tsv").write_text("\n".join(lines) + "\n")
+    say(f"case totals written to {folder}")
 
 
 if __name__ == "__main__":
