@@ -40,6 +40,40 @@ East                ``rb0_out``, ``rb0_out_valid``, ``rb1_out``, ``rb1_out_valid
                     ``core_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` at the spine
 =================== ============================================================================
 
+Port budgets
+------------
+
+Each budget is the delay that the chip may spend outside the block, from the
+clock edge at the mean arrival of the block's registers on that clock to the
+port, or from the port to the next edge there. The block's own constraints
+(``constraints/cfe_top.func.sdc`` and ``cfe_top.shift.sdc``) hold exactly
+these figures, with a minimum of 0 on every port, a ``BUFx4_ASAP7_75t_R``
+driving each input and 10 fF on each output.
+
+=============================================== ============ ===================== =====================
+Ports                                           Clock        ``func``              ``shift`` (10 ns)
+=============================================== ============ ===================== =====================
+``rxN_lane0*``, ``rxN_lane1*``, ``rxN_valid``,  ``rxN_clk``  1,800 ps in           4,000 ps in
+``rxN_rate``, ``rxN_rst_n``
+``cfg_valid``, ``cfg_data*``, ``cfg_last``      ``core_clk`` 450 ps in             4,000 ps in
+``cfg_ready``                                   ``core_clk`` 450 ps out            4,000 ps out
+``trace_ready``                                 ``core_clk`` 560 ps in             4,000 ps in
+``trace_valid``, ``trace_data*``,               ``core_clk`` 560 ps out            4,000 ps out
+``trace_source*``
+``rb0_in*``, ``rb1_in*``                        ``core_clk`` 500 ps in             4,000 ps in
+``rb0_out*``, ``rb1_out*``                      ``core_clk`` 500 ps out            4,000 ps out
+``xtrig_out``                                   ``core_clk`` 610 ps out            4,000 ps out
+``scan_en``                                     ``core_clk`` 450 ps in, held at 0  held at 1
+``scan_in``, ``scan_out`` of core chains        ``core_clk`` 112 ps, hold only     4,000 ps
+``scan_in``, ``scan_out`` of receive chains     ``rxN_clk``  400 ps, hold only     4,000 ps
+``core_rst_n``                                  ``core_clk`` 0 ps, within 4 ns     4,000 ps in
+=============================================== ============ ===================== =====================
+
+The resets assert asynchronously, so their paths are bounded at 4 ns from
+the pin and need no hold check at the pin. Their release is timed at the
+synchronizers inside the block. In ``func`` the scan ports carry no data and
+only their hold is checked (see Scan below).
+
 Supply
 ------
 
@@ -219,24 +253,35 @@ Hand-off views
 to ``build/views/cfe_top`` and ``build/views/cfe_partition``. It stops
 before copying if any view is missing or empty.
 
-======= ============================================================================================
-View    How it is made
-======= ============================================================================================
-GDS     ``6_final.gds`` of each level, streamed by the flow's final stage
-LEF     Abstract of the routed database (``write_abstract_lef -bloat_occupied_layers``), with the
-        outline, the pins and the supply straps on the top layer
-Liberty One file for each of the slow, fast and typical corners, from ``write_timing_model`` on the
-        routed database with its extracted wires and propagated clocks. Each corner is written in a
-        session of its own, since with several corners loaded the fast view took the slow
-        clock-to-output. The ports' driving cells and loads are left out, since a driving cell on
-        the clock port would count in every arc and a port load would count twice. The fast
-        view's clock-to-output arcs give the earliest arrival at each output, and the slow and
-        typical views the latest (see below).
-Netlist ``6_final.v`` of each level, with the scan chains stitched and the lock-up latches in place
-SPEF    ``6_final.spef`` of each level. The kit gives one set of extraction rules, so one SPEF serves
-        every corner.
-SDC     The constraints of each level for ``func`` and ``shift``
-======= ============================================================================================
+======= ============================================ ===============================================
+View    How it is made                               What it leaves out
+======= ============================================ ===============================================
+GDS     ``6_final.gds`` of each level, streamed by   Nothing of the layout. The top's GDS holds the
+        the flow's final stage                       partitions' GDS merged in, and both hold the
+                                                     kit's cell layouts and the SRAM abstracts
+LEF     Abstract of the routed database              Every shape inside the outline except pins,
+        (``write_abstract_lef                        supply straps on the top layer and the
+        -bloat_occupied_layers``)                    obstructions that cover the used layers
+Liberty One file each for the slow, fast and typical Power, internal register-to-register arcs,
+        corners, from ``write_timing_model`` on the  the ports' driving cells and loads (see
+        routed database with its extracted wires     below)
+        and propagated clocks, one corner a session
+Netlist ``6_final.v`` of each level, with the scan   Supply connections (power and ground pins) and
+        chains stitched and the lock-up latches in   the physical-only cells (taps, fill, decap)
+        place
+SPEF    ``6_final.spef`` of each level, copied as    Nothing per corner. The kit has one set of
+        ``_slow``, ``_fast`` and ``_typical``        extraction rules, so the three files are the
+                                                     same extraction
+SDC     The constraints of each level for ``func``   The chip's own clocks and the wires to the
+        and ``shift``                                block's ports, which the budgets above stand for
+======= ============================================ ===============================================
+
+Each corner's Liberty view is written in a session of its own, since with
+several corners loaded the fast view took the slow clock-to-output. The
+ports' driving cells and loads are left out, since a driving cell on the
+clock port would count in every arc and a port load would count twice. The
+fast view's clock-to-output arcs give the earliest arrival at each output,
+and the slow and typical views the latest.
 
 ``write_timing_model`` builds every clock-to-output arc from the latest
 arrival at the output, and the same arc serves setup and hold. Where an

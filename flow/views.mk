@@ -4,12 +4,13 @@
 
 VIEWS_DIR = $(abspath $(FLOW_BUILD)/views)
 
-# Source and view name of each file, per level
+# Source and view name of each file, per level. The kit has one set of extraction rules, so each corner's
+# SPEF is a copy of the one extraction
 PARTITION_HANDOFF = \
 	$(PARTITION_RESULTS)/6_final.gds:cfe_partition.gds \
 	$(foreach view,$(PARTITION_VIEWS),$(view):$(notdir $(view))) \
 	$(PARTITION_RESULTS)/6_final.v:cfe_partition.v \
-	$(PARTITION_RESULTS)/6_final.spef:cfe_partition.spef \
+	$(foreach corner,slow fast typical,$(PARTITION_RESULTS)/6_final.spef:cfe_partition_$(corner).spef) \
 	constraints/cfe_partition.func.sdc:cfe_partition.func.sdc \
 	constraints/cfe_partition.shift.sdc:cfe_partition.shift.sdc
 
@@ -19,7 +20,7 @@ TOP_HANDOFF = \
 	$(TOP_RESULTS)/6_final.gds:cfe_top.gds \
 	$(foreach view,$(TOP_VIEWS),$(view):$(notdir $(view))) \
 	$(TOP_RESULTS)/6_final.v:cfe_top.v \
-	$(TOP_RESULTS)/6_final.spef:cfe_top.spef \
+	$(foreach corner,slow fast typical,$(TOP_RESULTS)/6_final.spef:cfe_top_$(corner).spef) \
 	constraints/cfe_top.func.sdc:cfe_top.func.sdc \
 	constraints/cfe_top.shift.sdc:cfe_top.shift.sdc
 
