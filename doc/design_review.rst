@@ -22,8 +22,21 @@ pins, and the drop is still over the top's share. The routed partition
 reached 51.08% for DR-13. The routed top of run T3 answered DR-10:
 ``xtrig_out`` met setup with +285.4 ps at the slow corner in its sign-off
 run. DR-18 to DR-21 were found in the runs, not in a review of the plan.
-The next sign-off runs are R8 for the partition and T8 for the top, and no
-item named for either of them has been run yet.
+
+The sign-off items of DR-22 to DR-29 now name the partition of record,
+R10, and the top of record, T21. Each said SIGNOFF PASS in a whole
+``signoff run`` with ``--record`` (runs/partition_r10.rst,
+runs/top_t18_t21.rst), and ``make signoff`` rebuilt R10 from two clean
+checkouts, which said SIGNOFF PASS again (runs/release.rst). R8 and T8,
+which these rows named before, never reached a verdict, and T8 was lost in
+detailed routing. T23 is a later top, routed and passing the layout check,
+but no whole sign-off run of it is recorded, so no row cites it as passed.
+The project's own checks (flat timing, per-instance drop, scan flush and the
+bump sources) are named with the run on which each was recorded, and a row
+says so where an item has not been run on R10 or T21. The last two rows are
+not findings. They give the two amendments of the plan (the plan, section
+Amendments after the first full pass) that no finding covers, in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +212,9 @@ item named for either of them has been run yet.
        worst drop of T3 lies there.
      - Moderate
      - None in T3: the bump positions were the plan's. The array is now
-       centred on the die (changed by DR-28), and the item stays open in the
-       pending list until a top run is judged on it.
-     - signoff ir (top)
+       centred on the die (changed by DR-28).
+     - ``ir`` in the whole sign-off run of T21 passed at 0.770% (VSS, in the
+       spine) against the top's share of 1.6% (runs/top_t18_t21.rst)
    * - DR-21
      - The scan ports had budgets in shift only; the functional mode left
        them without one, and the top's sign-off run could not judge their
@@ -223,10 +236,16 @@ item named for either of them has been run yet.
        samples ``scan_out`` in shift mode only. The top's functional SDC
        therefore removes setup on the scan port paths alone, with that reason
        written above it, and keeps their hold check.
-     - top ``test=gen1,scan_func`` (in the RTL it reaches no scan
-       multiplexer); ``constraints/cfe_top.func.sdc``; sign-off run of T8:
-       ``sdc``, ``constrained``, ``exceptions``, ``slack`` in func, and
-       ``gatesim`` of scan_func on the netlist with chains, not yet run
+     - Top ``test=gen1,scan_func`` passes, and the planted leak of
+       ``scan_in`` into ``trig_in`` failed it (runs/benches.rst). In the RTL
+       ``scan_in`` reaches no scan multiplexer. The constraints are
+       ``constraints/cfe_top.func.sdc`` and the crossing entry for the
+       partitions' ``scan_in`` in ``signoff/cfe_top.toml``, added after the
+       ``crossings`` check of T9 failed on those 96 paths. The whole sign-off
+       run of T21 passed ``sdc``, ``constrained``, ``exceptions``,
+       ``crossings``, ``slack`` and ``gatesim`` (runs/top_t18_t21.rst). No
+       record shows ``scan_func`` simulated on a netlist with chains, the only
+       place where it reaches the scan multiplexers.
    * - DR-23
      - A tree tuned to 60 ps of clock-pin slew at the typical corner is
        slower at the slow corner, and the input pins of the tree's buffers
@@ -238,10 +257,14 @@ item named for either of them has been run yet.
        partition's tree is still built with margin (about 50 ps at typical):
        clusters of 12 sinks within 20 um, each SRAM clock pin on a leaf
        buffer of its own, and clock nets routed on M4 to M6.
-     - ``flow/partition/config.mk``, ``flow/partition/post_cts.tcl``,
-       ``flow/common/global_route.tcl``; ``clocks`` slew in the sign-off runs
-       of R8 and T8, not yet run. No script of the project reports clock-pin
-       slew at the slow and fast corners yet.
+     - ``flow/partition/config.mk``, ``flow/partition/post_cts.tcl`` and
+       ``flow/common/global_route.tcl``. The ``clocks`` check passed in the
+       whole sign-off runs of R10 (clock-pin slew 20.6 ps at TT, no pin over
+       60 ps) and T21 (35.1 ps at TT, 0 of 8,409 pins over). No script of the
+       project reports clock-pin slew at the slow and fast corners. Sign-off
+       counts only register and latch clock pins, and the clock gates' own
+       clock pins read 155 to 240 ps at TT after the tree in T12 and T13
+       (runs/top_t12_t13.rst).
    * - DR-24
      - The east readback stage of one instance clocked 55 ps early and the
        west stage of the next 55 ps late, across a channel hop of 20 to
@@ -255,11 +278,14 @@ item named for either of them has been run yet.
        pads the west stage's inputs. The tree keeps the two stages'
        latencies within 10 ps, and the flat check reads every hop at both
        corners.
-     - ``constraints/cfe_partition.func.sdc``; ``make flat-timing`` on T8
-       (hold between registers through the partitions' pins at the fast
-       corner) and ``slack`` hold/func/FF in the sign-off runs of R8 and T8,
-       not yet run. On T3 the flat check read +18.0 ps at the slow corner
-       and -1.2 ps at the fast corner, on other paths.
+     - ``constraints/cfe_partition.func.sdc`` sets the ``rb_in`` minimum
+       delay of -20 ps. ``make flat-timing`` on T21 passed in all four
+       sessions, with hold +1.6 ps at the fast corner in both modes and
+       +19.1 ps on the paths through the partitions' pins, the readback hops
+       among them (runs/top_t18_t21.rst). ``slack`` passed in the whole
+       sign-off runs of R10 (hold +12.1 ps at FF) and T21 (+1.6 ps at FF in
+       func). No record reads the two readback stages' latencies against
+       the 10 ps directly.
    * - DR-25
      - A chain ordered strictly by clock arrival begins at its latest
        register and ends at its earliest. Both ends are port registers, so
@@ -270,9 +296,12 @@ item named for either of them has been run yet.
        the chain's scan pins, and the order by clock leaf and arrival applies
        only between them. A hop that then misses hold gets a lock-up latch
        (DR-26).
-     - ``flow/common/scan_reorder.tcl``; ``clocks`` port-register skew in
-       the sign-off runs of R8 and T8, and ``make scan-flush`` on their
-       netlists, not yet run
+     - ``flow/common/scan_reorder.tcl``. Port-register skew passed in the
+       ``clocks`` check of the whole sign-off runs of R10 (32.9 ps at SS
+       against 55.6 ps) and T21 (26.0, 26.8 and 29.0 ps at SS, TT and FF
+       against 55.55 ps, 0 of 331 over). ``make scan-flush`` passed all 12
+       chains of R10, and 12 of 12 partition chains and 106 of 106 top
+       chains on T21.
    * - DR-26
      - A hop that goes the wrong way by 20 ps with 25 ps of hop delay gets
        no latch under a rule of "skew above the hop's delay", yet misses hold
@@ -285,10 +314,14 @@ item named for either of them has been run yet.
        and transparent while that clock is low. The latches are placed and
        the clock nets repaired before timing repair, at both levels.
      - ``flow/common/scan_reorder.tcl`` (its log and
-       ``results/scan_chains.txt``); the top's hold buffer count, recorded
-       with each top run from T8; ``slack`` hold at SS and FF in func and
-       shift in the sign-off runs of R8 and T8; ``make scan-flush``, which
-       reads the latches from the chain map; not yet run
+       ``results/scan_chains.txt``). On R10 its log reads no hop under the
+       margin after 106 latches. The runs table gives the top's hold buffers
+       for each run (T21: 6,875), and a probe of T23's tree before hold
+       repair found only 13 scan and latch inputs under 0 ps, so the
+       buffers go to functional paths (runs/top_t23.rst). ``slack`` passed
+       in the whole sign-off runs of R10 and T21, and the worst hold of T21
+       reads +1.4 ps at FF in shift. ``make scan-flush``, which reads the
+       latches from the chain map, passed on R10 and on T21.
    * - DR-27
      - A two-entry skid buffer still loads its output register on
        ``trace_ready``. Read literally, a rule that the port may reach only
@@ -299,9 +332,14 @@ item named for either of them has been run yet.
        ``out_q`` included, within its 560 ps budget, and the arbiter's
        pipeline sees only a registered ready (Partition units, section Trace
        output stage). The stream's rules are unchanged.
-     - top ``test=drain,ready_drop,ready_toggle,ready_stall`` and the hold
-       assertion in every top run; ``slack`` setup/func/SS on
-       ``trace_ready`` in the sign-off run of T8, not yet run
+     - Top ``test=drain,ready_drop,ready_toggle,ready_stall`` and the hold
+       assertion in every top run pass, and each of the five planted stream
+       faults failed at least one of them (runs/benches.rst). The bench
+       passed again in the whole sign-off run of T21. There ``slack``
+       passed setup at func/SS on every path, the worst being +15.8 ps from
+       ``read_slot_q[11]`` to ``skid_q[205]``, and the worst hold in func,
+       +1.6 ps at FF, runs from ``trace_ready`` to ``out_q[120]``
+       (runs/top_t18_t21.rst).
    * - DR-28
      - If the chip places the block at the first plan's bump offset, the
        drop of 1.6041% at the east edge returns.
@@ -309,10 +347,16 @@ item named for either of them has been run yet.
      - ``scripts/bump_sources.py`` centres a 19 x 6 array on the die. The
        integration notes give this offset as a requirement on the chip's
        placement of the block, and the IR results hold for it alone.
-     - ``make bump-sources`` and ``make bump-sources-check`` on T8's grid;
-       ``make ir-per-instance``, which names the array that the run fed;
-       ``ir`` in the sign-off run of T8; not yet run. The top's sign-off
-       configuration still holds the 18 x 5 array of T3.
+     - The top's sign-off configuration holds the 19 x 6 array centred on
+       the die, 57 VDD and 57 VSS bumps with bump (0, 0) at (13.32, 13.24)
+       um, written by ``make bump-sources``. ``make bump-sources-check``
+       passed on T9, the first top on which it is recorded against that
+       array, and on the first clean checkout's top (runs/top_t9.rst,
+       runs/release.rst). It is not recorded on T21. The whole sign-off run
+       of T21 passed ``ir`` at
+       0.770% (VSS) and 0.700% (VDD) against 1.6%, and
+       ``make ir-per-instance``, which names the array that the run fed,
+       passed on that run at 1.367% at 1.25 x peak against 3% (estimate).
    * - DR-29
      - Setting ``MATCHERS`` to 6 cuts function to chase the first size
        estimate, and the plan's Test section still spoke of eight core
@@ -323,5 +367,60 @@ item named for either of them has been run yet.
        estimate. The plan's size is corrected to the first synthesis
        instead, and its Test section gives eleven core chains per partition
        and 106 chains at the top.
-     - runs: first synthesis (R1, R2); the README's size row against the
-       estimate; design plan, sections Levels and instances and Test
+     - Runs R1 (8 matchers, 56,523 cells) and R2 (6 matchers, 55,081
+       cells) in runs/first_synthesis.rst, and the README's size row, which
+       gives R10's 58,504 cells after synthesis against the estimate of
+       26,000. Design plan, sections Levels and instances and Test. R10 has
+       eleven core chains and one receive chain, and the scan flush passed
+       all 12 on R10 and 106 of 106 top chains on T21.
+   * - Amendment: flat timing reference
+     - Sign-off of the top times each partition through its Liberty view,
+       which hides the paths inside it, and a port delay counted from one
+       register moves with that register's clock. On T3 the flat check
+       counted the port budgets from a partition register clocked at 770 ps
+       at SS, while the top's sign-off counted them from the mean of its
+       port registers at 800 ps. On T9 a hold path from the configuration
+       decoder of ``u_partition_3`` into the router read -43.2 ps in flat
+       timing, where the top's sign-off on the views passed it at +1.5 ps.
+     - Serious
+     - Port delays at both levels count from the mean clock arrival at the
+       registers (``at_mean_arrival``), and flat timing across the
+       hierarchy is the reference for paths through the partitions' pins
+       (the plan, section Amendments after the first full pass).
+       ``make flat-timing`` links both final netlists with each copy's
+       parasitics and reads the top's SDC, in func and shift at the slow
+       and fast corners. It fails on negative slack, including paths through
+       the partitions' pins and between registers through them, on an
+       unconstrained endpoint and on a driver without parasitics.
+     - ``make flat-timing`` on T21 passed in all four sessions, with setup
+       +15.8 ps at func/slow, hold +1.6 ps at func/fast and shift/fast,
+       crossing setup +46.3 ps, crossing hold +19.1 ps, register crossing
+       setup +84.6 ps and no unconstrained or unannotated endpoint
+       (runs/top_t18_t21.rst). ``make flat-timing-bad`` (a missing SPEF and
+       a path slowed by 5 ns) failed on both cases, as it must, on T3 and on
+       the first clean checkout's top (runs/top_final.rst,
+       runs/release.rst). It is not recorded on T21.
+   * - Amendment: per-instance IR
+     - Each level can meet its own share of the drop while an instance
+       exceeds 3% once the two drops add. On T3 the top's drop file gave one
+       voltage per partition supply pin, so the figure was the drop at that
+       one point and not at the worst point of the pin's shapes, which run
+       across the partition's full width.
+     - Moderate
+     - An instance's figure is the top's drop at the worst point of its
+       supply pins plus the partition's own drop, for all eight instances
+       and both rails, at peak and at 1.25 x peak power, against 3% (the
+       plan, section Amendments after the first full pass, and design plan,
+       section Power grid). ``scripts/ir_per_instance.py`` walks the top's
+       M6 and M7 grid from the run's bump feed points and takes the larger
+       of the worst node over each instance's M6 pin shapes and the run's
+       own pin voltage.
+     - ``make ir-per-instance`` on the whole sign-off run of T21 passed. The
+       worst instance is ``u_partition_1`` on VSS, 0.631% at the top plus
+       0.463% of its own, 1.094% at peak and 1.367% at 1.25 x peak against
+       3%, an estimate (integration notes, section Static IR drop at peak
+       power). ``make ir-per-instance-bad`` failed its low and missing cases
+       on T3, as it must. On the first clean checkout its hot case, then 20
+       times the pin current, passed, so the target failed. The case now
+       takes 1,000 times the current, which reads 8.6% on the same data. The
+       target is not recorded on T21.
