@@ -98,8 +98,8 @@ T19  T18 with fanout at     Global route 37,481           +12.1     0        +7.
      most 32
 T20  T18 with late port     Global route 35,928           +16.5     0        +8.4 FF   0        \-    \-
      registers made faster
-T21  T18 with both          Routed, ECO  37,203 at global +15.8     0        +1.4 FF   0        0     6,186 cells
-                                         route                                                        at global route
+T21  T18 with both, signed  Routed, ECO  37,203 at global +15.8     0        +1.4 FF   0        0     6,186 cells
+     off (PASS)                          route                                                        at global route
 T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
      hung beside leaves
 T23  T22 with the tree's    Routed, ECO  35,165 at global +48.5     0        +1.2 FF   0        0     \-
@@ -127,6 +127,7 @@ T9   10,555        10,554 at the tree, 1 at global route
 R10  4,818         4,422 at the tree, 396 at global route
 T10a 4,995         4,112 at 10 ps and 883 at 22 ps at the tree, none at global route
 T10b 4,741         at the tree, stopped there
+T11c 5,809         at the tree
 T11d 5,776         4,337 at 10 ps and 1,024 at 22 ps at the tree, 415 at global route
 T12  6,452         6,018 at the tree, 434 at global route
 T13  5,587         5,583 at the tree, 4 at global route
@@ -139,6 +140,10 @@ T22  5,947         4,454 and 1,487 at the tree, 6 at global route
 T23  6,029         4,320 and 1,504 at the tree, 205 at global route
 T24  5,475         3,997 and 1,229 at the tree, 249 at global route
 ==== ============= ====================================
+
+The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
+hold-buffer count, so those runs are not in this table. The hold figure of
+T21 comes from its whole sign-off run and that of T23 from its routed ECO.
 
 The records are:
 
@@ -161,6 +166,6 @@ The records are:
 - ``top_t11.rst``: T11 to T11d, the top on R10's views, the fast views' earliest arcs and far leaf buffers on driver copies
 - ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
-- ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off for slack, electrical and clocks, and the lead on the tree's skew
+- ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, and where the top's hold buffers go
 - ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15
