@@ -255,9 +255,11 @@ top-stage-report:
 		REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=constraints/cfe_top.func.sdc \
 		$(if $(filter 6_%,$(REPORT_STAGE)),REPORT_SPEF=$(TOP_RESULTS)/6_final.spef)
 
-# Picture of the routed top, with its partitions' layout merged
+# Picture of the routed top, with its partitions' layout merged, and a small one for the README
 top-image: $(TOP_RESULTS)/6_final.gds
 	klayout -zz -rd gds=$< -rd image=$(TOP_BUILD)/top.png \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/common/layout_image.py
+	klayout -zz -rd gds=$< -rd image=$(TOP_BUILD)/top_small.png -rd width=800 \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/common/layout_image.py
 
 top-clean:

@@ -18,7 +18,8 @@ while not layer.at_end():
     layer.next()
 view.zoom_fit()
 
-# Write the picture at the die's aspect
+# Write the picture at the die's aspect, 2400 pixels wide unless width is given
+pixels = int(globals().get("width", "2400"))
 box = view.active_cellview().cell.dbbox()
-view.save_image(image, 2400, round(2400 * box.height() / box.width()))
+view.save_image(image, pixels, round(pixels * box.height() / box.width()))
 print(f"layout_image: {image} from {gds}")
