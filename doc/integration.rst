@@ -97,7 +97,7 @@ Static IR drop at peak power
 ----------------------------
 
 The table gives each instance's drop at the worst point of its supply pins
-in the whole sign-off run of T21, the top of record (SIGNOFF PASS, with the
+in the whole sign-off run of T23, the top of record (SIGNOFF PASS, with the
 second clean checkout's run of R10 as the partition's). The top's figure is read over the M6 pin shapes of the
 instance (``make ir-per-instance``). The partition's own figure comes from
 its own run, and the sum must stay under 3% at 1.25 times peak. Every
@@ -107,44 +107,45 @@ cycle and have a typical-corner model only.
 ================= ==== ================ ===== =========== ===== ==================== ================= =============
 Instance          Rail Worst point (um) Top % Partition % Sum % Sum at 1.25 x peak % Nearest bump (um) Distance (um)
 ================= ==== ================ ===== =========== ===== ==================== ================= =============
-``u_partition_0`` VDD  (6.5, 260.4)     0.269 0.548       0.817 1.021                (12.9, 213.2)     47.5
-``u_partition_0`` VSS  (6.5, 189.5)     0.230 0.463       0.693 0.866                (13.7, 163.2)     27.2
-``u_partition_1`` VDD  (457.6, 187.5)   0.365 0.548       0.914 1.142                (463.3, 163.2)    24.9
-``u_partition_1`` VSS  (237.6, 221.9)   0.631 0.463       1.094 1.367                (263.4, 213.2)    27.2
+``u_partition_0`` VDD  (6.5, 174.0)     0.269 0.548       0.817 1.021                (12.9, 213.2)     39.8
+``u_partition_0`` VSS  (6.5, 227.3)     0.230 0.463       0.693 0.866                (13.7, 263.2)     36.6
+``u_partition_1`` VDD  (237.6, 225.3)   0.365 0.548       0.914 1.142                (213.6, 213.2)    26.8
+``u_partition_1`` VSS  (237.6, 219.2)   0.630 0.463       1.094 1.367                (263.4, 213.2)    26.5
 ``u_partition_2`` VDD  (689.0, 203.7)   0.376 0.548       0.925 1.156                (713.0, 213.2)    25.8
-``u_partition_2`` VSS  (689.0, 211.1)   0.628 0.463       1.092 1.365                (663.2, 213.2)    25.9
-``u_partition_3`` VDD  (920.1, 163.2)   0.304 0.548       0.852 1.065                (913.7, 113.2)    50.3
-``u_partition_3`` VSS  (920.1, 216.5)   0.233 0.463       0.697 0.871                (912.9, 263.2)    47.3
-``u_partition_4`` VDD  (226.8, 56.7)    0.215 0.548       0.763 0.954                (263.4, 63.2)     37.2
-``u_partition_4`` VSS  (6.5, 16.8)      0.285 0.463       0.748 0.935                (13.7, 63.2)      47.0
-``u_partition_5`` VDD  (237.6, 64.8)    0.443 0.548       0.992 1.239                (263.4, 63.2)     25.8
-``u_partition_5`` VSS  (457.9, 60.0)    0.554 0.463       1.017 1.271                (413.5, 63.2)     44.5
-``u_partition_6`` VDD  (689.0, 62.1)    0.454 0.548       1.002 1.253                (663.2, 63.2)     25.8
-``u_partition_6`` VSS  (689.0, 24.9)    0.552 0.463       1.015 1.269                (663.2, 13.2)     28.3
-``u_partition_7`` VDD  (920.1, 70.2)    0.217 0.548       0.765 0.956                (913.7, 113.2)    43.6
-``u_partition_7`` VSS  (920.1, 97.8)    0.293 0.463       0.756 0.946                (912.9, 63.2)     35.3
+``u_partition_2`` VSS  (689.0, 216.5)   0.628 0.463       1.092 1.364                (663.2, 213.2)    26.0
+``u_partition_3`` VDD  (920.1, 163.2)   0.301 0.548       0.849 1.062                (913.7, 113.2)    50.3
+``u_partition_3`` VSS  (920.1, 213.8)   0.233 0.463       0.696 0.871                (912.9, 263.2)    49.9
+``u_partition_4`` VDD  (226.8, 54.0)    0.215 0.548       0.763 0.954                (263.4, 63.2)     37.8
+``u_partition_4`` VSS  (6.5, 35.7)      0.285 0.463       0.748 0.935                (13.7, 63.2)      28.5
+``u_partition_5`` VDD  (237.6, 70.2)    0.443 0.548       0.991 1.239                (263.4, 63.2)     26.7
+``u_partition_5`` VSS  (237.6, 19.5)    0.554 0.463       1.017 1.271                (263.4, 13.2)     26.5
+``u_partition_6`` VDD  (689.0, 70.2)    0.454 0.548       1.002 1.253                (663.2, 63.2)     26.7
+``u_partition_6`` VSS  (689.0, 22.2)    0.552 0.463       1.015 1.269                (663.2, 13.2)     27.3
+``u_partition_7`` VDD  (699.9, 72.9)    0.217 0.548       0.765 0.956                (663.2, 63.2)     37.9
+``u_partition_7`` VSS  (699.9, 95.1)    0.293 0.463       0.756 0.945                (713.8, 63.2)     34.8
 ================= ==== ================ ===== =========== ===== ==================== ================= =============
 
 ``u_partition_1`` on VSS governs, at 1.367% at 1.25 times peak against 3%,
-with ``u_partition_2`` on VSS next (1.365%). The inner partitions (1, 2, 5
+with ``u_partition_2`` on VSS next (1.364%). The inner partitions (1, 2, 5
 and 6) drop most. Since the partition pitch of 231.12 um is not a multiple
 of the 50 um bump pitch, each instance meets the array at another offset,
 and the last columns give the bump nearest each worst point. The
 partition's own run of record, R10, reads 0.548% on VDD and 0.463% on VSS.
-The top's own worst point, 0.770% on VSS (0.700% on VDD), lies in the spine
+The top's own worst point, 0.767% on VSS (0.699% on VDD), lies in the spine
 at (577.6, 138.2) um, beside the clock H-tree buffer ``clk_column_2_1``,
 within the top's share of 1.6%. The drop maps of both rails, drawn by
-``scripts/drop_map.py`` from the same run, are ``runs/images/t21_drop_VDD.png``
-and ``runs/images/t21_drop_VSS.png``.
+``scripts/drop_map.py`` from the same run, are ``runs/images/t23_drop_VDD.png``
+and ``runs/images/t23_drop_VSS.png``.
 
 Power at peak
 -------------
 
 Over the drain-busy window of the peak workload, with every pin annotated
 from its simulation, the partition takes 46.4 mW (R10) and the whole block
-392.5 mW (T21, which counts each partition with R10's 46.4 mW). Of a
-partition's power, 18.4 mW is the SRAM estimate. The top's own logic takes
-21.4 mW (``runs/power_t21.rst``). The reports by unit are generated by
+392.1 mW (T23, which counts each partition with R10's 46.4 mW). Of a
+partition's power, 18.45 mW is SRAM power, all of it an estimate (8.0 mW
+configured and the rest from the SRAMs' Liberty views). The top's own logic
+takes 20.9 mW (``runs/power_t23.rst``). The reports by unit are generated by
 ``make power-report`` and kept with the run records.
 
 Clocks

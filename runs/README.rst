@@ -102,8 +102,9 @@ T21  T18 with both, signed  Routed, ECO  37,203 at global +15.8     0        +1.
      off (PASS)                          route                                                        at global route
 T22  T21 with repeaters     Global route 35,990           +25.2     0        +9.5 FF   0        \-    \-
      hung beside leaves
-T23  T22 with the tree's    Routed, ECO  35,165 at global +48.5     0        +1.2 FF   0        0     \-
-     ends trimmed                        route
+T23  T22 with the tree's    Routed, ECO  35,165 at global +42.5     0        +0.6 FF   0        0     6,013 cells
+     ends trimmed, signed                route
+     off (PASS)
 T24  T23 with the trim's    Global route 35,041           +25.8     0        +10.0 FF  0        \-    \-
      fine steps at 15 ps
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
@@ -143,7 +144,7 @@ T24  5,475         3,997 and 1,229 at the tree, 249 at global route
 
 The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
 hold-buffer count, so those runs are not in this table. The hold figure of
-T21 comes from its whole sign-off run and that of T23 from its routed ECO.
+T21 and T23 come from their whole sign-off runs.
 
 The records are:
 
@@ -167,5 +168,5 @@ The records are:
 - ``top_t12_t13.rst``: T12 to T14, repeater leaves split, leaf buffers centred, the stage report's reference register, and the views' clock slew and derated input checks
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
-- ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, and where the top's hold buffers go
+- ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
 - ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15

@@ -4,7 +4,7 @@ T23 and T24: the ends of the top's register tree trimmed
 T23 takes T15's placement (``3_place.odb`` of the second clean checkout,
 ``release.rst``) through the clock tree and global routing with the flow of
 commit ``aab4822``, ``TOP_LIFT_REPEATERS=1`` and ``TOP_TRIM_TREE=1`` (both
-off by default, so the head still builds T21), ``TOP_MAX_FANOUT=32``, at four
+off by default then, and the defaults since ``02950dc``), ``TOP_MAX_FANOUT=32``, at four
 threads. It is T22 with one change: ``flow/top/trim_tree.tcl``, run after
 the port balance.
 
@@ -212,7 +212,83 @@ extracted wires passes, the plan's top tree included:
    check_layout: pass core_clk at fast: insertion 460.1 to 531.7 ps, mean 486.9 ps, skew 71.6 ps over 8415 registers (extracted), limits: skew 150 ps, insertion 900 ps
    check_layout: pass
 
-T21 read 212.6 ps and 937.9 ps there. T23's sign-off of slack, electrical
-and clocks was running when this record was written, and its whole
-sign-off has not run, so T21 stays the top of record. T24 was in its
-detailed routing.
+T21 read 212.6 ps and 937.9 ps there. T24 was in its detailed routing when
+the session stopped, and it was not routed.
+
+Whole sign-off
+--------------
+
+Commit ``02950dc`` made both settings the flow's defaults. T23's whole
+sign-off ran in its clone with T23's build, beside the second clean
+checkout's partition run for ``levels``, ``power`` and ``ir``, at seven
+jobs from 05:25 to 08:34 UTC on 2026-12-27:
+``signoff run signoff/cfe_top.toml --record -j 7``. It started at
+``02950dc``; the clone was pulled to ``2f1462c`` while it ran, and none of
+the files changed between them (documents, the power report, the view
+names) is read by the run.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3521 s
+   PASS  clocks       10 of 10 items passed, 5318 s
+   PASS  ir           2 of 2 items passed, 8114 s
+   PASS  drc          3 of 3 items passed, 11656 s
+           note: the deck ran on 521 of the die's 2604 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================== ============================= =============================
+Figure                             T21 (whole run)               T23 (whole run)
+================================== ============================= =============================
+Setup, func/SS                     +15.8 ps                      +42.5 ps (``trace_ready`` to
+                                                                 ``out_q[19]``)
+Hold, FF                           +1.4 ps (shift), +1.6 ps      +0.6 ps (func, ``scan_in[103]``
+                                   (func)                        to ``entry_q[54]`` SI), +1.2 ps
+                                                                 (shift)
+Port-register skew, SS/TT/FF       26.0, 26.8, 29.0 ps           21.4, 21.8, 22.5 ps
+Clock-pin slew, TT                 35.1 ps                       43.0 ps (``scan_lockup_103_164``)
+Worst signal slew, SS              \-                            0.2906 ns (at most 0.32)
+Static IR, VSS and VDD             0.770%, 0.700%                0.767%, 0.699%
+Power                              392.5 mW                      392.1 mW
+Cell area of the top               6,186.3 um2                   6,012.9 um2
+Wire length                        665,167 um                    660,586 um
+================================== ============================= =============================
+
+The worst hold lies on a scan input in func, where only hold is checked.
+The power report counts 6,305 cells whose names begin with ``hold`` and a
+number, against the 6,029 that the repair logs report inserted; the
+difference was not traced.
+
+Project scripts
+---------------
+
+The project's checks ran in the same clone on T23's final databases, each
+from its make target (``bump-sources-check``, ``flat-timing``,
+``check-partition-layout``, ``check-top-layout``, ``scan-flush``,
+``four-state``, ``ir-per-instance``, ``power-report``, ``drop-maps``) with
+every bad case beside it. All passed, and every bad case failed as it must.
+
+============================ ==========================================================================
+Script                       Result
+============================ ==========================================================================
+flat-timing                  PASS in all four sessions: func/slow setup +23.4 ps (inside
+                             ``u_partition_0``), func/fast hold +0.6 ps, crossing hold +4.5 ps at the
+                             fast corner; both bad cases (``missing_spef``, ``slow_path``) failed
+check-top-layout             pass: skew 101.0 ps, insertion 821.5 ps at SS; SLVT 3.20% of the top's
+                             cells and 5.49% of all; channels 10.80 um with no cells
+check-partition-layout       pass: skew 88.3 ps, insertion 342.0 ps at SS
+scan-flush                   12 of 12 partition chains and 106 of 106 top chains; the bad case caught
+                             chains 2, 5 and 9
+ir-per-instance              pass (estimate): worst ``u_partition_1`` VSS 1.367% at 1.25 x peak
+                             against 3%; all three bad cases failed
+power-report                 ``runs/power_t23.rst``, 392.1 mW with 20.9 mW of the top's own; all
+                             four bad cases failed
+four-state                   pass; the damaged copy failed
+bump-sources-check           pass, the committed bump sources match the top's grid
+check-layout-bad             both damaged levels and a missing database failed
+============================ ==========================================================================
+
+The drop maps are ``images/t23_drop_VDD.png`` and ``images/t23_drop_VSS.png``,
+and the layout picture ``images/t23_top.png``. T23 is the top of record from
+this run on, and the pending row of the plan's top tree is removed.
