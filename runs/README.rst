@@ -143,7 +143,7 @@ T24  5,475         3,997 and 1,229 at the tree, 249 at global route
 ==== ============= ====================================
 
 The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
-hold-buffer count, so those runs are not in this table. The hold figure of
+hold-buffer count, so those runs are not in this table. The hold figures of
 T21 and T23 come from their whole sign-off runs.
 
 The records are:
