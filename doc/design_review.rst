@@ -29,8 +29,10 @@ R10, and the top of record, T21. Each said SIGNOFF PASS in a whole
 runs/top_t18_t21.rst), and ``make signoff`` rebuilt R10 from two clean
 checkouts, which said SIGNOFF PASS again (runs/release.rst). R8 and T8,
 which these rows named before, never reached a verdict, and T8 was lost in
-detailed routing. T23 is a later top, routed and passing the layout check,
-but no whole sign-off run of it is recorded, so no row cites it as passed.
+detailed routing. T23, the top of record since, said SIGNOFF PASS in its
+own whole run with ``--record``, and every project script and bad case
+passed on it as it must (runs/top_t23.rst). The rows give T21's figures and
+add T23's where T21's records left an item out.
 The project's own checks (flat timing, per-instance drop, scan flush and the
 bump sources) are named with the run on which each was recorded, and a row
 says so where an item has not been run on R10 or T21. The last two rows are
@@ -352,8 +354,8 @@ form.
        um, written by ``make bump-sources``. ``make bump-sources-check``
        passed on T9, the first top on which it is recorded against that
        array, and on the first clean checkout's top (runs/top_t9.rst,
-       runs/release.rst). It is not recorded on T21. The whole sign-off run
-       of T21 passed ``ir`` at
+       runs/release.rst). It is not recorded on T21, and it passed on T23
+       (runs/top_t23.rst). The whole sign-off run of T21 passed ``ir`` at
        0.770% (VSS) and 0.700% (VDD) against 1.6%, and
        ``make ir-per-instance``, which names the array that the run fed,
        passed on that run at 1.367% at 1.25 x peak against 3% (estimate).
@@ -399,7 +401,9 @@ form.
        (runs/top_t18_t21.rst). ``make flat-timing-bad`` (a missing SPEF and
        a path slowed by 5 ns) failed on both cases, as it must, on T3 and on
        the first clean checkout's top (runs/top_final.rst,
-       runs/release.rst). It is not recorded on T21.
+       runs/release.rst). It is not recorded on T21. On T23 flat timing
+       passed in all four sessions (hold +0.6 ps at func/fast, crossing
+       hold +4.5 ps), and both bad cases failed (runs/top_t23.rst).
    * - Amendment: per-instance IR
      - Each level can meet its own share of the drop while an instance
        exceeds 3% once the two drops add. On T3 the top's drop file gave one
@@ -423,4 +427,5 @@ form.
        on T3, as it must. On the first clean checkout its hot case, then 20
        times the pin current, passed, so the target failed. The case now
        takes 1,000 times the current, which reads 8.6% on the same data. The
-       target is not recorded on T21.
+       target is not recorded on T21. On T23 it failed all three cases, as it
+       must, and the check passed at 1.367% (runs/top_t23.rst).
