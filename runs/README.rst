@@ -169,4 +169,4 @@ The records are:
 - ``top_t16.rst``: T16, timing repair on the global routes against the committed SDC, and T17, a fanout limit
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
-- ``release.rst``: ``make signoff`` from two clean checkouts, the partition signed off (SIGNOFF PASS) both times, and T15
+- ``release.rst``: ``make signoff`` from three clean checkouts, the partition signed off (SIGNOFF PASS) each time, T15, and the third, whose top matches T23 up to global routing

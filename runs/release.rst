@@ -323,3 +323,47 @@ were then written in 30 minutes (the view target of ``make views`` alone,
 after the last clock (``rx7_clk.lef``); commit ``662478e`` mends it. The
 partition's checks files written the new way matched those of its views
 byte for byte at the slow and fast corners.
+
+Third clean checkout
+--------------------
+
+A fresh clone of commit ``02950dc``, whose flow defaults are the settings
+that built T23, was started with an empty ``build/`` at 05:19 UTC on
+2026-12-27 and ``make signoff`` at the Makefile's eight threads. T23's
+whole sign-off and its project scripts ran beside it.
+
+.. code-block:: text
+
+   rel2: start Sun Dec 27 05:19:02 UTC 2026 at 02950dc
+
+The partition reached GDS at 08:06 and its three timing views and LEF at
+08:17. Its ``6_final.odb`` and all four views are byte for byte those of
+the second clean checkout, and its placed database has R10's SHA-1
+(``0533d70a...``) again. The top's synthesis, floorplan and placement are
+byte for byte T15's (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``),
+from which T23 was built, and so are its balanced tree, its tree stage and
+its global route (``4_0_balanced.odb``, ``4_cts.odb``, ``4_cts.sdc``,
+``5_1_grt.odb``), although T23 ran those stages at four threads and this
+run at eight. The top reached global routing at 09:06 and went into
+detailed routing. T23's detailed routing ran at five threads, so from here
+on the top is a run of its own.
+
+The partition's sign-off was started by hand in the same clone while the
+top was built (``make signoff-partition JOBS=4``, 08:24 UTC):
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cfe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-partition exit 0 Sun Dec 27 09:57:58 UTC 2026
+
+Its figures are R10's again (setup +23.354 ps at SS, hold +12.092 ps at FF,
+46.4 mW, 58,504 cells after synthesis, static IR 0.548%), and ``record``
+passed against ``runs/signoff.csv``. The run took 1 h 34 min at four jobs
+beside the top's build and two other sign-off runs.
+
+When this record was written the top was in detailed routing (eight
+threads, from 09:06 UTC). Its ECO, final stage, sign-off and project
+scripts had not run, ``signoff run --release`` had not run at either
+level, and no release commit is named. A stop ends the run, and the parts
+left are made in the same clone, which stays at ``02950dc``.

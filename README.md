@@ -58,11 +58,11 @@ Still open:
 - Release. No release commit is named. `make signoff` from a clean
   checkout of `02950dc` (the flow defaults that built T23) is in progress.
   Its partition came out byte for byte the same as before (`6_final.odb`
-  and all four views), its top's synthesis, floorplan and placement are
-  byte for byte T15's, from which T23 was built, and its top was in the
-  clock tree stage when this was written. Its detailed routing runs at the
-  Makefile's eight threads, where T23's ran at five, so its top is a run of
-  its own. `signoff run --release` has not run at either level, and
+  and all four views) and its sign-off says SIGNOFF PASS with R10's
+  figures. Its top is byte for byte T23 from synthesis through global
+  routing, and it was in detailed routing when this was written
+  (`runs/release.rst`). That runs at the Makefile's eight threads, where
+  T23's ran at five, so from there its top is a run of its own. `signoff run --release` has not run at either level, and
   `make views` has not run on that checkout's databases (it ran on T21's).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
