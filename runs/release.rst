@@ -362,8 +362,22 @@ Its figures are R10's again (setup +23.354 ps at SS, hold +12.092 ps at FF,
 passed against ``runs/signoff.csv``. The run took 1 h 34 min at four jobs
 beside the top's build and two other sign-off runs.
 
+A ``signoff run signoff/cfe_partition.toml --release -j 3`` ran beside
+it on the same partition bytes (the second clean checkout's build, which
+this one equals), in T23's clone at commit ``7ad73c1``, from 08:46 to
+10:32 UTC. It passed every release bar:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cfe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A ``--release`` run on T23's build at the same commit was still running
+when this record was written. These two runs are trials of the release
+bars and not the release, which is to run on the third checkout's own
+databases once its top is finished.
+
 When this record was written the top was in detailed routing (eight
 threads, from 09:06 UTC). Its ECO, final stage, sign-off and project
-scripts had not run, ``signoff run --release`` had not run at either
-level, and no release commit is named. A stop ends the run, and the parts
+scripts had not run, and no release commit is named. A stop ends the run, and the parts
 left are made in the same clone, which stays at ``02950dc``.
