@@ -62,8 +62,11 @@ Still open:
   figures. Its top is byte for byte T23 from synthesis through global
   routing, and it was in detailed routing when this was written
   (`runs/release.rst`). That runs at the Makefile's eight threads, where
-  T23's ran at five, so from there its top is a run of its own. `signoff run --release` has not run at either level, and
-  `make views` has not run on that checkout's databases (it ran on T21's).
+  T23's ran at five, so from there its top is a run of its own. A trial
+  `signoff run --release` on the partition's bytes said SIGNOFF PASS at
+  commit `7ad73c1`, and one on T23's build was still running. The
+  release's own `--release` runs have not been made, and `make views` has
+  not run on that checkout's databases (it ran on T21's).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
   than 2,000 is missed after three attempts: scan chains ordered on the
