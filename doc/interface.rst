@@ -123,7 +123,9 @@ The PHY delivers one beat of two lanes on each ``rx_clk`` cycle in which
 ``rx_valid`` is 1. Each lane is a serial bit stream cut into 40-bit beats.
 Bit 0 of a beat is the first bit in time, and the beats of one lane join in
 time order. The rate is taken from every beat. A change of ``rx_rate``
-while a lane is locked counts as a loss of lock on both lanes.
+while a lane is locked counts as a loss of lock on both lanes. A dword is
+passed on once the beat that holds its last bit is taken; no later beat is
+needed.
 
 At full rate a Gen 2 link has ``rx_valid`` high in every cycle, and a Gen 1
 link in every other cycle.
@@ -155,6 +157,8 @@ Header  Block       Contents
 ``0xC`` Control     16 K symbols, not scrambled
 other   Invalid     A symbol error
 ======= =========== ================================================
+
+Every dword of a block with an invalid header carries a symbol error.
 
 A control block holds four dwords of K symbols. A byte of a control block
 that is not one of the K symbols in the table below is a symbol error.
@@ -272,12 +276,17 @@ Gen 2  One block (four dwords) at a time: lane 0, lane 1, and so on
 The merge starts after both lanes are locked and each has delivered a
 marker (a COM ordered set in Gen 1, a SYNC block in Gen 2). The markers on
 both lanes stand at the same position of the striped stream. Markers are
-removed, and the next dword comes from lane 0. When either lane leaves
+removed, and the next dword comes from lane 0. Each marker pair, also while
+the merge runs, restarts the stripe at lane 0. When either lane leaves
 LOCKED, the merge stops and waits again for a marker on both lanes.
 
 The lanes may arrive up to 80 bit times apart, which the merge absorbs.
-Markers on the two lanes pair when their last bits arrive in beats at most
-two apart. A marker without a partner is dropped. SKP ordered sets must
+Markers on the two lanes pair when their last bits arrive at most 80 bit
+times apart. This names exactly one partner for every skew up to 80 bit
+times when the markers of each lane stand more than 160 bit times apart
+(five dwords in Gen 1, two blocks in Gen 2). Where two markers of one lane
+lie within 80 bit times of a marker on the other lane, that marker pairs with the
+earlier of the two. A marker without a partner is dropped. SKP ordered sets must
 stand at the same stripe position on both lanes. When a lane leaves LOCKED,
 the dwords of the other lane ahead of that point in the stripe are still
 delivered, and ``lane_locked`` falls after the last merged dword.
@@ -554,8 +563,9 @@ packer's queues for their turn, and events and triggers also wait there
 while a payload segment is open, because they follow the segment. The
 queue of events and triggers has 16 entries, one for each cycle with an
 event or a trigger, so it holds the own triggers of a whole segment
-(16 evaluations). A record that finds its queue full is dropped whole and
-counted as in a bank overflow, although the banks may still have space.
+(16 evaluations). A record that finds its queue full is dropped whole, and
+so is every later record until the overflow record fits, as in a bank
+overflow, although the banks may still have space.
 This happens when the records need more than one word per cycle for long
 enough, or when more than 16 cycles with an event or a global trigger fall
 within a segment that arrives slowly.
@@ -631,8 +641,9 @@ Bits        Header word
 [15:0]      Register address of the first data word
 =========== ===================================================================
 
-Data word ``k`` is written to address ``first + k``. A write to an address
-that is not in the register map is ignored. A no-op packet writes nothing.
+Data word ``k`` is written to address ``first + k``. Addresses do not wrap;
+a data word whose address would pass ``0xFFFF`` is ignored. A write to an
+address that is not in the register map is ignored. A no-op packet writes nothing.
 A one-word no-op packet (``0xF0000000`` with ``cfg_last`` at 1) is the
 usual first packet after a reset.
 
