@@ -513,15 +513,18 @@ that carry a delta never decrease.
 Capture filter
 ~~~~~~~~~~~~~~
 
-Register ``CTRL`` selects what is captured. Trigger, timestamp, filler and
-overflow records are written whenever ``CTRL.ENABLE`` is 1, whatever the
-class bits say. With ``CTRL.ENABLE`` at 0 nothing is written, and triggers
-still fire.
+Register ``CTRL`` selects what is captured. ``CTRL.ENABLE`` and the class
+bits are taken for each packet at its ordered set, so a packet is written
+whole or not at all, even if ``CTRL`` changes in its middle. Trigger records
+are captured while ``ENABLE`` is 1, whatever the class bits say, and events
+while ``ENABLE`` and bit 4 are 1. The filler that completes a row after 64
+idle cycles is written only while ``ENABLE`` is 1. Triggers fire whatever
+``CTRL`` holds.
 
 Order and insertion
 ~~~~~~~~~~~~~~~~~~~
 
-Records are written in the order of their events. The class filter
+Records are written in the order of their events. The capture filter
 decides for each packet at its ordered set. Within one cycle, a record
 that opens comes first, then an event, then an own trigger, then a global
 trigger. A payload segment opens at its first payload dword, and an empty
@@ -562,24 +565,30 @@ The partition writes at most one word per core cycle. Records wait in the
 packer's queues for their turn, and events and triggers also wait there
 while a payload segment is open, because they follow the segment. The
 queue of events and triggers has 16 entries, one for each cycle with an
-event or a trigger, so it holds the own triggers of a whole segment
-(16 evaluations). A record that finds its queue full is dropped whole, and
+event, an own trigger or a global trigger, so it holds the own triggers of
+a whole segment (16 evaluations) when no global trigger takes a cycle of
+its own. A record that finds its queue full is dropped whole, and
 so is every later record until the overflow record fits, as in a bank
 overflow, although the banks may still have space.
 This happens when the records need more than one word per cycle for long
-enough, or when more than 16 cycles with an event or a global trigger fall
-within a segment that arrives slowly.
+enough, or when more than 16 cycles with an event or a trigger fall within
+a segment that arrives slowly.
 
-Own triggers during back-to-back payloads can reach the write rate. A
-64-byte segment with ``k`` trigger records behind it takes ``8 + 4k``
-words: nine for the segment, three for its first trigger record with
-filler, and a whole row for each further one. The segment's
+Triggers during back-to-back payloads can reach the write rate. A 64-byte
+segment with ``k`` trigger records behind it, own and global together,
+takes ``8 + 4k`` words: nine for the segment, three for its first trigger
+record with filler, and a whole row for each further one. The segment's
 16 dwords arrive in about 24 core cycles at full Gen 2x2 rate and in about
 58 at full Gen 1x2 rate. Own triggers every 4 evaluations or less often
 (``k`` up to 4) fit at Gen 2x2, and every 2 evaluations or less often
 (``k`` up to 8) fit at Gen 1x2. Own triggers every 3 evaluations at
 Gen 2x2 (about 29 words per segment) or every evaluation at Gen 1x2 (72
-words) exceed the write rate, and records are then dropped.
+words) exceed the write rate, and records are then dropped. At the top,
+each fire of a partition that is set in ``XTRIG_MASK`` comes back to it
+three cycles later as a global trigger, which writes a trigger record of
+its own. For such a partition the rates that fit are halved (own triggers
+every 8 evaluations at Gen 2x2 and every 4 at Gen 1x2), and the fires of
+other partitions count as well.
 
 A time with no trigger lost behind it reads 0. The words lost count the
 words of each dropped record, without timestamp records. A timestamp
