@@ -249,22 +249,23 @@ LOCKED   Gen 1: a dword that holds a symbol error is marked. Four marked dwords
 
 After reset, a lane is in HUNT. Nothing is delivered from a lane in HUNT.
 The ordered set or SYNC block on which a lane locks is delivered as its
-first marker, and both LFSRs of the lane load their seeds on lock. After a
-loss of lock, Gen 1 hunting resumes in the beat after the one that holds
-the fourth marked dword, and Gen 2 hunting takes the block with the fourth
-invalid header as its first candidate. A Gen 1 code group that is not in
-the table is taken as a data symbol, so the LFSR advances over it. A Gen 2
-block whose header is one bit away from ``0xC`` is taken as a control
-block for K flags and descrambling, and any other invalid header as data.
-The block still counts as invalid.
-A COM ordered set or a SYNC block that arrives while the lane is locked is
-taken as a marker and leaves the bit offset alone.
+first marker, and both LFSRs of the lane load their seeds on lock. The
+fourth marked dword (Gen 1), or the block with the fourth invalid header
+(Gen 2), is not delivered. After a loss of lock, Gen 1 hunting resumes in
+the beat after the one that holds the start of the fourth marked dword, so
+the rest of that dword is searched too. Gen 2 hunting takes the block with
+the fourth invalid header as its first candidate. A Gen 1 code group that
+is not in the table is taken as a data symbol, so the LFSR advances over
+it. A Gen 2 block whose header is one bit away from ``0xC`` is taken as a
+control block for K flags and descrambling, and any other invalid header as
+data. The block still counts as invalid. A COM ordered set or a SYNC block
+that arrives while the lane is locked is taken as a marker and leaves the
+bit offset alone.
 
 Lane merge
 ~~~~~~~~~~
 
-Each lane removes its SKP ordered sets. The transmitter stripes the symbol
-stream over the lanes as follows.
+The transmitter stripes the symbol stream over the lanes as follows.
 
 ====== ================================================================
 Rate   Striping
@@ -272,6 +273,10 @@ Rate   Striping
 Gen 1  One dword at a time: lane 0, lane 1, lane 0, and so on
 Gen 2  One block (four dwords) at a time: lane 0, lane 1, and so on
 ====== ================================================================
+
+Each lane removes its SKP ordered sets. A lane's Gen 2 turn is four dwords
+after SKP removal, so a control block that held an SKP dword takes the rest
+of its turn from the lane's next block.
 
 The merge starts after both lanes are locked and each has delivered a
 marker (a COM ordered set in Gen 1, a SYNC block in Gen 2). The markers on
@@ -316,12 +321,14 @@ Data payload   L payload bytes, 4 CRC-32      CRC-32 over the L bytes
 
 A link command starts with SLC and a header packet with SHP. A data payload
 starts with SDP, and its length ``L`` is bytes 6 and 7 of the last header
-packet (0 after reset). Bytes after the CRC-32 and before END or EDB are
-pad and are not captured. In Gen 2 the transmitter pads to the end of the
-lane block, and in Gen 1 to the end of the dword.
+packet. A core reset sets L to 0, and a receive reset keeps it. Bytes after
+the CRC-32 and before END or EDB are pad and are not captured. In Gen 2 the
+transmitter pads to the end of the lane block, and in Gen 1 to the end of
+the dword.
 
 END, EDB, COM and SKP ordered sets outside a packet are ignored. Inside a
-packet, any ordered set other than END or EDB ends it early. A payload is
+data payload, any ordered set other than END or EDB ends it early. Inside a
+link command or a header packet, END and EDB also end it early. A payload is
 complete only at END or EDB after all L + 4 bytes, and END before the
 CRC-32 is complete truncates it. A truncated packet never has the CRC
 error flag. L is taken from bytes 6 and 7 of a header packet once they
@@ -391,10 +398,12 @@ Header window
 
 Every content dword of a packet enters the header window. Content dwords
 are the LCW dword of a link command, the four dwords of a header packet and
-the payload dwords of a data payload (not its CRC or pad). The window holds
-the last four content dwords as bytes 0 to 15, byte 0 the oldest. With each
-new dword the window shifts by four bytes. For its oldest dword, it also
-holds the packet class and whether that dword was the first of its packet.
+the payload dwords of a data payload (not its CRC or pad). When ``L`` is
+not a multiple of 4, the last payload dword enters the window with the
+CRC-32 bytes that share it set to 0. The window holds the last four content
+dwords as bytes 0 to 15, byte 0 the oldest. With each new dword the window
+shifts by four bytes. For its oldest dword, it also holds the packet class
+and whether that dword was the first of its packet.
 
 Matchers
 ~~~~~~~~
