@@ -433,9 +433,10 @@ applies its counter actions and fires the trigger if ``FIRE`` is 1. If no
 rule holds, the state and counters stay. An increment saturates at
 ``0xFFFFFFFF``.
 
-A fire drives ``trig_out`` high for one cycle, one cycle after the
-sequencer's fire register rose. Each fire also writes an own trigger
-record.
+The fire register rises in the cycle after the step's flags reach the
+sequencer. A fire drives ``trig_out`` high for one cycle, one cycle after
+the fire register, so ``trig_out`` rises four cycles after the shift. Each
+fire also writes an own trigger record.
 
 Global trigger
 ~~~~~~~~~~~~~~
@@ -486,32 +487,35 @@ Bit   Meaning
 59    Last segment of a payload (payload segments only)
 ===== ============================================================================
 
-A payload that ends with EDB has its CRC-32 left unchecked, and its last
-segment has flag 58 set.
+Flags 56 to 58 of a payload stand on its last segment, and earlier
+segments have them at 0. A payload that ends with EDB has its CRC-32 left
+unchecked, and its last segment has flag 58 set.
 
 The header record's two data words hold the 16 bytes of the header packet,
-bytes 0 to 7 in the first. A payload segment holds up to 64 payload bytes
-in ``ceil(count / 8)`` data words, byte 0 in bits [7:0] of the first, and
-zero in unused bytes. Segments are numbered from 0 within each payload.
-Every segment but the last holds 64 bytes. A payload of length 0 gives one
-segment record with byte count 0 and no data words. A truncated payload
-ends with the segment that holds its last byte received, which may be empty.
+bytes 0 to 7 in the first. Bytes of a truncated link command or header
+packet that never arrived read as 0. A payload segment holds up to 64
+payload bytes in ``ceil(count / 8)`` data words, byte 0 in bits [7:0] of
+the first, and zero in unused bytes. Segments are numbered from 0 within
+each payload. Every segment but the last holds 64 bytes. A payload of
+length 0 gives one segment record with byte count 0 and no data words. A
+truncated payload ends with the segment that holds its last byte received,
+which may be empty.
 
 Timestamps
 ~~~~~~~~~~
 
-``ts`` is sampled by a register at the pin. At the top, ``ts`` comes from
-a 64-bit counter that the core reset clears and that counts core cycles
-from the reset's release. Every partition's ``ts`` register holds the
-same value in the same cycle. A record's time is the value of
-that register in the cycle in which the delineator takes in the first
-dword of the packet's ordered set (the segment's first payload dword for a
-payload segment, the detection for an event). Records of types 1, 2, 3 and
-8 carry ``delta``, their time less the reference time. The reference time
-is the time of the last record that carried a delta or a timestamp record.
-A timestamp record is written right ahead of a record whose delta would
-exceed ``0xFFFF``, and ahead of the first record after reset or after an
-overflow record, and that record then has delta 0.
+``ts`` is sampled by a register at the pin. At the top, ``ts`` comes from a
+64-bit counter that the core reset clears and that counts core cycles from
+the reset's release. Every partition's ``ts`` register holds the same value
+in the same cycle. A record's time is the value of that register in the
+cycle in which the delineator takes in the first dword of the packet's
+ordered set (the segment's first payload dword for a payload segment, the
+payload's SDP for an empty segment, the detection for an event). Records of
+types 1, 2, 3 and 8 carry ``delta``, their time less the reference time.
+The reference time is the time of the last record that carried a delta or a
+timestamp record. A timestamp record is written right ahead of a record
+whose delta would exceed ``0xFFFF``, and ahead of the first record after
+reset or after an overflow record, and that record then has delta 0.
 
 Trigger records carry an absolute time, the value of the ``ts`` pin
 register in the cycle in which their event register is 1 (the sequencer's
@@ -529,6 +533,11 @@ are captured while ``ENABLE`` is 1, whatever the class bits say, and events
 while ``ENABLE`` and bit 4 are 1. The filler that completes a row after 64
 idle cycles is written only while ``ENABLE`` is 1. Triggers fire whatever
 ``CTRL`` holds.
+
+A ``CTRL`` write applies to records timed three or more cycles after the
+write's last word is accepted at the pin of the partition. Records timed
+two or more cycles before that cycle take the old value, and records timed
+in between can take either. A payload counts by the time of its SDP.
 
 Order and insertion
 ~~~~~~~~~~~~~~~~~~~
@@ -573,15 +582,16 @@ Word         Contents
 The partition writes at most one word per core cycle. Records wait in the
 packer's queues for their turn, and events and triggers also wait there
 while a payload segment is open, because they follow the segment. The
-queue of events and triggers has 16 entries, one for each cycle with an
-event, an own trigger or a global trigger, so it holds the own triggers of
-a whole segment (16 evaluations) when no global trigger takes a cycle of
-its own. A record that finds its queue full is dropped whole, and
-so is every later record until the overflow record fits, as in a bank
-overflow, although the banks may still have space.
-This happens when the records need more than one word per cycle for long
-enough, or when more than 16 cycles with an event or a trigger fall within
-a segment that arrives slowly.
+packer holds up to 8 link-command, header and segment records with up to 16
+data words, two full segments, in its queues. The queue of events and
+triggers has 16 entries, one for each cycle with an event, an own trigger
+or a global trigger, so it holds the own triggers of a whole segment (16
+evaluations) when no global trigger takes a cycle of its own. A record that
+finds its queue full is dropped whole, and so is every later record until
+the overflow record fits, as in a bank overflow, although the banks may
+still have space. This happens when the records need more than one word per
+cycle for long enough, or when more than 16 cycles with an event or a
+trigger fall within a segment that arrives slowly.
 
 Triggers during back-to-back payloads can reach the write rate. A 64-byte
 segment with ``k`` trigger records behind it, own and global together,
@@ -654,7 +664,8 @@ with ``cfg_last`` at 1 ends the packet.
 =========== ===================================================================
 Bits        Header word
 =========== ===================================================================
-[31:28]     Target: 0 to 7 a partition, 8 all partitions, 9 the top, 15 no-op
+[31:28]     Target: 0 to 7 a partition, 8 all partitions, 9 the top, 15 no-op,
+            and 10 to 14 write nothing
 [27:16]     Reserved, ignored
 [15:0]      Register address of the first data word
 =========== ===================================================================
@@ -733,9 +744,12 @@ the other domain of the receive FIFO.
 Reset           What it does alone
 =============== ========================================================================
 ``rx_rst_n``    Clears the receive FIFO on both sides, returns both lanes to HUNT and
-                stops the merge. Beats on the lanes are ignored until it ends.
-                Configuration, trigger state and capture are kept, and a packet in
-                flight ends truncated. Event records 1 and 2 follow for locked lanes.
+                stops the merge. What the FIFO, the lanes and the merge hold is
+                discarded, at full rate at most what reached the pins in the last
+                150 ns. Beats on the lanes are ignored until it ends. Configuration,
+                trigger state and capture are kept, and a packet in flight ends
+                truncated at the last dword delivered. Event records 1 and 2 follow
+                for locked lanes.
 ``core_rst_n``  Clears every core control register (valid and ready flags, states,
                 counters, configuration and pointers) and the receive FIFO on both sides.
                 The readback stages and the data registers behind a valid flag are not
@@ -749,11 +763,13 @@ both domains and the FIFO's pointer synchronizers.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cfg_ready`` and ``trace_valid`` are forced to 0 by the asserted reset
-itself. A data output (``trace_data``, ``trace_source``, ``drain_data``,
-``rb_out``) is undefined while its valid is 0, and it can hold unknown
-values after a reset until its first transfer. A beat on the receive lanes is taken only when neither reset of its
-partition is asserted or being released. A ``drain_req`` that arrives
-during a core reset is ignored.
+itself, and ``drain_valid``, ``drain_row_done`` and ``trig_out`` are 0 from
+the first ``core_clk`` edge after ``core_rst_n`` falls. A data output
+(``trace_data``, ``trace_source``, ``drain_data``, ``rb_out``) is undefined
+while its valid is 0, and it can hold unknown values after a reset until
+its first transfer. A beat on the receive lanes is taken only when neither
+reset of its partition is asserted or being released. A ``drain_req`` that
+arrives during a core reset is ignored.
 
 In the first cycle after ``core_rst_n`` is released at the pin, the
 partition may still be in reset for the length of its synchronizer. A
