@@ -43,9 +43,11 @@ East                ``rb0_out``, ``rb0_out_valid``, ``rb1_out``, ``rb1_out_valid
 Port budgets
 ------------
 
-Each budget is the delay that the chip may spend outside the block, from the
-clock edge at the mean arrival of the block's registers on that clock to the
-port, or from the port to the next edge there. The block's own constraints
+Each budget is the delay that the chip may spend outside the block, from a
+clock edge to the port, or from the port to the next edge. Budgets on
+``core_clk`` count from its mean arrival at the top's own registers, outside
+the partitions. Budgets on ``rxN_clk``, which clocks none of those, count from
+its edge at the top's port. The block's own constraints
 (``constraints/cfe_top.func.sdc`` and ``cfe_top.shift.sdc``) hold exactly
 these figures, with a minimum of 0 on every port, a ``BUFx4_ASAP7_75t_R``
 driving each input and 10 fF on each output.
@@ -242,8 +244,8 @@ and the clock tree, so read it from the map of the same run as the netlist.
 Sample ``scan_out`` in shift mode only. In ``func`` you hold ``scan_en`` at
 0, so no register takes its scan input and the scan ports carry no data.
 Their stated budget there is 10% of the period on each side (of
-``core_clk``, or of ``rxN_clk`` for a receive chain), counted from the mean
-clock arrival like that of every other port. The block's functional
+``core_clk``, or of ``rxN_clk`` for a receive chain), counted from the same
+edge as the other budgets on that clock. The block's functional
 constraints check hold on the scan port paths but not setup, because the
 wires to the far partitions are about 840 um long.
 

@@ -78,9 +78,10 @@ default 6).
 Top ports
 ---------
 
-``N`` runs from 0 to 7. The timing column gives the budget of each signal
-outside the top, counted from the mean clock arrival at the top's
-registers.
+``N`` runs from 0 to 7. The budget column gives the delay of each signal
+outside the top. For the receive ports it counts from the ``rxN_clk`` edge
+at the top's port, and for the others from the mean arrival of ``core_clk``
+at the top's own registers, outside the partitions.
 
 ========================================= ====== ====== ======================================
 Port                                      Dir    Budget Function
@@ -102,9 +103,9 @@ Port                                      Dir    Budget Function
 ``trace_data[255:0]``                     out    560 ps Trace beat (one bank row)
 ``trace_source[2:0]``                     out    560 ps Partition that wrote the beat
 ``rb0_in[255:0]``, ``rb0_in_valid``       in     500 ps Upper readback bus, into partition 0
-``rb0_out[255:0]``, ``rb0_out_valid`` out 500 ps        Upper readback bus, out of partition 3
+``rb0_out[255:0]``, ``rb0_out_valid``     out    500 ps Upper readback bus, out of partition 3
 ``rb1_in[255:0]``, ``rb1_in_valid``       in     500 ps Lower readback bus, into partition 4
-``rb1_out[255:0]``, ``rb1_out_valid`` out 500 ps        Lower readback bus, out of partition 7
+``rb1_out[255:0]``, ``rb1_out_valid``     out    500 ps Lower readback bus, out of partition 7
 ``xtrig_out``                             out    610 ps Global trigger pulse to the chip
 ``scan_en``                               in            Scan shift enable
 ``scan_in[105:0]``                        in            Scan chain inputs
