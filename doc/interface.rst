@@ -159,7 +159,8 @@ Header  Block       Contents
 other   Invalid     A symbol error
 ======= =========== ================================================
 
-Every dword of a block with an invalid header carries a symbol error.
+Every dword of a block with an invalid header carries a symbol error, and
+an SKP dword of such a block is not removed.
 
 A control block holds four dwords of K symbols. A byte of a control block
 that is not one of the K symbols in the table below is a symbol error.
@@ -287,13 +288,16 @@ the merge runs, restarts the stripe at lane 0. When either lane leaves
 LOCKED, the merge stops and waits again for a marker on both lanes.
 
 The lanes may arrive up to 80 bit times apart, which the merge absorbs.
-Markers on the two lanes pair when their last bits arrive at most 80 bit
-times apart. This names exactly one partner for every skew up to 80 bit
-times when the markers of each lane stand more than 160 bit times apart
-(five dwords in Gen 1, two blocks in Gen 2). Where two markers of one lane
-lie within 80 bit times of a marker on the other lane, that marker pairs with the
-earlier of the two. A marker without a partner is dropped. SKP ordered sets must
-stand at the same stripe position on both lanes. When a lane leaves LOCKED,
+Markers pair in order of arrival: the earliest marker that is neither paired
+nor dropped pairs with the earliest such marker of the other lane whose last
+bit arrives at most 80 bit times from its own, and is dropped if there is
+none. This names exactly one partner for every skew up to 80 bit times, and
+it is the marker of the same stripe position when the markers of each lane
+stand more than 160 bit times apart (five dwords in Gen 1, two blocks in
+Gen 2). A dropped marker takes no place in the stripe. The dwords of a lane
+ahead of its marker of a pair are delivered before the pair restarts the
+stripe. SKP ordered sets must stand at the same stripe position on both
+lanes. When a lane leaves LOCKED,
 the dwords of the other lane ahead of that point in the stripe are still
 delivered, and ``lane_locked`` falls after the last merged dword.
 The result is the symbol stream: one dword of four symbols with a K flag
@@ -592,7 +596,13 @@ finds its queue full is dropped whole, and so is every later record until
 the overflow record fits, as in a bank overflow, although the banks may
 still have space. This happens when the records need more than one word per
 cycle for long enough, or when more than 16 cycles with an event or a
-trigger fall within a segment that arrives slowly.
+trigger fall within a segment that arrives slowly. The overflow record then
+stands ahead of the first record queued after the drop. Events and triggers
+that come while a dropped record is open, and every record while an earlier
+overflow record still waits in the queue, are dropped with it. After a
+dropped record that carries a delta, trigger records are dropped until a
+record that carries a delta is written, and the overflow record stands
+ahead of that one.
 
 Triggers during back-to-back payloads can reach the write rate. A 64-byte
 segment with ``k`` trigger records behind it, own and global together,
