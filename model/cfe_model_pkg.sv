@@ -300,7 +300,7 @@ package cfe_model_pkg;
 
   typedef bit bit_q_t[$];
 
-  typedef enum int {TI_DW, TI_MARKER, TI_SKP, TI_LOSS, TI_BADHDR, TI_TRAIN, TI_IDLE, TI_RATE} ti_kind_e;
+  typedef enum int {TI_DW, TI_MARKER, TI_SKP, TI_LOSS, TI_BADHDR, TI_TRAIN, TI_IDLE, TI_RATE, TI_BROKEN} ti_kind_e;
 
   typedef struct {
     ti_kind_e kind;
@@ -321,9 +321,10 @@ package cfe_model_pkg;
     bit      bad_block;
     bit      unknown;
     bit      marked;
+    bit      invalid_control;
   } slog_t;
 
-  typedef enum int {TL_DW, TL_CFG, TL_CFG_LIVE, TL_LANE_EV, TL_ZONE, TL_ZONE_T, TL_STOP, TL_CORE_RESET} tl_kind_e;
+  typedef enum int {TL_DW, TL_CFG, TL_CFG_LIVE, TL_LANE_EV, TL_ZONE, TL_ZONE_T, TL_STOP, TL_CORE_RESET, TL_SKIP} tl_kind_e;
 
   // Timeline entry for the predictor
   typedef struct {
@@ -357,6 +358,7 @@ package cfe_model_pkg;
     int        end_sid[2][$];
     int        loss_left[2];
     int        badhdr_left[2];
+    bit [3:0]  badhdr_value[2];
     bit        lane_unknown[2];
     int        units;
     int        since_marker;
@@ -369,6 +371,9 @@ package cfe_model_pkg;
     int        rate_switch_value[$];
     int        beat_rate;
     int        train_sync_blocks;
+    int        train_markers;
+    int        train_gap;
+    bit        skip_open;
     int        last_real_sid;
     bit        locked[2];
 
@@ -380,6 +385,9 @@ package cfe_model_pkg;
       skp_period = 0;
       skp_random = 0;
       train_sync_blocks = 138;
+      train_markers = 3;
+      train_gap = -1;
+      skip_open = 0;
       last_real_sid = -1;
       locked[0] = 0;
       locked[1] = 0;
@@ -391,6 +399,7 @@ package cfe_model_pkg;
         sent_bits[l] = 0;
         loss_left[l] = 0;
         badhdr_left[l] = 0;
+        badhdr_value[l] = 4'h0;
         lane_unknown[l] = 0;
       end
       units = 0;
@@ -429,6 +438,7 @@ package cfe_model_pkg;
       e.bad_block = 0;
       e.unknown = 0;
       e.marked = 0;
+      e.invalid_control = 0;
       log.push_back(e);
       t = '{kind: TL_DW, sid: log.size() - 1, default: 0};
       timeline.push_back(t);
@@ -464,7 +474,7 @@ package cfe_model_pkg;
     endfunction
 
     // Gen 2: encode one block of four dwords on a lane
-    function void put_block2(int lane, sdw_t g[4], int sids[4], bit bad_header);
+    function void put_block2(int lane, sdw_t g[4], int sids[4], bit bad_header, bit [3:0] bad_value = 4'h0);
       bit control;
       bit sync;
       bit [3:0] header;
@@ -476,7 +486,7 @@ package cfe_model_pkg;
           sync = 0;
       header = control ? 4'hC : 4'h3;
       if (bad_header)
-        header = 4'h0;
+        header = bad_value;
       for (int i = 0; i < 4; i++)
         push_bit(lane, header[i]);
 
@@ -509,8 +519,10 @@ package cfe_model_pkg;
       while (pending.size() > 0 && (pending[0].kind == TI_LOSS || pending[0].kind == TI_BADHDR)) begin
         if (pending[0].kind == TI_LOSS)
           start_loss(pending[0].lane);
-        else
+        else begin
           badhdr_left[pending[0].lane] = pending[0].n0;
+          badhdr_value[pending[0].lane] = pending[0].n1;
+        end
         void'(pending.pop_front());
       end
     endfunction
@@ -562,6 +574,64 @@ package cfe_model_pkg;
         note_training_marker(sid, l);
       end
       since_marker = 0;
+
+      // The pair restarts the stripe, so judging resumes after it
+      if (skip_open) begin
+        for (int i = timeline.size() - 1; i >= 0; i--)
+          if (timeline[i].kind == TL_SKIP && timeline[i].sid_hi < 0) begin
+            timeline[i].sid_lo = sid - 1;
+            timeline[i].sid_hi = sid;
+            break;
+          end
+        skip_open = 0;
+      end
+    endfunction
+
+    // Marker or SKP ordered set on both lanes, with one code group or byte broken on one lane. That lane
+    // delivers a dword with a symbol error where the other lane has nothing, which puts the stripe off
+    // until the next marker pair, and what the merge delivers meanwhile is not judged.
+    function void put_broken_unit(int broken, bit skp);
+      sdw_t w;
+      sdw_t g[4];
+      int sids[4];
+      int sid;
+      bit [31:0] os;
+      tl_t t;
+      os = skp ? OS_SKP : OS_COM;
+      for (int l = 0; l < 2; l++) begin
+        w = mk_os(os);
+        if (l == broken)
+          w.err[1] = 1;
+        if (rate == RATE_GEN1) begin
+          sid = -1;
+          if (l == broken)
+            sid = log_dword(w, l, 0);
+          else if (!skp)
+            sid = log_dword(w, l, 1);
+          put_dword1(l, w, (l == broken) ? sid : -1, 0);
+          if (l != broken && !skp)
+            mark_end(l, sid);
+        end else begin
+          for (int d = 0; d < 4; d++) begin
+            g[d] = mk_os(os);
+            sids[d] = -1;
+          end
+          g[1] = w;
+          sid = -1;
+          if (l == broken) begin
+            for (int d = 0; d < 4; d++)
+              if (!skp || d == 1)
+                sids[d] = log_dword(g[d], l, 0);
+          end else if (!skp)
+            sid = log_dword(w, l, 1);
+          put_block2(l, g, sids, 0);
+          if (sid >= 0)
+            mark_end(l, sid);
+        end
+      end
+      t = '{kind: TL_SKIP, sid_lo: -1, sid_hi: -1, default: 0};
+      timeline.push_back(t);
+      skip_open = 1;
     endfunction
 
     // The lock event of a lane falls between its first and last training marker
@@ -649,28 +719,39 @@ package cfe_model_pkg;
       sdw_t g[4];
       int sids[4];
       bit bad;
+      bit [3:0] header;
+      bit near_control;
       bit real_group;
       for (int l = 0; l < 2; l++) begin
         real_group = next_is_dword();
         take_group(g);
         bad = 0;
+        header = 4'h0;
         if (loss_left[l] > 0 || badhdr_left[l] > 0) begin
           bad = 1;
-          if (badhdr_left[l] > 0)
+          if (badhdr_left[l] > 0) begin
             badhdr_left[l]--;
+            if (loss_left[l] == 0)
+              header = badhdr_value[l];
+          end
         end
+
+        // A header one bit from 0xC keeps the K symbols of a control block
+        near_control = bad && g[0].k != 0 && $countones(header ^ 4'hC) == 1;
         for (int d = 0; d < 4; d++) begin
           sids[d] = log_dword(g[d], l, 0);
           if (real_group)
             last_real_sid = sids[d];
-          if (bad) begin
+          if (near_control) begin
+            log[sids[d]].invalid_control = 1;
+          end else if (bad) begin
             log[sids[d]].bad_block = 1;
             log[sids[d]].unknown = 1;
             log[sids[d]].marked = loss_left[l] > 0;
           end else if (lane_unknown[l] && g[d].k == 0)
             log[sids[d]].unknown = 1;
         end
-        put_block2(l, g, sids, bad);
+        put_block2(l, g, sids, bad, header);
         if (bad && g[0].k == 0)
           lane_unknown[l] = 1;
         if (loss_left[l] > 0) begin
@@ -751,9 +832,9 @@ package cfe_model_pkg;
           seq.push_back('{kind: TI_MARKER, default: 0});
         seq.push_back('{kind: TI_IDLE, n0: 2, default: 0});
       end
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < train_markers; i++) begin
         seq.push_back('{kind: TI_MARKER, default: 0});
-        seq.push_back('{kind: TI_IDLE, n0: (rate == RATE_GEN1) ? 3 : 2, default: 0});
+        seq.push_back('{kind: TI_IDLE, n0: (train_gap >= 0) ? train_gap : (rate == RATE_GEN1) ? 3 : 2, default: 0});
       end
       seq.push_back('{kind: TI_TRAIN, lane: 0, n0: -1, default: 0});
       for (int i = seq.size() - 1; i >= 0; i--)
@@ -807,6 +888,12 @@ package cfe_model_pkg;
           TI_SKP: begin
             void'(pending.pop_front());
             put_skp(it.n0, it.n1);
+          end
+          TI_BROKEN: begin
+            void'(pending.pop_front());
+            put_broken_unit(it.lane, it.n0 != 0);
+            units++;
+            return;
           end
           TI_IDLE: begin
             if (it.n0 <= 0) begin
@@ -1052,7 +1139,7 @@ package cfe_model_pkg;
     exp_rec recs[$];
   endclass
 
-  typedef enum int {SL_FIXED, SL_ALT, SL_GROUP, SL_RESET} slot_kind_e;
+  typedef enum int {SL_FIXED, SL_ALT, SL_GROUP, SL_RESET, SL_SKIP} slot_kind_e;
 
   class exp_slot;
     slot_kind_e kind;
@@ -1118,6 +1205,8 @@ package cfe_model_pkg;
     exp_slot   slots[$];
     bit        collecting;
     exp_rec    collected[$];
+    bit        skipping;
+    int        skip_end;
 
     function new(int matcher_count);
       matchers = matcher_count;
@@ -1125,6 +1214,8 @@ package cfe_model_pkg;
       evaluations = 0;
       ambiguous = 0;
       collecting = 0;
+      skipping = 0;
+      skip_end = -1;
       core_reset();
     endfunction
 
@@ -1200,6 +1291,8 @@ package cfe_model_pkg;
       p.evaluations = evaluations;
       p.ambiguous = ambiguous;
       p.fire_eval = fire_eval;
+      p.skipping = skipping;
+      p.skip_end = skip_end;
       p.collecting = 1;
       return p;
     endfunction
@@ -1245,7 +1338,7 @@ package cfe_model_pkg;
 
     function void emit(exp_rec r);
       exp_slot s;
-      if (!captured(r.rtype))
+      if (!captured(r.rtype) || skipping)
         return;
       if (collecting) begin
         collected.push_back(r);
@@ -1270,7 +1363,7 @@ package cfe_model_pkg;
       exp_slot s;
       exp_seq q;
       exp_rec r;
-      if (!captured(REC_EVENT))
+      if (!captured(REC_EVENT) || skipping)
         return;
       if (collecting) begin
         ambiguous++;
@@ -1555,11 +1648,43 @@ package cfe_model_pkg;
       endcase
     endfunction
 
+    // Ordered set with a symbol error, from a block whose header is invalid but one bit from 0xC
+    function void take_flagged_os(sdw_t w, int sid);
+      int kind;
+      kind = os_kind(w.data);
+      if (kind == 0) begin
+        truncate();
+        emit_either_event(EV_SYMBOL, EV_FRAMING, sid);
+        return;
+      end
+      if (active && pclass == CLASS_PAYLOAD && (kind == 4 || kind == 5) && (pay_complete || kind == 5)) begin
+        psym = 1;
+        close_payload(!pay_complete, kind == 5);
+        return;
+      end
+
+      // The dword that ends a packet early is not part of it
+      if (active) begin
+        ambiguous++;
+        truncate();
+      end
+      if (kind == CLASS_HEADER || kind == CLASS_PAYLOAD || kind == CLASS_LINK) begin
+        start_packet(kind, sid);
+        psym = 1;
+      end else begin
+        emit_event(EV_SYMBOL, sid);
+      end
+    endfunction
+
     // One dword of the symbol stream
-    function void take(sdw_t w, bit bad_block, bit unknown, int sid);
+    function void take(sdw_t w, bit bad_block, bit unknown, int sid, bit flagged_os = 0);
       int kind;
       bit [3:0] known;
       bit error;
+      if (flagged_os) begin
+        take_flagged_os(w, sid);
+        return;
+      end
       error = (w.err != 0) || bad_block;
       known = ~w.err;
       if (bad_block || unknown)
@@ -1672,6 +1797,8 @@ package cfe_model_pkg;
       evaluations = p.evaluations;
       ambiguous = p.ambiguous;
       fire_eval = p.fire_eval;
+      skipping = p.skipping;
+      skip_end = p.skip_end;
     endfunction
 
     // Stream dword from the log: markers restart a stopped merge
@@ -1680,11 +1807,13 @@ package cfe_model_pkg;
         return;
       if (e.marker) begin
         running = 1;
+        if (skipping && sid == skip_end)
+          skipping = 0;
         return;
       end
       if (!running)
         return;
-      take(e.dw, e.bad_block, e.unknown, sid);
+      take(e.dw, e.bad_block, e.unknown, sid, e.invalid_control);
     endfunction
 
     int fires_spread;
@@ -1745,6 +1874,24 @@ package cfe_model_pkg;
             end
           end
           TL_STOP: stop();
+
+          // Records up to the time of the restoring marker pair are not judged
+          TL_SKIP: begin
+            s = new(SL_SKIP);
+            s.rec = new(REC_FILLER);
+            s.rec.sid_lo = work[i].sid_lo;
+            s.rec.sid_hi = work[i].sid_hi;
+            if (work[i].sid_hi < 0 || !log[work[i].sid_lo].sent || !log[work[i].sid_hi].sent) begin
+              ambiguous++;
+            end else begin
+              s.rec.t_hi = log[work[i].sid_lo].sent_ts + lat_hi;
+              if (log[work[i].sid_hi].sent_ts + lat_hi > s.rec.t_hi)
+                s.rec.t_hi = log[work[i].sid_hi].sent_ts + lat_hi;
+              slots.push_back(s);
+              skipping = 1;
+              skip_end = work[i].sid_hi;
+            end
+          end
           TL_CORE_RESET: begin
             s = new(SL_RESET);
             slots.push_back(s);
@@ -1816,7 +1963,7 @@ package cfe_model_pkg;
     bit [3:0]  k;
     bit        err;
     bit        marker;
-    longint    beat;
+    longint    arrival;
   } rx_dw_t;
 
   typedef struct {
@@ -1831,19 +1978,23 @@ package cfe_model_pkg;
   localparam int RX_EVENT = 1;
   localparam int RX_STOP = 2;
 
+  // Bit times between the last bits of two markers that pair
+  localparam longint PAIR_BITS = 80;
+
   class rx_lane;
     int        lane;
     bit        bits[$];
+    longint    head_bit;
     bit        locked;
     int        bad_run;
     bit [15:0] lfsr1;
     bit [22:0] lfsr2;
     rx_dw_t    fifo[$];
     bit        debug;
-    longint    beat;
 
     function new(int l);
       lane = l;
+      head_bit = 0;
       locked = 0;
       bad_run = 0;
       lfsr1 = 0;
@@ -1855,32 +2006,48 @@ package cfe_model_pkg;
              b == K_EPF || b == K_SHP || b == K_END;
     endfunction
 
+    // Bits leave the front of the queue; head_bit counts them, so arrival times are absolute
+    function bit pop_bit();
+      head_bit++;
+      return bits.pop_front();
+    endfunction
+
+    function void drop_bits();
+      head_bit += bits.size();
+      bits.delete();
+    endfunction
+
     // Gen 1: returns 1 when the lane left LOCKED
     function int step1(ref rx_out_t events[$]);
       bit [9:0] code;
       bit [9:0] entry;
       bit [6:0] window;
+      bit [6:0] ahead;
       rx_dw_t w;
       bit [7:0] b;
       bit [7:0] unused;
       int found;
       if (!locked) begin
+
+        // Lock on a comma whose preceding code group was received and holds no comma
         found = -1;
-        for (int p = 0; p + 7 <= bits.size(); p++) begin
-          for (int i = 0; i < 7; i++)
+        for (int p = 10; p + 7 <= bits.size(); p++) begin
+          for (int i = 0; i < 7; i++) begin
             window[i] = bits[p + i];
-          if (is_comma(window)) begin
+            ahead[i] = bits[p - 10 + i];
+          end
+          if (is_comma(window) && !is_comma(ahead)) begin
             found = p;
             break;
           end
         end
         if (found < 0) begin
-          while (bits.size() > 6)
-            void'(bits.pop_front());
+          while (bits.size() > 16)
+            void'(pop_bit());
           return 0;
         end
         for (int i = 0; i < found; i++)
-          void'(bits.pop_front());
+          void'(pop_bit());
         locked = 1;
         bad_run = 0;
         if (debug) $display("rx lane %0d locks", lane);
@@ -1891,7 +2058,7 @@ package cfe_model_pkg;
         w.marker = 0;
         for (int s = 0; s < 4; s++) begin
           for (int i = 0; i < 10; i++)
-            code[i] = bits.pop_front();
+            code[i] = pop_bit();
           entry = decode_table::lookup(code);
           if (!entry[9]) begin
             w.err = 1;
@@ -1912,7 +2079,7 @@ package cfe_model_pkg;
           bad_run++;
           if (bad_run == 4) begin
             locked = 0;
-            bits.delete();
+            drop_bits();
             events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
             return 1;
           end
@@ -1923,7 +2090,7 @@ package cfe_model_pkg;
           lfsr1 = SEED1;
           w.marker = 1;
         end
-        w.beat = beat;
+        w.arrival = head_bit - 1;
         if (!(w.k == 4'hF && w.data == OS_SKP && !w.err))
           fifo.push_back(w);
         if (debug)
@@ -1937,7 +2104,11 @@ package cfe_model_pkg;
       bit [3:0] header;
       bit [7:0] bytes[16];
       bit sync;
+      bit control;
+      bit invalid;
+      longint start;
       rx_dw_t w;
+      rx_dw_t group[$];
       while (bits.size() >= 132) begin
         for (int i = 0; i < 4; i++)
           header[i] = bits[i];
@@ -1951,61 +2122,60 @@ package cfe_model_pkg;
         if (!locked) begin
           if (!sync) begin
             for (int i = 0; i < 133 && bits.size() > 0; i++)
-              void'(bits.pop_front());
+              void'(pop_bit());
             continue;
           end
           locked = 1;
           bad_run = 0;
           events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOCKED : EV_LANE1_LOCKED, default: 0});
         end
+        start = head_bit;
         for (int i = 0; i < 132; i++)
-          void'(bits.pop_front());
+          void'(pop_bit());
         if (sync) begin
           lfsr2 = SEED2;
           bad_run = 0;
-          w = '{data: OS_COM, k: 4'hF, err: 0, marker: 1, beat: beat};
+          w = '{data: OS_COM, k: 4'hF, err: 0, marker: 1, arrival: start + 131};
           fifo.push_back(w);
           continue;
         end
-        if (header == 4'h3 || (header != 4'hC)) begin
-          for (int d = 0; d < 4; d++) begin
-            for (int s = 0; s < 4; s++)
-              w.data[8*s +: 8] = scramble2(lfsr2, bytes[4 * d + s]);
-            w.k = 0;
-            w.err = (header != 4'h3);
-            w.marker = 0;
-            w.beat = beat;
-            fifo.push_back(w);
-          end
-          if (header != 4'h3) begin
-            bad_run++;
-            if (bad_run == 4) begin
-              locked = 0;
-              for (int d = 0; d < 4; d++)
-                void'(fifo.pop_back());
-              bits.delete();
-              events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
-              return 1;
-            end
-          end else begin
-            bad_run = 0;
-          end
-        end else begin
-          bad_run = 0;
-          for (int d = 0; d < 4; d++) begin
+
+        // An invalid header one bit from 0xC is taken as control, and every dword of an invalid block has an error
+        invalid = (header != 4'h3 && header != 4'hC);
+        control = (header == 4'hC) || ($countones(header ^ 4'hC) == 1);
+        group.delete();
+        for (int d = 0; d < 4; d++) begin
+          w.marker = 0;
+          w.arrival = start + 3 + 32 * (d + 1);
+          w.err = invalid;
+          if (control) begin
             w.k = 4'hF;
-            w.err = 0;
-            w.marker = 0;
-            w.beat = beat;
             for (int s = 0; s < 4; s++) begin
               w.data[8*s +: 8] = bytes[4 * d + s];
               if (!is_k_symbol(bytes[4 * d + s]))
                 w.err = 1;
             end
-            if (!(w.data == OS_SKP && !w.err))
-              fifo.push_back(w);
+          end else begin
+            w.k = 0;
+            for (int s = 0; s < 4; s++)
+              w.data[8*s +: 8] = scramble2(lfsr2, bytes[4 * d + s]);
           end
+          group.push_back(w);
         end
+        if (invalid) begin
+          bad_run++;
+          if (bad_run == 4) begin
+            locked = 0;
+            drop_bits();
+            events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
+            return 1;
+          end
+        end else begin
+          bad_run = 0;
+        end
+        foreach (group[d])
+          if (!(group[d].k == 4'hF && group[d].data == OS_SKP && !group[d].err))
+            fifo.push_back(group[d]);
       end
       return 0;
     endfunction
@@ -2046,13 +2216,11 @@ package cfe_model_pkg;
           if (lanes[l].locked)
             out.push_back('{kind: RX_EVENT, code: (l == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
           lanes[l].locked = 0;
-          lanes[l].bits.delete();
+          lanes[l].drop_bits();
         end
       end
       rate = beat_rate;
       beats++;
-      lanes[0].beat = beats;
-      lanes[1].beat = beats;
       for (int i = 0; i < 40; i++) begin
         lanes[0].bits.push_back(b0[i]);
         lanes[1].bits.push_back(b1[i]);
@@ -2070,9 +2238,24 @@ package cfe_model_pkg;
       merge();
     endfunction
 
-    // Merge the lanes: wait for a marker on both, then alternate
+    // Partner of a marker on the other lane: the first marker whose last bit arrived within PAIR_BITS.
+    // Returns its place in that lane's buffer, -1 when none can come, -2 while one still can.
+    function int partner(int lane, longint arrival);
+      rx_lane other;
+      other = lanes[1 - lane];
+      foreach (other.fifo[i]) begin
+        if (other.fifo[i].arrival > arrival + PAIR_BITS)
+          return -1;
+        if (other.fifo[i].marker && other.fifo[i].arrival >= arrival - PAIR_BITS)
+          return i;
+      end
+      return (other.head_bit + other.bits.size() > arrival + PAIR_BITS) ? -1 : -2;
+    endfunction
+
+    // Merge the lanes: pair markers, then alternate; every pair restarts the stripe at lane 0
     function void merge();
       int unit;
+      int p;
       rx_dw_t w;
       unit = (rate == RATE_GEN1) ? 1 : 4;
       forever begin
@@ -2081,22 +2264,18 @@ package cfe_model_pkg;
             while (lanes[l].fifo.size() > 0 && !lanes[l].fifo[0].marker)
               void'(lanes[l].fifo.pop_front());
 
-          // Pair markers that arrived within the skew, drop a stale one
-          for (int l = 0; l < 2; l++)
-            if (lanes[l].fifo.size() > 0 && beats - lanes[l].fifo[0].beat > 2) begin
+          // Drop a marker that no marker of the other lane can pair with
+          p = 0;
+          for (int l = 0; l < 2 && p >= 0; l++)
+            if (lanes[l].fifo.size() > 0 && partner(l, lanes[l].fifo[0].arrival) == -1) begin
+              if (debug) $display("rx merge: marker of lane %0d dropped while waiting", l);
               void'(lanes[l].fifo.pop_front());
-              continue;
+              p = -1;
             end
-          if (lanes[0].fifo.size() == 0 || lanes[1].fifo.size() == 0)
+          if (p < 0)
+            continue;
+          if (lanes[0].fifo.size() == 0 || lanes[1].fifo.size() == 0 || partner(0, lanes[0].fifo[0].arrival) != 0)
             return;
-          if (lanes[0].fifo[0].beat + 2 < lanes[1].fifo[0].beat) begin
-            void'(lanes[0].fifo.pop_front());
-            continue;
-          end
-          if (lanes[1].fifo[0].beat + 2 < lanes[0].fifo[0].beat) begin
-            void'(lanes[1].fifo.pop_front());
-            continue;
-          end
           void'(lanes[0].fifo.pop_front());
           void'(lanes[1].fifo.pop_front());
           merging = 1;
@@ -2108,20 +2287,25 @@ package cfe_model_pkg;
           return;
         w = lanes[turn].fifo[0];
         if (w.marker) begin
-          if (turn != 0 || count != 0) begin
-            if (debug) $display("rx merge: marker on lane %0d at turn %0d count %0d, out %0d", turn, turn, count, out.size());
-            lose_merge();
+          p = partner(turn, w.arrival);
+          if (p == -2)
+            return;
+          if (p == -1) begin
+            if (debug) $display("rx merge: marker of lane %0d without a partner, out %0d", turn, out.size());
+            void'(lanes[turn].fifo.pop_front());
             continue;
           end
-          if (lanes[1].fifo.size() == 0)
-            return;
-          if (!lanes[1].fifo[0].marker) begin
-            if (debug) $display("rx merge: lane 1 head %08x not a marker, out %0d", lanes[1].fifo[0].data, out.size());
-            lose_merge();
-            continue;
+
+          // The other lane's dwords ahead of the partner come first
+          for (int i = 0; i < p; i++) begin
+            w = lanes[1 - turn].fifo.pop_front();
+            if (!w.marker)
+              out.push_back('{kind: RX_DW, data: w.data, k: w.k, err: w.err, code: 0});
           end
           void'(lanes[0].fifo.pop_front());
           void'(lanes[1].fifo.pop_front());
+          turn = 0;
+          count = 0;
           continue;
         end
         void'(lanes[turn].fifo.pop_front());
@@ -2144,7 +2328,14 @@ package cfe_model_pkg;
         case (out[i].kind)
           RX_DW: begin
             w = '{data: out[i].data, k: out[i].k, err: out[i].err ? 4'h1 : 4'h0, sop: 0};
-            p.take(w, 0, 0, -1);
+
+            // Only an invalid header leaves an ordered set whole with an error
+            if (out[i].err && out[i].k == 4'hF && p.os_kind(out[i].data) != 0) begin
+              w.err = 0;
+              p.take(w, 0, 0, -1, 1);
+            end else begin
+              p.take(w, 0, 0, -1);
+            end
           end
           RX_STOP: begin
             p.truncate();

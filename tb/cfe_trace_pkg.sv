@@ -47,6 +47,7 @@ package cfe_trace_pkg;
     int       trigger_records;
     int       overflow_records;
     int       timestamp_records;
+    int       skipped_records;
     int       filler_words;
     longint   expected_symbols;
     longint   exact_symbols;
@@ -63,6 +64,7 @@ package cfe_trace_pkg;
       trigger_records = 0;
       overflow_records = 0;
       timestamp_records = 0;
+      skipped_records = 0;
       filler_words = 0;
       expected_symbols = 0;
       exact_symbols = 0;
@@ -369,6 +371,17 @@ package cfe_trace_pkg;
             end
             si++;
           end
+
+          // Records before the window end are not judged
+          SL_SKIP: begin
+            while (ai < acts.size() && acts[ai].abs_time <= (s.rec.t_hi & 64'h00FF_FFFF_FFFF_FFFF)) begin
+              if (dump)
+                $display("trace: not judged: %s at %0d", acts[ai].describe(), acts[ai].abs_time);
+              skipped_records++;
+              ai++;
+            end
+            si++;
+          end
           default: begin
             fail("reset slot inside a segment");
             return;
@@ -393,7 +406,7 @@ package cfe_trace_pkg;
           fail($sformatf("missing lane event %s", s.group[0].describe()));
           return;
         end
-        ok = 0;
+        ok = (s.kind == SL_SKIP);
         foreach (s.alts[j])
           if (s.alts[j].recs.size() == 0)
             ok = 1;
