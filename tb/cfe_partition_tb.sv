@@ -84,6 +84,10 @@ module cfe_partition_tb;
   real          period_ns = 1.111;
   int           seed;
   int           errors;
+  int           test_errors_from;
+  longint       test_cycles_from;
+  longint       run_cycles;
+  realtime      watchdog_from;
   lane_tx       tx;
   traffic       tr;
   longint       cyc;
@@ -147,7 +151,7 @@ module cfe_partition_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 30)
+    if (errors - test_errors_from <= 30)
       $display("BENCH FAIL %s: %s", test_name, msg);
   endfunction
 
@@ -464,6 +468,9 @@ module cfe_partition_tb;
   // Start and finish of a run
 
   task automatic start(int rate, int skew);
+    test_errors_from = errors;
+    test_cycles_from = cyc;
+    watchdog_from = $realtime;
     tx = new(rate, skew);
     tr = new(tx);
     segments.push_back(no_words);
@@ -561,12 +568,11 @@ module cfe_partition_tb;
       $display("FIGURE rx_accept_pct %0.3f", pct);
     if (test_name == "flood")
       $display("FIGURE flood_rx_accept_pct %0.3f", pct);
-    $display("FIGURE cycles %0d", cyc);
-    if (errors == 0)
-      $display("BENCH PASS");
+    run_cycles += cyc - test_cycles_from;
+    if (errors == test_errors_from)
+      $display("bench: %s passed in %0d cycles", test_name, cyc - test_cycles_from);
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
-    $finish;
+      $display("BENCH FAIL %s: %0d errors", test_name, errors - test_errors_from);
   endtask
 
   // ---------------------------------------------------------------
@@ -1705,7 +1711,73 @@ module cfe_partition_tb;
     finish();
   endtask
 
+  // Bench state of one test, cleared ahead of the next test of a run
+  task automatic clear_bench_state();
+    ts_jump = 0;
+    cfg_q.delete();
+    enable_now = 0;
+    drain_policy = DRAIN_HOLD;
+    rows_done = 0;
+    rows_requested = 0;
+    req_cyc.delete();
+    req_last = 0;
+    segments.delete();
+    seg_cut.delete();
+    busy_tracking = 0;
+    busy_requests = 0;
+    req_in_reset = 0;
+    no_overflow_expected = 0;
+    overflow_required = 0;
+    rb_busy = 0;
+    triggers.delete();
+    trig_seg.delete();
+    own_pulses = 0;
+    loopback = 0;
+    trig_in_schedule.delete();
+    recent_globals.delete();
+    rx_gap_random = 0;
+    matchers = 6;
+    switch_gap = 0;
+    switch_gap_left = 0;
+    com_headers.delete();
+    com_payloads.delete();
+
+    // Assert the next power-up reset away from a core clock edge, as at time 0
+    cycles(8);
+    #0.1;
+  endtask
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // Run each listed test in turn, each from its own power-up reset and checked by its own finish
   task automatic run_selected();
+    string names[$];
+    split_tests(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        clear_bench_state();
+      test_name = names[i];
+      if (names.size() > 1)
+        $display("bench: test %s at cycle %0d", test_name, cyc);
+      run_test();
+    end
+    $display("FIGURE cycles %0d", run_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "gen1": run_gen1();
@@ -1719,10 +1791,7 @@ module cfe_partition_tb;
       "gen1_trigger_rate": run_gen1_trigger_rate();
       "gen2_trigger_limit": run_gen2_trigger_limit();
       "gen2_com": run_gen2_com();
-      default: begin
-        $display("BENCH FAIL unknown run %s", test_name);
-        $finish;
-      end
+      default: fail("unknown test");
     endcase
   endtask
 
@@ -1738,6 +1807,10 @@ module cfe_partition_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     errors = 0;
+    test_errors_from = 0;
+    test_cycles_from = 0;
+    run_cycles = 0;
+    watchdog_from = 0;
     cyc = 0;
     ts = 64'hA500_0123_4567_0000 + {$urandom_range(255), 8'h00};
     ts_jump = 0;
@@ -1788,10 +1861,15 @@ module cfe_partition_tb;
     run_selected();
   end
 
+  // Watchdog, restarted by each power-up reset
   initial begin
-    #400us;
-    $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
-    $finish;
+    forever begin
+      #1us;
+      if ($realtime - watchdog_from > 400us) begin
+        $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
+        $finish;
+      end
+    end
   end
 
 endmodule
