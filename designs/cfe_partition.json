@@ -63,16 +63,16 @@
   "plusargs": [
    "+test=workload",
    "+test=gen1",
-   "+test=errors",
+   "+test=errors,invalid_header_com",
    "+test=config",
    "+test=resets",
    "+test=flood",
-   "+test=overflow",
-   "+test=skew",
+   "+test=overflow,merge_pairing",
+   "+test=skew,merge_start",
    "+test=stress",
-   "+test=gen1_trigger_rate",
-   "+test=gen2_trigger_limit",
-   "+test=gen2_com"
+   "+test=gen1_trigger_rate,stop_of_beats",
+   "+test=gen2_trigger_limit,merge_restart",
+   "+test=gen2_com,merge_relock"
   ]
  },
  "spec": "doc/interface.rst",

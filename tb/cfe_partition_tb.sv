@@ -143,6 +143,8 @@ module cfe_partition_tb;
   int           switch_gap_left;
   bit           rx_phase;
   longint       rx_beats;
+  int           stop_cycles;
+  longint       stopped_until;
   sdw_t         com_headers[$][$];
   sdw_t         com_payloads[$][$];
 
@@ -328,6 +330,8 @@ module cfe_partition_tb;
         give = 1;
       if (rx_gap_random > 0 && $urandom_range(rx_gap_random) == 0)
         give = 0;
+      if (cyc < stopped_until)
+        give = 0;
       // Hold the first beat of a new rate back for a few cycles
       if (tx.rate_switch_beat.size() > 0 && tx.rate_switch_beat[0] == tx.beats && switch_gap_left > 0) begin
         give = 0;
@@ -343,6 +347,12 @@ module cfe_partition_tb;
         rx_rate <= r[0];
         rx_valid <= 1;
         rx_beats++;
+
+        // Stop beats once everything queued has gone out
+        if (stop_cycles > 0 && tx.drained()) begin
+          stopped_until = cyc + stop_cycles;
+          stop_cycles = 0;
+        end
       end else begin
         rx_lane0 <= {$urandom, $urandom};
         rx_lane1 <= {$urandom, $urandom};
@@ -1162,6 +1172,230 @@ module cfe_partition_tb;
     finish();
   endtask
 
+  // ---------------------------------------------------------------
+  // Lane merge, Gen 2 invalid headers and the last dword before a stop of beats
+
+  task automatic link_commands(int n);
+    for (int i = 0; i < n; i++)
+      tr.send(tr.link_command(0));
+  endtask
+
+  // Power-up training of back-to-back SYNC blocks alone, so one lane locks long before the other
+  task automatic run_merge_start();
+    int skews[$];
+    skews = '{40, -40, 41, -41, 52, -52, 53, -53, 79, -79, 80, -80};
+    foreach (skews[i]) begin
+      if (i > 0)
+        clear_bench_state();
+      $display("bench: merge start, lane 1 later by %0d bits", skews[i]);
+      no_overflow_expected = 1;
+      start(RATE_GEN2, skews[i]);
+      tx.train_sync_blocks = 160;
+      tx.train_markers = 0;
+      capture_all();
+      drain_policy = DRAIN_FULL;
+      train();
+      link_commands(10);
+      tr.idle(40);
+      finish();
+    end
+  endtask
+
+  // Lane 1 loses lock and relocks on back-to-back SYNC blocks while lane 0 stays locked
+  task automatic run_merge_relock();
+    no_overflow_expected = 1;
+    start(RATE_GEN2, 0);
+    tx.train_sync_blocks = 160;
+    tx.train_markers = 0;
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    link_commands(10);
+    for (int round = 0; round < 4; round++) begin
+      tr.idle(16);
+      settle(20);
+      $display("bench: lane 1 loses lock at cycle %0d", cyc);
+      tx.send_item('{kind: TI_LOSS, lane: 1, default: 0});
+      tr.idle(40);
+      link_commands(10);
+      settle();
+    end
+    finish();
+  endtask
+
+  // Training of six COM rows, each followed by two idle rows, some cycles after a reset. The hunt can
+  // miss the COM of the earlier lane, which then locks one marker later than the other lane.
+  task automatic pairing_training(int delay);
+    cycles(delay);
+    tx.train_markers = 6;
+    tx.train_gap = 2;
+    tx.start_training(2'b11, 0);
+    settle();
+    link_commands(10);
+    tr.idle(8);
+    settle();
+  endtask
+
+  task automatic run_merge_pairing();
+    int delays[$];
+
+    // Delays from the release to the training, around the beat in which the hunt starts
+    delays = '{6, 8, 10, 12, 14, 16};
+
+    // Receive reset with lane 0 28 bits behind lane 1
+    no_overflow_expected = 1;
+    start(RATE_GEN1, -28);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    link_commands(10);
+    settle();
+    foreach (delays[i]) begin
+      $display("bench: receive reset, training %0d cycles after it, cycle %0d", delays[i], cyc);
+      @(posedge rx_clk);
+      #1;
+      rx_reset_assert();
+      repeat (8) @(posedge rx_clk);
+      rx_reset_release();
+      pairing_training(delays[i]);
+    end
+    finish();
+
+    // Core reset in mid-traffic with lane 0 30 bits behind lane 1
+    clear_bench_state();
+    no_overflow_expected = 1;
+    start(RATE_GEN1, -30);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    foreach (delays[i]) begin
+      link_commands(30);
+      cycles(100);
+      $display("bench: core reset, training %0d cycles after it, cycle %0d", delays[i], cyc);
+      @(posedge rx_clk);
+      #1;
+      core_reset_assert();
+      cfg_packet(4'h0, 16'h000, '{32'h1F});
+      #32;
+      core_reset_release();
+      pairing_training(delays[i]);
+    end
+    finish();
+  endtask
+
+  // A marker or SKP ordered set broken on one lane puts the stripe off, and the next marker pair must
+  // restart it
+  task automatic restart_rounds();
+    bit gen1;
+    string what;
+    gen1 = (tx.rate == RATE_GEN1);
+    for (int round = 0; round < 4; round++) begin
+      what = (round < 2) ? "marker" : "SKP ordered set";
+      $display("bench: %s broken on lane %0d at cycle %0d", what, (round < 2) ? 0 : 1, cyc);
+      tr.idle(8);
+      tx.send_item('{kind: TI_BROKEN, lane: (round < 2) ? 0 : 1, n0: (round >= 2), default: 0});
+      tr.idle(8);
+      link_commands((round % 2 == 0) ? 4 : 9);
+      tr.idle(16);
+      tx.send_item('{kind: TI_MARKER, default: 0});
+
+      // Idle past the window of the records not judged
+      tr.idle(gen1 ? 32 : 80);
+      link_commands(3);
+      tr.data_packet(100);
+      tx.send_item('{kind: TI_MARKER, default: 0});
+      link_commands(2);
+      tx.send_item('{kind: TI_MARKER, default: 0});
+      link_commands(3);
+      settle();
+    end
+  endtask
+
+  task automatic run_merge_restart();
+    for (int rate = RATE_GEN1; rate <= RATE_GEN2; rate++) begin
+      if (rate != RATE_GEN1)
+        clear_bench_state();
+      no_overflow_expected = 1;
+      start(rate, 0);
+      capture_all();
+      drain_policy = DRAIN_FULL;
+      train();
+      restart_rounds();
+      finish();
+    end
+  endtask
+
+  // Gen 2 control block with a header one bit from 0xC: three COM dwords and an SHP, the header
+  // packet's dwords in the next block on the other lane
+  task automatic run_invalid_header_com();
+    bit [3:0] headers[4];
+    bit [31:0] opening;
+    sdw_t q[$];
+    int lane;
+    int first;
+    int found;
+    headers = '{4'h4, 4'h8, 4'hD, 4'hE};
+    no_overflow_expected = 1;
+    start(RATE_GEN2, 0);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    for (int n = 0; n < 10; n++) begin
+      lane = n % 2;
+      opening = (n < 8) ? OS_COM : (n == 8) ? OS_END : OS_EDB;
+      $display("bench: header %h block of %08x and SHP on lane %0d at cycle %0d", headers[n % 4], opening, lane, cyc);
+      q = tr.header_packet($urandom_range(1023), 0);
+      for (int i = 0; i < 3; i++)
+        q[i] = mk_os(opening);
+      q[0].sop = 1;
+
+      // Start the block at the turn of the lane
+      settle(20);
+      if (lane == 1)
+        tr.idle(4);
+      first = tx.log.size();
+      tx.send_item('{kind: TI_BADHDR, lane: lane, n0: 1, n1: headers[n % 4], default: 0});
+      tr.send(q);
+      tr.send(tr.link_command(0));
+      tr.data_packet(40);
+      settle(20);
+      found = 0;
+      for (int i = first; i < tx.log.size(); i++)
+        if (tx.log[i].invalid_control) begin
+          found++;
+          if (tx.log[i].lane != lane)
+            fail($sformatf("invalid block sent on lane %0d, meant for lane %0d", tx.log[i].lane, lane));
+        end
+      if (found != 4)
+        fail($sformatf("%0d dwords of the invalid block in the stream log, expected 4", found));
+    end
+    finish();
+  endtask
+
+  // Gen 1 at bit offset 0: a link command in the last beat before beats stop for 1,500 cycles
+  task automatic run_stop_of_beats();
+    no_overflow_expected = 1;
+    start(RATE_GEN1, 0);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    for (int n = 0; n < 8; n++) begin
+      settle(20);
+      $display("bench: beats stop after a link command at cycle %0d", cyc);
+      tr.send(tr.link_command(0));
+      stop_cycles = 1500;
+      while (stop_cycles > 0)
+        cycles(1);
+
+      // Check that the link command ended the last beat on both lanes
+      if (tx.lane_q[0].size() != 0 || tx.lane_q[1].size() != 0)
+        fail($sformatf("%0d and %0d bits left after the last beat", tx.lane_q[0].size(), tx.lane_q[1].size()));
+      while (cyc < stopped_until)
+        cycles(1);
+    end
+    finish();
+  endtask
+
   // Records of the COM blocks found in the trace, apart from the model
   task automatic check_com_records();
     trace_checker reader;
@@ -1741,6 +1975,8 @@ module cfe_partition_tb;
     switch_gap_left = 0;
     com_headers.delete();
     com_payloads.delete();
+    stop_cycles = 0;
+    stopped_until = 0;
 
     // Assert the next power-up reset away from a core clock edge, as at time 0
     cycles(8);
@@ -1791,6 +2027,12 @@ module cfe_partition_tb;
       "gen1_trigger_rate": run_gen1_trigger_rate();
       "gen2_trigger_limit": run_gen2_trigger_limit();
       "gen2_com": run_gen2_com();
+      "merge_start": run_merge_start();
+      "merge_relock": run_merge_relock();
+      "merge_pairing": run_merge_pairing();
+      "merge_restart": run_merge_restart();
+      "invalid_header_com": run_invalid_header_com();
+      "stop_of_beats": run_stop_of_beats();
       default: fail("unknown test");
     endcase
   endtask
@@ -1844,6 +2086,8 @@ module cfe_partition_tb;
     switch_gap_left = 0;
     rx_phase = 0;
     rx_beats = 0;
+    stop_cycles = 0;
+    stopped_until = 0;
     enable_now = 0;
     busy_tracking = 0;
     busy_requests = 0;
