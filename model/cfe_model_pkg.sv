@@ -2190,9 +2190,11 @@ package cfe_model_pkg;
     rx_out_t   out[$];
     bit        debug;
     longint    beats;
+    int        unpaired;
 
     function new();
       beats = 0;
+      unpaired = 0;
       lanes[0] = new(0);
       lanes[1] = new(1);
       rate = -1;
@@ -2270,6 +2272,7 @@ package cfe_model_pkg;
             if (lanes[l].fifo.size() > 0 && partner(l, lanes[l].fifo[0].arrival) == -1) begin
               if (debug) $display("rx merge: marker of lane %0d dropped while waiting", l);
               void'(lanes[l].fifo.pop_front());
+              unpaired++;
               p = -1;
             end
           if (p < 0)
@@ -2293,6 +2296,7 @@ package cfe_model_pkg;
           if (p == -1) begin
             if (debug) $display("rx merge: marker of lane %0d without a partner, out %0d", turn, out.size());
             void'(lanes[turn].fifo.pop_front());
+            unpaired++;
             continue;
           end
 

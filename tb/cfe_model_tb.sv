@@ -35,22 +35,86 @@ module cfe_model_tb;
     endcase
   endfunction
 
-  task automatic run_rate(int rate, int skew, output int errors);
-    lane_tx tx;
-    traffic tr;
-    rx_model rx;
-    predictor expect_p;
-    predictor actual_p;
-    trace_checker chk;
+  // Run the lanes through the receiver model
+  task automatic feed(lane_tx tx, rx_model rx);
     bit [39:0] b0;
     bit [39:0] b1;
     int beat_rate;
     longint now;
+    now = 1000;
+    while (!tx.drained()) begin
+      beat_rate = tx.next_beat(b0, b1, now);
+      rx.beat(b0, b1, beat_rate);
+      now += 4;
+    end
+    for (int i = 0; i < 200; i++) begin
+      beat_rate = tx.next_beat(b0, b1, now);
+      rx.beat(b0, b1, beat_rate);
+      now += 4;
+    end
+  endtask
+
+  // Lanes through the receiver model, checked against the prediction from the transmit side
+  task automatic check_lanes(lane_tx tx, rx_model rx, string label, output int errors);
+    predictor expect_p;
+    predictor actual_p;
+    trace_checker chk;
     bit [63:0] segs[$][$];
     bit [63:0] words[$];
     bit cut[$];
     int sb[$];
     int se[$];
+    feed(tx, rx);
+
+    // Predict from the transmit side, replay the receive side
+    expect_p = new(8);
+    expect_p.run(tx.log, tx.timeline, 96);
+    actual_p = new(8);
+    actual_p.ctrl = 32'h1F;
+    rx.replay(actual_p);
+    words.push_back({4'h5, 60'h0});
+    foreach (actual_p.slots[i])
+      if (actual_p.slots[i].kind == SL_FIXED)
+        encode(actual_p.slots[i].rec, words);
+      else if (actual_p.slots[i].kind == SL_ALT)
+        foreach (actual_p.slots[i].alts[0].recs[j])
+          encode(actual_p.slots[i].alts[0].recs[j], words);
+    segs.push_back(words);
+    cut.push_back(0);
+    sb.push_back(0);
+    se.push_back(expect_p.slots.size());
+
+    chk = new();
+    chk.lat_lo = -(64'd1 << 40);
+    chk.lat_hi = 64'd1 << 40;
+    chk.log = tx.log;
+    chk.slots = expect_p.slots;
+    chk.check(segs, cut, sb, se);
+    $display("model: %s: %0d stream dwords, %0d expected slots, %0d records checked, %0d errors, ambiguous %0d",
+             label, tx.log.size(), expect_p.slots.size(), chk.checked_records, chk.errors, expect_p.ambiguous);
+    errors = chk.errors;
+    if ($test$plusargs("dump") && errors > 0) begin
+      foreach (expect_p.slots[i])
+        if (i > expect_p.slots.size() - 30)
+          $display("slot %0d kind %0d %s", i, expect_p.slots[i].kind,
+                   expect_p.slots[i].kind == SL_FIXED ? expect_p.slots[i].rec.describe() :
+                   expect_p.slots[i].kind == SL_ALT ? $sformatf("%0d alternatives, longest %0d", expect_p.slots[i].alts.size(), expect_p.slots[i].alts[expect_p.slots[i].alts.size()-1].recs.size()) :
+                   $sformatf("group of %0d", expect_p.slots[i].group.size()));
+      foreach (rx.out[i])
+        if (i >= 2440 && i <= 2480)
+          $display("rx %0d: kind %0d data %08x k %b err %0d code %0d", i, rx.out[i].kind, rx.out[i].data, rx.out[i].k, rx.out[i].err, rx.out[i].code);
+      foreach (tx.timeline[i])
+        if (tx.timeline[i].kind == TL_DW && (tx.log[tx.timeline[i].sid].dw.k != 0 || tx.log[tx.timeline[i].sid].marker))
+          $display("tl %0d: sid %0d lane %0d marker %0d data %08x k %b", i, tx.timeline[i].sid, tx.log[tx.timeline[i].sid].lane, tx.log[tx.timeline[i].sid].marker, tx.log[tx.timeline[i].sid].dw.data, tx.log[tx.timeline[i].sid].dw.k);
+        else if (tx.timeline[i].kind != TL_DW)
+          $display("tl %0d: kind %0d", i, tx.timeline[i].kind);
+    end
+  endtask
+
+  task automatic run_rate(int rate, int skew, output int errors);
+    lane_tx tx;
+    traffic tr;
+    rx_model rx;
     sdw_t q[$];
     sdw_t w;
     titem_t it;
@@ -64,7 +128,6 @@ module cfe_model_tb;
     rx.debug = $test$plusargs("dump");
     rx.lanes[0].debug = 0;
     rx.lanes[1].debug = rx.lanes[0].debug;
-    now = 1000;
 
     // Capture everything from the start
     tx.timeline.push_back('{kind: TL_CFG, addr: 16'h000, data: 32'h1F, default: 0});
@@ -166,60 +229,133 @@ module cfe_model_tb;
       tr.random_packet(100);
     tr.idle(8);
 
-    // Run the lanes through the receiver model
-    while (!tx.drained()) begin
-      beat_rate = tx.next_beat(b0, b1, now);
-      rx.beat(b0, b1, beat_rate);
-      now += 4;
+    check_lanes(tx, rx, $sformatf("rate %0d skew %0d", rate, skew), errors);
+  endtask
+
+  // The dwords after a marker pair, in the order of the transmit log, found in the merged stream
+  function automatic bit stream_follows(lane_tx tx, rx_model rx, int sid, int n);
+    rx_out_t sent[$];
+    rx_out_t merged[$];
+    int k;
+    for (int i = sid + 1; i < tx.log.size() && sent.size() < n; i++)
+      if (!tx.log[i].marker && tx.log[i].sent)
+        sent.push_back('{kind: RX_DW, data: tx.log[i].dw.data, k: tx.log[i].dw.k, default: 0});
+    if (sent.size() < n)
+      return 0;
+    foreach (rx.out[i])
+      if (rx.out[i].kind == RX_DW)
+        merged.push_back(rx.out[i]);
+    for (int j = 0; j + n <= merged.size(); j++) begin
+      k = 0;
+      while (k < n && merged[j + k].data == sent[k].data && merged[j + k].k == sent[k].k)
+        k++;
+      if (k == n)
+        return 1;
     end
-    for (int i = 0; i < 200; i++) begin
-      beat_rate = tx.next_beat(b0, b1, now);
-      rx.beat(b0, b1, beat_rate);
-      now += 4;
+    return 0;
+  endfunction
+
+  // Stimuli of the directed lane tests, through the receiver model
+  task automatic run_lane_cases(output int errors);
+    lane_tx tx;
+    traffic tr;
+    rx_model rx;
+    sdw_t q[$];
+    bit [3:0] headers[4];
+    int skews[2];
+    int restarts;
+    int e;
+    errors = 0;
+
+    // Training of back-to-back SYNC blocks alone, one lane locking long before the other
+    skews = '{40, -80};
+    foreach (skews[i]) begin
+      tx = new(RATE_GEN2, skews[i]);
+      tx.train_sync_blocks = 160;
+      tx.train_markers = 0;
+      tr = new(tx);
+      rx = new();
+      tx.timeline.push_back('{kind: TL_CFG, addr: 16'h000, data: 32'h1F, default: 0});
+      tx.start_training(2'b11, 6);
+      for (int n = 0; n < 10; n++)
+        tr.send(tr.link_command(0));
+      tr.idle(40);
+      check_lanes(tx, rx, $sformatf("SYNC training alone, skew %0d", skews[i]), e);
+      errors += e;
     end
 
-    // Predict from the transmit side, replay the receive side
-    expect_p = new(8);
-    expect_p.run(tx.log, tx.timeline, 96);
-    actual_p = new(8);
-    actual_p.ctrl = 32'h1F;
-    rx.replay(actual_p);
-    words.push_back({4'h5, 60'h0});
-    foreach (actual_p.slots[i])
-      if (actual_p.slots[i].kind == SL_FIXED)
-        encode(actual_p.slots[i].rec, words);
-      else if (actual_p.slots[i].kind == SL_ALT)
-        foreach (actual_p.slots[i].alts[0].recs[j])
-          encode(actual_p.slots[i].alts[0].recs[j], words);
-    segs.push_back(words);
-    cut.push_back(0);
-    sb.push_back(0);
-    se.push_back(expect_p.slots.size());
+    // The hunt starts at lane 1's first COM, so lane 1 locks one marker later than lane 0, 28 bits behind
+    tx = new(RATE_GEN1, -28);
+    tx.train_markers = 6;
+    tx.train_gap = 2;
+    tr = new(tx);
+    rx = new();
+    tx.timeline.push_back('{kind: TL_CFG, addr: 16'h000, data: 32'h1F, default: 0});
+    tx.start_training(2'b11, 0);
+    for (int n = 0; n < 10; n++)
+      tr.send(tr.link_command(0));
+    tr.idle(8);
+    check_lanes(tx, rx, "COM rows three dwords apart, lane 1 locked one marker later", e);
+    errors += e;
+    if (rx.unpaired != 1) begin
+      $display("model: %0d markers without a partner, expected lane 0's first", rx.unpaired);
+      errors++;
+    end
 
-    chk = new();
-    chk.lat_lo = -(64'd1 << 40);
-    chk.lat_hi = 64'd1 << 40;
-    chk.log = tx.log;
-    chk.slots = expect_p.slots;
-    chk.check(segs, cut, sb, se);
-    $display("model: rate %0d skew %0d: %0d stream dwords, %0d expected slots, %0d records checked, %0d errors, ambiguous %0d",
-             rate, skew, tx.log.size(), expect_p.slots.size(), chk.checked_records, chk.errors, expect_p.ambiguous);
-    errors = chk.errors;
-    if ($test$plusargs("dump") && errors > 0) begin
-      foreach (expect_p.slots[i])
-        if (i > expect_p.slots.size() - 30)
-          $display("slot %0d kind %0d %s", i, expect_p.slots[i].kind,
-                   expect_p.slots[i].kind == SL_FIXED ? expect_p.slots[i].rec.describe() :
-                   expect_p.slots[i].kind == SL_ALT ? $sformatf("%0d alternatives, longest %0d", expect_p.slots[i].alts.size(), expect_p.slots[i].alts[expect_p.slots[i].alts.size()-1].recs.size()) :
-                   $sformatf("group of %0d", expect_p.slots[i].group.size()));
-      foreach (rx.out[i])
-        if (i >= 2440 && i <= 2480 && skew < 0)
-          $display("rx %0d: kind %0d data %08x k %b err %0d code %0d", i, rx.out[i].kind, rx.out[i].data, rx.out[i].k, rx.out[i].err, rx.out[i].code);
+    // Control blocks with headers one bit from 0xC: COM dwords, then SHP
+    headers = '{4'h4, 4'h8, 4'hD, 4'hE};
+    tx = new(RATE_GEN2, 0);
+    tr = new(tx);
+    rx = new();
+    tx.timeline.push_back('{kind: TL_CFG, addr: 16'h000, data: 32'h1F, default: 0});
+    tx.start_training(2'b11, 4);
+    for (int n = 0; n < 8; n++) begin
+      q = tr.header_packet(100, 0);
+      for (int i = 0; i < 3; i++)
+        q[i] = mk_os(OS_COM);
+      q[0].sop = 1;
+      if (n % 2 == 1)
+        tr.idle(4);
+      tx.send_item('{kind: TI_BADHDR, lane: n % 2, n0: 1, n1: headers[n % 4], default: 0});
+      tr.send(q);
+      if (n % 2 == 1)
+        tr.idle(4);
+      tr.send(tr.link_command(0));
+      tr.idle(8);
+    end
+    check_lanes(tx, rx, "headers one bit from 0xC", e);
+    errors += e;
+
+    // Markers and SKP ordered sets broken on one lane: the stream is in order after the next marker pair
+    for (int rate = RATE_GEN1; rate <= RATE_GEN2; rate++) begin
+      tx = new(rate, 0);
+      tr = new(tx);
+      rx = new();
+      tx.start_training(2'b11, 4);
+      for (int round = 0; round < 4; round++) begin
+        tx.send_item('{kind: TI_BROKEN, lane: round % 2, n0: round / 2, default: 0});
+        for (int n = 0; n < 6; n++)
+          tr.send(tr.link_command(0));
+        tr.idle(16);
+        tx.send_item('{kind: TI_MARKER, default: 0});
+        tr.idle(8);
+        for (int n = 0; n < 5; n++)
+          tr.send(tr.link_command(0));
+        tr.data_packet(60);
+        tr.idle(8);
+      end
+      feed(tx, rx);
+      restarts = 0;
       foreach (tx.timeline[i])
-        if (tx.timeline[i].kind == TL_DW && (tx.log[tx.timeline[i].sid].dw.k != 0 || tx.log[tx.timeline[i].sid].marker))
-          $display("tl %0d: sid %0d lane %0d marker %0d data %08x k %b", i, tx.timeline[i].sid, tx.log[tx.timeline[i].sid].lane, tx.log[tx.timeline[i].sid].marker, tx.log[tx.timeline[i].sid].dw.data, tx.log[tx.timeline[i].sid].dw.k);
-        else if (tx.timeline[i].kind != TL_DW)
-          $display("tl %0d: kind %0d", i, tx.timeline[i].kind);
+        if (tx.timeline[i].kind == TL_SKIP) begin
+          if (stream_follows(tx, rx, tx.timeline[i].sid_hi, 40))
+            restarts++;
+          else
+            $display("model: rate %0d: stream not restored by the marker pair at dword %0d", rate, tx.timeline[i].sid_hi);
+        end
+      $display("model: rate %0d: %0d of 4 broken markers and SKP ordered sets followed by a restored stream", rate, restarts);
+      if (restarts != 4)
+        errors++;
     end
   endtask
 
@@ -260,6 +396,8 @@ module cfe_model_tb;
     run_rate(RATE_GEN2, 0, errors);
     total += errors;
     run_rate(RATE_GEN2, -45, errors);
+    total += errors;
+    run_lane_cases(errors);
     total += errors;
     if (total == 0)
       $display("BENCH PASS");
