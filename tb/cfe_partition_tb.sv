@@ -361,7 +361,9 @@ module cfe_partition_tb;
     cfg_q.push_back({data.size() == 0, target, 12'h000, addr});
     foreach (data[i]) begin
       cfg_q.push_back({i == data.size() - 1, data[i]});
-      if (target != 4'hF) begin
+
+      // Addresses do not wrap, so a word past 0xFFFF writes nothing
+      if (target != 4'hF && addr + i <= 16'hFFFF) begin
         t = '{kind: live ? TL_CFG_LIVE : TL_CFG, addr: addr + i, data: data[i], t_lo: ts, default: 0};
         tx.timeline.push_back(t);
         if (addr + i == 0)
