@@ -117,6 +117,8 @@ module cfe_partition_tb;
   bit [63:0]    no_words[$];
   bit           no_overflow_expected;
   bit           overflow_required;
+  int           latency_spread = -1;
+  longint       keep_from = -1;
 
   // Readback bus
   bit [256:0]   rb_hist[$];
@@ -530,6 +532,8 @@ module cfe_partition_tb;
     chk.triggers = triggers;
     chk.dump = $test$plusargs("dump");
     chk.held_fit_check = (test_name == "overflow");
+    chk.latency_spread = latency_spread;
+    chk.keep_from = keep_from;
     chk.check(segments, seg_cut, sb, se);
     if (no_overflow_expected && chk.overflow_records > 0)
       fail($sformatf("%0d overflow records in a run that must not overflow", chk.overflow_records));

@@ -16,6 +16,7 @@ package cfe_trace_pkg;
     bit [3:0]   flags;
     bit         after_overflow;
     int         overflow_index;
+    int         slot = -1;
 
     function string describe();
       string s;
@@ -53,6 +54,10 @@ package cfe_trace_pkg;
     bit       dump;
     bit       held_fit_check;
     int       first_drop[$];
+    int       lost_slot[int];
+    int       lost_trigger[int];
+    longint   keep_from;
+    int       latency_spread;
     longint   lat_min;
     longint   lat_max;
 
@@ -70,6 +75,8 @@ package cfe_trace_pkg;
       lat_hi = 96;
       dump = 0;
       held_fit_check = 0;
+      keep_from = -1;
+      latency_spread = -1;
       lat_min = 64'h7FFF_FFFF;
       lat_max = -64'h7FFF_FFFF;
     endfunction
@@ -281,8 +288,10 @@ package cfe_trace_pkg;
             fail($sformatf("no expected record matches %s after overflow record", acts[ai].describe()));
             return;
           end
-          for (int d = si; d < found; d++)
+          for (int d = si; d < found; d++) begin
             dropped_words[acts[ai].overflow_index] += slots[d].rec.words();
+            lost_slot[d] = acts[ai].overflow_index;
+          end
           if (found > si && first_drop[acts[ai].overflow_index] == 0)
             first_drop[acts[ai].overflow_index] = slots[si].rec.words();
           si = found;
@@ -313,6 +322,7 @@ package cfe_trace_pkg;
             end
             check_time(acts[ai], s.rec);
             count_exact(s.rec);
+            acts[ai].slot = si;
             si++;
             ai++;
           end
@@ -517,6 +527,8 @@ package cfe_trace_pkg;
             deltas.push_back(all[i]);
         dropped.delete();
         first_drop.delete();
+        lost_slot.delete();
+        lost_trigger.delete();
         foreach (overflows[i]) begin
           dropped.push_back(0);
           first_drop.push_back(0);
@@ -581,6 +593,7 @@ package cfe_trace_pkg;
               if (group_size[kind] == 0 && triggers[t].time56 != first_time[kind])
                 fail($sformatf("overflow record %0d: first lost trigger of kind %0d at %0d, record says %0d", o, kind + 1, triggers[t].time56, first_time[kind]));
               triggers[t].matched = 2;
+              lost_trigger[t] = o;
               group_size[kind]++;
               if (triggers[t].time56 == last_time[kind])
                 break;
@@ -596,6 +609,123 @@ package cfe_trace_pkg;
               fail($sformatf("overflow record %0d counts %0d words lost, expected %0d", o, overflows[o].word0[31:0], dropped[o]));
           end
           $display("trace: overflow record %0d: %0d words, %0d own and %0d global triggers lost", o, overflows[o].word0[31:0], group_size[0], group_size[1]);
+        end
+        check_drop_order(all, overflows);
+      end
+    endfunction
+
+    // Order of a record within its cycle: opening records, events, own and global triggers
+    function longint order_key(longint time56, int rtype, int kind);
+      case (rtype)
+        REC_EVENT: return 4 * time56 + 1;
+        REC_TRIGGER: return 4 * time56 + 1 + kind;
+        default: return 4 * time56;
+      endcase
+    endfunction
+
+    // Dwords that the delineator takes in after dword a, up to and including dword b
+    function int dwords_between(int a, int b);
+      int n;
+      n = 0;
+      for (int i = a + 1; i <= b && i < log.size(); i++)
+        if (log[i].sent && !log[i].lost && !log[i].marker)
+          n++;
+      return n;
+    endfunction
+
+    function bit exact_dword(exp_rec e);
+      return e.t_hi == 0 && e.sid_lo >= 0 && e.sid_hi == e.sid_lo && sent_at(e.sid_lo) >= 0;
+    endfunction
+
+    // In a steady stream, dwords on one lane a whole stripe period apart share their latency to within the spread
+    function void steady_bounds(exp_rec e, act_rec a, ref longint lo, ref longint hi);
+      int near_sid;
+      longint latency;
+      if (latency_spread < 0 || a == null || a.slot < 0 || !exact_dword(e) || !exact_dword(slots[a.slot].rec))
+        return;
+      near_sid = slots[a.slot].rec.sid_lo;
+      if (log[near_sid].lane != log[e.sid_lo].lane)
+        return;
+      if (((near_sid < e.sid_lo) ? dwords_between(near_sid, e.sid_lo) : dwords_between(e.sid_lo, near_sid)) % 8 != 0)
+        return;
+      latency = a.abs_time - sent_at(near_sid);
+      if (lo < 0 || sent_at(e.sid_lo) + latency - latency_spread > lo)
+        lo = sent_at(e.sid_lo) + latency - latency_spread;
+      if (hi < 0 || sent_at(e.sid_lo) + latency + latency_spread < hi)
+        hi = sent_at(e.sid_lo) + latency + latency_spread;
+    endfunction
+
+    // Records lost behind an overflow record come, in the order of events, after every record written
+    // ahead of it and before every record written after it. The time of a lost record is bounded by its
+    // latency window and by the delineator's one dword per cycle from the delta records around it.
+    function void check_drop_order(act_rec all[$], act_rec overflows[$]);
+      act_rec before_delta;
+      act_rec after_delta;
+      act_rec nearby[$];
+      exp_rec e;
+      longint lo;
+      longint hi;
+      longint key;
+      foreach (overflows[o]) begin
+
+        // Written records around the overflow record, out to the overflow records next to it
+        before_delta = null;
+        after_delta = null;
+        nearby.delete();
+        foreach (all[i]) begin
+          if (o > 0 && all[i].pos < overflows[o - 1].pos)
+            continue;
+          if (o + 1 < overflows.size() && all[i].pos > overflows[o + 1].pos)
+            continue;
+          if (all[i].rtype == REC_TRIGGER)
+            nearby.push_back(all[i]);
+          else if (all[i].pos < overflows[o].pos)
+            before_delta = all[i];
+          else if (after_delta == null)
+            after_delta = all[i];
+        end
+
+        // Lost trigger records, whose times are exact
+        foreach (lost_trigger[t]) begin
+          if (lost_trigger[t] != o)
+            continue;
+          key = order_key(triggers[t].time56, REC_TRIGGER, triggers[t].kind);
+          if (keep_from >= 0 && triggers[t].time56 >= keep_from)
+            fail($sformatf("overflow record %0d counts a trigger of kind %0d at %0d lost, after the queues had drained", o, triggers[t].kind, triggers[t].time56));
+          if (before_delta != null && order_key(before_delta.abs_time, before_delta.rtype, 0) > key)
+            fail($sformatf("overflow record %0d counts a trigger of kind %0d at %0d lost, which came before %s ahead of it", o, triggers[t].kind, triggers[t].time56, before_delta.describe()));
+          if (after_delta != null && order_key(after_delta.abs_time, after_delta.rtype, 0) < key)
+            fail($sformatf("overflow record %0d counts a trigger of kind %0d at %0d lost, which came after %s behind it", o, triggers[t].kind, triggers[t].time56, after_delta.describe()));
+          foreach (nearby[n])
+            if ((nearby[n].pos < overflows[o].pos) != (order_key(nearby[n].abs_time, REC_TRIGGER, nearby[n].word0[59:56]) < key))
+              fail($sformatf("overflow record %0d counts a trigger of kind %0d at %0d lost, out of order with %s", o, triggers[t].kind, triggers[t].time56, nearby[n].describe()));
+        end
+
+        // Lost delta records against the written trigger records
+        foreach (lost_slot[d]) begin
+          if (lost_slot[d] != o)
+            continue;
+          e = slots[d].rec;
+          window(e, lo, hi);
+          if (exact_dword(e) && before_delta != null && before_delta.slot >= 0 && exact_dword(slots[before_delta.slot].rec))
+            if (lo < 0 || before_delta.abs_time + dwords_between(slots[before_delta.slot].rec.sid_lo, e.sid_lo) > lo)
+              lo = before_delta.abs_time + dwords_between(slots[before_delta.slot].rec.sid_lo, e.sid_lo);
+          if (exact_dword(e) && after_delta != null && after_delta.slot >= 0 && exact_dword(slots[after_delta.slot].rec))
+            if (hi < 0 || after_delta.abs_time - dwords_between(e.sid_lo, slots[after_delta.slot].rec.sid_lo) < hi)
+              hi = after_delta.abs_time - dwords_between(e.sid_lo, slots[after_delta.slot].rec.sid_lo);
+          steady_bounds(e, before_delta, lo, hi);
+          steady_bounds(e, after_delta, lo, hi);
+          if (dump)
+            $display("trace: overflow record %0d lost %s, time %0d to %0d", o, e.describe(), lo, hi);
+          if (keep_from >= 0 && lo >= keep_from)
+            fail($sformatf("overflow record %0d counts %s lost, which came after the queues had drained", o, e.describe()));
+          foreach (nearby[n]) begin
+            key = order_key(nearby[n].abs_time, REC_TRIGGER, nearby[n].word0[59:56]);
+            if (nearby[n].pos < overflows[o].pos && hi >= 0 && key > order_key(hi, e.rtype, 0))
+              fail($sformatf("overflow record %0d counts %s lost, of time %0d at most, behind %s", o, e.describe(), hi, nearby[n].describe()));
+            if (nearby[n].pos > overflows[o].pos && lo >= 0 && key < order_key(lo, e.rtype, 0))
+              fail($sformatf("overflow record %0d counts %s lost, of time %0d at least, ahead of %s", o, e.describe(), lo, nearby[n].describe()));
+          end
         end
       end
     endfunction
