@@ -1021,6 +1021,172 @@ module cfe_partition_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Drops from a full packer queue
+
+  // Usual cycles from the last bit of a dword on the lanes to its take-in, at full rate
+  localparam int TAKE_IN = 27;
+
+  // Wait until a data dword at or after a log index is on the lanes
+  task automatic wait_sent(int from, bit [31:0] data, output int sid);
+    int guard;
+    sid = -1;
+    guard = 0;
+    while (sid < 0 || !tx.log[sid].sent) begin
+      for (int i = from; sid < 0 && i < tx.log.size(); i++)
+        if (!tx.log[i].marker && tx.log[i].dw.k == 0 && tx.log[i].dw.data == data)
+          sid = i;
+      @(posedge core_clk);
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("dword %08x never sent", data));
+        sid = from;
+        return;
+      end
+    end
+  endtask
+
+  // Trigger records queued while a segment is open, then that segment dropped from the full data queue
+  task automatic run_overflow_order();
+    sdw_t first_payload[$];
+    sdw_t second_payload[$];
+    int sid;
+    start(RATE_GEN2, 16);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+
+    // Segments of one payload reach the delineator with latencies within two beats of each other
+    latency_spread = 8;
+    train();
+    for (int offset = 0; offset < 70; offset++) begin
+      $display("bench: trigger at offset %0d of the 165-byte payload, cycle %0d", offset, cyc);
+
+      // 68 bytes, then 165 bytes right behind
+      first_payload = tr.payload(68, 0, 0);
+      second_payload = tr.payload(165, 0, 0);
+      sid = tx.log.size();
+      tr.send(tr.header_packet(68, 0));
+      tr.send(first_payload);
+      tr.send(tr.header_packet(165, 0));
+      tr.send(second_payload);
+
+      // Fifteen trigger records in fifteen cycles from the opening of the last segment. They hold the
+      // writer until the data queue fills during segment 1 of the next payload.
+      wait_sent(sid, first_payload[20].data, sid);
+      for (int i = 0; i < 15; i++)
+        trig_in_schedule.push_back(cyc + TAKE_IN + i);
+
+      // One pulse, swept from ahead of segment 0 to segment 2
+      wait_sent(sid, second_payload[4].data, sid);
+      trig_in_schedule.push_back(cyc + 10 + offset);
+      settle();
+    end
+
+    // The overflow record of a drop is written only ahead of a record that follows it
+    tr.send(tr.link_command(0));
+    finish();
+  endtask
+
+  // Long payload with trigger pulses every other cycle from its first segment, one pulse in its middle
+  // and one after it, then two link commands
+  task automatic queue_drop_payload(int length, int pulses);
+    sdw_t payload_dwords[$];
+    sdw_t link[$];
+    int first;
+    int sid;
+    payload_dwords = tr.payload(length, 0, 0);
+    link = tr.link_command(0);
+    first = (tx.rate == RATE_GEN2) ? 4 : 1;
+    sid = tx.log.size();
+    tr.send(tr.header_packet(length, 0));
+    tr.send(payload_dwords);
+    tr.send(link);
+    tr.send(tr.link_command(0));
+    $display("bench: %0d-byte payload with %0d trigger pulses from cycle %0d", length, pulses, cyc);
+
+    // Pulses every other cycle from the opening of the first segment
+    wait_sent(sid, payload_dwords[first].data, sid);
+    for (int i = 0; i < pulses; i++)
+      trig_in_schedule.push_back(cyc + TAKE_IN + 2 * i);
+
+    // The burst's records are written at one word per cycle, so records from this time on find the
+    // queues empty and must be written
+    keep_from = (ts + TAKE_IN + 2 * pulses + 4 * pulses + 64) & 64'h00FF_FFFF_FFFF_FFFF;
+
+    // Pulse in the middle segment, and after the payload
+    wait_sent(sid, payload_dwords[first + 16 * (length / 128)].data, sid);
+    trig_in_schedule.push_back(cyc + 35);
+    wait_sent(sid, link[first].data, sid);
+    trig_in_schedule.push_back(cyc + 30);
+  endtask
+
+  // Gen 2: twelve trigger records behind the first segment exceed the write rate
+  task automatic run_queue_drop();
+    start(RATE_GEN2, 16);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    queue_drop_payload(1000, 12);
+    finish();
+  endtask
+
+  // Gen 1: twenty triggers within one segment overfill the queue of events and triggers
+  task automatic run_gen1_queue_drop();
+    overflow_required = 1;
+    start(RATE_GEN1, 16);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    queue_drop_payload(960, 20);
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration packets whose words pass address 0xFFFF
+
+  task automatic traffic_after_config();
+    cfg_wait();
+    for (int i = 0; i < 4; i++)
+      tr.send(tr.link_command(0));
+    tr.data_packet(40);
+    tr.send(tr.link_command(0));
+    settle();
+  endtask
+
+  task automatic run_config_address_end();
+    bit [31:0] d[$];
+    start(RATE_GEN2, 16);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+
+    // From 0xFFFF: the word for 0x10000 would leave ENABLE with no class
+    $display("bench: packet from 0xFFFF at cycle %0d", cyc);
+    d = '{32'hFFFF_FFFF, 32'h0000_0001, 32'h0000_0000};
+    cfg_packet(4'h0, 16'hFFFF, d);
+    traffic_after_config();
+
+    // From 0xFFFE: the word for 0x10000 would disable capture
+    $display("bench: packet from 0xFFFE at cycle %0d", cyc);
+    d = '{32'h0000_001F, 32'h0000_001F, 32'h0000_0000, 32'h0000_0000};
+    cfg_packet(4'h0, 16'hFFFE, d);
+    traffic_after_config();
+
+    // From 0xFFF0 on to 0x10030: CTRL, the limits, a rule that fires on every evaluation and SEQ_CTRL
+    $display("bench: packet from 0xFFF0 at cycle %0d", cyc);
+    d.delete();
+    for (int a = 16'hFFF0; a <= 32'h10030; a++)
+      case (a)
+        32'h10000: d.push_back(32'h0000_0011);
+        32'h10020, 32'h10021: d.push_back(rule_word(16'h0, 0, 0, 1));
+        32'h10030: d.push_back(32'h0000_0001);
+        default: d.push_back(32'h0);
+      endcase
+    cfg_packet(4'h0, 16'hFFF0, d);
+    traffic_after_config();
+    finish();
+  endtask
+
+  // ---------------------------------------------------------------
   // Own triggers at a steady rate during back-to-back 1 KB payloads
 
   // Fire and clear counter 0 once it reaches its limit, else count the evaluation
@@ -1725,6 +1891,10 @@ module cfe_partition_tb;
       "gen1_trigger_rate": run_gen1_trigger_rate();
       "gen2_trigger_limit": run_gen2_trigger_limit();
       "gen2_com": run_gen2_com();
+      "overflow_order": run_overflow_order();
+      "queue_drop": run_queue_drop();
+      "gen1_queue_drop": run_gen1_queue_drop();
+      "config_address_end": run_config_address_end();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;
