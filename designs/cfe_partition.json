@@ -64,14 +64,14 @@
    "+test=workload",
    "+test=gen1",
    "+test=errors,invalid_header_com",
-   "+test=config",
+   "+test=config,config_address_end",
    "+test=resets",
    "+test=flood",
-   "+test=overflow,merge_pairing",
+   "+test=overflow,merge_pairing,overflow_order",
    "+test=skew,merge_start",
    "+test=stress",
-   "+test=gen1_trigger_rate,stop_of_beats",
-   "+test=gen2_trigger_limit,merge_restart",
+   "+test=gen1_trigger_rate,stop_of_beats,gen1_queue_drop",
+   "+test=gen2_trigger_limit,merge_restart,queue_drop",
    "+test=gen2_com,merge_relock"
   ]
  },

@@ -82,6 +82,7 @@ module cfe_partition_tb;
 
   string        test_name;
   real          period_ns = 1.111;
+  realtime      core_edge_ns;
   int           seed;
   int           errors;
   int           test_errors_from;
@@ -166,6 +167,9 @@ module cfe_partition_tb;
     core_clk = 0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
+
+  always @(core_clk)
+    core_edge_ns = $realtime;
 
   initial begin
     rx_clk = 0;
@@ -1987,9 +1991,12 @@ module cfe_partition_tb;
         cycles(variant + 2 * (phase_step % 3));
     end
 
-    // Assert at the chosen phase of the receive clock, for the minimum length
+    // Assert at the chosen phase of the receive clock, for the minimum length. Step off a core clock edge,
+    // where the reset and the edge would race in the bench's own reset checks.
     @(posedge rx_clk);
     #(phase_ns);
+    if ($realtime - core_edge_ns < 0.02 || core_edge_ns + period_ns / 2.0 - $realtime < 0.02)
+      #0.05;
     trig_in_schedule.delete();
     if (kind != 0) begin
       req_in_reset = 1;
@@ -2134,6 +2141,8 @@ module cfe_partition_tb;
     req_in_reset = 0;
     no_overflow_expected = 0;
     overflow_required = 0;
+    latency_spread = -1;
+    keep_from = -1;
     rb_busy = 0;
     triggers.delete();
     trig_seg.delete();
