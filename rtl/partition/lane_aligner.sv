@@ -113,17 +113,20 @@ module lane_aligner (
   end
 
   // ---------------------------------------------------------------------------
-  // Comma search over the 40 offsets of the older beat
+  // Comma search over window bits 1 to 40
 
   // Keep the last code group ahead of the window, so a comma inside a run of
-  // comma symbols (COM, SKP) is never taken for symbol 0 of a dword.
+  // comma symbols (COM, SKP) is never taken for symbol 0 of a dword. The
+  // search covers bit 1 of the older beat to bit 0 of the newer one, so every
+  // dword ends in the newer beat and leaves with it.
   logic [9:0]  history;
   logic        history_valid;
-  logic [55:0] search_bits;
-  logic [49:0] comma_at;
+  logic [56:0] search_bits;
+  logic [50:0] comma_at;
   logic [39:0] comma_hits;
   logic        comma_found;
   logic [5:0]  comma_offset;
+  logic        search_floor;
 
   always_ff @(posedge core_clk) begin
     if (valid_take) begin
@@ -139,15 +142,17 @@ module lane_aligner (
     end
   end
 
-  assign search_bits = {window[45:0], history};
+  assign search_bits = {window[46:0], history};
 
-  for (genvar i = 0; i < 50; i++) begin : g_comma
+  for (genvar i = 0; i < 51; i++) begin : g_comma
     assign comma_at[i] = (search_bits[i +: 7] == 7'b1111100) || (search_bits[i +: 7] == 7'b0000011);
   end
 
+  // Hit i stands for window bit i + 1; the floor leaves only bit 40
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 40; i++) begin
-      comma_hits[i] <= comma_at[i+10] && !comma_at[i] && (history_valid || (i >= 10));
+      comma_hits[i] <= comma_at[i+11] && !comma_at[i+1] && (history_valid || (i >= 9))
+                       && (!search_floor || (i == 39));
     end
   end
 
@@ -157,7 +162,7 @@ module lane_aligner (
     comma_offset <= 6'd0;
     for (int i = 39; i >= 0; i--) begin
       if (comma_hits[i]) begin
-        comma_offset <= 6'(i);
+        comma_offset <= 6'(i + 1);
       end
     end
   end
@@ -175,6 +180,7 @@ module lane_aligner (
   logic [5:0] offset;
   logic       searched;
   logic [1:0] search_wait;
+  logic       floor_next;
   logic       extract_pending;
   logic       decide;
   logic       lock_gen1;
@@ -254,12 +260,13 @@ module lane_aligner (
   assign words_in_flight = 3'(s1_kind == ItemGen1Word) + 3'(s2_kind == ItemGen1Word)
                            + 3'(s3_kind == ItemGen1Word) + 3'(extract_pending);
 
-  // Hold a beat back while a fourth marked dword could still be in flight
+  // Hold a beat back while a fourth marked dword could still be in flight, and
+  // at a loss, whose hunt may start in this window
   always_comb begin
     if (gen2) begin
       window_ready = !window_full || pointer_past;
     end else if (aligned) begin
-      window_ready = (3'(marked_count) + words_in_flight) <= 3'd3;
+      window_ready = ((3'(marked_count) + words_in_flight) <= 3'd3) && !loss_pulse;
     end else begin
       window_ready = !window_full || searched || (decide && !comma_found);
     end
@@ -285,7 +292,7 @@ module lane_aligner (
   // Tag each item with the beat that holds its last bit
   assign newest_tag = beat_count - 5'd1;
   assign oldest_tag = beat_count - 5'd2;
-  assign gen1_tag = (offset != 6'd0) ? newest_tag : oldest_tag;
+  assign gen1_tag = newest_tag;
   assign field_tag = (field_header ? (pointer >= 7'd37) : (pointer >= 7'd9)) ? newest_tag : oldest_tag;
 
   always_comb begin
@@ -316,20 +323,33 @@ module lane_aligner (
       offset <= 6'd0;
       searched <= 1'b0;
       search_wait <= 2'd0;
+      search_floor <= 1'b0;
+      floor_next <= 1'b0;
       extract_pending <= 1'b0;
     end else begin
       extract_pending <= lock_gen1 || (valid_take && !gen2 && aligned && !rate_change && !loss_pulse);
       if (lock_gen1) begin
         offset <= comma_offset;
       end
-      if (valid_take) begin
+
+      // After a loss, hunt again from bit 0 of the beat after the one that
+      // holds the start of the lost dword. That bit is bit 40 of this window,
+      // or of the next one when the dword started in the newer beat.
+      if (loss_pulse && !gen2) begin
+        searched <= (offset == 6'd40);
+        search_wait <= 2'd2;
+        search_floor <= 1'b1;
+        floor_next <= (offset == 6'd40);
+      end else if (valid_take) begin
         searched <= 1'b0;
         search_wait <= 2'd2;
+        search_floor <= floor_next;
+        floor_next <= 1'b0;
       end else begin
         if (search_wait != 2'd0) begin
           search_wait <= search_wait - 2'd1;
         end
-        if ((decide && !comma_found) || loss_pulse) begin
+        if (decide && !comma_found) begin
           searched <= 1'b1;
         end
       end
