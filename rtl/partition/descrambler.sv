@@ -159,6 +159,9 @@ module descrambler (
   assign hold = in_rate && com_prefix && (position != 2'd3);
   assign release_count = (in_rate && !com_prefix && !in_first && sync_run) ? position : 2'd0;
 
+  // Gather the error of the held dwords, which their release carries
+  logic held_err;
+
   logic        s1_valid;
   logic        s1_lock;
   logic        s1_loss;
@@ -301,6 +304,7 @@ module descrambler (
   assign entry_push = s1_lock || s1_loss || entry_show || (s1_valid && (s1_release != 2'd0));
 
   logic [1:0]  queue_release [QueueDepth];
+  logic        queue_release_err [QueueDepth];
   logic        queue_lock [QueueDepth];
   logic        queue_loss [QueueDepth];
   logic        queue_show [QueueDepth];
@@ -326,7 +330,14 @@ module descrambler (
   assign queue_pop = !queue_empty && (head_release == 2'd0);
 
   always_ff @(posedge core_clk) begin
+    if (s1_valid) begin
+      held_err <= s1_hold && (held_err || s1_err);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (queue_push) begin
+      queue_release_err[queue_wr] <= held_err;
       queue_lock[queue_wr] <= s1_lock;
       queue_loss[queue_wr] <= s1_loss;
       queue_show[queue_wr] <= entry_show;
@@ -403,7 +414,7 @@ module descrambler (
     if (send_com) begin
       out_data <= ComWord;
       out_k <= 4'hF;
-      out_err <= 1'b0;
+      out_err <= queue_release_err[queue_rd];
       out_rate <= 1'b1;
       out_tag <= queue_tag[queue_rd];
     end else if (send_head) begin
