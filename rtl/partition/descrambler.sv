@@ -124,7 +124,7 @@ module descrambler (
   logic       sync_run;
 
   assign com = (in_k == 4'hF) && (in_data == ComWord);
-  assign skp = (in_k == 4'hF) && (in_data == SkpWord);
+  assign skp = (in_k == 4'hF) && (in_data == SkpWord) && !in_err;
 
   // Gen 1: symbols other than COM and SKP advance the LFSR by eight steps
   for (genvar i = 0; i < 4; i++) begin : g_advance
