@@ -30,6 +30,34 @@ Wrappers in ``rtl/common``: ``sync_bit`` (two-flop synchronizer),
 ``clock_gate`` (``ICGx1_ASAP7_75t_R`` with SE on ``scan_en``) and
 ``sram_256x64`` (``fakeram_256x64``).
 
+Lane items
+----------
+
+Each lane's ``lane_aligner`` drives its ``descrambler`` (ports ``out_*`` to
+``in_*``), and each ``descrambler`` drives its lane of ``lane_merge``
+(ports ``out_*`` to ``laneN_*``). One item at most is valid in a cycle.
+
+================= ====== =========== ===========================================
+Signal            Width  From        Meaning
+================= ====== =========== ===========================================
+``valid``         1      both        A dword this cycle
+``skip``          1      descrambler A removed SKP dword, of which only the tag is passed
+``marker``        1      descrambler The dword is a lane marker (with ``valid``)
+``lock``          1      both        The lane entered LOCKED at the rate in ``rate``
+``loss``          1      both        The lane left LOCKED
+``data``          32     both        The dword, byte 0 first in time
+``k``             4      both        K flag of each symbol
+``err``           1      both        The dword holds a symbol error
+``first``         1      aligner     The dword is the first of its Gen 2 block
+``rate``          1      both        0 for Gen 1, 1 for Gen 2
+``tag``           11     both        Bit time of the dword's last bit, modulo 2048
+================= ====== =========== ===========================================
+
+Bit times count the bits of each lane from the receive reset, 40 for every
+beat that the aligners take. Both aligners take every beat, so equal tags
+on the two lanes mean equal arrival times. Only differences of tags are
+meaningful, and ``lane_merge`` compares them only within 1,024 bit times.
+
 Symbol stream
 -------------
 

@@ -95,9 +95,10 @@ module cfe_partition #(
   logic [1:0]       aligned_err;
   logic [1:0]       aligned_first;
   logic [1:0]       aligned_rate;
-  logic [1:0][4:0]  aligned_tag;
+  logic [1:0][10:0] aligned_tag;
 
   logic [1:0]       lane_valid;
+  logic [1:0]       lane_skip;
   logic [1:0]       lane_marker;
   logic [1:0]       lane_lock;
   logic [1:0]       lane_loss;
@@ -105,7 +106,7 @@ module cfe_partition #(
   logic [1:0][3:0]  lane_k;
   logic [1:0]       lane_err;
   logic [1:0]       lane_rate;
-  logic [1:0][4:0]  lane_tag;
+  logic [1:0][10:0] lane_tag;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     lane_aligner u_aligner (
@@ -143,6 +144,7 @@ module cfe_partition #(
       .in_rate    (aligned_rate[lane]),
       .in_tag     (aligned_tag[lane]),
       .out_valid  (lane_valid[lane]),
+      .out_skip   (lane_skip[lane]),
       .out_marker (lane_marker[lane]),
       .out_lock   (lane_lock[lane]),
       .out_loss   (lane_loss[lane]),
@@ -164,6 +166,7 @@ module cfe_partition #(
     .core_clk     (core_clk),
     .rst_n        (rx_path_rst_n),
     .lane0_valid  (lane_valid[0]),
+    .lane0_skip   (lane_skip[0]),
     .lane0_marker (lane_marker[0]),
     .lane0_lock   (lane_lock[0]),
     .lane0_loss   (lane_loss[0]),
@@ -173,6 +176,7 @@ module cfe_partition #(
     .lane0_rate   (lane_rate[0]),
     .lane0_tag    (lane_tag[0]),
     .lane1_valid  (lane_valid[1]),
+    .lane1_skip   (lane_skip[1]),
     .lane1_marker (lane_marker[1]),
     .lane1_lock   (lane_lock[1]),
     .lane1_loss   (lane_loss[1]),

@@ -11,8 +11,9 @@ module descrambler (
   input  logic        in_err,
   input  logic        in_first,
   input  logic        in_rate,
-  input  logic [4:0]  in_tag,
+  input  logic [10:0] in_tag,
   output logic        out_valid,
+  output logic        out_skip,
   output logic        out_marker,
   output logic        out_lock,
   output logic        out_loss,
@@ -20,7 +21,7 @@ module descrambler (
   output logic [3:0]  out_k,
   output logic        out_err,
   output logic        out_rate,
-  output logic [4:0]  out_tag
+  output logic [10:0] out_tag
 );
 
   localparam int Gen1Width = 16;
@@ -169,7 +170,7 @@ module descrambler (
   logic [3:0]  s1_k;
   logic        s1_err;
   logic        s1_rate;
-  logic [4:0]  s1_tag;
+  logic [10:0] s1_tag;
   logic        s1_com;
   logic        s1_skp;
   logic        s1_sync_done;
@@ -290,7 +291,8 @@ module descrambler (
   // A Gen 2 SYNC block gives one marker, at its last dword. A queue entry
   // carries the count of COM dwords released ahead of it, and each of them
   // takes one output cycle. The cycles in which they were held gave no
-  // output, so the queue never holds more than four entries.
+  // output, so the queue never holds more than four entries. A removed SKP
+  // dword leaves only its tag, as a skip, when it goes out in order.
   localparam int QueueDepth = 4;
 
   logic        entry_show;
@@ -313,7 +315,7 @@ module descrambler (
   logic [3:0]  queue_k [QueueDepth];
   logic        queue_err [QueueDepth];
   logic        queue_rate [QueueDepth];
-  logic [4:0]  queue_tag [QueueDepth];
+  logic [10:0] queue_tag [QueueDepth];
   logic [1:0]  queue_wr;
   logic [1:0]  queue_rd;
   logic [2:0]  queue_count;
@@ -389,34 +391,39 @@ module descrambler (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_skip <= 1'b0;
       out_marker <= 1'b0;
       out_lock <= 1'b0;
       out_loss <= 1'b0;
     end else if (send_com) begin
       out_valid <= 1'b1;
+      out_skip <= 1'b0;
       out_marker <= 1'b0;
       out_lock <= 1'b0;
       out_loss <= 1'b0;
     end else if (send_head) begin
       out_valid <= queue_show[queue_rd];
+      out_skip <= !queue_show[queue_rd] && !queue_lock[queue_rd] && !queue_loss[queue_rd];
       out_marker <= queue_show[queue_rd] && queue_marker[queue_rd];
       out_lock <= queue_lock[queue_rd];
       out_loss <= queue_loss[queue_rd];
     end else begin
       out_valid <= send_entry && entry_show;
+      out_skip <= s1_valid && s1_skp && (s1_release == 2'd0);
       out_marker <= send_entry && entry_show && entry_marker;
       out_lock <= send_entry && s1_lock;
       out_loss <= send_entry && s1_loss;
     end
   end
 
+  // A released dword ends 32 bits before the next one of its block
   always_ff @(posedge core_clk) begin
     if (send_com) begin
       out_data <= ComWord;
       out_k <= 4'hF;
       out_err <= queue_release_err[queue_rd];
       out_rate <= 1'b1;
-      out_tag <= queue_tag[queue_rd];
+      out_tag <= queue_tag[queue_rd] - {4'd0, head_release, 5'd0};
     end else if (send_head) begin
       out_data <= queue_data[queue_rd];
       out_k <= queue_k[queue_rd];

@@ -16,7 +16,7 @@ module lane_aligner (
   output logic        out_err,
   output logic        out_first,
   output logic        out_rate,
-  output logic [4:0]  out_tag,
+  output logic [10:0] out_tag,
   output logic        locked
 );
 
@@ -82,7 +82,7 @@ module lane_aligner (
   logic [79:0] window;
   logic [1:0]  fill;
   logic        lane_rate;
-  logic [4:0]  beat_count;
+  logic [10:0] window_tag;
   logic        valid_take;
   logic        rate_change;
 
@@ -95,15 +95,16 @@ module lane_aligner (
     end
   end
 
-  // Restart the window with the new beat after a rate change
+  // Restart the window with the new beat after a rate change. The window tag
+  // counts bit times modulo 2048 at window bit 0, the same on both lanes.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       fill <= 2'd0;
       lane_rate <= 1'b0;
-      beat_count <= 5'd0;
+      window_tag <= 11'd0;
     end else if (valid_take) begin
       lane_rate <= held_rate;
-      beat_count <= beat_count + 5'd1;
+      window_tag <= window_tag + 11'd40;
       if (rate_change) begin
         fill <= 2'd1;
       end else if (fill != 2'd2) begin
@@ -192,7 +193,7 @@ module lane_aligner (
   logic       block_failed;
   logic       failed_now;
   logic [2:0] com_count;
-  logic [4:0] block_tags [4];
+  logic [10:0] block_tag;
   logic       field_header;
   logic       room;
   logic       issue_field;
@@ -275,33 +276,20 @@ module lane_aligner (
   // Choose the item and the bit position of this cycle
   logic [2:0] issue_kind;
   logic [6:0] issue_position;
-  logic [4:0] issue_tag;
   logic [1:0] issue_index;
   logic [1:0] com_index;
   logic [1:0] field_index;
-  logic [4:0] gen1_tag;
-  logic [4:0] field_tag;
-  logic [4:0] newest_tag;
-  logic [4:0] oldest_tag;
 
   assign com_index = 2'(3'd4 - com_count);
   assign field_index = 2'(field - 3'd1);
   assign issue_index = (com_count != 3'd0) ? com_index : field_index;
   assign issue_position = gen2 ? pointer : 7'(offset);
 
-  // Tag each item with the beat that holds its last bit
-  assign newest_tag = beat_count - 5'd1;
-  assign oldest_tag = beat_count - 5'd2;
-  assign gen1_tag = newest_tag;
-  assign field_tag = (field_header ? (pointer >= 7'd37) : (pointer >= 7'd9)) ? newest_tag : oldest_tag;
-
   always_comb begin
     issue_kind = ItemNone;
-    issue_tag = field_tag;
     if (loss_pending) begin
       issue_kind = ItemLoss;
     end else if (!gen2) begin
-      issue_tag = gen1_tag;
       if (extract_pending) begin
         issue_kind = ItemGen1Word;
       end else if (lock_gen1) begin
@@ -309,7 +297,6 @@ module lane_aligner (
       end
     end else if (com_count != 3'd0) begin
       issue_kind = ItemCom;
-      issue_tag = block_tags[com_index];
     end else if (lock_gen2) begin
       issue_kind = ItemLock;
     end else if (issue_field) begin
@@ -383,11 +370,6 @@ module lane_aligner (
         field <= (field == 3'd4) ? 3'd0 : field + 3'd1;
       end
 
-      // Keep the dword tags of the block for the markers of a lock
-      if (issue_field && !field_header) begin
-        block_tags[field_index] <= field_tag;
-      end
-
       // Wait for the SYNC verdict at the end of each block of the hunt
       if (issue_field && (field == 3'd4) && !aligned && !failed_now) begin
         waiting <= 1'b1;
@@ -431,9 +413,9 @@ module lane_aligner (
 
   logic [166:0] window_padded;
   logic [46:0]  s1_coarse;
-  logic [2:0]   s1_fine;
+  logic [6:0]   s1_position;
+  logic [10:0]  s1_window_tag;
   logic         s1_hunt;
-  logic [4:0]   s1_tag;
   logic [1:0]   s1_index;
   logic         s1_rate;
 
@@ -449,9 +431,9 @@ module lane_aligner (
 
   always_ff @(posedge core_clk) begin
     s1_coarse <= window_padded[{1'b0, issue_position[6:3], 3'd0} +: 47];
-    s1_fine <= issue_position[2:0];
+    s1_position <= issue_position;
+    s1_window_tag <= window_tag;
     s1_hunt <= !aligned;
-    s1_tag <= issue_tag;
     s1_index <= issue_index;
     s1_rate <= lane_rate;
   end
@@ -461,7 +443,8 @@ module lane_aligner (
 
   logic [39:0] s2_bits;
   logic        s2_hunt;
-  logic [4:0]  s2_tag;
+  logic [10:0] s2_tag;
+  logic [10:0] item_tag;
   logic [1:0]  s2_index;
   logic        s2_rate;
 
@@ -473,10 +456,20 @@ module lane_aligner (
     end
   end
 
+  // Tag each dword with the bit time of its last bit. The markers of a lock
+  // take the tag of the SYNC block's last dword.
+  assign item_tag = s1_window_tag + 11'(s1_position) + (s1_rate ? 11'd31 : 11'd39);
+
   always_ff @(posedge core_clk) begin
-    s2_bits <= s1_coarse[{3'd0, s1_fine} +: 40];
+    if ((s2_kind == ItemGen2Word) && (s2_index == 2'd3)) begin
+      block_tag <= s2_tag;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_bits <= s1_coarse[{3'd0, s1_position[2:0]} +: 40];
     s2_hunt <= s1_hunt;
-    s2_tag <= s1_tag;
+    s2_tag <= (s1_kind == ItemCom) ? block_tag : item_tag;
     s2_index <= s1_index;
     s2_rate <= s1_rate;
   end
@@ -540,7 +533,7 @@ module lane_aligner (
   logic        s3_header_ok;
   logic        s3_header_control;
   logic        s3_hunt;
-  logic [4:0]  s3_tag;
+  logic [10:0] s3_tag;
   logic [1:0]  s3_index;
   logic        s3_rate;
 

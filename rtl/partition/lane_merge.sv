@@ -4,6 +4,7 @@ module lane_merge (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        lane0_valid,
+  input  logic        lane0_skip,
   input  logic        lane0_marker,
   input  logic        lane0_lock,
   input  logic        lane0_loss,
@@ -11,8 +12,9 @@ module lane_merge (
   input  logic [3:0]  lane0_k,
   input  logic        lane0_err,
   input  logic        lane0_rate,
-  input  logic [4:0]  lane0_tag,
+  input  logic [10:0] lane0_tag,
   input  logic        lane1_valid,
+  input  logic        lane1_skip,
   input  logic        lane1_marker,
   input  logic        lane1_lock,
   input  logic        lane1_loss,
@@ -20,7 +22,7 @@ module lane_merge (
   input  logic [3:0]  lane1_k,
   input  logic        lane1_err,
   input  logic        lane1_rate,
-  input  logic [4:0]  lane1_tag,
+  input  logic [10:0] lane1_tag,
   output logic        sym_valid,
   output logic [31:0] sym_data,
   output logic [3:0]  sym_k,
@@ -31,6 +33,14 @@ module lane_merge (
   localparam int Depth = 11;
   localparam int AddrBits = $clog2(Depth);
   localparam int CountBits = $clog2(Depth + 1);
+  localparam int TagBits = 11;
+  localparam int ControlBits = TagBits + 2;
+
+  // Bit times: markers pair within the window; a waiting marker whose own
+  // lane has moved on by more than the age while the other lane hunts has no
+  // partner left in flight
+  localparam logic [TagBits-1:0] PairWindow = 11'd80;
+  localparam logic [TagBits-1:0] MarkerAge = 11'd200;
 
   localparam logic [1:0] KindData = 2'd0;
   localparam logic [1:0] KindMarker = 2'd1;
@@ -45,9 +55,9 @@ module lane_merge (
   // Lane items: control {kind, tag} and payload {err, k, data}; a lock item
   // carries its rate in bit 0 of the payload
 
-  logic [1:0]  in_any;
-  logic [6:0]  in_control [2];
-  logic [36:0] in_payload [2];
+  logic [1:0]             in_any;
+  logic [ControlBits-1:0] in_control [2];
+  logic [36:0]            in_payload [2];
 
   assign in_any[0] = lane0_valid || lane0_lock || lane0_loss;
   assign in_any[1] = lane1_valid || lane1_lock || lane1_loss;
@@ -63,37 +73,37 @@ module lane_merge (
   // Deskew buffers
 
   // Every item stays in storage until it is popped. Only a prefetched copy of
-  // the head's kind and tag feeds the merge decision, so a pop loads 8 flops,
+  // the head's kind and tag feeds the merge decision, so a pop loads 14 flops,
   // and the output reads the payload straight from storage. The stop at
   // Depth - 2 items leaves room for the writes of the following cycles, so the
   // write enable never waits for the pop.
-  logic [1:0]  pop;
-  logic [1:0]  head_valid;
-  logic [6:0]  head_control [2];
-  logic [36:0] head_payload [2];
-  logic [1:0]  nearly_full;
-  logic [1:0]  loss_queued;
+  logic [1:0]             pop;
+  logic [1:0]             head_valid;
+  logic [ControlBits-1:0] head_control [2];
+  logic [36:0]            head_payload [2];
+  logic [1:0]             nearly_full;
+  logic [1:0]             loss_queued;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [6:0]           control [Depth];
-    logic [36:0]          payload [Depth];
-    logic [AddrBits-1:0]  wr_ptr;
-    logic [AddrBits-1:0]  rd_ptr;
-    logic [AddrBits-1:0]  rd_ptr_next;
-    logic [CountBits-1:0] count;
-    logic [CountBits-1:0] remaining;
-    logic [CountBits-1:0] losses;
-    logic                 write;
-    logic                 loss_in;
-    logic                 loss_out;
+    logic [ControlBits-1:0] control [Depth];
+    logic [36:0]            payload [Depth];
+    logic [AddrBits-1:0]    wr_ptr;
+    logic [AddrBits-1:0]    rd_ptr;
+    logic [AddrBits-1:0]    rd_ptr_next;
+    logic [CountBits-1:0]   count;
+    logic [CountBits-1:0]   remaining;
+    logic [CountBits-1:0]   losses;
+    logic                   write;
+    logic                   loss_in;
+    logic                   loss_out;
 
     assign write = in_any[lane] && (count != CountBits'(Depth));
     assign rd_ptr_next = next_address(rd_ptr);
     assign remaining = count - CountBits'(pop[lane]);
     assign nearly_full[lane] = (count >= CountBits'(Depth - 2));
     assign head_payload[lane] = payload[rd_ptr];
-    assign loss_in = write && (in_control[lane][6:5] == KindLoss);
-    assign loss_out = pop[lane] && (head_control[lane][6:5] == KindLoss);
+    assign loss_in = write && (in_control[lane][ControlBits-1:TagBits] == KindLoss);
+    assign loss_out = pop[lane] && (head_control[lane][ControlBits-1:TagBits] == KindLoss);
     assign loss_queued[lane] = (losses != '0);
 
     always_ff @(posedge core_clk) begin
@@ -142,34 +152,89 @@ module lane_merge (
   // ---------------------------------------------------------------------------
   // Head fields
 
-  logic [1:0] head_kind [2];
-  logic [4:0] head_tag [2];
-  logic [1:0] is_data;
-  logic [1:0] is_marker;
-  logic [1:0] is_lock;
-  logic [1:0] is_loss;
+  logic [1:0]         head_kind [2];
+  logic [TagBits-1:0] head_tag [2];
+  logic [1:0]         is_data;
+  logic [1:0]         is_marker;
+  logic [1:0]         is_lock;
+  logic [1:0]         is_loss;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_head
-    assign head_kind[lane] = head_control[lane][6:5];
-    assign head_tag[lane] = head_control[lane][4:0];
+    assign head_kind[lane] = head_control[lane][ControlBits-1:TagBits];
+    assign head_tag[lane] = head_control[lane][TagBits-1:0];
     assign is_data[lane] = head_valid[lane] && (head_kind[lane] == KindData);
     assign is_marker[lane] = head_valid[lane] && (head_kind[lane] == KindMarker);
     assign is_lock[lane] = head_valid[lane] && (head_kind[lane] == KindLock);
     assign is_loss[lane] = head_valid[lane] && (head_kind[lane] == KindLoss);
   end
 
-  // Compare tags in beats, modulo 32
-  logic [4:0] lane0_ahead;
-  logic [4:0] lane1_ahead;
-  logic       markers_pair;
-  logic       marker0_expired;
-  logic       marker1_expired;
+  // Compare the head tags in bit times, modulo 2048
+  logic [TagBits-1:0] lane0_ahead;
+  logic [TagBits-1:0] lane1_ahead;
+  logic               lane0_later;
+  logic               lane1_later;
+  logic               markers_pair;
 
   assign lane0_ahead = head_tag[0] - head_tag[1];
   assign lane1_ahead = head_tag[1] - head_tag[0];
-  assign markers_pair = (lane0_ahead <= 5'd2) || (lane1_ahead <= 5'd2);
-  assign marker0_expired = !lane1_ahead[4] && (lane1_ahead > 5'd2);
-  assign marker1_expired = !lane0_ahead[4] && (lane0_ahead > 5'd2);
+  assign lane0_later = !lane0_ahead[TagBits-1] && (lane0_ahead > PairWindow);
+  assign lane1_later = !lane1_ahead[TagBits-1] && (lane1_ahead > PairWindow);
+  assign markers_pair = !lane0_later && !lane1_later;
+
+  // Follow the newest dword or skip of each lane since its last lock or loss,
+  // and flag a head marker whose partner can no longer come: its own lane has
+  // moved on by more than the marker age, or the other lane has passed the
+  // pairing window. Both flags are registered and held while the marker
+  // stays at the head.
+  logic [TagBits-1:0] newest_tag [2];
+  logic [1:0]         newest_valid;
+  logic [1:0]         marker_aged;
+  logic [1:0]         partner_passed;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_age
+    logic               dword_in;
+    logic [TagBits-1:0] own_lead;
+    logic [TagBits-1:0] other_lead;
+
+    assign dword_in = (lane == 0) ? (lane0_valid || lane0_skip) : (lane1_valid || lane1_skip);
+    assign own_lead = newest_tag[lane] - head_tag[lane];
+    assign other_lead = newest_tag[1-lane] - head_tag[lane];
+
+    always_ff @(posedge core_clk) begin
+      if (dword_in) begin
+        newest_tag[lane] <= (lane == 0) ? lane0_tag : lane1_tag;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        newest_valid[lane] <= 1'b0;
+        marker_aged[lane] <= 1'b0;
+        partner_passed[lane] <= 1'b0;
+      end else begin
+        if (dword_in) begin
+          newest_valid[lane] <= 1'b1;
+        end else if (in_any[lane]) begin
+          newest_valid[lane] <= 1'b0;
+        end
+        marker_aged[lane] <= is_marker[lane] && !pop[lane] && (marker_aged[lane] || (own_lead > MarkerAge));
+        partner_passed[lane] <= is_marker[lane] && !pop[lane]
+                                && (partner_passed[lane] || (newest_valid[1-lane] && !other_lead[TagBits-1]
+                                                             && (other_lead > PairWindow)));
+      end
+    end
+  end
+
+  // A waiting marker has no partner once the other lane shows a dword beyond
+  // the pairing window, or holds nothing and the flags say so. The marker
+  // age applies only while the other lane is out of LOCKED, where the
+  // partner would be the marker of a lock.
+  logic [1:0] lone;
+
+  assign lone[0] = (is_data[1] && lane1_later)
+                   || (!head_valid[1] && (partner_passed[0] || (marker_aged[0] && !lane_locked[1])));
+  assign lone[1] = (is_data[0] && lane0_later)
+                   || (!head_valid[0] && (partner_passed[1] || (marker_aged[1] && !lane_locked[0])));
 
   // Drop a waiting marker once its own lane has lost lock behind it and the
   // other lane is out of LOCKED. No partner can arrive for it, and holding it
@@ -216,7 +281,7 @@ module lane_merge (
     end
 
     if (!running) begin
-      // Discard data, pair markers that arrive within two beats
+      // Discard data, pair markers whose last bits arrive within the window
       for (int lane = 0; lane < 2; lane++) begin
         if (is_data[lane] || is_loss[lane]) begin
           pop[lane] = 1'b1;
@@ -231,17 +296,17 @@ module lane_merge (
           running_next = 1'b1;
           turn_next = 1'b0;
           position_next = 2'd0;
-        end else if (lane0_ahead[4]) begin
+        end else if (lane1_later) begin
           pop[0] = 1'b1;
         end else begin
           pop[1] = 1'b1;
         end
       end else if (is_marker[0]) begin
-        if ((is_data[1] && marker0_expired) || nearly_full[0] || marker0_stale) begin
+        if (lone[0] || nearly_full[0] || marker0_stale) begin
           pop[0] = 1'b1;
         end
       end else if (is_marker[1]) begin
-        if ((is_data[0] && marker1_expired) || nearly_full[1] || marker1_stale) begin
+        if (lone[1] || nearly_full[1] || marker1_stale) begin
           pop[1] = 1'b1;
         end
       end
