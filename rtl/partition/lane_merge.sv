@@ -36,9 +36,9 @@ module lane_merge (
   localparam int TagBits = 11;
   localparam int ControlBits = TagBits + 2;
 
-  // Bit times: markers pair within the window; a waiting marker whose own
-  // lane has moved on by more than the age while the other lane hunts has no
-  // partner left in flight
+  // Bit times. Markers pair within the window. The marker age must exceed
+  // the window plus the 79 bit times by which one lane's dwords can run ahead
+  // of the other lane's marker of a lock; 200 leaves one beat to spare.
   localparam logic [TagBits-1:0] PairWindow = 11'd80;
   localparam logic [TagBits-1:0] MarkerAge = 11'd200;
 
@@ -73,16 +73,18 @@ module lane_merge (
   // Deskew buffers
 
   // Every item stays in storage until it is popped. Only a prefetched copy of
-  // the head's kind and tag feeds the merge decision, so a pop loads 14 flops,
-  // and the output reads the payload straight from storage. The stop at
-  // Depth - 2 items leaves room for the writes of the following cycles, so the
-  // write enable never waits for the pop.
+  // the head's kind and tag feeds the merge decision, so a pop loads the 14
+  // flops of the head and the 11 of the tag after it, and the output reads
+  // the payload straight from storage. The stop at Depth - 2 items leaves
+  // room for the writes of the following cycles, so the write enable never
+  // waits for the pop.
   logic [1:0]             pop;
   logic [1:0]             head_valid;
   logic [ControlBits-1:0] head_control [2];
   logic [36:0]            head_payload [2];
   logic [1:0]             nearly_full;
   logic [1:0]             loss_queued;
+  logic [TagBits-1:0]     next_tag [2][2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [ControlBits-1:0] control [Depth];
@@ -90,8 +92,12 @@ module lane_merge (
     logic [AddrBits-1:0]    wr_ptr;
     logic [AddrBits-1:0]    rd_ptr;
     logic [AddrBits-1:0]    rd_ptr_next;
+    logic [AddrBits-1:0]    rd_ptr_after;
+    logic [TagBits-1:0]     follow_tag;
     logic [CountBits-1:0]   count;
     logic [CountBits-1:0]   remaining;
+    logic [CountBits-1:0]   count_next;
+    logic                   single;
     logic [CountBits-1:0]   losses;
     logic                   write;
     logic                   loss_in;
@@ -99,12 +105,18 @@ module lane_merge (
 
     assign write = in_any[lane] && (count != CountBits'(Depth));
     assign rd_ptr_next = next_address(rd_ptr);
+    assign rd_ptr_after = next_address(rd_ptr_next);
     assign remaining = count - CountBits'(pop[lane]);
+    assign count_next = remaining + CountBits'(write);
     assign nearly_full[lane] = (count >= CountBits'(Depth - 2));
     assign head_payload[lane] = payload[rd_ptr];
     assign loss_in = write && (in_control[lane][ControlBits-1:TagBits] == KindLoss);
     assign loss_out = pop[lane] && (head_control[lane][ControlBits-1:TagBits] == KindLoss);
     assign loss_queued[lane] = (losses != '0);
+
+    // Tag of the next head without a pop and with one
+    assign next_tag[lane][0] = head_valid[lane] ? head_control[lane][TagBits-1:0] : in_control[lane][TagBits-1:0];
+    assign next_tag[lane][1] = single ? in_control[lane][TagBits-1:0] : follow_tag;
 
     always_ff @(posedge core_clk) begin
       if (write) begin
@@ -118,6 +130,7 @@ module lane_merge (
         wr_ptr <= '0;
         rd_ptr <= '0;
         count <= '0;
+        single <= 1'b0;
         losses <= '0;
         head_valid[lane] <= 1'b0;
       end else begin
@@ -127,7 +140,8 @@ module lane_merge (
         if (pop[lane]) begin
           rd_ptr <= rd_ptr_next;
         end
-        count <= remaining + CountBits'(write);
+        count <= count_next;
+        single <= (count_next == CountBits'(1));
         head_valid[lane] <= (remaining != '0) || write;
 
         // Count the loss items in storage
@@ -145,6 +159,15 @@ module lane_merge (
         head_control[lane] <= in_control[lane];
       end else if (pop[lane]) begin
         head_control[lane] <= control[rd_ptr_next];
+      end
+    end
+
+    // Prefetch the tag of the item after the head in the same way
+    always_ff @(posedge core_clk) begin
+      if (pop[lane] && (count > CountBits'(2))) begin
+        follow_tag <= control[rd_ptr_after][TagBits-1:0];
+      end else if (pop[lane] || single) begin
+        follow_tag <= in_control[lane][TagBits-1:0];
       end
     end
   end
@@ -168,17 +191,32 @@ module lane_merge (
     assign is_loss[lane] = head_valid[lane] && (head_kind[lane] == KindLoss);
   end
 
-  // Compare the head tags in bit times, modulo 2048
-  logic [TagBits-1:0] lane0_ahead;
-  logic [TagBits-1:0] lane1_ahead;
-  logic               lane0_later;
-  logic               lane1_later;
-  logic               markers_pair;
+  // Compare the head tags in bit times, modulo 2048. The tags of the next
+  // heads are compared for each choice of pops, and the pops select the
+  // result into a register, so no subtractor sits behind the merge decision.
+  logic [1:0] lane0_later_by [2];
+  logic [1:0] lane1_later_by [2];
+  logic       lane0_later;
+  logic       lane1_later;
+  logic       markers_pair;
 
-  assign lane0_ahead = head_tag[0] - head_tag[1];
-  assign lane1_ahead = head_tag[1] - head_tag[0];
-  assign lane0_later = !lane0_ahead[TagBits-1] && (lane0_ahead > PairWindow);
-  assign lane1_later = !lane1_ahead[TagBits-1] && (lane1_ahead > PairWindow);
+  for (genvar pop0 = 0; pop0 < 2; pop0++) begin : g_pop0
+    for (genvar pop1 = 0; pop1 < 2; pop1++) begin : g_pop1
+      logic [TagBits-1:0] lane0_ahead;
+      logic [TagBits-1:0] lane1_ahead;
+
+      assign lane0_ahead = next_tag[0][pop0] - next_tag[1][pop1];
+      assign lane1_ahead = next_tag[1][pop1] - next_tag[0][pop0];
+      assign lane0_later_by[pop0][pop1] = !lane0_ahead[TagBits-1] && (lane0_ahead > PairWindow);
+      assign lane1_later_by[pop0][pop1] = !lane1_ahead[TagBits-1] && (lane1_ahead > PairWindow);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane0_later <= lane0_later_by[pop[0]][pop[1]];
+    lane1_later <= lane1_later_by[pop[0]][pop[1]];
+  end
+
   assign markers_pair = !lane0_later && !lane1_later;
 
   // Follow the newest dword or skip of each lane since its last lock or loss,
