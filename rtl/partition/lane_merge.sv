@@ -84,6 +84,7 @@ module lane_merge (
   logic [36:0]            head_payload [2];
   logic [1:0]             nearly_full;
   logic [1:0]             loss_queued;
+  logic [1:0]             marker_queued;
   logic [TagBits-1:0]     next_tag [2][2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -99,9 +100,12 @@ module lane_merge (
     logic [CountBits-1:0]   count_next;
     logic                   single;
     logic [CountBits-1:0]   losses;
+    logic [CountBits-1:0]   markers;
     logic                   write;
     logic                   loss_in;
     logic                   loss_out;
+    logic                   marker_in;
+    logic                   marker_out;
 
     assign write = in_any[lane] && (count != CountBits'(Depth));
     assign rd_ptr_next = next_address(rd_ptr);
@@ -113,6 +117,9 @@ module lane_merge (
     assign loss_in = write && (in_control[lane][ControlBits-1:TagBits] == KindLoss);
     assign loss_out = pop[lane] && (head_control[lane][ControlBits-1:TagBits] == KindLoss);
     assign loss_queued[lane] = (losses != '0);
+    assign marker_in = write && (in_control[lane][ControlBits-1:TagBits] == KindMarker);
+    assign marker_out = pop[lane] && (head_control[lane][ControlBits-1:TagBits] == KindMarker);
+    assign marker_queued[lane] = (markers != '0);
 
     // Tag of the next head without a pop and with one
     assign next_tag[lane][0] = head_valid[lane] ? head_control[lane][TagBits-1:0] : in_control[lane][TagBits-1:0];
@@ -132,6 +139,7 @@ module lane_merge (
         count <= '0;
         single <= 1'b0;
         losses <= '0;
+        markers <= '0;
         head_valid[lane] <= 1'b0;
       end else begin
         if (write) begin
@@ -144,11 +152,16 @@ module lane_merge (
         single <= (count_next == CountBits'(1));
         head_valid[lane] <= (remaining != '0) || write;
 
-        // Count the loss items in storage
+        // Count the loss and marker items in storage
         if (loss_in && !loss_out) begin
           losses <= losses + 1'b1;
         end else if (loss_out && !loss_in) begin
           losses <= losses - 1'b1;
+        end
+        if (marker_in && !marker_out) begin
+          markers <= markers + 1'b1;
+        end else if (marker_out && !marker_in) begin
+          markers <= markers - 1'b1;
         end
       end
     end
@@ -263,16 +276,17 @@ module lane_merge (
     end
   end
 
-  // A waiting marker has no partner once the other lane shows a dword beyond
-  // the pairing window, or holds nothing and the flags say so. The marker
-  // age applies only while the other lane is out of LOCKED, where the
-  // partner would be the marker of a lock.
+  // A head marker has no partner once the other lane shows a dword beyond
+  // the pairing window at its head, or has passed the window and holds no
+  // marker, or holds nothing while out of LOCKED and the marker has aged. The
+  // marker age covers the latency of a lock, whose marker would be the
+  // partner.
   logic [1:0] lone;
 
-  assign lone[0] = (is_data[1] && lane1_later)
-                   || (!head_valid[1] && (partner_passed[0] || (marker_aged[0] && !lane_locked[1])));
-  assign lone[1] = (is_data[0] && lane0_later)
-                   || (!head_valid[0] && (partner_passed[1] || (marker_aged[1] && !lane_locked[0])));
+  assign lone[0] = (is_data[1] && lane1_later) || (!marker_queued[1] && partner_passed[0])
+                   || (!head_valid[1] && marker_aged[0] && !lane_locked[1]);
+  assign lone[1] = (is_data[0] && lane0_later) || (!marker_queued[0] && partner_passed[1])
+                   || (!head_valid[0] && marker_aged[1] && !lane_locked[0]);
 
   // Drop a waiting marker once its own lane has lost lock behind it and the
   // other lane is out of LOCKED. No partner can arrive for it, and holding it
@@ -356,6 +370,17 @@ module lane_merge (
     end else if (|nearly_full) begin
       // Skew beyond the buffer: stop and wait for markers again
       running_next = 1'b0;
+    end else if (is_marker[0] && is_marker[1]) begin
+      // Restart the stripe at every marker pair
+      if (markers_pair) begin
+        pop = 2'b11;
+        turn_next = 1'b0;
+        position_next = 2'd0;
+      end else if (lane1_later) begin
+        pop[0] = 1'b1;
+      end else begin
+        pop[1] = 1'b1;
+      end
     end else if (is_data[turn]) begin
       pop[turn] = 1'b1;
       emit = 1'b1;
@@ -366,12 +391,16 @@ module lane_merge (
         position_next = position + 2'd1;
       end
     end else if (is_marker[turn]) begin
-      if (turn || (position != 2'd0)) begin
+      // A marker without a partner leaves the stripe as it is, and so does one
+      // whose partner could only follow a loss of lock on the other lane. When
+      // the other lane holds a marker behind data, that data goes first, one
+      // dword for each turn passed to it, so that the pair can restart the
+      // stripe.
+      if (lone[turn] || is_loss[!turn] || (loss_queued[!turn] && !marker_queued[!turn])) begin
         pop[turn] = 1'b1;
-      end else if (is_marker[1]) begin
-        pop = 2'b11;
-      end else if (is_data[1] || is_loss[1]) begin
-        pop[0] = 1'b1;
+      end else if (is_data[!turn] && marker_queued[!turn]) begin
+        turn_next = !turn;
+        position_next = 2'd3;
       end
     end
   end
