@@ -36,10 +36,13 @@ module lane_merge (
   localparam int TagBits = 11;
   localparam int ControlBits = TagBits + 2;
 
-  // Bit times. Markers pair within the window. The marker age must exceed
-  // the window plus the 79 bit times by which one lane's dwords can run ahead
-  // of the other lane's marker of a lock; 200 leaves one beat to spare.
-  localparam logic [TagBits-1:0] PairWindow = 11'd80;
+  // Bit times. Markers pair within the window, on either side. The marker
+  // age must exceed the window plus the 79 bit times by which one lane's
+  // dwords can run ahead of the other lane's marker of a lock; 200 leaves
+  // one beat to spare.
+  localparam int                 Window = 80;
+  localparam logic [TagBits-1:0] PairWindow = TagBits'(Window);
+  localparam logic [TagBits-1:0] PairWindowBefore = TagBits'((1 << TagBits) - Window);
   localparam logic [TagBits-1:0] MarkerAge = 11'd200;
 
   localparam logic [1:0] KindData = 2'd0;
@@ -216,12 +219,10 @@ module lane_merge (
   for (genvar pop0 = 0; pop0 < 2; pop0++) begin : g_pop0
     for (genvar pop1 = 0; pop1 < 2; pop1++) begin : g_pop1
       logic [TagBits-1:0] lane0_ahead;
-      logic [TagBits-1:0] lane1_ahead;
 
       assign lane0_ahead = next_tag[0][pop0] - next_tag[1][pop1];
-      assign lane1_ahead = next_tag[1][pop1] - next_tag[0][pop0];
       assign lane0_later_by[pop0][pop1] = !lane0_ahead[TagBits-1] && (lane0_ahead > PairWindow);
-      assign lane1_later_by[pop0][pop1] = !lane1_ahead[TagBits-1] && (lane1_ahead > PairWindow);
+      assign lane1_later_by[pop0][pop1] = lane0_ahead[TagBits-1] && (lane0_ahead < PairWindowBefore);
     end
   end
 
