@@ -20,7 +20,7 @@ module cfg_decoder (
   logic        word_last;
   logic        expect_header;
   logic        discard;
-  logic [15:0] address;
+  logic [16:0] address;
 
   // Register the port, with ready forced low by the asserted reset itself
   always_ff @(posedge core_clk) begin
@@ -39,7 +39,8 @@ module cfg_decoder (
 
   assign cfg_ready = ready && rst_n;
 
-  // Take the header, then write data word k to the first address plus k
+  // Take the header, then write data word k to the first address plus k. The
+  // counter stops at 0x10000 instead of wrapping, and words from there on are ignored.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
@@ -54,12 +55,12 @@ module cfg_decoder (
         expect_header <= word_last;
         if (expect_header) begin
           discard <= (word[31:28] == TargetNone);
-          address <= word[15:0];
+          address <= {1'b0, word[15:0]};
         end else begin
-          reg_write <= !discard;
-          reg_addr <= address;
+          reg_write <= !discard && !address[16];
+          reg_addr <= address[15:0];
           reg_data <= word;
-          address <= address + 16'd1;
+          address <= address + {16'd0, !address[16]};
         end
       end
     end
