@@ -277,7 +277,8 @@ module capture_packer #(
     end
   end
 
-  // Void an allocated record whose data finds the queue full, and take its words back
+  // Void an allocated record whose data finds the queue full, and take its words back.
+  // The void record keeps its place in the queue, and the writer drops it there.
   assign target_dropped = segment_first ? !first_ok : open_dropped;
   assign target_void = !segment_first && open_void;
   assign data_full = (data_count == 5'(DataDepth));
@@ -364,7 +365,7 @@ module capture_packer #(
     endcase
   end
 
-  assign record_lost = record_write && (record_dropped || record_void);
+  assign record_lost = record_write && record_dropped;
 
   // Update the open record
   always_ff @(posedge core_clk) begin
@@ -488,7 +489,7 @@ module capture_packer #(
       front_global_last <= '0;
     end else begin
       tail_pending <= 1'b0;
-      if (first_lost || start_lost || void_now || single_lost) begin
+      if (first_lost || start_lost || single_lost) begin
         drop_mode <= 1'b1;
       end
       front_add_q <= front_add;
@@ -519,7 +520,6 @@ module capture_packer #(
 
   logic        select_packet;
   logic        select_single;
-  logic        skip_void;
   logic        single_pop;
   logic        high_pop;
   logic        data_pop_issue;
@@ -569,7 +569,7 @@ module capture_packer #(
       end
     end else begin
       packet_write_ptr <= packet_write_next;
-      if (select_packet || skip_void) begin
+      if (select_packet) begin
         packet_read_ptr <= packet_read_ptr + 4'd1;
         packet_complete[packet_read_ptr[2:0]] <= 1'b0;
       end
@@ -581,7 +581,7 @@ module capture_packer #(
         packet_low[record_slot] <= record_time_low;
         packet_long[record_slot] <= record_time_long;
         packet_aux[record_slot] <= record_aux;
-        packet_pops[record_slot] <= record_void ? 4'd0 : record_pops;
+        packet_pops[record_slot] <= record_pops;
       end
     end
   end
@@ -664,6 +664,7 @@ module capture_packer #(
   logic        chosen_head_pop;
   logic [3:0]  chosen_words;
   logic [55:0] chosen_time;
+  logic        chosen_void;
 
   logic [3:0]  select_type;
   logic [3:0]  select_nibble;
@@ -673,6 +674,7 @@ module capture_packer #(
   logic [3:0]  select_words;
   logic [15:0] select_time_low;
   logic        select_trigger;
+  logic        select_void;
 
   assign packet_head = packet_read_ptr[2:0];
   assign single_head = single_read_ptr[3:0];
@@ -690,17 +692,18 @@ module capture_packer #(
 
   assign chosen_ready = !chosen_valid || staged_load;
   assign select_single = single_ready && chosen_ready;
-  assign select_packet = !single_ready && packet_ready && !packet_void[packet_head] && chosen_ready;
-  assign skip_void = !single_ready && packet_ready && packet_void[packet_head];
+  assign select_packet = !single_ready && packet_ready && chosen_ready;
   assign single_pop = select_single && single_last;
 
   // Rebuild the high bits of the time in allocation order
   assign item_long = single_ready ? (single_long[single_head] && !head_long_done) : packet_long[packet_head];
   assign item_high = item_long ? high_word[high_read_ptr[0]] : select_high;
-  assign high_pop = item_long && (select_single || select_packet || skip_void);
+  assign high_pop = item_long && (select_single || select_packet);
 
+  // A void record counts its words but pops none, as they were taken back
   always_comb begin
     select_trigger = 1'b0;
+    select_void = 1'b0;
     select_pops = 4'd0;
     select_head_pop = 1'b0;
     select_words = 4'd0;
@@ -719,10 +722,11 @@ module capture_packer #(
       select_time_low = packet_low[packet_head];
       select_type = {2'd0, packet_kind[packet_head]};
       select_nibble = packet_flags[packet_head];
-      select_pops = packet_pops[packet_head];
+      select_void = packet_void[packet_head];
+      select_pops = select_void ? 4'd0 : packet_pops[packet_head];
       case (packet_kind[packet_head])
         KindLink: begin
-          select_head_pop = (packet_pops[packet_head] != 4'd0);
+          select_head_pop = !select_void && (packet_pops[packet_head] != 4'd0);
         end
         KindHeader: begin
           select_words = 4'd2;
@@ -750,6 +754,7 @@ module capture_packer #(
       chosen_head_pop <= 1'b0;
       chosen_words <= '0;
       chosen_time <= '0;
+      chosen_void <= 1'b0;
     end else begin
       if (single_pop) begin
         head_event_done <= 1'b0;
@@ -760,7 +765,7 @@ module capture_packer #(
         head_own_done <= head_own_done || pick_own;
         head_long_done <= 1'b1;
       end
-      if (select_single || select_packet || skip_void) begin
+      if (select_single || select_packet) begin
         select_high <= item_high;
       end
       if (select_single || select_packet) begin
@@ -773,6 +778,7 @@ module capture_packer #(
         chosen_head_pop <= select_head_pop;
         chosen_words <= select_words;
         chosen_time <= {item_high, select_time_low};
+        chosen_void <= select_void;
       end else if (staged_load) begin
         chosen_valid <= 1'b0;
       end
@@ -794,6 +800,7 @@ module capture_packer #(
   logic        staged_head_pop;
   logic [3:0]  staged_words;
   logic [3:0]  staged_length;
+  logic        staged_void;
 
   assign difference = chosen_time - reference;
   assign staged_load = chosen_valid && (!staged_valid || take);
@@ -810,6 +817,7 @@ module capture_packer #(
       staged_head_pop <= 1'b0;
       staged_words <= '0;
       staged_length <= '0;
+      staged_void <= 1'b0;
     end else if (staged_load) begin
       if (!chosen_trigger) begin
         reference <= chosen_time;
@@ -823,6 +831,7 @@ module capture_packer #(
       staged_head_pop <= chosen_head_pop;
       staged_words <= chosen_words;
       staged_length <= chosen_words + 4'd1;
+      staged_void <= chosen_void;
     end else if (take) begin
       staged_valid <= 1'b0;
     end
@@ -842,6 +851,8 @@ module capture_packer #(
   logic [1:0]  writer_fill;
   logic [1:0]  row_committed;
   logic        overflow_pending;
+  logic        hold_triggers;
+  logic        drop_forced;
   logic        force_timestamp;
   logic [5:0]  idle_count;
 
@@ -903,8 +914,11 @@ module capture_packer #(
   assign room = {1'b0, free_words[4:0]} - {2'd0, commit_words};
   assign fits = (free_words[10:5] != 6'd0) || (room >= {2'd0, need});
 
-  assign write_record = take && fits;
-  assign drop_record = take && !fits;
+  // Drop a void record as if it did not fit. After it, drop trigger records until a
+  // record with a delta is written, so that the overflow record stands ahead of that one.
+  assign drop_forced = staged_void || (hold_triggers && staged_trigger);
+  assign write_record = take && fits && !drop_forced;
+  assign drop_record = take && (!fits || drop_forced);
 
   assign idle_fill = 2'd0 - row_committed;
   assign fill_due = !writer_active && !staged_valid && capture_enable && (row_committed != 2'd0) && (idle_count == 6'd63);
@@ -996,6 +1010,7 @@ module capture_packer #(
       commit_words <= '0;
       row_committed <= '0;
       overflow_pending <= 1'b0;
+      hold_triggers <= 1'b0;
       force_timestamp <= 1'b1;
       idle_count <= '0;
       write_valid <= 1'b0;
@@ -1045,6 +1060,12 @@ module capture_packer #(
 
       if (drop_exit) begin
         overflow_pending <= 1'b1;
+      end
+
+      if (drop_record && staged_void) begin
+        hold_triggers <= 1'b1;
+      end else if (write_record && !staged_trigger) begin
+        hold_triggers <= 1'b0;
       end
     end
   end
