@@ -93,6 +93,7 @@ module capture_packer #(
   // Packet records, reserved when they open and filled in when they close
   logic        packet_complete [PacketDepth];
   logic        packet_void [PacketDepth];
+  logic        packet_mark [PacketDepth];
   logic [1:0]  packet_kind [PacketDepth];
   logic [3:0]  packet_flags [PacketDepth];
   logic [15:0] packet_low [PacketDepth];
@@ -107,6 +108,7 @@ module capture_packer #(
   // They wait until the open segment closes, so the queue holds the own triggers
   // of a whole 64-byte segment (16 evaluations)
   logic        single_event [SingleDepth];
+  logic        single_mark [SingleDepth];
   logic [2:0]  single_code [SingleDepth];
   logic        single_own [SingleDepth];
   logic        single_global [SingleDepth];
@@ -134,6 +136,7 @@ module capture_packer #(
   logic        open_active;
   logic        open_dropped;
   logic        open_void;
+  logic        open_mark;
   logic [2:0]  open_slot;
   logic [55:0] open_time;
   logic [15:0] record_low;
@@ -215,9 +218,19 @@ module capture_packer #(
   logic        single_push;
   logic        single_lost;
 
-  logic        drop_mode;
-  logic        drop_exit;
-  logic        drop_now;
+  logic        loss_open;
+  logic        loss_delta;
+  logic        run_parked;
+  logic        room_for_all;
+  logic        mark_ready;
+  logic        drop_all;
+  logic        dropped_open;
+  logic        park_now;
+  logic        mark_first;
+  logic        mark_start;
+  logic        mark_single;
+  logic        record_mark;
+  logic        handover;
 
   logic        chosen_valid;
   logic        staged_valid;
@@ -304,14 +317,14 @@ module capture_packer #(
 
   assign first_want = segment_first || boundary || empty_segment;
   assign first_long = empty_segment ? !open_same_chain : !event_same_chain;
-  assign first_ok = first_want && !drop_now && (packet_count < 4'(PacketDepth)) && (!first_long || (high_free != 2'd0));
+  assign first_ok = first_want && !drop_all && (packet_count < 4'(PacketDepth)) && (!first_long || (high_free != 2'd0));
   assign first_lost = first_want && !first_ok;
   assign first_high = first_ok && first_long;
   assign first_time_high = empty_segment ? open_time[55:16] : event_high;
 
   assign start_want = keep_start && (dl_class != KindPayload);
   assign start_long = first_ok ? (empty_segment && !event_same_open) : !event_same_chain;
-  assign start_ok = start_want && !drop_now && !first_lost
+  assign start_ok = start_want && !drop_all && !first_lost
                     && ((packet_count + {3'd0, first_ok}) < 4'(PacketDepth))
                     && (!start_long || (high_free > {1'b0, first_high}));
   assign start_lost = start_want && !start_ok;
@@ -321,7 +334,7 @@ module capture_packer #(
   // Queue the events and triggers of this cycle behind every record opened so far
   assign single_any = keep_event || own_trigger || global_trigger;
   assign single_long_now = start_ok ? 1'b0 : first_ok ? (empty_segment && !event_same_open) : !event_same_chain;
-  assign single_push = single_any && !drop_now && !first_lost && !start_lost && (single_count < 5'(SingleDepth))
+  assign single_push = single_any && !drop_all && !dropped_open && !first_lost && !start_lost && (single_count < 5'(SingleDepth))
                        && (!single_long_now || (high_free > ({1'b0, first_high} + {1'b0, start_high})));
   assign single_lost = single_any && !single_push;
   assign single_high = single_push && single_long_now;
@@ -339,6 +352,7 @@ module capture_packer #(
     record_pops = pushed_after;
     record_dropped = open_dropped;
     record_void = open_void || void_now;
+    record_mark = open_mark;
     if (boundary) begin
       record_write = 1'b1;
       record_flags = 4'd0;
@@ -352,6 +366,7 @@ module capture_packer #(
       record_time_long = first_long;
       record_dropped = !first_ok;
       record_void = void_now;
+      record_mark = mark_first;
     end else if (close_active) begin
       record_write = 1'b1;
     end
@@ -374,6 +389,7 @@ module capture_packer #(
       open_active <= 1'b0;
       open_dropped <= 1'b0;
       open_void <= 1'b0;
+      open_mark <= 1'b0;
       open_slot <= '0;
       open_time <= '0;
       record_low <= '0;
@@ -395,6 +411,7 @@ module capture_packer #(
         open_active <= start_want;
         open_dropped <= !start_ok;
         open_void <= 1'b0;
+        open_mark <= mark_start;
         open_slot <= packet_write_ptr[2:0] + {2'd0, first_ok};
         open_time <= event_time;
         record_low <= event_time[15:0];
@@ -413,6 +430,7 @@ module capture_packer #(
         open_active <= 1'b1;
         open_dropped <= !first_ok;
         open_void <= 1'b0;
+        open_mark <= mark_first;
         open_slot <= packet_write_ptr[2:0];
         record_low <= event_time[15:0];
         record_long <= first_long;
@@ -438,9 +456,10 @@ module capture_packer #(
   // ---------------------------------------------------------------------------
   // Losses ahead of the queues
 
-  // Once a record finds no room in the queues, drop every later one until the
-  // queues have drained, then hand the counts to the writer's overflow record.
-  // The word count lags one cycle, so its last addition follows the handover.
+  // A record that finds no room in its queue is lost. The first record queued
+  // after a run of losses carries a mark, and the run's counts move to the parked
+  // set, which the writer adds to its overflow record when it reaches that record.
+  // Nothing is queued while a second run waits for the parked set to empty.
   logic [31:0] front_words;
   logic [7:0]  front_own;
   logic [7:0]  front_global;
@@ -450,36 +469,56 @@ module capture_packer #(
   logic [55:0] front_global_last;
   logic [3:0]  front_add;
   logic [3:0]  front_add_q;
-  logic [3:0]  front_tail;
-  logic        tail_pending;
   logic [32:0] front_words_sum;
+  logic        park_copy;
+  logic [7:0]  own_base;
+  logic [7:0]  global_base;
+  logic        own_lost;
+  logic        global_lost;
 
-  assign drop_exit = drop_mode && (packet_count == 4'd0) && (single_count == 5'd0) && (open_kind == KindNone)
-                     && !chosen_valid && !staged_valid && !writer_active;
-  assign drop_now = drop_mode && !drop_exit;
+  logic        parked_delta;
+  logic [31:0] parked_words;
+  logic [7:0]  parked_own;
+  logic [7:0]  parked_global;
+  logic [55:0] parked_own_first;
+  logic [55:0] parked_own_last;
+  logic [55:0] parked_global_first;
+  logic [55:0] parked_global_last;
+
+  // Mark a record only in a cycle whose events and triggers are sure to be queued,
+  // so that no loss of the same cycle follows the mark
+  assign room_for_all = (packet_count <= 4'(PacketDepth - 2)) && (high_count == 2'd0) && (single_count < 5'(SingleDepth));
+  assign mark_ready = loss_open && !run_parked && (!single_any || room_for_all);
+  assign drop_all = loss_open && !mark_ready;
+
+  // Drop events and triggers while a dropped record is open, as its words are not
+  // yet counted, but not in the cycle in which it closes
+  assign dropped_open = open_active && open_dropped && !boundary && !keep_end && !end_deferred;
+
+  // Mark the first record queued in the cycle
+  assign park_now = mark_ready && (first_ok || start_ok || single_push);
+  assign mark_first = park_now && first_ok;
+  assign mark_start = park_now && !first_ok && start_ok;
+  assign mark_single = park_now && !first_ok && !start_ok;
 
   assign front_add = (record_lost ? record_words : 4'd0)
                    + (single_lost ? ({3'd0, keep_event} + {3'd0, own_trigger} + {3'd0, global_trigger}) : 4'd0);
   assign front_words_sum = {1'b0, front_words} + {29'd0, front_add_q};
 
+  // Count the next run from zero once the parked set has taken the counts
+  assign own_lost = single_lost && own_trigger;
+  assign global_lost = single_lost && global_trigger;
+  assign own_base = park_copy ? 8'd0 : front_own;
+  assign global_base = park_copy ? 8'd0 : front_global;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      drop_mode <= 1'b0;
+      loss_open <= 1'b0;
+      loss_delta <= 1'b0;
+      run_parked <= 1'b0;
+      parked_delta <= 1'b0;
+      park_copy <= 1'b0;
       front_add_q <= '0;
-      front_tail <= '0;
-      tail_pending <= 1'b0;
-      front_words <= '0;
-      front_own <= '0;
-      front_global <= '0;
-      front_own_first <= '0;
-      front_own_last <= '0;
-      front_global_first <= '0;
-      front_global_last <= '0;
-    end else if (drop_exit) begin
-      drop_mode <= 1'b0;
-      front_add_q <= '0;
-      front_tail <= front_add_q;
-      tail_pending <= 1'b1;
       front_words <= '0;
       front_own <= '0;
       front_global <= '0;
@@ -488,30 +527,64 @@ module capture_packer #(
       front_global_first <= '0;
       front_global_last <= '0;
     end else begin
-      tail_pending <= 1'b0;
-      if (first_lost || start_lost || single_lost) begin
-        drop_mode <= 1'b1;
+      loss_open <= first_lost || start_lost || single_lost || (loss_open && !park_now);
+      loss_delta <= first_lost || start_lost || (single_lost && keep_event) || (loss_delta && !park_now);
+      if (park_now) begin
+        run_parked <= 1'b1;
+        parked_delta <= loss_delta;
+      end else if (handover) begin
+        run_parked <= 1'b0;
       end
+      park_copy <= park_now;
       front_add_q <= front_add;
-      front_words <= front_words_sum[32] ? 32'hFFFFFFFF : front_words_sum[31:0];
-      if (single_lost && own_trigger) begin
-        if (front_own == 8'd0) begin
+      if (park_copy) begin
+        front_words <= '0;
+      end else begin
+        front_words <= front_words_sum[32] ? 32'hFFFFFFFF : front_words_sum[31:0];
+      end
+      if (own_lost) begin
+        if (own_base == 8'd0) begin
           front_own_first <= event_time;
         end
         front_own_last <= event_time;
-        if (front_own != 8'hFF) begin
-          front_own <= front_own + 8'd1;
-        end
       end
-      if (single_lost && global_trigger) begin
-        if (front_global == 8'd0) begin
+      if (own_lost && (own_base != 8'hFF)) begin
+        front_own <= own_base + 8'd1;
+      end else begin
+        front_own <= own_base;
+      end
+      if (global_lost) begin
+        if (global_base == 8'd0) begin
           front_global_first <= event_time;
         end
         front_global_last <= event_time;
-        if (front_global != 8'hFF) begin
-          front_global <= front_global + 8'd1;
-        end
       end
+      if (global_lost && (global_base != 8'hFF)) begin
+        front_global <= global_base + 8'd1;
+      end else begin
+        front_global <= global_base;
+      end
+    end
+  end
+
+  // Park the run the cycle after its mark, when its last word count has arrived
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      parked_words <= '0;
+      parked_own <= '0;
+      parked_global <= '0;
+      parked_own_first <= '0;
+      parked_own_last <= '0;
+      parked_global_first <= '0;
+      parked_global_last <= '0;
+    end else if (park_copy) begin
+      parked_words <= front_words_sum[32] ? 32'hFFFFFFFF : front_words_sum[31:0];
+      parked_own <= front_own;
+      parked_global <= front_global;
+      parked_own_first <= front_own_first;
+      parked_own_last <= front_own_last;
+      parked_global_first <= front_global_first;
+      parked_global_last <= front_global_last;
     end
   end
 
@@ -560,6 +633,7 @@ module capture_packer #(
       for (int i = 0; i < PacketDepth; i++) begin
         packet_complete[i] <= 1'b0;
         packet_void[i] <= 1'b0;
+        packet_mark[i] <= 1'b0;
         packet_kind[i] <= KindNone;
         packet_flags[i] <= '0;
         packet_low[i] <= '0;
@@ -576,6 +650,7 @@ module capture_packer #(
       if (record_write && !record_dropped) begin
         packet_complete[record_slot] <= 1'b1;
         packet_void[record_slot] <= record_void;
+        packet_mark[record_slot] <= record_mark;
         packet_kind[record_slot] <= record_kind;
         packet_flags[record_slot] <= record_flags;
         packet_low[record_slot] <= record_time_low;
@@ -592,6 +667,7 @@ module capture_packer #(
       single_read_ptr <= '0;
       for (int i = 0; i < SingleDepth; i++) begin
         single_event[i] <= 1'b0;
+        single_mark[i] <= 1'b0;
         single_code[i] <= '0;
         single_own[i] <= 1'b0;
         single_global[i] <= 1'b0;
@@ -606,6 +682,7 @@ module capture_packer #(
       if (single_push) begin
         single_write_ptr <= single_write_ptr + 5'd1;
         single_event[single_write_ptr[3:0]] <= keep_event;
+        single_mark[single_write_ptr[3:0]] <= mark_single;
         single_code[single_write_ptr[3:0]] <= dl_event_code;
         single_own[single_write_ptr[3:0]] <= own_trigger;
         single_global[single_write_ptr[3:0]] <= global_trigger;
@@ -665,6 +742,7 @@ module capture_packer #(
   logic [3:0]  chosen_words;
   logic [55:0] chosen_time;
   logic        chosen_void;
+  logic        chosen_mark;
 
   logic [3:0]  select_type;
   logic [3:0]  select_nibble;
@@ -675,6 +753,7 @@ module capture_packer #(
   logic [15:0] select_time_low;
   logic        select_trigger;
   logic        select_void;
+  logic        select_mark;
 
   assign packet_head = packet_read_ptr[2:0];
   assign single_head = single_read_ptr[3:0];
@@ -704,12 +783,14 @@ module capture_packer #(
   always_comb begin
     select_trigger = 1'b0;
     select_void = 1'b0;
+    select_mark = 1'b0;
     select_pops = 4'd0;
     select_head_pop = 1'b0;
     select_words = 4'd0;
     select_aux = 15'd0;
     if (single_ready) begin
       select_time_low = single_low[single_head];
+      select_mark = single_mark[single_head] && !head_long_done;
       if (pick_event) begin
         select_type = TypeEvent;
         select_nibble = {1'b0, single_code[single_head]};
@@ -723,6 +804,7 @@ module capture_packer #(
       select_type = {2'd0, packet_kind[packet_head]};
       select_nibble = packet_flags[packet_head];
       select_void = packet_void[packet_head];
+      select_mark = packet_mark[packet_head];
       select_pops = select_void ? 4'd0 : packet_pops[packet_head];
       case (packet_kind[packet_head])
         KindLink: begin
@@ -755,6 +837,7 @@ module capture_packer #(
       chosen_words <= '0;
       chosen_time <= '0;
       chosen_void <= 1'b0;
+      chosen_mark <= 1'b0;
     end else begin
       if (single_pop) begin
         head_event_done <= 1'b0;
@@ -779,6 +862,7 @@ module capture_packer #(
         chosen_words <= select_words;
         chosen_time <= {item_high, select_time_low};
         chosen_void <= select_void;
+        chosen_mark <= select_mark;
       end else if (staged_load) begin
         chosen_valid <= 1'b0;
       end
@@ -801,6 +885,7 @@ module capture_packer #(
   logic [3:0]  staged_words;
   logic [3:0]  staged_length;
   logic        staged_void;
+  logic        staged_mark;
 
   assign difference = chosen_time - reference;
   assign staged_load = chosen_valid && (!staged_valid || take);
@@ -818,6 +903,7 @@ module capture_packer #(
       staged_words <= '0;
       staged_length <= '0;
       staged_void <= 1'b0;
+      staged_mark <= 1'b0;
     end else if (staged_load) begin
       if (!chosen_trigger) begin
         reference <= chosen_time;
@@ -832,8 +918,11 @@ module capture_packer #(
       staged_words <= chosen_words;
       staged_length <= chosen_words + 4'd1;
       staged_void <= chosen_void;
+      staged_mark <= chosen_mark;
     end else if (take) begin
       staged_valid <= 1'b0;
+    end else if (handover) begin
+      staged_mark <= 1'b0;
     end
   end
 
@@ -894,8 +983,11 @@ module capture_packer #(
     endcase
   end
 
+  // Hand the parked run to the overflow record ahead of its marked record, one
+  // cycle before that record is taken
   assign writer_free = !writer_active || writer_last;
-  assign take = staged_valid && writer_free;
+  assign handover = staged_valid && staged_mark && writer_free;
+  assign take = staged_valid && writer_free && !staged_mark;
 
   // Count the words of the next record, with a row of filler after a trigger
   assign timestamp_needed = !staged_trigger && (staged_big || force_timestamp || overflow_pending);
@@ -914,8 +1006,9 @@ module capture_packer #(
   assign room = {1'b0, free_words[4:0]} - {2'd0, commit_words};
   assign fits = (free_words[10:5] != 6'd0) || (room >= {2'd0, need});
 
-  // Drop a void record as if it did not fit. After it, drop trigger records until a
-  // record with a delta is written, so that the overflow record stands ahead of that one.
+  // Drop a void record as if it did not fit. After it, or after a parked run that
+  // lost a record with a delta, drop trigger records until a record with a delta is
+  // written, so that the overflow record stands ahead of that one.
   assign drop_forced = staged_void || (hold_triggers && staged_trigger);
   assign write_record = take && fits && !drop_forced;
   assign drop_record = take && (!fits || drop_forced);
@@ -1058,11 +1151,11 @@ module capture_packer #(
         row_committed <= 2'd0;
       end
 
-      if (drop_exit) begin
+      if (handover) begin
         overflow_pending <= 1'b1;
       end
 
-      if (drop_record && staged_void) begin
+      if ((drop_record && staged_void) || (handover && parked_delta)) begin
         hold_triggers <= 1'b1;
       end else if (write_record && !staged_trigger) begin
         hold_triggers <= 1'b0;
@@ -1073,8 +1166,7 @@ module capture_packer #(
   // ---------------------------------------------------------------------------
   // Overflow counts
 
-  // Take the counts from the staged record, or from the front end when none is
-  // staged, which holds for the handover and the cycle after it
+  // Take the counts from the parked run at its handover, else from the staged record
   logic        loss_update;
   logic [31:0] words_operand;
   logic [7:0]  own_operand;
@@ -1087,10 +1179,18 @@ module capture_packer #(
   logic [8:0]  own_sum;
   logic [8:0]  global_sum;
 
-  assign loss_update = drop_record || drop_exit || tail_pending;
+  assign loss_update = drop_record || handover;
 
   always_comb begin
-    if (staged_valid) begin
+    if (staged_mark) begin
+      words_operand = parked_words;
+      own_operand = parked_own;
+      global_operand = parked_global;
+      own_first_operand = parked_own_first;
+      own_last_operand = parked_own_last;
+      global_first_operand = parked_global_first;
+      global_last_operand = parked_global_last;
+    end else begin
       words_operand = {28'd0, staged_length};
       own_operand = {7'd0, staged_trigger && staged_own};
       global_operand = {7'd0, staged_trigger && !staged_own};
@@ -1098,22 +1198,6 @@ module capture_packer #(
       own_last_operand = staged_head[55:0];
       global_first_operand = staged_head[55:0];
       global_last_operand = staged_head[55:0];
-    end else if (tail_pending) begin
-      words_operand = {28'd0, front_tail};
-      own_operand = 8'd0;
-      global_operand = 8'd0;
-      own_first_operand = front_own_first;
-      own_last_operand = front_own_last;
-      global_first_operand = front_global_first;
-      global_last_operand = front_global_last;
-    end else begin
-      words_operand = front_words;
-      own_operand = front_own;
-      global_operand = front_global;
-      own_first_operand = front_own_first;
-      own_last_operand = front_own_last;
-      global_first_operand = front_global_first;
-      global_last_operand = front_global_last;
     end
   end
 
