@@ -1,0 +1,88 @@
+RTL repairs after sign-off
+==========================
+
+Eight faults of the signed-off partition RTL (the RTL of commit
+``517c260``, which R10 and T23 were built from) were repaired in the
+receive path and the capture path. Each repair has a directed test in the
+partition bench, written from the interface specification apart from the
+RTL, which failed on the old RTL and passes on the repaired one. The
+specification took the repaired rules in the same change (sections Receive
+lanes, Gen 2 coding, Lane merge, Banks and overflow and Packets).
+
+===== ============================================== ========================== ===================================================================
+Item  Fault                                          Test (run)                 Failure on the old RTL
+===== ============================================== ========================== ===================================================================
+1     Gen 2 merge never started after back-to-back   ``merge_start``            ``missing record link command 02a702a7`` at every skew of 40, 41,
+      SYNC blocks with one lane locked long before   (``skew``),                52, 53, 79 and 80 bits either way; ``record word 32 type 8 ...
+      the other: 5-bit beat tags wrapped             ``merge_relock``           does not match link command f2a9f2a9`` after a relock
+                                                     (``gen2_com``)
+2     Gen 1 merge paired markers of two stripe       ``merge_pairing``          ``LCW dword 4aab4aab, expected f2a9f2a9`` after a receive reset
+      positions (two beats of resolution)            (``overflow``)             at 28 bits of skew, and 40 errors after a core reset at 30 bits
+3     After one lone marker or SKP the stripe        ``merge_restart``          ``LCW dword c2a2c2a2, expected 3aa33aa3``, then the header packet
+      stayed one position off through later pairs    (``gen2_trigger_limit``     taken as a link command
+4     COM dwords released from a Gen 2 block with an ``invalid_header_com``     ``does not match event 6`` in all eight COM rounds
+      invalid header carried no symbol error         (``errors``)
+5     A trigger record that came while a segment     ``overflow_order``         ``overflow record 28 counts payload segment 1 ... lost ... behind
+      was open was written ahead of the overflow     (``overflow``)             word 4032 type 6`` (15 trigger cycles: with the issue's 12 the old
+      record that reported the segment                                          RTL dropped nothing on this bench)
+6     One queue-full drop inside a payload dropped   ``queue_drop``             ``overflow record 0 counts a trigger of kind 2 ... lost, after the
+      the rest of the payload with the banks empty   (``gen2_trigger_limit``    , queues had drained``, at Gen 2 and at Gen 1
+                                                     ``gen1_queue_drop``
+                                                     (``gen1_trigger_rate``)
+7     Gen 1 at alignment offset 0: the last dword    ``stop_of_beats``          ``link command 02a702a7 ... later than its window end``, 1,522
+      before a stop of beats waited for the next     (``gen1_trigger_rate``)    cycles late
+      beat
+8     The configuration decoder's address wrapped    ``config_address_end``     ``missing record link command 02a702a7`` and ``19 trig_out pulses,
+      from 0xFFFF to 0, so the next word wrote CTRL  (``config``)               model fires 0 to 0``
+===== ============================================== ========================== ===================================================================
+
+The repairs, in short:
+
+- ``lane_aligner`` searches window bits 1 to 40, so every Gen 1 dword
+  leaves with the beat that holds its last bit (item 7).
+- Every lane item carries the bit time of its last bit, modulo 2048, in
+  place of a 5-bit beat number. ``lane_merge`` pairs two head markers at
+  most 80 bit times apart and drops the earlier one otherwise, ages a
+  waiting marker by bit times, and restarts the stripe at every pair, also
+  while it runs (items 1 to 3). The tag comparisons are made a cycle ahead
+  from registers, so the merge decision is 13 gate levels deep as before.
+- ``descrambler`` gives released COM dwords the error of their block, and
+  passes an SKP dword with a symbol error on instead of removing it (item 4
+  and the same cause in the SKP branch).
+- ``capture_packer`` drops a record voided by the full data queue in its
+  place in the queue, ends a run of queue-full drops at the next record that
+  finds room, and writes the overflow record ahead of that record (items 5
+  and 6).
+- ``cfg_decoder`` counts addresses in 17 bits and ignores words at 0x10000
+  and beyond. The top's router writes ``XTRIG_MASK`` only from the first
+  word of a packet to address 0, so it needed no change (item 8).
+
+The model follows the repaired rules, and ``tb/cfe_model_tb.sv`` puts the
+stimuli of the receive-path tests through its receive model. The partition
+bench's runs may list several tests, each from its own power-up reset, so
+the ten tests joined the existing twelve runs.
+
+Checks run on the merged RTL (commit "Merge the capture-path RTL repairs")
+---------------------------------------------------------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage`` at the partition
+(three jobs) passed.
+
+============================ ==================== ==================
+Figure                       Before (``517c260``) Repaired
+============================ ==================== ==================
+Bench runs passing           12 of 12             12 of 12
+Bench simulation time        2.6 s                3.6 s
+Line coverage                \-                   99.27%
+Branch coverage              \-                   97.39%
+Mutants caught (all)         \-                   26 of 30
+Mutants caught (control)     \-                   19 of 20
+Cells after synthesis        58,504               62,245
+============================ ==================== ==================
+
+The mutant survivors on the repaired RTL are 0 (the first own trigger time
+lost, one bit inverted), 9 (the reset value of the merge's
+``newest_valid``), 20 (a matcher clock gate's clock pin), 21 (a constant
+bit of the packer's single-queue tag) and 105 (``global_lost`` stuck at 1,
+control). The "before" column leaves out what was not run on ``517c260``
+in this session.
