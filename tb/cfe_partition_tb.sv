@@ -151,6 +151,12 @@ module cfe_partition_tb;
   sdw_t         com_headers[$][$];
   sdw_t         com_payloads[$][$];
 
+  // Long payload of the queue-drop tests
+  int           long_segments;
+  int           droppable_segment;
+  int           resume_segment;
+  int           burst_pulses;
+
   // ---------------------------------------------------------------
   // Reporting
 
@@ -583,6 +589,8 @@ module cfe_partition_tb;
     finish_drain();
     if (test_name == "gen2_com")
       check_com_records();
+    if (long_segments > 0)
+      check_long_payload();
     check_trace(pct);
     if (test_name == "workload")
       $display("FIGURE rx_accept_pct %0.3f", pct);
@@ -1121,6 +1129,7 @@ module cfe_partition_tb;
     tr.send(payload_dwords);
     tr.send(link);
     tr.send(tr.link_command(0));
+    burst_pulses = pulses;
     $display("bench: %0d-byte payload with %0d trigger pulses from cycle %0d", length, pulses, cyc);
 
     // Pulses every other cycle from the opening of the first segment
@@ -1139,25 +1148,109 @@ module cfe_partition_tb;
     trig_in_schedule.push_back(cyc + 30);
   endtask
 
-  // Gen 2: twelve trigger records behind the first segment exceed the write rate
+  // Gen 2: twelve trigger records behind the first segment exceed the write rate. Segments 1 and 2 fill
+  // the data queue while the writer works off the burst, so segment 3 may find it full, and segment 4
+  // opens after segment 1 has been written.
   task automatic run_queue_drop();
     start(RATE_GEN2, 16);
     capture_all();
     drain_policy = DRAIN_FULL;
     train();
+    long_segments = 16;
+    droppable_segment = 3;
+    resume_segment = 4;
     queue_drop_payload(1000, 12);
     finish();
   endtask
 
-  // Gen 1: twenty triggers within one segment overfill the queue of events and triggers
+  // Gen 1: twenty triggers within one segment overfill the queue of events and triggers. Only triggers
+  // of the burst are dropped, and the overflow record stands ahead of segment 1, the first record queued
+  // after them.
   task automatic run_gen1_queue_drop();
     overflow_required = 1;
     start(RATE_GEN1, 16);
     capture_all();
     drain_policy = DRAIN_FULL;
     train();
+    long_segments = 15;
+    droppable_segment = -1;
+    resume_segment = 1;
     queue_drop_payload(960, 20);
     finish();
+  endtask
+
+  // Segments written, the place of the overflow record and the triggers lost, in a queue-drop test
+  task automatic check_long_payload();
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec all[$];
+    int copies[int];
+    int overflows;
+    int lost_limit;
+    int found;
+    bit after_overflow;
+    reader = new();
+    foreach (segments[g]) begin
+      reader.parse(segments[g], recs);
+      foreach (recs[i])
+        all.push_back(recs[i]);
+      recs.delete();
+    end
+
+    // The queue of events and triggers holds the first 16 pulses of the burst
+    lost_limit = (burst_pulses > 16) ? burst_pulses - 16 : 0;
+
+    // Walk the records, past filler and timestamp records
+    overflows = 0;
+    after_overflow = 0;
+    foreach (all[r]) begin
+      if (all[r].rtype == REC_FILLER || all[r].rtype == REC_TIMESTAMP)
+        continue;
+      if (after_overflow && !(all[r].rtype == REC_SEGMENT && all[r].word0[39:32] == resume_segment))
+        fail($sformatf("overflow record stands ahead of %s, not of segment %0d", all[r].describe(), resume_segment));
+      after_overflow = 0;
+      case (all[r].rtype)
+        REC_SEGMENT: copies[all[r].word0[39:32]]++;
+        REC_OVERFLOW: begin
+          overflows++;
+          after_overflow = 1;
+          if (all[r].word0[47:40] != 0 || all[r].word0[55:48] > lost_limit)
+            fail($sformatf("overflow record counts %0d own and %0d global triggers lost, at most 0 and %0d can find the queue full",
+                           all[r].word0[47:40], all[r].word0[55:48], lost_limit));
+        end
+        default: ;
+      endcase
+    end
+    if (overflows > 1)
+      fail($sformatf("%0d overflow records, expected at most one", overflows));
+
+    // Every segment once, but the one that may find the data queue full
+    for (int s = 0; s < long_segments; s++) begin
+      if (!copies.exists(s))
+        copies[s] = 0;
+      if (copies[s] > 1 || (copies[s] == 0 && s != droppable_segment))
+        fail($sformatf("segment %0d of the payload written %0d times", s, copies[s]));
+    end
+    foreach (copies[s])
+      if (s >= long_segments)
+        fail($sformatf("segment %0d written, the payload has %0d", s, long_segments));
+
+    // The pulses in the middle of the payload and after it are written
+    if (triggers.size() != burst_pulses + 2)
+      fail($sformatf("%0d trigger pulses, expected %0d", triggers.size(), burst_pulses + 2));
+    for (int t = burst_pulses; t < triggers.size(); t++) begin
+      found = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_TRIGGER && all[r].word0[59:56] == triggers[t].kind && all[r].word0[55:0] == triggers[t].time56)
+          found++;
+      if (found != 1)
+        fail($sformatf("trigger at time %0d after the burst: %0d records, expected 1", triggers[t].time56, found));
+    end
+    found = 0;
+    for (int s = 0; s < long_segments; s++)
+      if (copies[s] > 0)
+        found++;
+    $display("bench: %0d of %0d payload segments written, %0d overflow records", found, long_segments, overflows);
   endtask
 
   // ---------------------------------------------------------------
@@ -2156,6 +2249,10 @@ module cfe_partition_tb;
     switch_gap_left = 0;
     com_headers.delete();
     com_payloads.delete();
+    long_segments = 0;
+    droppable_segment = -1;
+    resume_segment = -1;
+    burst_pulses = 0;
     stop_cycles = 0;
     stopped_until = 0;
 
@@ -2280,6 +2377,8 @@ module cfe_partition_tb;
     req_in_reset = 0;
     no_overflow_expected = 0;
     overflow_required = 0;
+    long_segments = 0;
+    burst_pulses = 0;
     $display("bench: run %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     // Start with the resets released, so that the power-up reset asserts them with an edge. Gate models of
