@@ -752,7 +752,9 @@ package cfe_model_pkg;
             log[sids[d]].unknown = 1;
         end
         put_block2(l, g, sids, bad, header);
-        if (bad && g[0].k == 0)
+
+        // The receiver's LFSR leaves the transmitter's when it takes the block as the other kind
+        if (bad && ((g[0].k != 0) != ($countones(header ^ 4'hC) == 1)))
           lane_unknown[l] = 1;
         if (loss_left[l] > 0) begin
           loss_left[l]--;

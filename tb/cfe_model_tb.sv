@@ -118,6 +118,7 @@ module cfe_model_tb;
     sdw_t q[$];
     sdw_t w;
     titem_t it;
+    int n;
 
     tx = new(rate, skew);
     tx.marker_period = 40;
@@ -203,7 +204,7 @@ module cfe_model_tb;
       tr.send(q);
       tr.send(tr.header_packet(260, 0));
       q = tr.payload(260, 0, 0);
-      it = '{kind: TI_BADHDR, lane: -1, n0: 1, default: 0};
+      it = '{kind: TI_BADHDR, lane: 0, n0: 1, n1: 4'h0, default: 0};
       tx.send(q[0:7]);
       tx.send_item(it);
       tx.send(q[8:q.size() - 1]);
@@ -230,6 +231,18 @@ module cfe_model_tb;
     tr.idle(8);
 
     check_lanes(tx, rx, $sformatf("rate %0d skew %0d", rate, skew), errors);
+
+    // The block with an invalid header went out, outside a loss of lock
+    if (rate == RATE_GEN2) begin
+      n = 0;
+      foreach (tx.log[i])
+        if (tx.log[i].bad_block && !tx.log[i].marked)
+          n++;
+      if (n != 4) begin
+        $display("model: %0d dwords of blocks with an invalid header in the stream log, expected 4", n);
+        errors++;
+      end
+    end
   endtask
 
   // The dwords after a marker pair, in the order of the transmit log, found in the merged stream

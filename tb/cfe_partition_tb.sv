@@ -753,6 +753,7 @@ module cfe_partition_tb;
     sdw_t h[$];
     sdw_t w;
     bit gen1;
+    int first;
     gen1 = (tx.rate == RATE_GEN1);
     $display("bench: error suite at rate %0d, cycle %0d", tx.rate, cyc);
     for (int i = 0; i < 4; i++)
@@ -899,13 +900,22 @@ module cfe_partition_tb;
       q.push_back(mk_os(OS_END));
       q[2].err = 4'b0100;
       tr.send(q);
+
+      // A data block with an invalid header on lane 0 inside a payload, and one on lane 1 in idle. Neither
+      // header is one bit from 0xC, so each block is taken as data with a symbol error in every dword.
+      first = tx.log.size();
       tr.send(tr.header_packet(200, 0));
       q = tr.payload(200, 0, 0);
       tr.send(q[0:11]);
-      tx.send_item('{kind: TI_BADHDR, lane: -1, n0: 1, default: 0});
+      tx.send_item('{kind: TI_BADHDR, lane: 0, n0: 1, n1: 4'h0, default: 0});
       tr.send(q[12:q.size() - 1]);
+      tr.idle(8);
+      tx.send_item('{kind: TI_BADHDR, lane: 1, n0: 1, n1: 4'h9, default: 0});
+      tr.idle(8);
       tx.send_item('{kind: TI_MARKER, default: 0});
       tr.send(tr.link_command(0));
+      settle(20);
+      check_invalid_blocks(first);
     end
     for (int i = 0; i < 6; i++)
       tr.random_packet(100);
@@ -929,6 +939,17 @@ module cfe_partition_tb;
     for (int i = 0; i < 6; i++)
       tr.random_packet(100);
     settle();
+  endtask
+
+  // One block of four dwords with an invalid header on each lane, outside any loss of lock
+  task automatic check_invalid_blocks(int first);
+    int found[2];
+    found = '{0, 0};
+    for (int i = first; i < tx.log.size(); i++)
+      if (tx.log[i].bad_block && !tx.log[i].marked)
+        found[tx.log[i].lane]++;
+    if (found[0] != 4 || found[1] != 4)
+      fail($sformatf("%0d and %0d dwords of invalid blocks on lanes 0 and 1 in the stream log, expected 4 each", found[0], found[1]));
   endtask
 
   task automatic run_errors();
