@@ -1993,6 +1993,7 @@ package cfe_model_pkg;
     bit [22:0] lfsr2;
     rx_dw_t    fifo[$];
     bit        debug;
+    int        slip_left;
 
     function new(int l);
       lane = l;
@@ -2001,6 +2002,7 @@ package cfe_model_pkg;
       bad_run = 0;
       lfsr1 = 0;
       lfsr2 = 0;
+      slip_left = 0;
     endfunction
 
     function bit is_k_symbol(bit [7:0] b);
@@ -2017,6 +2019,7 @@ package cfe_model_pkg;
     function void drop_bits();
       head_bit += bits.size();
       bits.delete();
+      slip_left = 0;
     endfunction
 
     // Gen 1: returns 1 when the lane left LOCKED
@@ -2111,7 +2114,15 @@ package cfe_model_pkg;
       longint start;
       rx_dw_t w;
       rx_dw_t group[$];
-      while (bits.size() >= 132) begin
+      forever begin
+
+        // Pass the bits up to the start of the next candidate of the hunt
+        while (slip_left > 0 && bits.size() > 0) begin
+          void'(pop_bit());
+          slip_left--;
+        end
+        if (slip_left > 0 || bits.size() < 132)
+          break;
         for (int i = 0; i < 4; i++)
           header[i] = bits[i];
         for (int j = 0; j < 16; j++)
@@ -2123,8 +2134,7 @@ package cfe_model_pkg;
             sync = 0;
         if (!locked) begin
           if (!sync) begin
-            for (int i = 0; i < 133 && bits.size() > 0; i++)
-              void'(pop_bit());
+            slip_left = 133;
             continue;
           end
           locked = 1;
@@ -2166,9 +2176,11 @@ package cfe_model_pkg;
         end
         if (invalid) begin
           bad_run++;
+
+          // The block with the fourth invalid header is the first candidate of the hunt
           if (bad_run == 4) begin
             locked = 0;
-            drop_bits();
+            slip_left = 1;
             events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
             return 1;
           end
