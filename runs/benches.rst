@@ -297,6 +297,97 @@ and none of them was found to change a port:
 These reasons were read from the RTL and were not proved. Sign-off's
 equivalence search on the full top stopped undecided for all four.
 
+Directed tests of the RTL repairs
+---------------------------------
+
+Ten directed tests of the partition bench cover the repairs of the lane
+merge, of Gen 2 blocks with an invalid header, of the Gen 1 dword in the
+last beat, of the packer's queue-full drops and of configuration addresses
+past ``0xFFFF``. The bench already had twelve runs, so each test follows
+the tests of an existing run and starts from its own power-up reset. You
+can run any of them alone with ``+test=NAME``. Each test ends with the
+comparison of every record with the reference model, times included, and
+some add checks of their own.
+
+- ``merge_start`` trains Gen 2 lanes from power-up with 160 back-to-back
+  SYNC blocks and no other marker, so one lane locks long before the other.
+  Lane 1 is later by 40, 41, 52, 53, 79 and 80 bits, and earlier by the
+  same, each skew from its own power-up. Ten link commands follow.
+- ``merge_relock`` runs Gen 2 without skew. In four rounds lane 1 loses
+  lock by four invalid headers and relocks on 160 SYNC blocks while lane 0
+  stays locked, and ten link commands follow each relock.
+- ``merge_pairing`` runs Gen 1 with lane 0 28 bits behind lane 1. A
+  receive reset is followed, 6 to 16 cycles after its release, by a
+  training of six COM rows with two idle rows after each, and then by ten
+  link commands. The second half repeats this after core resets in
+  mid-traffic, with 30 bits of skew. In some rounds the lanes lock on COM
+  ordered sets of two stripe positions.
+- ``merge_restart`` breaks a marker on lane 0 or an SKP ordered set on
+  lane 1, in Gen 1 and in Gen 2. The 4 or 9 link commands behind it are not
+  judged. A good marker pair follows, then link commands, a 100-byte data
+  packet and two more marker pairs with link commands.
+- ``invalid_header_com`` sends Gen 2 lane blocks with header ``0x4``,
+  ``0x8``, ``0xD`` or ``0xE`` that hold three COM dwords and an SHP, on
+  alternate lanes, with the header packet's dwords in the partner block.
+  Each COM dword must give an event 6, and the header record must carry the
+  symbol error flag. Two more rounds hold END and EDB in place of COM. The
+  lane of each block is checked in the transmit log.
+- ``stop_of_beats`` runs Gen 1 at bit offset 0. In eight rounds a link
+  command ends the last beat on both lanes, and no beat follows for 1,500
+  cycles. Each link command record must come within the bench's latency
+  window of 4 to 96 cycles after its last bit.
+- ``overflow_order`` sends a 68-byte payload with ``trig_in`` high in 15
+  cycles from its last segment, and then a 165-byte payload with one pulse
+  swept over 70 offsets. A trigger record must not stand ahead of the
+  overflow record that reports an earlier segment as lost.
+- ``queue_drop`` sends a Gen 2 payload of 1,000 bytes with 12 pulses of
+  ``trig_in`` every other cycle from its first segment, one pulse in its
+  middle and one after it, then two link commands. Every segment but
+  segment 3 must be written, and at most one overflow record, which must
+  stand right ahead of segment 4 and count no trigger as lost. Both later
+  pulses must be written as trigger records.
+- ``gen1_queue_drop`` does the same at Gen 1 with a 960-byte payload and 20
+  pulses in its first segment. The queue of events and triggers holds the
+  first 16 pulses, so at most 4 global triggers can be lost, and segment 1
+  is the first record queued after them. All 15 segments must be written,
+  and the overflow record must stand right ahead of segment 1.
+- ``config_address_end`` sends configuration packets to partition 0 from
+  ``0xFFFF``, ``0xFFFE`` and ``0xFFF0`` whose words pass ``0xFFFF``, each
+  followed by link commands and a data packet. The words past ``0xFFFF``
+  must write nothing, so capture goes on and no trigger fires.
+
+Each test was run alone on the RTL at commit ``517c260``, before the
+repairs, with the bench and model of this branch, built with the same
+Verilator options as sign-off. Every test failed there.
+
+====================== ================================================ =========================================================
+Test                   Run                                              First failure at ``517c260``
+====================== ================================================ =========================================================
+``merge_start``        ``test=skew,merge_start``                        ``missing record link command 02a702a7`` at all 12 skews
+``merge_relock``       ``test=gen2_com,merge_relock``                   ``record word 32 type 8 ... does not match link command
+                                                                        f2a9f2a9``, 7 errors
+``merge_pairing``      ``test=overflow,merge_pairing,overflow_order``   ``LCW dword 4aab4aab, expected f2a9f2a9``, 2 errors after
+                                                                        the receive resets and 40 after the core resets
+``merge_restart``      ``test=gen2_trigger_limit,merge_restart,...``    ``LCW dword c2a2c2a2, expected 3aa33aa3``, then the header
+                                                                        packet taken as a link command, 7 errors in Gen 1 and 8
+                                                                        in Gen 2
+``invalid_header_com`` ``test=errors,invalid_header_com``               ``does not match event 6`` in all 8 COM rounds
+``stop_of_beats``      ``test=gen1_trigger_rate,stop_of_beats,...``     All 8 link commands 1,522 cycles after their last bit
+``overflow_order``     ``test=overflow,merge_pairing,overflow_order``   ``overflow record 28 counts payload segment 1 ... lost ...
+                                                                        behind word 4032 type 6``, 9 rounds
+``queue_drop``         ``test=gen2_trigger_limit,merge_restart,...``    ``overflow record stands ahead of word 90 type 1 ... not
+                                                                        of segment 4``, segments 4 to 15 and the middle pulse lost
+``gen1_queue_drop``    ``test=gen1_trigger_rate,stop_of_beats,...``     ``overflow record counts 0 own and 5 global triggers
+                                                                        lost, at most 0 and 4``, segments 1 to 14 lost
+``config_address_end`` ``test=config,config_address_end``               ``missing record link command 02a702a7`` and ``19
+                                                                        trig_out pulses, model fires 0 to 0``
+====================== ================================================ =========================================================
+
+On the repaired RTL all twelve runs passed with ``signoff run
+signoff/cfe_partition.toml --only design,bench -j 3``. The bench step took
+47 to 62 s with compilation on a loaded machine, and the twelve runs took
+3.8 s of simulation together.
+
 What the benches do not check is listed in the next section.
 
 Not checked
@@ -324,6 +415,10 @@ Not checked
   mix could make a legal bubble fail the rate check.
 - The top's timestamp record ahead of a delta above ``0xFFFF``, which only
   the partition bench reaches.
-- The model's own Gen 1 receiver locks on the first comma without the hunt
-  rule's check of the code group ahead of it. The predictor does not use
-  that receiver, so no bench result rests on it.
+- Where a lane's hunt resumes after a loss of lock. A lock event may fall
+  anywhere within its training, so the bench cannot tell a hunt that
+  resumes as specified from one that resumes a few blocks later.
+- The model's own Gen 1 receiver resumes its hunt after a loss of lock in
+  the beat after the one that holds the end of the fourth marked dword,
+  not its start. The predictor does not use that receiver, so no bench
+  result rests on it.
