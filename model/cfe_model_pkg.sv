@@ -752,7 +752,9 @@ package cfe_model_pkg;
             log[sids[d]].unknown = 1;
         end
         put_block2(l, g, sids, bad, header);
-        if (bad && g[0].k == 0)
+
+        // The receiver's LFSR leaves the transmitter's when it takes the block as the other kind
+        if (bad && ((g[0].k != 0) != ($countones(header ^ 4'hC) == 1)))
           lane_unknown[l] = 1;
         if (loss_left[l] > 0) begin
           loss_left[l]--;
@@ -1991,6 +1993,7 @@ package cfe_model_pkg;
     bit [22:0] lfsr2;
     rx_dw_t    fifo[$];
     bit        debug;
+    int        slip_left;
 
     function new(int l);
       lane = l;
@@ -1999,6 +2002,7 @@ package cfe_model_pkg;
       bad_run = 0;
       lfsr1 = 0;
       lfsr2 = 0;
+      slip_left = 0;
     endfunction
 
     function bit is_k_symbol(bit [7:0] b);
@@ -2015,6 +2019,7 @@ package cfe_model_pkg;
     function void drop_bits();
       head_bit += bits.size();
       bits.delete();
+      slip_left = 0;
     endfunction
 
     // Gen 1: returns 1 when the lane left LOCKED
@@ -2109,7 +2114,15 @@ package cfe_model_pkg;
       longint start;
       rx_dw_t w;
       rx_dw_t group[$];
-      while (bits.size() >= 132) begin
+      forever begin
+
+        // Pass the bits up to the start of the next candidate of the hunt
+        while (slip_left > 0 && bits.size() > 0) begin
+          void'(pop_bit());
+          slip_left--;
+        end
+        if (slip_left > 0 || bits.size() < 132)
+          break;
         for (int i = 0; i < 4; i++)
           header[i] = bits[i];
         for (int j = 0; j < 16; j++)
@@ -2121,8 +2134,7 @@ package cfe_model_pkg;
             sync = 0;
         if (!locked) begin
           if (!sync) begin
-            for (int i = 0; i < 133 && bits.size() > 0; i++)
-              void'(pop_bit());
+            slip_left = 133;
             continue;
           end
           locked = 1;
@@ -2164,9 +2176,11 @@ package cfe_model_pkg;
         end
         if (invalid) begin
           bad_run++;
+
+          // The block with the fourth invalid header is the first candidate of the hunt
           if (bad_run == 4) begin
             locked = 0;
-            drop_bits();
+            slip_left = 1;
             events.push_back('{kind: RX_EVENT, code: (lane == 0) ? EV_LANE0_LOST : EV_LANE1_LOST, default: 0});
             return 1;
           end
