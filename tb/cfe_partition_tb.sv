@@ -583,6 +583,8 @@ module cfe_partition_tb;
     finish_drain();
     if (test_name == "gen2_com")
       check_com_records();
+    if (test_name == "lost_trigger_times")
+      check_lost_times();
     check_trace(pct);
     if (test_name == "workload")
       $display("FIGURE rx_accept_pct %0.3f", pct);
@@ -2124,6 +2126,119 @@ module cfe_partition_tb;
     finish();
   endtask
 
+  // ---------------------------------------------------------------
+  // Trigger times of queue-full drops
+
+  // Overflow records against the triggers missing from the trace: each record takes the next lost
+  // triggers of each kind in time order, and its counts and first and last times must match them exactly
+  task automatic check_lost_times();
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec overflows[$];
+    int written[longint];
+    longint lost[2][$];
+    longint key;
+    int next[2];
+    int count;
+    longint first;
+    longint last;
+    reader = new();
+    foreach (segments[g])
+      reader.parse(segments[g], recs);
+    foreach (recs[i]) begin
+      if (recs[i].rtype == REC_TRIGGER) begin
+        key = (longint'(recs[i].word0[59:56]) << 56) | recs[i].word0[55:0];
+        written[key]++;
+      end
+      if (recs[i].rtype == REC_OVERFLOW)
+        overflows.push_back(recs[i]);
+    end
+
+    // Lost triggers of each kind, in time order
+    foreach (triggers[t]) begin
+      key = (longint'(triggers[t].kind) << 56) | triggers[t].time56;
+      if (written.exists(key) && written[key] > 0)
+        written[key]--;
+      else if (triggers[t].kind == 1 || triggers[t].kind == 2)
+        lost[triggers[t].kind - 1].push_back(triggers[t].time56);
+    end
+    foreach (lost[kind])
+      lost[kind].sort();
+
+    next = '{0, 0};
+    foreach (overflows[o]) begin
+      if (overflows[o].more.size() != 4) begin
+        fail($sformatf("overflow record %0d cut short", o));
+        continue;
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        count = (kind == 0) ? overflows[o].word0[47:40] : overflows[o].word0[55:48];
+        first = overflows[o].more[2 * kind][55:0];
+        last = overflows[o].more[2 * kind + 1][55:0];
+        if (overflows[o].more[2 * kind][59:56] != 2 * kind + 1 || overflows[o].more[2 * kind + 1][59:56] != 2 * kind + 2)
+          fail($sformatf("overflow record %0d: words %016x and %016x out of place", o, overflows[o].more[2 * kind], overflows[o].more[2 * kind + 1]));
+        if (count == 0) begin
+          if (first != 0 || last != 0)
+            fail($sformatf("overflow record %0d: no trigger of kind %0d lost, times %0d and %0d", o, kind + 1, first, last));
+        end else if (next[kind] + count > lost[kind].size()) begin
+          fail($sformatf("overflow record %0d: %0d triggers of kind %0d lost, %0d missing from the trace", o, count, kind + 1, lost[kind].size() - next[kind]));
+          next[kind] = lost[kind].size();
+        end else begin
+          if (first != lost[kind][next[kind]])
+            fail($sformatf("overflow record %0d: first lost trigger of kind %0d at %0d, record says %0d", o, kind + 1, lost[kind][next[kind]], first));
+          if (last != lost[kind][next[kind] + count - 1])
+            fail($sformatf("overflow record %0d: last lost trigger of kind %0d at %0d, record says %0d", o, kind + 1, lost[kind][next[kind] + count - 1], last));
+          next[kind] += count;
+        end
+      end
+    end
+    for (int kind = 0; kind < 2; kind++)
+      if (next[kind] != lost[kind].size())
+        fail($sformatf("%0d triggers of kind %0d missing from the trace, %0d counted in overflow records", lost[kind].size(), kind + 1, next[kind]));
+    $display("bench: %0d overflow records, %0d own and %0d global triggers lost, first and last times checked", overflows.size(), lost[0].size(), lost[1].size());
+  endtask
+
+  // Gen 1: own triggers on the header and the first payload dwords, and trig_in pulses in the first segment,
+  // overfill the queue of events and triggers. Each round moves the pulses against the evaluations.
+  task automatic run_lost_trigger_times();
+    sdw_t payload_dwords[$];
+    int sid;
+    int limit;
+    int spacing;
+    int pulses;
+    overflow_required = 1;
+    start(RATE_GEN1, 16);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+
+    // Fire and count each evaluation until counter 0 reaches its limit, then rest in state 1
+    clear_rules();
+    write_rule(0, 0, rule_word(16'h1000, 0, 1, 0));
+    write_rule(0, 1, rule_word(16'h0000, 0, 0, 1, 2'd1));
+    cfg_wait();
+    train();
+    for (int round = 0; round < 12; round++) begin
+      limit = 16 + round % 5;
+      spacing = 2 + round % 3;
+      pulses = 30 / spacing;
+      $display("bench: %0d fires, %0d trig_in pulses %0d cycles apart, cycle %0d", limit, pulses, spacing, cyc);
+      cfg_write(16'h010, limit);
+      cfg_write(16'h030, 1);
+      cfg_wait();
+
+      payload_dwords = tr.payload(200, 0, 0);
+      sid = tx.log.size();
+      tr.send(tr.header_packet(200, 0));
+      tr.send(payload_dwords);
+      tr.send(tr.link_command(0));
+      wait_sent(sid, payload_dwords[1].data, sid);
+      for (int i = 0; i < pulses; i++)
+        trig_in_schedule.push_back(cyc + TAKE_IN + round % 4 + spacing * i);
+      settle();
+    end
+    finish();
+  endtask
+
   // Bench state of one test, cleared ahead of the next test of a run
   task automatic clear_bench_state();
     ts_jump = 0;
@@ -2218,6 +2333,7 @@ module cfe_partition_tb;
       "queue_drop": run_queue_drop();
       "gen1_queue_drop": run_gen1_queue_drop();
       "config_address_end": run_config_address_end();
+      "lost_trigger_times": run_lost_trigger_times();
       default: fail("unknown test");
     endcase
   endtask
