@@ -68,7 +68,7 @@
    "+test=resets",
    "+test=flood",
    "+test=overflow,merge_pairing,overflow_order",
-   "+test=skew,merge_start",
+   "+test=skew,merge_start,merge_first_pair",
    "+test=stress,lost_trigger_times",
    "+test=gen1_trigger_rate,stop_of_beats,gen1_queue_drop",
    "+test=gen2_trigger_limit,merge_restart,queue_drop",

@@ -2127,7 +2127,7 @@ module cfe_partition_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Trigger times of queue-full drops
+  // Trigger times of queue-full drops, and the merge on the first marker pair after a reset
 
   // Overflow records against the triggers missing from the trace: each record takes the next lost
   // triggers of each kind in time order, and its counts and first and last times must match them exactly
@@ -2239,6 +2239,43 @@ module cfe_partition_tb;
     finish();
   endtask
 
+  // Gen 1 with lane 0 60 bits later: one marker pair after each reset, so the merge can start only on it.
+  // Lane 1's marker waits at the merge while lane 0 still hunts, and must pair with lane 0's marker.
+  task automatic run_merge_first_pair();
+    int delays[$];
+    string reset_name;
+    delays = '{0, 37, 11, 83, 5, 59, 23, 101, 47, 17};
+    no_overflow_expected = 1;
+    start(RATE_GEN1, -60);
+    tx.train_markers = 1;
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    link_commands(10);
+    settle();
+    foreach (delays[i]) begin
+      reset_name = (i % 2 == 0) ? "receive" : "core";
+      $display("bench: %s reset, training %0d cycles after it, cycle %0d", reset_name, delays[i], cyc);
+      @(posedge rx_clk);
+      #1;
+      if (i % 2 == 0) begin
+        rx_reset_assert();
+        repeat (8) @(posedge rx_clk);
+        rx_reset_release();
+      end else begin
+        core_reset_assert();
+        cfg_packet(4'h0, 16'h000, '{32'h1F});
+        #32;
+        core_reset_release();
+      end
+      cycles(delays[i]);
+      tx.start_training(2'b11, 6);
+      link_commands(10);
+      settle();
+    end
+    finish();
+  endtask
+
   // Bench state of one test, cleared ahead of the next test of a run
   task automatic clear_bench_state();
     ts_jump = 0;
@@ -2334,6 +2371,7 @@ module cfe_partition_tb;
       "gen1_queue_drop": run_gen1_queue_drop();
       "config_address_end": run_config_address_end();
       "lost_trigger_times": run_lost_trigger_times();
+      "merge_first_pair": run_merge_first_pair();
       default: fail("unknown test");
     endcase
   endtask
