@@ -45,8 +45,8 @@ module cfe_partition_tb;
   logic         trig_in;
   logic [63:0]  ts;
   logic         scan_en;
-  logic [11:0]  scan_in;
-  logic [11:0]  scan_out;
+  logic [12:0]  scan_in;
+  logic [12:0]  scan_out;
 
   cfe_partition dut (
     .core_clk       (core_clk),

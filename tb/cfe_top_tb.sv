@@ -168,8 +168,8 @@ module cfe_top_tb;
   logic         rb1_out_valid;
   logic         xtrig_out;
   logic         scan_en;
-  logic [105:0] scan_in;
-  logic [105:0] scan_out;
+  logic [113:0] scan_in;
+  logic [113:0] scan_out;
 
   cfe_top dut (
     .core_clk      (core_clk),
@@ -523,7 +523,7 @@ module cfe_top_tb;
     if (ready_toggle)
       trace_ready = !trace_ready;
     if (scan_random)
-      scan_in = 106'({scan_word(), scan_word()});
+      scan_in = 114'({scan_word(), scan_word()});
   end
 
   // Draw scan inputs from a shift register of their own, since $random with a seed moves the

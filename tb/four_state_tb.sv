@@ -36,8 +36,8 @@ module four_state_tb;
   logic         rb1_out_valid;
   logic         xtrig_out;
   logic         scan_en;
-  logic [105:0] scan_in;
-  logic [105:0] scan_out;
+  logic [113:0] scan_in;
+  logic [113:0] scan_out;
 
   cfe_top dut (
     .core_clk      (core_clk),

@@ -28,9 +28,9 @@ module cfe_partition #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  ts,
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
+  input  logic [12:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [11:0]  scan_out
+  output logic [12:0]  scan_out
 );
 
   // Cycles from the delineator taking in a dword to its framed output

@@ -96,8 +96,8 @@ module cfe_top (
 
   // Scan
   input  logic         scan_en,
-  input  logic [105:0] scan_in,
-  output logic [105:0] scan_out
+  input  logic [113:0] scan_in,
+  output logic [113:0] scan_out
 );
 
   logic rst_n;
@@ -184,9 +184,9 @@ module cfe_top (
   assign rb1_out = rb_link[7];
   assign rb1_out_valid = rb_link_valid[7];
 
-  // Each partition's twelve chains take their own top ports, partition N on scan_in[12N+11:12N]. The
-  // top's own ten chains on scan_in[105:96] and scan_out[105:96] are stitched after placement.
-  assign scan_out[105:96] = '0;
+  // Each partition's thirteen chains take their own top ports, partition N on scan_in[13N+12:13N]. The
+  // top's own ten chains on scan_in[113:104] and scan_out[113:104] are stitched after placement.
+  assign scan_out[113:104] = '0;
 
   // Partition 0
   cfe_partition u_partition_0 (
@@ -214,8 +214,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:0]),
-    .scan_out       (scan_out[11:0])
+    .scan_in        (scan_in[12:0]),
+    .scan_out       (scan_out[12:0])
   );
 
   // Partition 1
@@ -244,8 +244,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:12]),
-    .scan_out       (scan_out[23:12])
+    .scan_in        (scan_in[25:13]),
+    .scan_out       (scan_out[25:13])
   );
 
   // Partition 2
@@ -274,8 +274,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[35:24]),
-    .scan_out       (scan_out[35:24])
+    .scan_in        (scan_in[38:26]),
+    .scan_out       (scan_out[38:26])
   );
 
   // Partition 3
@@ -304,8 +304,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[47:36]),
-    .scan_out       (scan_out[47:36])
+    .scan_in        (scan_in[51:39]),
+    .scan_out       (scan_out[51:39])
   );
 
   // Partition 4
@@ -334,8 +334,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[59:48]),
-    .scan_out       (scan_out[59:48])
+    .scan_in        (scan_in[64:52]),
+    .scan_out       (scan_out[64:52])
   );
 
   // Partition 5
@@ -364,8 +364,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[71:60]),
-    .scan_out       (scan_out[71:60])
+    .scan_in        (scan_in[77:65]),
+    .scan_out       (scan_out[77:65])
   );
 
   // Partition 6
@@ -394,8 +394,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[83:72]),
-    .scan_out       (scan_out[83:72])
+    .scan_in        (scan_in[90:78]),
+    .scan_out       (scan_out[90:78])
   );
 
   // Partition 7
@@ -424,8 +424,8 @@ module cfe_top (
     .trig_in        (trig_in),
     .ts             (ts[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[95:84]),
-    .scan_out       (scan_out[95:84])
+    .scan_in        (scan_in[103:91]),
+    .scan_out       (scan_out[103:91])
   );
 
 endmodule
