@@ -70,17 +70,17 @@ set rb_outputs [get_ports {rb_out*}]
 set_output_delay {*}$core -max 500 $rb_outputs
 set_output_delay {*}$core -min 0 $rb_outputs
 
-# Scan, with the budget of the other south pins. Chains 0 to 10 shift on core_clk and chain 11 on rx_clk.
-set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+# Scan, with the budget of the other south pins. Chains 0 to 11 shift on core_clk and chain 12 on rx_clk.
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$core -max 400 $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$core -max 400 $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$rx -max 400 [get_ports {scan_in[11]}]
-set_input_delay {*}$rx -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$rx -max 400 [get_ports {scan_out[11]}]
-set_output_delay {*}$rx -min 0 [get_ports {scan_out[11]}]
+set_input_delay {*}$rx -max 400 [get_ports {scan_in[12]}]
+set_input_delay {*}$rx -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$rx -max 400 [get_ports {scan_out[12]}]
+set_output_delay {*}$rx -min 0 [get_ports {scan_out[12]}]
 
 # Core reset, tied to core_clk with no budget, since the bound below times it
 set_input_delay {*}$core 0 [get_ports core_rst_n]

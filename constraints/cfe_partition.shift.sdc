@@ -32,20 +32,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set rx [at_mean_arrival rx_clk]
 
-# Receive lanes and scan chain 11
-set rx_inputs [get_ports {rx_lane0* rx_lane1* rx_valid rx_rate scan_in[11]}]
+# Receive lanes and scan chain 12
+set rx_inputs [get_ports {rx_lane0* rx_lane1* rx_valid rx_rate scan_in[12]}]
 set_input_delay {*}$rx -max 4000 $rx_inputs
 set_input_delay {*}$rx -min 0 $rx_inputs
-set_output_delay {*}$rx -max 4000 [get_ports {scan_out[11]}]
-set_output_delay {*}$rx -min 0 [get_ports {scan_out[11]}]
+set_output_delay {*}$rx -max 4000 [get_ports {scan_out[12]}]
+set_output_delay {*}$rx -min 0 [get_ports {scan_out[12]}]
 
-# Core ports and scan chains 0 to 10
+# Core ports and scan chains 0 to 11
 set core_inputs [get_ports {cfg_valid cfg_data* cfg_last drain_req trig_in ts* rb_in* scan_en
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {cfg_ready drain_row_done drain_valid drain_data* trig_out rb_out*
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

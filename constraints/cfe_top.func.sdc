@@ -66,8 +66,8 @@ set_output_delay {*}$core -min 0 [get_ports xtrig_out]
 # Scan, each receive chain against its own clock, with the functional budget of 10% of the period
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 106} {incr chain} {
-  if {$chain >= 96 || $chain % 12 != 11} {
+for {set chain 0} {$chain < 114} {incr chain} {
+  if {$chain >= 104 || $chain % 13 != 12} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
@@ -82,7 +82,7 @@ set_output_delay {*}$core -max 112 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 for {set n 0} {$n < 8} {incr n} {
   set rx [at_mean_arrival rx${n}_clk]
-  set chain [expr {12 * $n + 11}]
+  set chain [expr {13 * $n + 12}]
   set_input_delay {*}$rx -max 400 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$rx -max 400 [get_ports "scan_out\[$chain\]"]

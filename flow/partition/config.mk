@@ -50,7 +50,7 @@ export PDN_TCL = flow/partition/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
-export SCAN_CHAINS = core_clk 11 rx_clk 1
+export SCAN_CHAINS = core_clk 12 rx_clk 1
 export SCAN_CHAIN_MAX = 999
 
 # Clock tree, with the SRAM clock pins hung on the register tree afterwards

@@ -3,7 +3,8 @@
 global block port_buffer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set first_top_chain 96
+set partition_chains 13
+set first_top_chain [expr {8 * $partition_chains}]
 set top_chains 10
 set chain_max 999
 
@@ -134,8 +135,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_partition_([0-7])$} [$inst getName] -> partition]} {
     error "scan: unexpected partition instance [$inst getName]"
   }
-  for {set chain 0} {$chain < 12} {incr chain} {
-    set index [expr {12 * $partition + $chain}]
+  for {set chain 0} {$chain < $partition_chains} {incr chain} {
+    set index [expr {$partition_chains * $partition + $chain}]
     set scan_in [$inst findITerm "scan_in\[$chain\]"]
     set scan_out [$inst findITerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -158,7 +159,8 @@ foreach inst [$block getInsts] {
 if {![info exists partitions_done] || $partitions_done != 8} {
   error "scan: found [expr {[info exists partitions_done] ? $partitions_done : 0}] partitions, not 8"
 }
-puts "scan: 96 partition chains joined to scan_in\[95:0\] and scan_out\[95:0\]"
+set last_partition_chain [expr {$first_top_chain - 1}]
+puts "scan: $first_top_chain partition chains joined to scan_in\[$last_partition_chain:0\] and scan_out\[$last_partition_chain:0\]"
 
 # Collect the top's own scan flops, which must all be on core_clk
 set flops {}
