@@ -96,6 +96,8 @@ proc clock_port {inst} {
   }
   return ""
 }
+set chain_count 13
+set receive_chain 12
 set chained 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -122,8 +124,9 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set net [[$next findITerm QN] getNet]
   }
   incr chained $length
-  check [expr {$ends_ok && $length > 0 && $length < 1000 && [dict size $clocks] == 1}] \
-    "chain $index: $length flops on [dict keys $clocks], reaches scan_out\[$index\]"
+  set clock [expr {$index == $receive_chain ? "rx_clk" : "core_clk"}]
+  check [expr {$ends_ok && $length > 0 && $length < 1000 && [dict keys $clocks] eq $clock}] \
+    "chain $index: $length flops on [dict keys $clocks], expected $clock, reaches scan_out\[$index\]"
   if {$length > 0 && [string match *meta* [$last getName]]} {
     check 0 "chain $index ends on [$last getName], a synchronizer's first stage"
   }
@@ -138,7 +141,7 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-check [expr {$index == 12}] "$index chains, expected 12"
+check [expr {$index == $chain_count}] "$index chains, expected $chain_count"
 check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 puts "check_floorplan: $plain_flops flops without scan (synchronizers with asynchronous reset)"
 

@@ -18,6 +18,13 @@ MARKER = 0xE5A3
 MARKER_BITS = 16
 MIN_WINDOW = 64
 
+# Chain numbering, the receive chain last in each partition and the top's own chains after the partitions'
+PARTITION_CHAINS = 13
+RECEIVE_CHAIN = 12
+PARTITIONS = 8
+FIRST_TOP_CHAIN = PARTITIONS * PARTITION_CHAINS
+TOP_CHAINS = 10
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+?)\s*$", re.S)
@@ -267,16 +274,17 @@ def write_cell_models(netlists, model_dir, liberty_dir, path):
 def expected_chains(level, chains, partition_chains):
     expected = []
     if level == "partition":
-        for chain in range(12):
-            expected.append({"index": chain, "source": f"chain {chain}", "clock": "rx_clk" if chain == 11 else "core_clk",
-                             "flops": len(chains[chain])})
+        for chain in range(PARTITION_CHAINS):
+            clock = "rx_clk" if chain == RECEIVE_CHAIN else "core_clk"
+            expected.append({"index": chain, "source": f"chain {chain}", "clock": clock, "flops": len(chains[chain])})
         return expected
-    for partition in range(8):
-        for chain in range(12):
-            clock = f"rx{partition}_clk" if chain == 11 else "core_clk"
-            expected.append({"index": 12 * partition + chain, "source": f"u_partition_{partition} chain {chain}",
+    for partition in range(PARTITIONS):
+        for chain in range(PARTITION_CHAINS):
+            clock = f"rx{partition}_clk" if chain == RECEIVE_CHAIN else "core_clk"
+            expected.append({"index": PARTITION_CHAINS * partition + chain,
+                             "source": f"u_partition_{partition} chain {chain}",
                              "clock": clock, "flops": len(partition_chains[chain])})
-    for chain in range(96, 106):
+    for chain in range(FIRST_TOP_CHAIN, FIRST_TOP_CHAIN + TOP_CHAINS):
         expected.append({"index": chain, "source": f"top chain {chain}", "clock": "core_clk",
                          "flops": len(chains[chain])})
     return expected
@@ -385,7 +393,7 @@ def prepare(arguments):
     netlists = [netlist]
     partition_chains = None
     if arguments.level == "partition":
-        check_chains(top_name, netlist[top_name], chains, list(range(12)))
+        check_chains(top_name, netlist[top_name], chains, list(range(PARTITION_CHAINS)))
     else:
         log(f"reading {arguments.partition_netlist}")
         partition = read_netlist(arguments.partition_netlist)
@@ -393,10 +401,10 @@ def prepare(arguments):
             raise SetupError(f"no module cfe_partition in {arguments.partition_netlist}")
         netlists.append(partition)
         partition_chains = read_chains(arguments.partition_chains)
-        check_chains("cfe_partition", partition["cfe_partition"], partition_chains, list(range(12)))
-        check_chains(top_name, netlist[top_name], chains, list(range(96, 106)))
+        check_chains("cfe_partition", partition["cfe_partition"], partition_chains, list(range(PARTITION_CHAINS)))
+        check_chains(top_name, netlist[top_name], chains, list(range(FIRST_TOP_CHAIN, FIRST_TOP_CHAIN + TOP_CHAINS)))
         placed = sorted(name for master, name, _ in netlist[top_name]["instances"] if master == "cfe_partition")
-        if placed != [f"u_partition_{number}" for number in range(8)]:
+        if placed != [f"u_partition_{number}" for number in range(PARTITIONS)]:
             raise SetupError(f"cfe_top places {placed}, expected u_partition_0 to u_partition_7")
 
     # Write cell models
