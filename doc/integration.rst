@@ -216,16 +216,16 @@ stage).
 Scan
 ----
 
-The block has 106 scan chains, and each chain stays within one clock domain.
+The block has 114 scan chains, and each chain stays within one clock domain.
 The scan flops are ``SDFH`` cells, which have only a QN output, so a chain
 of odd length returns its pattern inverted.
 
 ===================================== ================================================ ============
 ``scan_in`` and ``scan_out`` bit      Chain                                            Clock
 ===================================== ================================================ ============
-``12N + k`` (N = 0 to 7, k = 0 to 10) Chain ``k`` of ``u_partition_N``                 ``core_clk``
-``12N + 11`` (N = 0 to 7)             Receive chain (chain 11) of ``u_partition_N``    ``rxN_clk``
-``96`` to ``105``                     The top's own flops                              ``core_clk``
+``13N + k`` (N = 0 to 7, k = 0 to 11) Chain ``k`` of ``u_partition_N``                 ``core_clk``
+``13N + 12`` (N = 0 to 7)             Receive chain (chain 12) of ``u_partition_N``    ``rxN_clk``
+``104`` to ``113``                    The top's own flops                              ``core_clk``
 ===================================== ================================================ ============
 
 Every chain holds fewer than 1,000 flops. Scan ports have 40% of the 10 ns shift period

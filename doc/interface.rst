@@ -13,8 +13,8 @@ The RTL is frozen at commit ``c9df993``. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. These
 changes have followed, and this document describes the RTL with them:
 
-- The top wires partition ``N``'s scan chains to ``scan_in[12N+11:12N]``
-  and ``scan_out[12N+11:12N]`` in the RTL. Reason: the equivalence report of
+- The top wires partition ``N``'s scan chains to ``scan_in[13N+12:13N]``
+  and ``scan_out[13N+12:13N]`` in the RTL. Reason: the equivalence report of
   the top's sign-off run T3, which found the 96 partition ``scan_in`` pins
   tied in the RTL.
 - The top's trace output stage is a two-entry skid buffer, and the stream's
@@ -26,6 +26,10 @@ changes have followed, and this document describes the RTL with them:
 - The packer's queue of events and triggers holds 16 entries, not 8
   (section Banks and overflow). Reason: the partition run
   ``gen1_trigger_rate``, which failed on the frozen RTL.
+- The partition has thirteen scan chains, not twelve, so its ``scan_in``
+  and ``scan_out`` are 13 bits wide and the top's are 114. Reason: the
+  partition's scan stitching after the RTL repairs, which found 1,012
+  flops on a core chain, over the limit of 999.
 
 All multi-byte fields are little-endian. Byte 0 of a 32-bit word is bits
 [7:0]. Byte 0 of a lane symbol group is the first symbol in time. All core
@@ -65,12 +69,12 @@ Port                         Dir   Clock    Function
 ``trig_in``                  in    core     Global trigger pulse from the top
 ``ts[63:0]``                 in    core     Timestamp from the top
 ``scan_en``                  in    core     Scan shift enable
-``scan_in[11:0]``            in    core     Scan chain inputs
-``scan_out[11:0]``           out   core     Scan chain outputs
+``scan_in[12:0]``            in    core     Scan chain inputs
+``scan_out[12:0]``           out   core     Scan chain outputs
 ============================ ===== ======== ===========================================
 
-The RTL ties ``scan_out`` to 0. Chains 0 to 10 are stitched on ``core_clk``
-and chain 11 on ``rx_clk`` after synthesis.
+The RTL ties ``scan_out`` to 0. Chains 0 to 11 are stitched on ``core_clk``
+and chain 12 on ``rx_clk`` after synthesis.
 
 The parameter ``MATCHERS`` sets the number of pattern matchers (6 to 12,
 default 6).
@@ -108,14 +112,18 @@ Port                                      Dir    Budget Function
 ``rb1_out[255:0]``, ``rb1_out_valid``     out    500 ps Lower readback bus, out of partition 7
 ``xtrig_out``                             out    610 ps Global trigger pulse to the chip
 ``scan_en``                               in            Scan shift enable
-``scan_in[105:0]``                        in            Scan chain inputs
-``scan_out[105:0]``                       out           Scan chain outputs
+``scan_in[113:0]``                        in            Scan chain inputs
+``scan_out[113:0]``                       out           Scan chain outputs
 ========================================= ====== ====== ======================================
 
 Partition ``N`` takes port ``N mod 4``. Partitions 0 to 3 take the
 downstream direction and 4 to 7 the upstream direction. The upper readback
 bus passes through partitions 0, 1, 2 and 3 in that order, and the lower bus
 through 4, 5, 6 and 7.
+
+Partition ``N``'s chains take ``scan_in[13N+12:13N]`` and
+``scan_out[13N+12:13N]``, with its receive chain on bit ``13N+12``. The
+top's own ten chains take bits 104 to 113, all on ``core_clk``.
 
 Receive lanes
 -------------

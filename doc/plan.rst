@@ -432,12 +432,11 @@ every IR figure is an estimate as well.
 Test
 ----
 
-Scan chains stay within one clock domain. The partition has eleven core
-chains on ``core_clk`` (``scan_in[10:0]``) and one receive chain on
-``rx_clk`` (``scan_in[11]``), twelve chains in all, each under 1,000 flops.
-The first synthesis gave 10,445 core flops, which eight chains could not
-hold under 1,000 each, so the first plan's eight core chains became
-eleven.
+Scan chains stay within one clock domain. The partition has twelve core
+chains on ``core_clk`` (``scan_in[11:0]``) and one receive chain on
+``rx_clk`` (``scan_in[12]``), thirteen chains in all, each under 1,000
+flops. The core has about 11,100 flops, which eleven chains cannot hold
+under 1,000 each, so it takes twelve.
 ``scan_replace`` does not work on ASAP7, so an odb script swaps the flops to
 ``SDFH`` cells and stitches them by location. ``SDFH`` has only a QN
 output, so every flop inverts, and a chain of odd length returns its pattern
@@ -469,7 +468,7 @@ top run records its hold buffer count. The chain map
 (``results/scan_chains.txt``) lists each latch ahead of the flop that it
 feeds.
 
-The top has 106 chains on ``scan_in[105:0]``. Every partition chain is a
+The top has 114 chains on ``scan_in[113:0]``. Every partition chain is a
 top chain of its own, so that each stays under 1,000 flops, and each
 partition's receive chain keeps its own receive clock. The top's own flops
 form ten chains. The integration notes give the port of each chain.
