@@ -216,7 +216,7 @@ Readback      ``rb_in``, ``rb_in_valid`` / ``rb_out``,  ``core_clk``    0.50 ns 
               ``rb_out_valid``
 Scan          ``scan_en``, ``scan_in`` / ``scan_out``   ``core_clk``    40%       40%
                                                         (``rx_clk`` for
-                                                        chain 11)
+                                                        chain 12)
 ============= ========================================= =============== ========= ========== ===========
 
 The last column is the period less the setup uncertainty and the budget,
