@@ -367,8 +367,9 @@ form.
      - Partly rejected. The requirements accept 6 to 12 matchers and name the
        count as the sizing parameter, so it is set to the value nearest the
        estimate. The plan's size is corrected to the first synthesis
-       instead, and its Test section gives eleven core chains per partition
-       and 106 chains at the top.
+       instead, and its Test section derives the chains from the core's
+       flops: twelve core chains per partition and 114 chains at the top
+       since the RTL repairs (eleven and 106 before them).
      - Runs R1 (8 matchers, 56,523 cells) and R2 (6 matchers, 55,081
        cells) in runs/first_synthesis.rst, and the README's size row, which
        gives R10's 58,504 cells after synthesis against the estimate of

@@ -80,9 +80,39 @@ Mutants caught (control)     \-                   19 of 20
 Cells after synthesis        58,504               62,245
 ============================ ==================== ==================
 
-The mutant survivors on the repaired RTL are 0 (the first own trigger time
-lost, one bit inverted), 9 (the reset value of the merge's
-``newest_valid``), 20 (a matcher clock gate's clock pin), 21 (a constant
-bit of the packer's single-queue tag) and 105 (``global_lost`` stuck at 1,
-control). The "before" column leaves out what was not run on ``517c260``
-in this session.
+The mutant survivors of that run were 0 (the first own trigger time lost,
+one bit inverted), 9 (the reset value of the merge's ``newest_valid``), 20
+(a matcher clock gate's clock pin), 21 (a constant bit of the packer's
+single-queue tag) and 105 (``global_lost`` stuck at 1, control). Two tests
+were added for them: ``lost_trigger_times`` (run ``stress``) checks each
+overflow record's lost trigger counts and first and last times exactly, and
+``merge_first_pair`` (run ``skew``) starts the merge on the single marker
+pair after each reset. A mutants run after them caught 28 of 30 and 20 of
+20. Mutant 21 is an equivalent change that the proof did not settle (the
+entry is rewritten before it is read after reset), and mutant 20 moves a
+matcher write half a cycle earlier, within the three cycles in which the
+specification lets an evaluation use either value. The "before" column
+leaves out what was not run on ``517c260`` in this session.
+
+Layout of the repaired RTL
+--------------------------
+
+The first partition run of the repaired RTL (R11a, flow of the merge
+commit) stopped in scan stitching after global placement:
+
+.. code-block:: text
+
+   Error: global_place.tcl, 78 scan_stitch: chain 0 on core_clk has 1012 flops, over 999
+
+The repairs add about 580 core flops (tags of 11 bits in the lane items,
+the packer's counts of a drop run waiting for their overflow record), so
+the core's 11,130 or so no longer fit eleven chains under the plan's
+1,000. The partition now has twelve core chains and the receive chain, on
+``scan_in[12:0]``, and the top 114 chains. With them the placed partition
+(R11) passes the placement gate and ``make check-floorplan``: chains of 928
+and 929 core flops and 747 receive flops, and placed utilization 51.58%
+(cells 8,983.6 um2, SRAM 2,809.0 um2, core 22,861.4 um2), within the
+check's 44 to 52%. The flow's report after the floorplan gave 12,069 um2
+(53%) for the repaired RTL and 11,574 um2 (51%) for the RTL of ``517c260``
+on this machine, so the routed partition will stand further above its 52%
+target than R10 (52.76%).
