@@ -139,8 +139,8 @@
   "plusargs": [
    "+test=workload",
    "+test=triggers",
-   "+test=config",
-   "+test=resets,gen2_com",
+   "+test=config,cfg_wide",
+   "+test=resets,gen2_com,relock",
    "+test=drain,ready_drop,ready_toggle,ready_stall",
    "+test=gen1,scan_func",
    "+test=errors",
@@ -148,7 +148,7 @@
    "+test=program",
    "+test=errors +swap",
    "+test=long",
-   "+test=burst,burst_own"
+   "+test=burst,burst_own,burst_again"
   ]
  },
  "spec": "doc/interface.rst",

@@ -416,6 +416,9 @@ module cfe_top_tb;
     bit [15:0] addr;
     target = int'(header[31:28]);
     foreach (words[k]) begin
+      // Addresses past 0xFFFF do not wrap
+      if (int'(header[15:0]) + k > 16'hFFFF)
+        break;
       addr = header[15:0] + k[15:0];
       if (target < PARTS) begin
         part_write(target, addr, words[k]);
@@ -2417,6 +2420,114 @@ module cfe_top_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Queue-full drops twice in one partition, a relock on a lone marker, and configuration
+  // words past 0xFFFF
+
+  // Two runs of trigger records lost in the queue ahead of the banks, in partition 4. A link
+  // command after each run brings its overflow record, so the second record must count the
+  // lost own and global triggers of its own run alone.
+  task automatic run_burst_again();
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, RATE_GEN2, 2 * n - 7);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    cfg_write(4, 16'h020, '{32'h0010_0000});
+    cfg_write(4, 16'h030, '{32'h1});
+    own_from_pulses = 8'h10;
+    start_links();
+    wait_trained();
+    for (int round = 0; round < 2; round++) begin
+      $display("top: burst_again: run %0d of lost trigger records in partition 4", round);
+      link[4].tr.idle(40);
+      link[4].tr.data_packet(64);
+      quiesce();
+      link[4].tr.send(link[4].tr.link_command(0));
+      quiesce();
+    end
+    cfg_write(4, 16'h030, '{32'h0});
+    traffic_all(1);
+    settle(200);
+    check_all();
+    if (overflow_total < 2)
+      fail($sformatf("%0d overflow records, expected two from partition 4", overflow_total));
+  endtask
+
+  // Lane 0 of every Gen 2 link loses lock and hunts from the block with its fourth invalid
+  // header, so it locks 133 blocks later. The retraining has one marker pair every 32 blocks
+  // and the last one falls on that block, so lane 0's lock marker is the only marker that
+  // can start the merge before the link commands. Lane 1 is up to 80 bits behind. Periodic
+  // SKP ordered sets and markers are off, since one inserted ahead of the training would move
+  // the markers by a block.
+  localparam int RELOCK_MARKERS = 5;
+  localparam int RELOCK_GAP = 31;
+
+  task automatic run_relock();
+    int relock_skew[PARTS] = '{0, 80, -80, 49, -49, 75, -60, 70};
+    for (int n = 0; n < PARTS; n++) begin
+      link[n] = new(n, RATE_GEN2, relock_skew[n]);
+      link[n].tx.skp_period = 0;
+      link[n].tx.marker_period = 0;
+    end
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(7, MAGIC | 7);
+    start_links();
+    wait_trained();
+    link[7].tx.send(magic_header(link[7], MAGIC | 7));
+    traffic_all(1);
+    quiesce();
+    for (int round = 0; round < 2; round++) begin
+      $display("top: relock: lane 0 of every link locks again on the last of %0d marker pairs", RELOCK_MARKERS);
+      for (int n = 0; n < PARTS; n++) begin
+        link[n].tx.train_sync_blocks = 0;
+        link[n].tx.train_markers = RELOCK_MARKERS;
+        link[n].tx.train_gap = RELOCK_GAP;
+        link[n].tr.idle(16);
+        link[n].tx.send_item('{kind: TI_LOSS, lane: 0, default: 0});
+        for (int i = 0; i < 10; i++)
+          link[n].tr.send(link[n].tr.link_command(0));
+        link[n].tr.send(link[n].tr.header_packet(40, 0));
+      end
+      quiesce();
+    end
+    settle(200);
+    check_all();
+  endtask
+
+  // A packet to partition 7 from address 0xFFFF whose last word, 0x10001 words on, would
+  // reach CTRL if the address counter wrapped at 17 bits. The word would clear CTRL.
+  task automatic run_cfg_wide();
+    bit [31:0] words[$];
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, RATE_GEN2, n - 3);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(7, MAGIC | 7);
+    $display("top: cfg_wide: 65,538 words to partition 7 from address 0xFFFF");
+    for (int k = 0; k < 65538; k++)
+      words.push_back(32'h0);
+    cfg_write(7, 16'hFFFF, words);
+    cycles(20);
+    start_links();
+    wait_trained();
+    link[7].tx.send(magic_header(link[7], MAGIC | 7));
+    traffic_all(2);
+    settle(200);
+    check_all();
+    if (link[7].rows == 0)
+      fail("partition 7 wrote no trace after the packet past 0xFFFF");
+  endtask
+
+  // ---------------------------------------------------------------
   // Main
 
   // Per-test state, cleared again when a run lists several tests
@@ -2508,6 +2619,9 @@ module cfe_top_tb;
         "long": run_long();
         "burst": run_burst(40);
         "burst_own": run_burst_own();
+        "burst_again": run_burst_again();
+        "relock": run_relock();
+        "cfg_wide": run_cfg_wide();
         "gen2_com": run_gen2_com();
         "empty_payload": run_empty_payload();
         "ready_drop": run_ready_drop();
