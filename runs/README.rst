@@ -107,6 +107,11 @@ T23  T22 with the tree's    Routed, ECO  35,165 at global +42.5     0        +0.
      off (PASS)
 T24  T23 with the trim's    Global route 35,041           +25.8     0        +10.0 FF  0        \-    \-
      fine steps at 15 ps
+R11a Partition, repaired    Global       62,245 synth     \-        \-       \-        \-       \-    \-
+     RTL                    placement
+                            (scan stop)
+R11  R11a with twelve core  Clock tree   62,246 synth     +103.5    0        +14.6 FF  \-       \-    \-
+     scan chains                                          (tree)             (tree)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -170,3 +175,4 @@ The records are:
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
 - ``release.rst``: ``make signoff`` from three clean checkouts, the partition signed off (SIGNOFF PASS) each time, T15, and the third, whose top matches T23 up to global routing
+- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, and R11

@@ -116,3 +116,39 @@ check's 44 to 52%. The flow's report after the floorplan gave 12,069 um2
 (53%) for the repaired RTL and 11,574 um2 (51%) for the RTL of ``517c260``
 on this machine, so the routed partition will stand further above its 52%
 target than R10 (52.76%).
+
+After the clock tree and its timing repair, R11's flow reports (five
+threads) read as follows, against R10's +61.0 ps of setup and +14.1 ps of
+hold at the same step:
+
+.. code-block:: text
+
+   post_cts: slow setup wns 103.5 ps tns 0.0 ps
+   post_cts: slow hold wns 39.0 ps tns 0.0 ps
+   post_cts: fast setup wns 430.1 ps tns 0.0 ps
+   post_cts: fast hold wns 14.6 ps tns 0.0 ps
+
+These are the flow's figures at the tree, before routing and extraction,
+and not sign-off's.
+
+Mutants at the top
+------------------
+
+At the top, the mutants run on the repaired RTL caught 27 of 30 and 14 of
+20 control mutants, the latter exactly at the bar. Three top bench tests
+were added: ``burst_again`` (partition 4 loses trigger records at a full
+queue twice, and the second overflow record must count only its own run),
+``relock`` (lane 0 of every Gen 2 link relocks 133 blocks after its fourth
+invalid header, with lane 1 up to 80 bits behind) and ``cfg_wide`` (a
+packet of 65,538 words to partition 7 from address 0xFFFF). They catch
+survivors 96, 90 and 18, and a mutants run with them (six jobs, 1,101 s)
+caught 28 of 30 and 16 of 20. The survivors left are 10 (``rx_fifo``
+takes one more beat as its write side leaves reset, an edge that the
+specification does not fix), 22 (the router's skid stage for partition 1,
+used only while that partition's ``cfg_ready`` is 0), 95 (the reset of
+``single_mark``, an entry rewritten before it is read), 102
+(``packet_kept`` stuck at 1, where no record is open for the extra dwords),
+104 (the reset of the delineator's ``queue``, read only behind a valid
+count) and 107 (a skip lost in one descrambler, which moves later dwords by
+at most a block, within the record latency that the specification allows).
+These reasons were read from the RTL and are not proved.
