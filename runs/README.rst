@@ -110,7 +110,7 @@ T24  T23 with the trim's    Global route 35,041           +25.8     0        +10
 R11a Partition, repaired    Global       62,245 synth     \-        \-       \-        \-       \-    \-
      RTL                    placement
                             (scan stop)
-R11  R11a with twelve core  Clock tree   62,246 synth     +103.5    0        +14.6 FF  \-       \-    \-
+R11  R11a with twelve core  Global route 62,246 synth     +103.5    0        +14.6 FF  0        \-    \-
      scan chains                                          (tree)             (tree)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 

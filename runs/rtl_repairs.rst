@@ -129,7 +129,18 @@ hold at the same step:
    post_cts: fast hold wns 14.6 ps tns 0.0 ps
 
 These are the flow's figures at the tree, before routing and extraction,
-and not sign-off's.
+and not sign-off's. Global routing ended with no overflow (25.92% of the
+resources used). On its parasitics the repair started from 1,066 setup
+endpoints under its 20 ps margin and ended with none, and inserted 95 hold
+buffers:
+
+.. code-block:: text
+
+      0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -44.749 | ... u_capture_packer.data_word\[10\]\[42\]$_SDFFCE_PN0P_/D
+   final |       0 |      96 |        6 |      0 |     0 |    +0.0% |   23.665 | ... u_sequencer.g_counter\[2\].u_counter.count\[11\]$_SDFFE_PN0P_/D
+   [INFO RSZ-0032] Inserted 95 hold buffers.
+
+R11 was in detailed routing when this record was written.
 
 Mutants at the top
 ------------------

@@ -12,6 +12,13 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 ## Targets and results
 
+The RTL on main holds eight repairs of the receive and capture paths, each
+with a directed test that failed before it (`runs/rtl_repairs.rst`), and
+the partition now has twelve core scan chains. The layout figures below
+were measured on R10 and T23, which were built from the RTL before those
+repairs (as at commit `517c260`). The repaired RTL has not been laid out
+or signed off yet.
+
 Each figure names its run in [runs/](runs/README.rst) and the commit of the
 flow that built it. R10 is the partition of record (flow of `59cc589`,
 signed off on `def6d28`, rebuilt byte for byte by later clean checkouts) and
@@ -28,45 +35,50 @@ then the flow whose settings are the defaults since `02950dc`, signed off at
 | SLVT share | at most 35% of cells | 5.65% partition; top 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R10 `59cc589`; T23 `02950dc` |
 | Partition outline | 2:1, 52% utilization, at most 24,271 um2 | 220.32 x 110.16 um (24,270 um2), 52.76% | R10 `59cc589` |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI; R10 `59cc589` |
-| Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; top: 106 chains with 407 latches; flush passed 12 of 12 and 106 of 106 (`make scan-flush`) | R10 `59cc589`; T23 `02950dc` |
+| Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; top: 106 chains with 407 latches; flush passed 12 of 12 and 106 of 106 (`make scan-flush`). The repaired RTL has 12 core chains of 928 or 929 flops and the receive chain of 747 (R11 placed), 114 chains at the top | R10 `59cc589`; T23 `02950dc`; R11 placed, `5a8f9f5` |
 | Top channels | at most 12 um | 10.80 um, no cells in them | T23 `02950dc` |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 101.0 ps, 821.5 ps (`make check-top-layout`, extracted wires); T21 had read 212.6 ps and 937.9 ps | R10 `59cc589`; T23 `02950dc` |
 | Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 43.0 ps, 0 of 8,415 pins over | R10 `def6d28`; T23 `02950dc` |
-| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`) | R10 `59cc589`; T23 `02950dc` |
+| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`); the repaired RTL gives 62,246 cells after synthesis | R10 `59cc589`; T23 `02950dc`; R11 `5a8f9f5` |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`); top's own 0.767% (VSS), partition's own 0.548% | T23 `02950dc`; R10 `def6d28` |
 | Power | report | partition 46.4 mW, 18.45 mW of it SRAM (an estimate); top 392.1 mW with its partitions, 20.9 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t23.rst`) | R10 `def6d28`; T23 `02950dc` |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in its recorded run and from each clean checkout; top: SIGNOFF PASS, 29 checks passed in T23's whole run with `--record` (`runs/signoff.csv` holds its figures). No release run (`--release`) yet | R10 `def6d28`; T23 `02950dc` |
 
 ## What is closed and what is open
 
-Both levels are **signed off** by the sign-off command, each in a whole
-`signoff run` with `--record`. The partition, R10, says SIGNOFF PASS
-(`runs/partition_r10.rst`), and `make signoff` from clean checkouts rebuilt
-it byte for byte and said SIGNOFF PASS again (`runs/release.rst`). The
-top, T23, says SIGNOFF PASS with 29 checks passed, `drc`, `lvs`,
-`routing`, `ir`, `equiv`, `gatesim`, `clocks` and `levels` among them
-(frozen, antenna, rebuilt, faults and record not applicable, the last since
-the run writes the record). It ran in a clone whose build is T23's, with
-the second clean checkout's partition run for `levels`
-(`runs/top_t23.rst`). Every project script passes on T23 and every bad case
-fails as it must: flat timing, the layout checks of both levels (the plan's
-top clock tree included), scan flush, per-instance IR, power report,
-four-state and bump sources. `signoff/pending` is empty.
+The layouts of record, R10 and T23, are **signed off** by the sign-off
+command, each in a whole `signoff run` with `--record`: the partition says
+SIGNOFF PASS (`runs/partition_r10.rst`), also from clean checkouts
+(`runs/release.rst`), and the top says SIGNOFF PASS with 29 checks passed
+(`runs/top_t23.rst`). Every project script passed on T23. Both layouts are
+of the RTL before the repairs, so **the design on main is not signed off**.
+
+Closed on main:
+
+- Eight RTL repairs, each with a directed test in the partition bench that
+  failed on the old RTL and passes now (`runs/rtl_repairs.rst`): the lane
+  merge pairs markers by the bit time of their last bits and restarts the
+  stripe at every pair, Gen 2 invalid blocks mark every dword, a Gen 1
+  dword leaves with the beat that holds its last bit, queue-full drops in
+  the packer keep the order of records, and configuration addresses do not
+  wrap. The interface specification states the repaired rules.
+- `signoff run --only lock,design,bench,mutants,coverage` passes at both
+  levels on the repaired RTL (figures in `runs/rtl_repairs.rst`).
 
 Still open:
 
-- Release. No release commit is named. `make signoff` from a clean
-  checkout of `02950dc` (the flow defaults that built T23) is in progress.
-  Its partition came out byte for byte the same as before (`6_final.odb`
-  and all four views) and its sign-off says SIGNOFF PASS with R10's
-  figures. Its top is byte for byte T23 from synthesis through global
-  routing, and it was in detailed routing when this was written
-  (`runs/release.rst`). That runs at the Makefile's eight threads, where
-  T23's ran at five, so from there its top is a run of its own. A trial
-  `signoff run --release` on the partition's bytes said SIGNOFF PASS at
-  commit `7ad73c1`, and one on T23's build was still running. The
-  release's own `--release` runs have not been made, and `make views` has
-  not run on that checkout's databases (it ran on T21's).
+- Layout and sign-off of the repaired RTL at both levels, then the
+  project's own checks and the release. The partition's flow of the
+  repaired RTL first stopped in scan stitching with 1,012 flops on a core
+  chain against the plan's limit of 999, which the twelfth core chain
+  answers. At the floorplan its cells and macros take 53% of the core
+  (51% before the repairs), so the partition's utilization target of 52%
+  is at risk. R11, the partition of the repaired RTL, left the clock
+  tree with setup +103.5 ps and hold +14.6 ps by the flow's own report
+  (R10: +61.0 ps and +14.1 ps at that step) and global routing with no
+  overflow, and it was in detailed routing when this was written
+  (`runs/rtl_repairs.rst`). The top has not been started
+  on it.
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
   than 2,000 is missed after three attempts: scan chains ordered on the
@@ -77,8 +89,8 @@ Still open:
   pins under 0 ps at the fast corner and only 13 scan inputs: the buffers
   go to functional paths, most from the drain arbiter's column nodes into
   its entries, and to port paths into the partitions.
-- The top's hold margin is thin: +0.6 ps at FF in sign-off and in flat
-  timing, on a scan input in func where only hold is checked.
+- The top's hold margin was thin on T23: +0.6 ps at FF in sign-off and in
+  flat timing, on a scan input in func where only hold is checked.
 - The port budgets count from the register nearest the mean clock arrival,
   which the SDC chooses when it is read, so the flow's sessions and
   sign-off can choose different registers. The routed ECO and the timing
@@ -87,17 +99,22 @@ Still open:
 - Clock-gate clock pins read 155 to 240 ps of slew at the typical corner
   after the tree (T12, T13). Sign-off counts only register and latch clock
   pins.
-- Four control mutants survive at the top (97, 99, 104 and 109). The
-  reasons in `runs/benches.rst` were read from the RTL and not proved.
+- Mutant survivors. The partition's bench leaves 20 and 21 of 30 (a
+  matcher write half a cycle early, inside the specification's three-cycle
+  window, and an equivalent change the proof did not settle), and the
+  top's leaves 10, 22, 95, 102, 104 and 107 (`runs/rtl_repairs.rst`).
+  Their reasons were read from the RTL and are not proved.
 - `scripts/restore_mtime.py` dates each tracked file by its last commit, so
   a commit that changes a script used by one level also redoes the other
   level's stage in a clone beside an existing build.
 
-The RTL was frozen at commit `c9df993`. Two changes came after freeze,
-each with its reason in its commit: the skid-buffer output stage and the
-scan chains wired in the RTL (T3's setup and equivalence reports), and the
-Gen 2 COM rule with the deeper trigger queue (bench cases that the model and
-the RTL disagreed on).
+The RTL was frozen at commit `c9df993`. Changes after freeze, each with its
+reason in its commit: the skid-buffer output stage and the scan chains
+wired in the RTL (T3's setup and equivalence reports), the Gen 2 COM rule
+with the deeper trigger queue (bench cases that the model and the RTL
+disagreed on), the eight repairs of `runs/rtl_repairs.rst` (faults found
+by review of the RTL, each shown by a failing directed test), and the
+twelfth core scan chain (the scan stitch error on the repaired RTL).
 
 ## Layout of the repository
 
