@@ -140,7 +140,7 @@
    "+test=workload",
    "+test=triggers",
    "+test=config,cfg_wide",
-   "+test=resets,gen2_com,relock",
+   "+test=resets,gen2_com,relock,lone_marker",
    "+test=drain,ready_drop,ready_toggle,ready_stall",
    "+test=gen1,scan_func",
    "+test=errors",

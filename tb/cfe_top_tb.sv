@@ -45,6 +45,7 @@ module cfe_top_tb;
     bit        hold;
     bit        restarting;
     int        restart_wait;
+    longint    stop_bit;
     bit        decoy_on;
     bit        odd;
     int        feed;
@@ -69,6 +70,7 @@ module cfe_top_tb;
       hold = 0;
       restarting = 0;
       restart_wait = 0;
+      stop_bit = 0;
       decoy_on = 0;
       odd = 0;
       feed = FEED_NONE;
@@ -363,6 +365,12 @@ module cfe_top_tb;
           link[n].top_up();
           r = link[n].tx.next_beat(b0, b1, cyc);
           link[n].rate = r;
+
+          // Stop the beats after the one that holds the given bit of lane 0
+          if (link[n].stop_bit > 0 && link[n].tx.sent_bits[0] >= link[n].stop_bit) begin
+            link[n].on = 0;
+            link[n].stop_bit = 0;
+          end
         end else begin
           r = link[n].decoy.next_beat(b0, b1, cyc);
         end
@@ -2528,6 +2536,132 @@ module cfe_top_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // A marker without a partner on lane 1, dropped once lane 0 passes the pairing window
+
+  localparam int LONE_PART = 6;
+  localparam int LONE_SKEW = 2;
+
+  // Cycles without beats: 64 idle cycles bring the filler that completes the record's row, and
+  // the rest covers the pipeline and the drain
+  localparam int LONE_STOP = 300;
+
+  // Bits of lane 0 from the start of the marker pair to the last bit of the SKP ordered set,
+  // and to the last bit of the dword after it
+  localparam int LONE_SKP_END = 2 * 132 + 4 + 3 * 32;
+  localparam int LONE_NEXT_END = 3 * 132;
+
+  // Stream log entries of one block, none for the SKP ordered sets
+  function automatic void log_block(lane_tx tx, int lane, sdw_t g[4], output int sids[4]);
+    for (int d = 0; d < 4; d++)
+      sids[d] = (g[d].k == 4'hF && g[d].data == OS_SKP) ? -1 : tx.log_dword(g[d], lane, 0);
+  endfunction
+
+  // After a marker pair, lane 0 sends the control block of a link command while lane 1 sends a
+  // SYNC block alone. Lane 1's next block holds the LCW, and lane 0's holds COM, COM, SKP, END,
+  // whose SKP is the first dword of lane 0 that ends more than 80 bit times after lane 1's
+  // marker. Lane 1's third block repeats lane 0's second, so that the SKP ordered sets stand at
+  // the same stripe position, and a marker pair follows. Returns the LCW dword.
+  function automatic bit [31:0] put_lone_marker(link_ctx l);
+    lane_tx tx;
+    sdw_t lc[$];
+    sdw_t sync[4];
+    sdw_t skip_block[4];
+    sdw_t g[4][2][4];
+    int sids[4][2][4];
+    longint start;
+    tx = l.tx;
+
+    // Place the SKP's beat so that it ends before lane 0's next dword does
+    while (((tx.pushed[0] + LONE_SKP_END + 39) / 40) * 40 >= tx.pushed[0] + LONE_NEXT_END)
+      tx.put_idle_unit();
+    start = tx.pushed[0];
+    tx.put_marker_unit();
+
+    // Blocks of the three rounds
+    lc = l.tr.link_command(0);
+    skip_block[0] = mk_os(OS_COM);
+    skip_block[1] = mk_os(OS_COM);
+    skip_block[2] = mk_os(OS_SKP);
+    skip_block[3] = mk_os(OS_END);
+    for (int d = 0; d < 4; d++) begin
+      sync[d] = mk_os(OS_COM);
+      g[1][0][d] = lc[d];
+      g[1][1][d] = sync[d];
+      g[2][0][d] = skip_block[d];
+      g[2][1][d] = lc[4 + d];
+      g[3][0][d] = mk_data(32'h0);
+      g[3][1][d] = skip_block[d];
+      sids[1][1][d] = -1;
+    end
+
+    // Log in stream order, the lone marker taking no place
+    log_block(tx, 0, g[1][0], sids[1][0]);
+    log_block(tx, 1, g[2][1], sids[2][1]);
+    log_block(tx, 0, g[2][0], sids[2][0]);
+    log_block(tx, 0, g[3][0], sids[3][0]);
+    log_block(tx, 1, g[3][1], sids[3][1]);
+
+    // Put the rounds on the lanes in time order
+    for (int r = 1; r <= 3; r++)
+      for (int lane = 0; lane < 2; lane++)
+        tx.put_block2(lane, g[r][lane], sids[r][lane], 0);
+    tx.put_marker_unit();
+    l.stop_bit = start + LONE_SKP_END;
+    return lc[4].data;
+  endfunction
+
+  function automatic bit link_record_seen(int n, bit [31:0] lcw);
+    trace_checker reader;
+    act_rec recs[$];
+    reader = new();
+    reader.parse(link[n].segs[seg], recs);
+    foreach (recs[i])
+      if (recs[i].rtype == REC_LINK && recs[i].word0[31:0] == lcw)
+        return 1;
+    return 0;
+  endfunction
+
+  // The link command's dwords have all arrived when the beats stop, so its record must reach the
+  // trace during the stop, with no later beat
+  task automatic run_lone_marker();
+    bit [31:0] lcw;
+    for (int n = 0; n < PARTS; n++)
+      link[n] = new(n, RATE_GEN2, (n == LONE_PART) ? LONE_SKEW : 0);
+    power_up();
+    rb_started = 1;
+    trace_ready = 1;
+    cfg_noop();
+    cfg_write(8, 16'h000, '{32'h1F});
+    setup_trigger(LONE_PART, MAGIC | LONE_PART);
+
+    // Train partition 6 alone
+    link[LONE_PART].tx.start_training(2'b11, 0);
+    link[LONE_PART].on = 1;
+    wait_trained();
+    link[LONE_PART].tx.send(magic_header(link[LONE_PART], MAGIC | LONE_PART));
+    link[LONE_PART].tr.send(link[LONE_PART].tr.link_command(0));
+    wait_sent();
+
+    lcw = put_lone_marker(link[LONE_PART]);
+    $display("top: lone_marker: SYNC block alone on lane 1 of partition %0d ahead of the link command %h", LONE_PART, lcw);
+    while (link[LONE_PART].on)
+      cycles(1);
+    $display("top: lone_marker: beats stop at cycle %0d, after the beat with the SKP ordered set", cyc);
+    cycles(LONE_STOP);
+    if (link_record_seen(LONE_PART, lcw))
+      $display("top: lone_marker: link command record in the trace at cycle %0d, before the beats resume", cyc);
+    else
+      fail($sformatf("partition %0d: no link command record %h in the trace %0d cycles after its last beat", LONE_PART, lcw, LONE_STOP));
+
+    // Resume and compare the whole trace
+    link[LONE_PART].on = 1;
+    link[LONE_PART].tr.send(link[LONE_PART].tr.link_command(0));
+    link[LONE_PART].tr.send(link[LONE_PART].tr.header_packet(40, 0));
+    settle(200);
+    check_all();
+  endtask
+
+  // ---------------------------------------------------------------
   // Main
 
   // Per-test state, cleared again when a run lists several tests
@@ -2622,6 +2756,7 @@ module cfe_top_tb;
         "burst_again": run_burst_again();
         "relock": run_relock();
         "cfg_wide": run_cfg_wide();
+        "lone_marker": run_lone_marker();
         "gen2_com": run_gen2_com();
         "empty_payload": run_empty_payload();
         "ready_drop": run_ready_drop();
