@@ -163,3 +163,46 @@ used only while that partition's ``cfg_ready`` is 0), 95 (the reset of
 count) and 107 (a skip lost in one descrambler, which moves later dwords by
 at most a block, within the record latency that the specification allows).
 These reasons were read from the RTL and are not proved.
+
+One more top bench test, ``lone_marker``, follows ``relock`` in the run
+``test=resets,gen2_com,relock,lone_marker``. Partition 6 trains alone at
+Gen 2. After a marker pair, lane 1 sends a SYNC block with no partner while
+lane 0 sends the control block of a link command; lane 1's next block holds
+the LCW, and lane 0's holds COM, COM, SKP, END, so that the SKP is the first
+dword of lane 0 that ends more than 80 bit times after lane 1's marker. The
+beats stop after the beat that holds the SKP. The interface specification
+passes a dword on once the beat that holds its last bit is taken, with no
+later beat (section Receive lanes), so the link command's record must reach
+the trace within the 300 cycles of the stop; the whole trace is then
+compared with the model. Mutant 107 loses the skip that the SKP leaves in
+the merge, so lane 1's marker waits for lane 0's next dword and the record
+comes only after the beats resume. With the test, ``signoff run
+signoff/cfe_top.toml --only lock,design,bench,mutants -j 2`` caught 28 of 30
+and 17 of 20 control mutants (mutants step 2,448 s); 107 was caught by that
+run with "partition 6: no link command record faa6faa6 in the trace 300
+cycles after its last beat". The twelve bench runs took 29.9 s of
+simulation (29.7 s before the test, on the same machine).
+
+The other survivors were judged against the specification:
+
+- 22 cannot be reached from the top's ports. A partition's ``cfg_ready`` is
+  0 only while the logic behind it is in reset (section Configuration,
+  Packets: "``cfg_ready`` is 0 while the logic behind it is in reset, and 1
+  otherwise"), and the core reset holds the router in reset over the same
+  cycles, so the router's stage for a partition never finds its port
+  stalled. Only a bench of the router alone could drive that port.
+- 102 changes no port. Its extra dwords and ends reach the packer only for
+  packets that were not kept, while no record is open, and the packer then
+  ignores them; every packet stays written whole or not at all (section
+  Capture filter). The runs ``test=config`` and ``test=program`` drop link
+  commands and payloads in partition 7 and pass on it.
+- 10 is allowed. The section Resets says "A beat on the receive lanes is
+  taken only when neither reset of its partition is asserted or being
+  released" and gives no length for the release through the synchronizer,
+  so the first beat taken after ``rxN_rst_n`` or ``core_rst_n`` rises is not
+  fixed. The mutant takes the beat sampled one ``rx_clk`` edge earlier,
+  after the synchronizers have released.
+- 95 and 104 change no port: every ``single_mark`` entry is written when it
+  is pushed, before it is read, and the delineator's queue entries beyond
+  its count reach only the event code, which the packer reads only for an
+  entry that holds an event.
