@@ -212,7 +212,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/cfe_top.toml -j $(JOBS) --out $(OUT)/cfe_top
 
 signoff-scripts: bump-sources-check flat-timing flat-timing-bad ir-per-instance ir-per-instance-bad check-partition-layout check-top-layout \
-	check-layout-bad scan-flush scan-flush-bad four-state four-state-bad power-report power-report-bad
+	check-layout-bad lockup-loads lockup-loads-bad scan-flush scan-flush-bad four-state four-state-bad power-report power-report-bad
 
 clean:
 	rm -rf build/cfe_partition build/cfe_top build/signoff build/views build/four_state build/four_state_bad \

@@ -1,6 +1,6 @@
 # Layout targets that the sign-off command does not measure
 
-.PHONY: check-partition-layout check-top-layout check-layout-bad
+.PHONY: check-partition-layout check-top-layout check-layout-bad lockup-loads lockup-loads-bad
 
 # Targets of the specification and of the plan (clock trees at the slow corner, in the plan's section
 # Clock trees)
@@ -64,3 +64,23 @@ check-layout-bad:
 	grep -q "FAIL database" $(PARTITION_BUILD)/logs/check_layout_missing.log
 	@echo "check-layout-bad: the check failed on both damaged levels and on a missing database, as it must"
 
+
+# Lock-up latches of the partition's chains reach only scan inputs and scan_out ports. This stands in for
+# the sign-off command's rtl check, which pairs lock-up latches with functional registers (signoff/pending)
+lockup-loads:
+	$(PARTITION_ORFS) run RUN_SCRIPT=scripts/lockup_loads.tcl RUN_LOG_NAME_STEM=lockup_loads \
+		CHECK_ODB=$(CHECK_PARTITION_ODB)
+
+# The latch check must fail on a copy where one latch drives a functional D pin, and on a missing database
+LOCKUP_BAD = $(PARTITION_RESULTS)/bad_lockup.odb
+
+lockup-loads-bad:
+	$(PARTITION_ORFS) run RUN_SCRIPT=tests/cases/bad_lockup.tcl RUN_LOG_NAME_STEM=bad_lockup \
+		BAD_SOURCE=$(CHECK_PARTITION_ODB) BAD_ODB=$(LOCKUP_BAD)
+	if $(PARTITION_ORFS) run RUN_SCRIPT=scripts/lockup_loads.tcl RUN_LOG_NAME_STEM=lockup_loads_bad \
+		CHECK_ODB=$(LOCKUP_BAD); then echo "lockup-loads-bad: the check passed a latch on a D pin"; exit 1; fi
+	grep -q 'FAIL scan_lockup_0_1 reaches pin u_cfg_decoder.ready.*/D SDF' $(PARTITION_BUILD)/logs/lockup_loads_bad.log
+	if $(PARTITION_ORFS) run RUN_SCRIPT=scripts/lockup_loads.tcl RUN_LOG_NAME_STEM=lockup_loads_missing \
+		CHECK_ODB=$(PARTITION_RESULTS)/missing.odb; then echo "lockup-loads-bad: the check passed a missing database"; exit 1; fi
+	grep -q "FAIL no database" $(PARTITION_BUILD)/logs/lockup_loads_missing.log
+	@echo "lockup-loads-bad: the check failed on the damaged copy and on a missing database, as it must"

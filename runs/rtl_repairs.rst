@@ -206,3 +206,50 @@ The other survivors were judged against the specification:
   is pushed, before it is read, and the delineator's queue entries beyond
   its count reach only the event code, which the packer reads only for an
   entry that holds an event.
+
+R11 routed and its sign-off
+---------------------------
+
+R11 was taken from global routing through detailed routing, the ECO and
+GDS at twelve threads (session of 2026-12-28), and its three views were
+written. Detailed routing ended with no violation. The whole sign-off run
+(``signoff run signoff/cfe_partition.toml -j 3 --record``) said SIGNOFF
+FAIL with 27 checks passed and ``rtl`` failed:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   FAIL  rtl          3 of 6 items passed, 3670 s
+        fail outputs: 1 of 517 outputs differ from the RTL: cfg_ready
+        fail registers: 7529 of 11695 registers' next states differ from the RTL
+
+Its figures: setup +14.1 ps at SS, hold +4.3 ps at FF (``rb_in[251]`` into
+the readback stage), 47.6 mW, 62,242 cells after synthesis, static IR
+0.49% (VSS), clock-pin slew 47.9 ps at TT, port skew 42.3 ps. The hold
+figure is under the flow's own aim of 10 ps for the partition.
+
+The ``rtl`` check was run alone on R11's earlier databases. It passed on
+the synthesized netlist (1,090 s), on ``2_floorplan.odb`` and on
+``3_place.odb``, and failed from ``4_cts.odb`` on, where the chains are
+ordered on the tree and 143 lock-up latches are added. A scratch copy of
+``4_cts.odb`` with only those latches removed (each latch's output loads
+moved to its input net) passed, 6 of 6 items. Five of the latches were
+paired by the check with functional registers. The ``equiv`` check proves
+the final netlist equal to the synthesized one. The row for ``rtl`` in
+``signoff/pending`` therefore starts with "tool:", and ``make
+lockup-loads`` stands in: every lock-up latch of R11 reaches only scan
+inputs (143 latches, 143 sinks), and the check fails on a copy where one
+latch drives a functional D pin (``make lockup-loads-bad``).
+
+``make check-partition-layout`` fails on utilization only: 54.86%
+against 52 +- 1% (cells 9,637.8 um2, taps 94.5 um2, SRAM 2,809.0 um2,
+core 22,861.4 um2). Skew 110.9 ps and insertion 346.0 ps at SS are within
+the plan's 111 ps and 350 ps. The die is held at 24,270 um2 by the locked
+die-area limit, so the miss is listed in ``signoff/pending``.
+
+A second whole run with the pending rows in place was started and had not
+ended when this record was written. A top on R11's views (T25) reached
+global routing with no overflow and setup +20.0 ps, hold +9.4 ps after its
+repair by the flow's report, and its detailed routing held one violation
+from iteration 5 to past iteration 49 without converging; it was stopped
+with the session.

@@ -75,10 +75,16 @@ Still open:
   (51% before the repairs), so the partition's utilization target of 52%
   is at risk. R11, the partition of the repaired RTL, left the clock
   tree with setup +103.5 ps and hold +14.6 ps by the flow's own report
-  (R10: +61.0 ps and +14.1 ps at that step) and global routing with no
-  overflow, and it was in detailed routing when this was written
-  (`runs/rtl_repairs.rst`). The top has not been started
-  on it.
+  (R10: +61.0 ps and +14.1 ps at that step). R11 is now routed with no
+  violation. Its whole sign-off run said SIGNOFF FAIL on `rtl` alone
+  (setup +14.1 ps at SS, hold +4.3 ps at FF, 47.6 mW); that check passes
+  on R11 up to placement and on a copy without the scan lock-up latches,
+  so its row in `signoff/pending` starts with "tool:", and `make
+  lockup-loads` stands in. `make check-partition-layout` fails on
+  utilization, 54.86% against 52 +- 1%, with the die held by the locked
+  die-area limit (`signoff/pending`). A trial top on R11's views (T25)
+  did not converge in detailed routing (one violation) and was stopped;
+  the top is not built on the repaired RTL (`runs/rtl_repairs.rst`).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
   than 2,000 is missed after three attempts: scan chains ordered on the
