@@ -683,8 +683,8 @@ with ``cfg_last`` at 1 ends the packet.
 =========== ===================================================================
 Bits        Header word
 =========== ===================================================================
-[31:28]     Target: 0 to 7 a partition, 8 all partitions, 9 the top, 15 no-op,
-            and 10 to 14 write nothing
+[31:28]     Target: 0 to 7 a partition, 8 all partitions, 9 the top, 15 no-op.
+            The router forwards no packet with target 10 to 14
 [27:16]     Reserved, ignored
 [15:0]      Register address of the first data word
 =========== ===================================================================
