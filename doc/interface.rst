@@ -607,10 +607,7 @@ cycle for long enough, or when more than 16 cycles with an event or a
 trigger fall within a segment that arrives slowly. The overflow record then
 stands ahead of the first record queued after the drop. Events and triggers
 that come while a dropped record is open, and every record while an earlier
-overflow record still waits in the queue, are dropped with it. After a
-dropped record that carries a delta, trigger records are dropped until a
-record that carries a delta is written, and the overflow record stands
-ahead of that one.
+overflow record still waits in the queue, are dropped with it.
 
 Triggers during back-to-back payloads can reach the write rate. A 64-byte
 segment with ``k`` trigger records behind it, own and global together,

@@ -219,7 +219,6 @@ module capture_packer #(
   logic        single_lost;
 
   logic        loss_open;
-  logic        loss_delta;
   logic        run_parked;
   logic        room_for_all;
   logic        mark_ready;
@@ -476,7 +475,6 @@ module capture_packer #(
   logic        own_lost;
   logic        global_lost;
 
-  logic        parked_delta;
   logic [31:0] parked_words;
   logic [7:0]  parked_own;
   logic [7:0]  parked_global;
@@ -514,9 +512,7 @@ module capture_packer #(
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       loss_open <= 1'b0;
-      loss_delta <= 1'b0;
       run_parked <= 1'b0;
-      parked_delta <= 1'b0;
       park_copy <= 1'b0;
       front_add_q <= '0;
       front_words <= '0;
@@ -528,10 +524,8 @@ module capture_packer #(
       front_global_last <= '0;
     end else begin
       loss_open <= first_lost || start_lost || single_lost || (loss_open && !park_now);
-      loss_delta <= first_lost || start_lost || (single_lost && keep_event) || (loss_delta && !park_now);
       if (park_now) begin
         run_parked <= 1'b1;
-        parked_delta <= loss_delta;
       end else if (handover) begin
         run_parked <= 1'b0;
       end
@@ -940,7 +934,6 @@ module capture_packer #(
   logic [1:0]  writer_fill;
   logic [1:0]  row_committed;
   logic        overflow_pending;
-  logic        hold_triggers;
   logic        drop_forced;
   logic        force_timestamp;
   logic [5:0]  idle_count;
@@ -1006,10 +999,8 @@ module capture_packer #(
   assign room = {1'b0, free_words[4:0]} - {2'd0, commit_words};
   assign fits = (free_words[10:5] != 6'd0) || (room >= {2'd0, need});
 
-  // Drop a void record as if it did not fit. After it, or after a parked run that
-  // lost a record with a delta, drop trigger records until a record with a delta is
-  // written, so that the overflow record stands ahead of that one.
-  assign drop_forced = staged_void || (hold_triggers && staged_trigger);
+  // Drop a void record as if it did not fit
+  assign drop_forced = staged_void;
   assign write_record = take && fits && !drop_forced;
   assign drop_record = take && (!fits || drop_forced);
 
@@ -1103,7 +1094,6 @@ module capture_packer #(
       commit_words <= '0;
       row_committed <= '0;
       overflow_pending <= 1'b0;
-      hold_triggers <= 1'b0;
       force_timestamp <= 1'b1;
       idle_count <= '0;
       write_valid <= 1'b0;
@@ -1153,12 +1143,6 @@ module capture_packer #(
 
       if (handover) begin
         overflow_pending <= 1'b1;
-      end
-
-      if ((drop_record && staged_void) || (handover && parked_delta)) begin
-        hold_triggers <= 1'b1;
-      end else if (write_record && !staged_trigger) begin
-        hold_triggers <= 1'b0;
       end
     end
   end
