@@ -83,8 +83,8 @@ Each partition's supply pins are its M6 horizontal straps, which run across
 its full width. The top joins them with M7 vertical straps over the whole
 die, and those M7 straps are the top's supply pins. The bumps land on them
 in an array of 19 columns by 6 rows at 50 um pitch, centred on the
-926.64 x 276.48 um die. Bump ``(i, j)``, with ``i`` from 0 to 18 and ``j``
-from 0 to 5, has its centre at ``(13.32 + 50i, 13.24 + 50j)`` um from the
+943.92 x 280.80 um die. Bump ``(i, j)``, with ``i`` from 0 to 18 and ``j``
+from 0 to 5, has its centre at ``(21.96 + 50i, 15.40 + 50j)`` um from the
 die's lower-left corner. It is VDD where ``i + j`` is even and VSS where it
 is odd, and it has a 20 x 20 um footprint.
 
@@ -129,7 +129,7 @@ Instance          Rail Worst point (um) Top % Partition % Sum % Sum at 1.25 x pe
 
 ``u_partition_1`` on VSS governs, at 1.367% at 1.25 times peak against 3%,
 with ``u_partition_2`` on VSS next (1.364%). The inner partitions (1, 2, 5
-and 6) drop most. Since the partition pitch of 231.12 um is not a multiple
+and 6) drop most. Since the partition pitch of 235.44 um is not a multiple
 of the 50 um bump pitch, each instance meets the array at another offset,
 and the last columns give the bump nearest each worst point. The
 partition's own run of record, R10, reads 0.548% on VDD and 0.463% on VSS.

@@ -265,27 +265,31 @@ core follows from the die and a margin of 2.16 um (eight rows) on every side.
 Utilization is 52%, counted on the final layout as standard cells, taps and
 end cells plus macros over the core area. The first estimate of the plan
 was replaced by the placed cell area of the first full-size run (R3 in the
-runs table, at eight matchers). When you change ``MATCHERS`` or the cell
-area, derive the outline again from this table.
+runs table, at eight matchers), and that outline by the final areas of the
+first routed run of the repaired RTL (R11). When you change ``MATCHERS`` or
+the cell area, derive the outline again from this table.
 
-======================== ===================== ===================== ==============================
-Item                     First estimate        After first placement Derivation
-======================== ===================== ===================== ==============================
-Standard cells           4,000 um2             8,251 um2             Placed cells, run R3
-Repair and clock tree    400 um2               825 um2               10% of the standard cells
-Taps and end cells       70 um2                95 um2                Placed taps, run R3
-SRAMs                    2,809 um2 (estimate)  2,809 um2 (estimate)  4 x 16.72 x 42 um
-Final area               7,279 um2             11,980 um2            Sum of the above
-Core area at 52%         13,998 um2            23,038 um2            Final area / 0.52
-Core                     169.56 x 82.62 um     216.00 x 105.84 um    Whole rows of 0.27 um
-Die                      173.88 x 86.94 um     220.32 x 110.16 um    Core plus 2 x 2.16 um, 2:1
-Projected utilization    51.96%                52.4%                 Final area / core area
-======================== ===================== ===================== ==============================
+======================== =================== =================== =================== ============================
+Item                     First estimate      After R3 placement  After R11 routing   Derivation
+======================== =================== =================== =================== ============================
+Standard cells           4,000 um2           8,251 um2           9,637.8 um2         Placed or final cells
+Repair and clock tree    400 um2             825 um2             (in the cells)      10% of the placed cells
+Taps and end cells       70 um2              95 um2              94.5 um2            Placed taps
+SRAMs                    2,809 um2           2,809 um2           2,809.0 um2         4 x 16.72 x 42 um
+Final area               7,279 um2           11,980 um2          12,541 um2          Sum of the above
+Core area at 52%         13,998 um2          23,038 um2          24,118 um2          Final area / 0.52
+Core                     169.56 x 82.62 um   216.00 x 105.84 um  220.32 x 108.00 um  Whole rows of 0.27 um
+Die                      173.88 x 86.94 um   220.32 x 110.16 um  224.64 x 112.32 um  Core plus 2 x 2.16 um, 2:1
+Projected utilization    51.96%              52.4%               52.7%               Final area / core area
+======================== =================== =================== =================== ============================
 
 With a die height ``H``, the core is ``(2H - 4.32) x (H - 4.32)`` um. The
 height is also a multiple of 2.16 um, so that the rows and the M4 tracks
-line up at the top edge. At six matchers the placed cells take 8,014 um2,
-which projects 51.3% on the same outline.
+line up at the top edge. The die area may be at most 25,600 um2, so
+112.32 um is the largest height for the repaired RTL, and the next multiple
+(114.48 um, 26,211 um2) is over the limit. Its core of 23,795 um2 is 1.4%
+smaller than the 52% needs, which leaves the final cells about 70 um2 of
+room under the upper bound of 53%.
 
 The core has three bands. The south band holds the four SRAMs flush with the
 core's south edge. The middle band holds the delineator, the header window with the
@@ -346,7 +350,7 @@ between them for all top logic. Both rows thus turn their south edges to the
 spine. The channels between the partitions of a row are at most 12 um wide
 and plain. They carry routing and grid only, under placement blockages, and
 ``flow/top/channels.tcl`` removes their rows and taps. The partition pitch is
-220.32 um plus the channel width of 10.8 um.
+224.64 um plus the channel width of 10.8 um.
 
 A strip of rows 5.4 um wide lies between the partitions and the core's edge
 on all four sides, inside a core margin of 1.08 um. It holds the buffers of
@@ -355,7 +359,7 @@ to its partition pin. Without the strip, the only rows are in the spine, and
 the flow's port buffers there pulled every receive and readback wire from
 the die's edge across the partitions and back, which overflowed the trial
 top's global route (``runs/top_clock_tree_trial.rst``). The top's die is
-thus 926.64 um wide and 276.48 um high.
+thus 943.92 um wide and 280.80 um high.
 
 The spine's height is set by its routing. About 385 wires run along it at
 its widest point: the drain chain (about 260), the timestamp (64),
@@ -385,9 +389,9 @@ Top       M7       Vertical straps over the whole die, joining the partitions'
 ========= ======== =============================================================
 
 Supply enters from bumps at 50 um pitch, in the largest array whose
-20 um footprints lie on the die, centred on it. On the 926.64 x 276.48 um
+20 um footprints lie on the die, centred on it. On the 943.92 x 280.80 um
 die that is 19 columns by 6 rows, and bump ``(i, j)`` lies at
-``(13.32 + 50i, 13.24 + 50j)`` um from the die's lower-left corner. It is
+``(21.96 + 50i, 15.40 + 50j)`` um from the die's lower-left corner. It is
 VDD where ``i + j`` is even and VSS where it is odd. Each bump lands on the
 M7 straps under a 20 x 20 um footprint, and those strap points are the
 top's supply sources in sign-off. ``scripts/bump_sources.py`` derives the

@@ -25,8 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
-# Floorplan, with a die twice as wide as high and the core inset by the margin
-export DIE_HEIGHT = 110.16
+# Floorplan, with a die twice as wide as high and the core inset by the margin. The height is the largest
+# multiple of 2.16 um whose die stays within the die-area limit of 25,600 um2 (R11's cells, taps and SRAM of
+# 12,541 um2 project 52.7% on its core).
+export DIE_HEIGHT = 112.32
 export DIE_MARGIN = 2.16
 export DIE_AREA := 0 0 $(shell echo "2 * $(DIE_HEIGHT)" | bc) $(DIE_HEIGHT)
 export CORE_AREA := $(DIE_MARGIN) $(DIE_MARGIN) \
