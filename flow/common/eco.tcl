@@ -159,8 +159,43 @@ if {$::env(ECO_REPAIR) eq "vt"} {
       break
     }
   }
+
+  # Route the nets at the router's markers again from their guides, since the swaps keep every outline.
+  # The router can hold a marker through dozens of iterations (T25: one M3 spacing marker from the 21st to
+  # past the 60th), and fresh wires for its nets give it a new start.
+  if {$markers} {
+    set names {}
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} [exec cat $report]] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
+    }
+    set dropped 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    puts "eco: $markers router markers, wires of $dropped nets dropped"
+    if {!$dropped} {
+      error "eco: no signal net named at the router's markers in $report"
+    }
+    set marker_report $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt
+    detailed_route -output_drc $marker_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    if {![design_is_routed]} {
+      error "eco: nets left unrouted"
+    }
+    set left 0
+    if {[file exists $marker_report]} {
+      set left [llength [regexp -all -inline {violation type:} [exec cat $marker_report]]]
+    }
+    puts "eco: $left router markers after routing those nets again"
+    report_corner_slack eco_markers
+  }
   write_db $::env(ECO_TARGET)
-  puts "eco: threshold voltages swapped, wires kept"
+  puts "eco: threshold voltages swapped, written $::env(ECO_TARGET)"
   exit
 }
 

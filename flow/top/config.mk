@@ -133,5 +133,9 @@ export TOP_HOLD_CELLS ?= 1
 # Routing and GDS, with the routed partition's layout once it exists
 export PRE_GLOBAL_ROUTE_TCL = flow/top/global_route.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Detailed routing stops after 24 iterations. T25 was down to one M3 spacing marker at the 21st and held it
+# past the 60th, single-threaded late iterations of up to 80 minutes, so the ECO round routes the nets at
+# the markers again instead.
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_BUILD)/results/6_final.gds)
