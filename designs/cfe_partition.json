@@ -71,7 +71,7 @@
    "+test=skew,merge_start,merge_first_pair",
    "+test=stress,lost_trigger_times",
    "+test=gen1_trigger_rate,stop_of_beats,gen1_queue_drop",
-   "+test=gen2_trigger_limit,merge_restart,queue_drop",
+   "+test=gen2_trigger_limit,merge_restart,queue_drop,queue_drop_triggers",
    "+test=gen2_com,merge_relock"
   ]
  },

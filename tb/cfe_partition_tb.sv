@@ -157,6 +157,10 @@ module cfe_partition_tb;
   int           resume_segment;
   int           burst_pulses;
 
+  // Spaced triggers behind a queue drop
+  longint       round_from[$];
+  int           spaced_from[$];
+
   // ---------------------------------------------------------------
   // Reporting
 
@@ -591,8 +595,10 @@ module cfe_partition_tb;
       check_com_records();
     if (long_segments > 0)
       check_long_payload();
-    if (test_name == "lost_trigger_times")
+    if (test_name == "lost_trigger_times" || test_name == "queue_drop_triggers")
       check_lost_times();
+    if (test_name == "queue_drop_triggers")
+      check_spaced_triggers();
     check_trace(pct);
     if (test_name == "workload")
       $display("FIGURE rx_accept_pct %0.3f", pct);
@@ -1274,6 +1280,185 @@ module cfe_partition_tb;
       if (copies[s] > 0)
         found++;
     $display("bench: %0d of %0d payload segments written, %0d overflow records", found, long_segments, overflows);
+  endtask
+
+  // Trigger pulses on the idle link after a queue drop
+  localparam int SPACED_PULSES = 20;
+  localparam int SPACED_PERIOD = 80;
+  localparam longint TIME56 = 64'h00FF_FFFF_FFFF_FFFF;
+
+  // Gen 2: twelve trigger records behind segment 0 hold the writer, so the short segment 3 finds the data
+  // queue full. The link then idles with a trig_in pulse every 80 cycles, and each of those pulses must be
+  // written, the first with the overflow record of the drop right ahead of it.
+  task automatic run_queue_drop_triggers();
+    int lengths[4];
+    sdw_t payload_dwords[$];
+    int sid;
+    lengths = '{216, 193, 250, 231};
+    overflow_required = 1;
+    start(RATE_GEN2, 0);
+    capture_all();
+    drain_policy = DRAIN_FULL;
+    train();
+    foreach (lengths[round]) begin
+      $display("bench: round %0d, %0d-byte payload with 12 trigger pulses from cycle %0d", round, lengths[round], cyc);
+      round_from.push_back(ts & TIME56);
+      payload_dwords = tr.payload(lengths[round], 0, 0);
+      sid = tx.log.size();
+      tr.send(tr.header_packet(lengths[round], 0));
+      tr.send(payload_dwords);
+
+      // Pulse every other cycle from the opening of segment 0
+      wait_sent(sid, payload_dwords[4].data, sid);
+      for (int i = 0; i < 12; i++)
+        trig_in_schedule.push_back(cyc + TAKE_IN + 2 * i);
+      settle();
+
+      // Pulse every 80 cycles on the idle link
+      $display("bench: round %0d, %0d trig_in pulses %0d cycles apart on the idle link from cycle %0d", round, SPACED_PULSES, SPACED_PERIOD, cyc);
+      spaced_from.push_back(triggers.size());
+      for (int i = 0; i < SPACED_PULSES; i++)
+        trig_in_schedule.push_back(cyc + SPACED_PERIOD * (i + 1));
+      cycles(1800);
+      tr.send(tr.link_command(0));
+      settle();
+    end
+    finish();
+  endtask
+
+  // Spaced trigger records of each round, and the place and counts of the overflow records
+  task automatic check_spaced_triggers();
+    trace_checker reader;
+    act_rec recs[$];
+    act_rec all[$];
+    longint times[$];
+    longint ref_time;
+    longint spaced[$];
+    longint round_to;
+    longint lost_first;
+    longint lost_last;
+    longint key;
+    int follower[$];
+    int first_record;
+    int lost;
+    int covered;
+    int overflows;
+    int count;
+    bit segment_written;
+    string placed;
+    reader = new();
+    foreach (segments[g]) begin
+      reader.parse(segments[g], recs);
+      foreach (recs[i])
+        all.push_back(recs[i]);
+      recs.delete();
+    end
+
+    // Time each record
+    ref_time = 0;
+    foreach (all[r]) begin
+      case (all[r].rtype)
+        REC_TIMESTAMP: ref_time = all[r].word0[55:0];
+        REC_TRIGGER: ;
+        REC_LINK, REC_HEADER, REC_SEGMENT, REC_EVENT: ref_time += all[r].word0[55:40];
+        default: ;
+      endcase
+      times.push_back((all[r].rtype == REC_TRIGGER) ? longint'(all[r].word0[55:0]) : ref_time);
+    end
+
+    // Find the record behind each overflow record
+    foreach (all[r]) begin
+      follower.push_back(-1);
+      if (all[r].rtype != REC_OVERFLOW)
+        continue;
+      for (int n = r + 1; n < all.size() && follower[r] < 0; n++)
+        if (all[n].rtype != REC_TIMESTAMP)
+          follower[r] = n;
+    end
+
+    // Check the order of lost triggers
+    foreach (all[r]) begin
+      if (follower[r] < 0 || all[r].more.size() != 4)
+        continue;
+      key = reader.order_key(times[follower[r]], all[follower[r]].rtype, all[follower[r]].word0[59:56]);
+      for (int kind = 1; kind <= 2; kind++) begin
+        count = (kind == 1) ? all[r].word0[47:40] : all[r].word0[55:48];
+        if (count > 0 && reader.order_key(all[r].more[2 * kind - 1][55:0], REC_TRIGGER, kind) > key)
+          fail($sformatf("overflow record at word %0d counts a trigger of kind %0d at %0d lost, after %s that it stands ahead of",
+                         all[r].pos, kind, all[r].more[2 * kind - 1][55:0], all[follower[r]].describe()));
+      end
+    end
+
+    foreach (round_from[round]) begin
+      round_to = (round + 1 < round_from.size()) ? round_from[round + 1] : TIME56;
+      spaced.delete();
+      for (int t = spaced_from[round]; t < spaced_from[round] + SPACED_PULSES && t < triggers.size(); t++)
+        spaced.push_back(triggers[t].time56);
+      if (spaced.size() != SPACED_PULSES) begin
+        fail($sformatf("round %0d: %0d spaced trig_in pulses, expected %0d", round, spaced.size(), SPACED_PULSES));
+        continue;
+      end
+
+      // Find a record for each spaced pulse
+      lost = 0;
+      lost_first = 0;
+      lost_last = 0;
+      first_record = -1;
+      foreach (spaced[k]) begin
+        count = 0;
+        foreach (all[r])
+          if (all[r].rtype == REC_TRIGGER && all[r].word0[59:56] == 2 && times[r] == spaced[k]) begin
+            count++;
+            if (k == 0)
+              first_record = r;
+          end
+        if (count > 1)
+          fail($sformatf("round %0d: spaced trig_in pulse %0d at %0d has %0d trigger records", round, k, spaced[k], count));
+        if (count == 0) begin
+          if (lost == 0)
+            lost_first = spaced[k];
+          lost_last = spaced[k];
+          lost++;
+        end
+      end
+      if (lost > 0)
+        fail($sformatf("round %0d: trigger records of %0d of the %0d spaced trig_in pulses lost, global triggers at %0d to %0d, %0d cycles apart on an idle link",
+                       round, lost, SPACED_PULSES, lost_first, lost_last, SPACED_PERIOD));
+
+      // Check the place and counts of overflow records
+      overflows = 0;
+      placed = "no overflow record";
+      foreach (all[r]) begin
+        if (follower[r] < 0 || times[follower[r]] < round_from[round] || times[follower[r]] >= round_to)
+          continue;
+        overflows++;
+        placed = $sformatf("overflow record ahead of %s", all[follower[r]].describe());
+        if (follower[r] != r + 1 || follower[r] != first_record)
+          fail($sformatf("round %0d: overflow record at word %0d stands ahead of %s, not of the trigger record of the first spaced pulse at %0d",
+                         round, all[r].pos, all[follower[r]].describe(), spaced[0]));
+        if (all[r].more.size() == 4 && all[r].word0[55:48] > 0) begin
+          covered = 0;
+          foreach (spaced[k])
+            if (spaced[k] >= all[r].more[2][55:0] && spaced[k] <= all[r].more[3][55:0])
+              covered++;
+          if (covered > 0)
+            fail($sformatf("round %0d: overflow record at word %0d counts %0d global triggers lost, %0d of them spaced pulses of %0d to %0d",
+                           round, all[r].pos, all[r].word0[55:48], covered, all[r].more[2][55:0], all[r].more[3][55:0]));
+        end
+      end
+      if (overflows > 1)
+        fail($sformatf("round %0d: %0d overflow records, expected at most one", round, overflows));
+
+      // Report segment 3 and the round
+      segment_written = 0;
+      foreach (all[r])
+        if (all[r].rtype == REC_SEGMENT && all[r].word0[39:32] == 3 && times[r] >= round_from[round] && times[r] < round_to)
+          segment_written = 1;
+      if (!segment_written && overflows == 0)
+        fail($sformatf("round %0d: segment 3 dropped with no overflow record ahead of a record of the round", round));
+      $display("bench: round %0d: %0d of %0d spaced trigger records written, segment 3 %s, %s", round, SPACED_PULSES - lost,
+               SPACED_PULSES, segment_written ? "written" : "dropped", placed);
+    end
   endtask
 
   // ---------------------------------------------------------------
@@ -2426,6 +2611,8 @@ module cfe_partition_tb;
     droppable_segment = -1;
     resume_segment = -1;
     burst_pulses = 0;
+    round_from.delete();
+    spaced_from.delete();
     stop_cycles = 0;
     stopped_until = 0;
 
@@ -2487,6 +2674,7 @@ module cfe_partition_tb;
       "overflow_order": run_overflow_order();
       "queue_drop": run_queue_drop();
       "gen1_queue_drop": run_gen1_queue_drop();
+      "queue_drop_triggers": run_queue_drop_triggers();
       "config_address_end": run_config_address_end();
       "lost_trigger_times": run_lost_trigger_times();
       "merge_first_pair": run_merge_first_pair();
