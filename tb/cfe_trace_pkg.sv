@@ -33,6 +33,21 @@ package cfe_trace_pkg;
     int     matched;
   } trig_t;
 
+  // Expected records missing between two written records with a delta
+  class lost_run;
+    int     first_slot;
+    int     end_slot;
+    act_rec earlier;
+    act_rec later;
+
+    function new(int first_slot, int end_slot, act_rec earlier, act_rec later);
+      this.first_slot = first_slot;
+      this.end_slot = end_slot;
+      this.earlier = earlier;
+      this.later = later;
+    endfunction
+  endclass
+
   class trace_checker;
     // Inputs
     longint   lat_lo;
@@ -56,7 +71,10 @@ package cfe_trace_pkg;
     bit       held_fit_check;
     int       first_drop[$];
     int       lost_slot[int];
+    longint   lost_lo[int];
+    longint   lost_hi[int];
     int       lost_trigger[int];
+    lost_run  runs[$];
     longint   keep_from;
     int       latency_spread;
     longint   lat_min;
@@ -255,14 +273,18 @@ package cfe_trace_pkg;
       checked_records++;
     endfunction
 
-    // Match the delta records of one trace segment against its slots
-    function void match_segment(act_rec acts[$], int s_begin, int s_end, bit allow_prefix, ref act_rec overflows[$], ref int dropped_words[$]);
+    // Match the delta records of one trace segment against its slots, and note the runs of records lost
+    function void match_segment(act_rec acts[$], int s_begin, int s_end, bit allow_prefix, ref act_rec overflows[$]);
       int si;
       int ai;
       int k;
       int found;
       int best;
+      int last_pos;
+      int last_overflow_pos;
       bit ok;
+      act_rec earlier;
+      lost_run run;
       string why;
       string why2;
       exp_rec group[$];
@@ -290,12 +312,13 @@ package cfe_trace_pkg;
             fail($sformatf("no expected record matches %s after overflow record", acts[ai].describe()));
             return;
           end
-          for (int d = si; d < found; d++) begin
-            dropped_words[acts[ai].overflow_index] += slots[d].rec.words();
-            lost_slot[d] = acts[ai].overflow_index;
+          earlier = null;
+          if (ai > 0)
+            earlier = acts[ai - 1];
+          if (found > si) begin
+            run = new(si, found, earlier, acts[ai]);
+            runs.push_back(run);
           end
-          if (found > si && first_drop[acts[ai].overflow_index] == 0)
-            first_drop[acts[ai].overflow_index] = slots[si].rec.words();
           si = found;
         end
 
@@ -406,6 +429,27 @@ package cfe_trace_pkg;
         fail($sformatf("%0d lane events missing, first %s", group.size(), group[0].describe()));
         return;
       end
+
+      // Take the records dropped ahead of an overflow record after the last record with a delta
+      last_pos = -1;
+      earlier = null;
+      if (acts.size() > 0) begin
+        earlier = acts[acts.size() - 1];
+        last_pos = earlier.pos;
+      end
+      last_overflow_pos = -1;
+      if (overflows.size() > 0)
+        last_overflow_pos = overflows[overflows.size() - 1].pos;
+      if (last_overflow_pos > last_pos) begin
+        k = si;
+        while (k < s_end && slots[k].kind == SL_FIXED)
+          k++;
+        if (k > si) begin
+          run = new(si, k, earlier, null);
+          runs.push_back(run);
+        end
+        si = k;
+      end
       while (si < s_end) begin
         s = slots[si];
         if (s.kind == SL_FIXED) begin
@@ -505,7 +549,6 @@ package cfe_trace_pkg;
               fail($sformatf("%s follows a timestamp record with delta %0d", r.describe(), a.delta));
             a.abs_time = ref_time + a.delta;
             a.after_overflow = (overflows.size() > 0 && need_ts);
-            a.overflow_index = overflows.size() - 1;
             ref_time = a.abs_time;
             last_delta_time = a.abs_time;
             need_ts = 0;
@@ -525,6 +568,8 @@ package cfe_trace_pkg;
       act_rec overflows[$];
       act_rec trigs[$];
       int dropped[$];
+      int own_lost[$];
+      int global_lost[$];
       foreach (segments[g]) begin
         recs.delete();
         all.delete();
@@ -539,27 +584,20 @@ package cfe_trace_pkg;
           else
             deltas.push_back(all[i]);
         dropped.delete();
+        own_lost.delete();
+        global_lost.delete();
         first_drop.delete();
         lost_slot.delete();
+        lost_lo.delete();
+        lost_hi.delete();
         lost_trigger.delete();
+        runs.delete();
         foreach (overflows[i]) begin
           dropped.push_back(0);
           first_drop.push_back(0);
         end
         if (g < slot_begin.size())
-          match_segment(deltas, slot_begin[g], slot_end[g], cut_by_reset[g], overflows, dropped);
-
-        // With the drain held since reset, the first record dropped did not fit
-        if (held_fit_check && g == 0 && overflows.size() > 0) begin
-          int last_end;
-          last_end = 0;
-          foreach (recs[i])
-            if (recs[i].pos < overflows[0].pos && recs[i].rtype != REC_FILLER)
-              last_end = recs[i].pos + 1 + recs[i].data.size() + recs[i].more.size();
-          if (last_end + first_drop[0] <= 1024)
-            fail($sformatf("a record of %0d words was dropped with %0d of 1024 words written", first_drop[0], last_end));
-          $display("trace: first record dropped has %0d words, %0d words were written", first_drop[0], last_end);
-        end
+          match_segment(deltas, slot_begin[g], slot_end[g], cut_by_reset[g], overflows);
 
         // Match trigger records with the trigger events
         foreach (trigs[i]) begin
@@ -576,8 +614,8 @@ package cfe_trace_pkg;
             triggers[found].matched = 1;
         end
 
-        // Lost triggers and words belong to the overflow records: each record's first and
-        // last times delimit its own group of lost triggers, in order
+        // Lost triggers belong to the overflow records: each record's first and last times
+        // delimit its own group of lost triggers, in order
         foreach (overflows[o]) begin
           int group_size[2];
           longint first_time[2];
@@ -617,11 +655,30 @@ package cfe_trace_pkg;
               fail($sformatf("overflow record %0d counts %0d triggers of kind %0d lost, expected %0d", o, field[kind], kind + 1, group_size[kind]));
           end
           dropped[o] += group_size[0] + group_size[1];
+          own_lost.push_back(group_size[0]);
+          global_lost.push_back(group_size[1]);
+        end
+
+        // Assign the lost records with a delta, then check the words of each overflow record
+        assign_lost(recs, overflows, dropped);
+        foreach (overflows[o]) begin
           if (!cut_by_reset[g] || o + 1 < overflows.size()) begin
             if (overflows[o].word0[31:0] != dropped[o])
               fail($sformatf("overflow record %0d counts %0d words lost, expected %0d", o, overflows[o].word0[31:0], dropped[o]));
           end
-          $display("trace: overflow record %0d: %0d words, %0d own and %0d global triggers lost", o, overflows[o].word0[31:0], group_size[0], group_size[1]);
+          $display("trace: overflow record %0d: %0d words, %0d own and %0d global triggers lost", o, overflows[o].word0[31:0], own_lost[o], global_lost[o]);
+        end
+
+        // With the drain held since reset, the first record dropped did not fit
+        if (held_fit_check && g == 0 && overflows.size() > 0) begin
+          int last_end;
+          last_end = 0;
+          foreach (recs[i])
+            if (recs[i].pos < overflows[0].pos && recs[i].rtype != REC_FILLER)
+              last_end = recs[i].pos + 1 + recs[i].data.size() + recs[i].more.size();
+          if (last_end + first_drop[0] <= 1024)
+            fail($sformatf("a record of %0d words was dropped with %0d of 1024 words written", first_drop[0], last_end));
+          $display("trace: first record dropped has %0d words, %0d words were written", first_drop[0], last_end);
         end
         check_drop_order(all, overflows);
       end
@@ -650,11 +707,22 @@ package cfe_trace_pkg;
       return e.t_hi == 0 && e.sid_lo >= 0 && e.sid_hi == e.sid_lo && sent_at(e.sid_lo) >= 0;
     endfunction
 
+    // Written record matched to an exact dword
+    function bit exact_written(act_rec a);
+      // Test the handle in a condition of its own: Verilator reads a member of a null handle
+      // when the test for null is not the first term of the condition
+      if (a == null)
+        return 0;
+      if (a.slot < 0)
+        return 0;
+      return exact_dword(slots[a.slot].rec);
+    endfunction
+
     // In a steady stream, dwords on one lane a whole stripe period apart share their latency to within the spread
     function void steady_bounds(exp_rec e, act_rec a, ref longint lo, ref longint hi);
       int near_sid;
       longint latency;
-      if (latency_spread < 0 || a == null || a.slot < 0 || !exact_dword(e) || !exact_dword(slots[a.slot].rec))
+      if (latency_spread < 0 || !exact_dword(e) || !exact_written(a))
         return;
       near_sid = slots[a.slot].rec.sid_lo;
       if (log[near_sid].lane != log[e.sid_lo].lane)
@@ -668,9 +736,179 @@ package cfe_trace_pkg;
         hi = sent_at(e.sid_lo) + latency + latency_spread;
     endfunction
 
+    // Time bounds of a lost record: its latency window, narrowed by the delineator's one dword per cycle
+    // from the written records with a delta on either side of it
+    function void lost_bounds(exp_rec e, act_rec earlier, act_rec later, output longint lo, output longint hi);
+      int near_sid;
+      window(e, lo, hi);
+      if (exact_dword(e) && exact_written(earlier)) begin
+        near_sid = slots[earlier.slot].rec.sid_lo;
+        if (lo < 0 || earlier.abs_time + dwords_between(near_sid, e.sid_lo) > lo)
+          lo = earlier.abs_time + dwords_between(near_sid, e.sid_lo);
+      end
+      if (exact_dword(e) && exact_written(later)) begin
+        near_sid = slots[later.slot].rec.sid_lo;
+        if (hi < 0 || later.abs_time - dwords_between(e.sid_lo, near_sid) < hi)
+          hi = later.abs_time - dwords_between(e.sid_lo, near_sid);
+      end
+      steady_bounds(e, earlier, lo, hi);
+      steady_bounds(e, later, lo, hi);
+    endfunction
+
+    // A lost record with a delta belongs to the first overflow record written after the last record
+    // written ahead of it, trigger records included. Its time is known only within bounds, so a trigger
+    // record near it may stand on either side: take the split that the word counts give if it keeps the
+    // order of events, else the first overflow record after the trigger records surely ahead of it.
+    function void assign_lost(act_rec recs[$], act_rec overflows[$], ref int dropped[$]);
+      act_rec between[$];
+      bit may_report[$][$];
+      bit row[$];
+      int fallback[$];
+      int choice[$];
+      int first_index;
+      int last_index;
+      int index;
+      int words;
+      longint taken;
+      longint low_pos;
+      longint high_pos;
+      longint lo;
+      longint hi;
+      longint key;
+      bit candidate;
+      bit behind_sure;
+      bit split_ok;
+      string ahead;
+      string reporters;
+      exp_rec e;
+      foreach (runs[r]) begin
+
+        // Collect the trigger and overflow records between the written neighbours of the run
+        low_pos = -1;
+        high_pos = 64'h7FFF_FFFF;
+        ahead = "the end of the trace";
+        if (runs[r].earlier != null)
+          low_pos = runs[r].earlier.pos;
+        if (runs[r].later != null) begin
+          high_pos = runs[r].later.pos;
+          ahead = $sformatf("the record at word %0d", runs[r].later.pos);
+          if (runs[r].later.slot >= 0)
+            ahead = $sformatf("%s at word %0d", slots[runs[r].later.slot].rec.describe(), runs[r].later.pos);
+        end
+        between.delete();
+        first_index = -1;
+        last_index = -1;
+        foreach (recs[i]) begin
+          if (recs[i].pos <= low_pos || recs[i].pos >= high_pos)
+            continue;
+          if (recs[i].rtype == REC_OVERFLOW) begin
+            if (first_index < 0)
+              first_index = recs[i].overflow_index;
+            last_index = recs[i].overflow_index;
+            between.push_back(recs[i]);
+          end else if (recs[i].rtype == REC_TRIGGER) begin
+            between.push_back(recs[i]);
+          end
+        end
+
+        // Place each lost record among the trigger records by its time bounds
+        may_report.delete();
+        fallback.delete();
+        for (int d = runs[r].first_slot; d < runs[r].end_slot; d++) begin
+          e = slots[d].rec;
+          lost_bounds(e, runs[r].earlier, runs[r].later, lo, hi);
+          lost_lo[d] = lo;
+          lost_hi[d] = hi;
+          row.delete();
+          for (int o = first_index; o <= last_index; o++)
+            row.push_back(0);
+          candidate = 1;
+          behind_sure = 1;
+          index = -1;
+          foreach (between[b]) begin
+            if (between[b].rtype == REC_OVERFLOW) begin
+              row[between[b].overflow_index - first_index] = candidate;
+              if (behind_sure)
+                index = between[b].overflow_index;
+              candidate = 0;
+              behind_sure = 0;
+              continue;
+            end
+            key = order_key(between[b].abs_time, REC_TRIGGER, between[b].word0[59:56]);
+            if (lo >= 0 && key < order_key(lo, e.rtype, 0)) begin
+              foreach (row[m])
+                row[m] = 0;
+              candidate = 1;
+              behind_sure = 1;
+              index = -1;
+            end else begin
+              candidate = (hi < 0 || key <= order_key(hi, e.rtype, 0));
+            end
+          end
+          may_report.push_back(row);
+          if (dump) begin
+            reporters = "";
+            foreach (row[m])
+              if (row[m])
+                reporters = {reporters, $sformatf(" %0d", first_index + m)};
+            $display("trace: %s lost, time %0d to %0d, may belong to overflow records%s", e.describe(), lo, hi, reporters);
+          end
+          if (index < 0)
+            index = last_index;
+          if (fallback.size() > 0 && index < fallback[fallback.size() - 1])
+            index = fallback[fallback.size() - 1];
+          fallback.push_back(index);
+        end
+
+        // Split the run as the word counts of its overflow records have it
+        choice.delete();
+        split_ok = 1;
+        index = first_index;
+        taken = 0;
+        for (int d = runs[r].first_slot; d < runs[r].end_slot; d++) begin
+          words = slots[d].rec.words();
+          while (index < last_index && taken + words > longint'(overflows[index].word0[31:0]) - dropped[index]) begin
+            if (taken != longint'(overflows[index].word0[31:0]) - dropped[index])
+              split_ok = 0;
+            index++;
+            taken = 0;
+          end
+          if (!may_report[d - runs[r].first_slot][index - first_index])
+            split_ok = 0;
+          choice.push_back(index);
+          taken += words;
+        end
+        for (int o = index; o <= last_index; o++)
+          if (longint'(overflows[o].word0[31:0]) - dropped[o] != ((o == index) ? taken : 0))
+            split_ok = 0;
+        if (!split_ok) begin
+          if (first_index < last_index)
+            fail($sformatf("overflow records %0d to %0d: no split of the %0d records lost ahead of %s keeps the order of events and their word counts",
+                           first_index, last_index, runs[r].end_slot - runs[r].first_slot, ahead));
+          choice = fallback;
+        end
+        if (dump) begin
+          if (split_ok)
+            $display("trace: %0d records lost ahead of %s split by the word counts of overflow records %0d to %0d",
+                     runs[r].end_slot - runs[r].first_slot, ahead, first_index, last_index);
+          else
+            $display("trace: %0d records lost ahead of %s split by the trigger records surely ahead of them, overflow records %0d to %0d",
+                     runs[r].end_slot - runs[r].first_slot, ahead, first_index, last_index);
+        end
+
+        // Give the words of each record to its overflow record
+        foreach (choice[x]) begin
+          words = slots[runs[r].first_slot + x].rec.words();
+          lost_slot[runs[r].first_slot + x] = choice[x];
+          dropped[choice[x]] += words;
+          if (first_drop[choice[x]] == 0)
+            first_drop[choice[x]] = words;
+        end
+      end
+    endfunction
+
     // Records lost behind an overflow record come, in the order of events, after every record written
-    // ahead of it and before every record written after it. The time of a lost record is bounded by its
-    // latency window and by the delineator's one dword per cycle from the delta records around it.
+    // ahead of it and before every record written after it
     function void check_drop_order(act_rec all[$], act_rec overflows[$]);
       act_rec before_delta;
       act_rec after_delta;
@@ -719,15 +957,8 @@ package cfe_trace_pkg;
           if (lost_slot[d] != o)
             continue;
           e = slots[d].rec;
-          window(e, lo, hi);
-          if (exact_dword(e) && before_delta != null && before_delta.slot >= 0 && exact_dword(slots[before_delta.slot].rec))
-            if (lo < 0 || before_delta.abs_time + dwords_between(slots[before_delta.slot].rec.sid_lo, e.sid_lo) > lo)
-              lo = before_delta.abs_time + dwords_between(slots[before_delta.slot].rec.sid_lo, e.sid_lo);
-          if (exact_dword(e) && after_delta != null && after_delta.slot >= 0 && exact_dword(slots[after_delta.slot].rec))
-            if (hi < 0 || after_delta.abs_time - dwords_between(e.sid_lo, slots[after_delta.slot].rec.sid_lo) < hi)
-              hi = after_delta.abs_time - dwords_between(e.sid_lo, slots[after_delta.slot].rec.sid_lo);
-          steady_bounds(e, before_delta, lo, hi);
-          steady_bounds(e, after_delta, lo, hi);
+          lo = lost_lo[d];
+          hi = lost_hi[d];
           if (dump)
             $display("trace: overflow record %0d lost %s, time %0d to %0d", o, e.describe(), lo, hi);
           if (keep_from >= 0 && lo >= keep_from)
