@@ -160,6 +160,45 @@ if {$::env(ECO_REPAIR) eq "vt"} {
     }
   }
 
+  # Swap the drivers of pins over their slew limit to the faster threshold voltage, which also keeps every
+  # outline. R12 had one such pin, a BUFx2 at the end of 118 um of wire from a BUFx3 in LVT.
+  for {set round 0} {$round < 3} {incr round} {
+    if {![sta::max_slew_violation_count]} {
+      break
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {![llength $net]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t)(_R|_L)$} [[$inst getMaster] getName] -> base flavour]} {
+        continue
+      }
+      set target [$db findMaster $base[dict get $faster $flavour]]
+      if {$target ne "NULL"} {
+        $inst swapMaster $target
+        incr swapped
+      }
+    }
+    puts "eco: slew round $round, [sta::max_slew_violation_count] pins over, $swapped drivers swapped"
+    if {!$swapped} {
+      break
+    }
+  }
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the swaps"
+  report_corner_slack eco_slew
+
   # Route the nets at the router's markers again from their guides, since the swaps keep every outline.
   # The router can hold a marker through dozens of iterations (T25: one M3 spacing marker from the 21st to
   # past the 60th), and fresh wires for its nets give it a new start.
