@@ -84,15 +84,19 @@ partition-route: partition-grt
 partition-eco: $(PARTITION_RESULTS)/5_route.odb
 
 # The ECO on the routed partition. Its swaps aim at 12 ps of slack at both corners, since the partition must
-# close with 10 ps and run R8 came out of routing at +2.6 ps of setup (slow) and +8.9 ps of hold (fast). With PARTITION_ECO_CLOCK=1 a first round makes the clock edits of
-# flow/partition/eco_clock.tcl on freshly extracted wires and routes the nets that they touch. The last
-# round repairs slew and slack on freshly extracted wires: ECO_REPAIR=vt only swaps threshold voltages,
-# which keeps every wire, 1 is the full round, which runs the detailed router over the block again, and 0
-# only reports. The defaults give R6's flow; the clock round and the full repair gave R7, whose sign-off
-# was worse (runs/partition_r7.rst).
-PARTITION_ECO_CLOCK ?= 0
+# close with 10 ps and run R8 came out of routing at +2.6 ps of setup (slow) and +8.9 ps of hold (fast). With
+# PARTITION_ECO_CLOCK=1 a first round makes the clock edits of PARTITION_ECO_CLOCK_TCL on freshly extracted
+# wires and routes the nets that they touch: flow/partition/eco_trunk.tcl moves registers and latches off
+# nets that drive leaf buffers (R12's clock-pin slew miss), and flow/partition/eco_clock.tcl splits slow
+# leaves and lifts late port registers (R7). The last round repairs slew and slack on freshly extracted
+# wires: ECO_REPAIR=vt only swaps threshold voltages, which keeps every wire, 1 is the full round, which
+# runs the detailed router over the block again, and 0 only reports. The defaults give R12's flow; R6's
+# had no clock round, and eco_clock.tcl with the full repair gave R7, whose sign-off was worse
+# (runs/partition_r7.rst).
+PARTITION_ECO_CLOCK ?= 1
+PARTITION_ECO_CLOCK_TCL ?= flow/partition/eco_trunk.tcl
 ECO_REPAIR ?= vt
-ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=flow/partition/eco_clock.tcl ECO_CLOCK_SLEW_PS=50 \
+ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=$(PARTITION_ECO_CLOCK_TCL) ECO_CLOCK_SLEW_PS=50 \
 	ECO_PORT_LATE_PS=35 ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_clock.spef \
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_clock
 ECO_INPUT = $(if $(filter 1,$(PARTITION_ECO_CLOCK)),5_4_clock,5_3_fillcell)
@@ -111,7 +115,7 @@ define eco_session
 endef
 
 $(PARTITION_RESULTS)/5_4_clock.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl \
-		flow/partition/eco_clock.tcl flow/common/split_leaves.tcl
+		$(PARTITION_ECO_CLOCK_TCL) flow/common/split_leaves.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(ECO_CLOCK_VARS)
 	$(call eco_session,$(PARTITION_ORFS),5_4_clock,$(ECO_CLOCK_VARS),$@)
 
