@@ -240,8 +240,11 @@ top-route: top-grt
 # faster on failing setup paths and slower on failing hold paths, which keeps every wire; 1 is the full
 # round, which runs the detailed router over the whole top again; 0 only reports.
 TOP_ECO_REPAIR ?= vt
+# The hold swaps aim at 3 ps and downsize regular-threshold buffers where no faster cell is left to slow,
+# since T26's sign-off read a scan input 0.4 ps worse than the ECO did (-0.5 ps), from another reference
+# register for the port budgets.
 TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_eco.spef \
-	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_SDC=constraints/cfe_top.func.sdc
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 ECO_HOLD_DOWNSIZE=1
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 

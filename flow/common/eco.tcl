@@ -199,15 +199,67 @@ if {$::env(ECO_REPAIR) eq "vt"} {
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the swaps"
   report_corner_slack eco_slew
 
-  # Route the nets at the router's markers again from their guides, since the swaps keep every outline.
-  # The router can hold a marker through dozens of iterations (T25: one M3 spacing marker from the 21st to
-  # past the 60th), and fresh wires for its nets give it a new start.
-  if {$markers} {
-    set names {}
-    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} [exec cat $report]] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        lappend names $name
+  # Downsize regular-threshold buffers on hold paths still under the target (ECO_HOLD_DOWNSIZE=1), a drive
+  # step a round, where the setup slack through the cell leaves ECO_HOLD_SETUP_ROOM_PS. The smaller cell
+  # keeps its origin inside the old outline, and its nets are routed again below. T26 missed hold by 0.5 ps
+  # at sign-off on scan_in[111], whose path held only regular-threshold cells.
+  set resized_nets [dict create]
+  if {[eco_setting ECO_HOLD_DOWNSIZE 0]} {
+    set smaller {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    for {set round 0} {$round < 2} {incr round} {
+      set chosen {}
+      foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $smaller $master]} {
+          continue
+        }
+        set pin [get_pins -quiet [$inst getName]/Y]
+        if {![llength $pin]} {
+          continue
+        }
+        if {[get_property $pin slack_min] >= $hold_target || [get_property $pin slack_max] < $room} {
+          continue
+        }
+        lappend chosen [list $inst [$db findMaster [dict get $smaller $master]]]
       }
+      foreach entry $chosen {
+        lassign $entry inst target
+        $inst swapMaster $target
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set resized_nets [$net getName] 1
+          }
+        }
+      }
+      report_corner_slack "eco_downsize_round_$round"
+      puts "eco: downsize round $round, [llength $chosen] buffers one step smaller"
+      if {![llength $chosen]} {
+        break
+      }
+    }
+  }
+
+  # Route again the nets at the router's markers, from their guides, and those of the resized buffers. The
+  # router can hold a marker through dozens of iterations (T25: one M3 spacing marker from the 21st to past
+  # the 60th), and fresh wires for its nets give it a new start.
+  if {$markers || [dict size $resized_nets]} {
+    set names [dict keys $resized_nets]
+    set marker_names {}
+    if {$markers} {
+      foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} [exec cat $report]] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          lappend marker_names $name
+        }
+      }
+      set marker_nets [lmap name $marker_names {
+        set net [$block findNet $name]
+        expr {$net ne "NULL" && ![$net isSpecial] ? $name : [continue]}
+      }]
+      if {![llength $marker_nets]} {
+        error "eco: no signal net named at the router's markers in $report"
+      }
+      lappend names {*}$marker_nets
     }
     set dropped 0
     foreach name [lsort -unique $names] {
@@ -217,9 +269,10 @@ if {$::env(ECO_REPAIR) eq "vt"} {
         incr dropped
       }
     }
-    puts "eco: $markers router markers, wires of $dropped nets dropped"
-    if {!$dropped} {
-      error "eco: no signal net named at the router's markers in $report"
+    puts "eco: $markers router markers and [dict size $resized_nets] nets of resized buffers, wires of $dropped nets dropped"
+    if {[dict size $resized_nets]} {
+      filler_placement $::env(FILL_CELLS)
+      global_connect
     }
     set marker_report $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt
     detailed_route -output_drc $marker_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -231,7 +284,7 @@ if {$::env(ECO_REPAIR) eq "vt"} {
       set left [llength [regexp -all -inline {violation type:} [exec cat $marker_report]]]
     }
     puts "eco: $left router markers after routing those nets again"
-    report_corner_slack eco_markers
+    report_corner_slack eco_rerouted
   }
   write_db $::env(ECO_TARGET)
   puts "eco: threshold voltages swapped, written $::env(ECO_TARGET)"
