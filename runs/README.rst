@@ -112,6 +112,18 @@ R11a Partition, repaired    Global       62,245 synth     \-        \-       \- 
                             (scan stop)
 R11  R11a with twelve core  Global route 62,246 synth     +103.5    0        +14.6 FF  0        \-    \-
      scan chains                                          (tree)             (tree)
+R11r R11 routed (SIGNOFF    Routed, GDS  62,242 synth     +14.1     0        +4.3 FF   0        0     9,637.8 cells,
+     FAIL on rtl alone)                                                                               2,809 SRAM
+T25  Top on R11's views     Detailed     \-               +20.0     0        +9.4 FF   0        1     \-
+                            route                         (global            (global
+                            (stopped)                     route)             route)
+R12  Packer mend, die       Routed, GDS  62,402 synth     +15.6     0        +6.1 FF   0        0     9,660.1 cells,
+     224.64 x 112.32 um                                   (ECO)              (ECO)                    2,809 SRAM
+R12e R12's ECO with slew    Routed, GDS  62,402 synth     \-        \-       \-        0        0     \-
+     swaps
+T26  Top on R12's views,    Routed, GDS  35,474           +30.8     0        -0.1 FF   0        0     \-
+     routing capped at 24                                 (ECO)              (ECO)
+     iterations
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -145,6 +157,10 @@ T21  6,875         4,931 at 10 ps and 1,708 at 22 ps at the tree, 236 at global 
 T22  5,947         4,454 and 1,487 at the tree, 6 at global route
 T23  6,029         4,320 and 1,504 at the tree, 205 at global route
 T24  5,475         3,997 and 1,229 at the tree, 249 at global route
+R11  4,719         4,624 at the tree, 95 at global route
+T25  6,634         4,440 and 1,828 at the tree, 366 at global route
+R12  5,143         4,777 at the tree, 366 at global route
+T26  6,528         4,595 and 1,675 at the tree, 258 at global route
 ==== ============= ====================================
 
 The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
@@ -175,4 +191,4 @@ The records are:
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
 - ``release.rst``: ``make signoff`` from three clean checkouts, the partition signed off (SIGNOFF PASS) each time, T15, and the third, whose top matches T23 up to global routing
-- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, and R11
+- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, R11, the packer's trigger-drop mend, R12 and its ECO rounds on the outline for 52%, and T25 and T26

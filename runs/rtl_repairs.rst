@@ -253,3 +253,118 @@ global routing with no overflow and setup +20.0 ps, hold +9.4 ps after its
 repair by the flow's report, and its detailed routing held one violation
 from iteration 5 to past iteration 49 without converging; it was stopped
 with the session.
+
+Trigger records after a queue-full drop
+---------------------------------------
+
+After a dropped void record, or the handover of a parked run that had
+lost a record with a delta, the packer dropped every trigger record until
+a record with a delta was written, however much space the banks had. The
+test ``queue_drop_triggers`` (run ``gen2_trigger_limit``) gives a payload
+of 193 to 256 bytes with 12 trigger pulses every other cycle behind its
+first segment, then 20 pulses 80 cycles apart on an idle link, in four
+rounds. On the RTL of ``8543241`` it fails in every round:
+
+.. code-block:: text
+
+   BENCH FAIL queue_drop_triggers: round 0: trigger records of 20 of the 20 spaced trig_in pulses lost,
+     global triggers at 1250999886383 to 1250999887903, 80 cycles apart on an idle link
+   BENCH FAIL queue_drop_triggers: round 0: overflow record at word 80 counts 20 global triggers lost,
+     20 of them spaced pulses of 1250999886383 to 1250999887903
+
+The packer now ends every drop run when the overflow record and the next
+record fit, whatever kind that record is, and the test passes (seeds 1 to
+7 were run on the mend). The section Banks and overflow lost the sentence
+that stated the old behaviour. The trace checker had the same rule built
+in: it gave the words of a lost record with a delta to the overflow record
+ahead of the next record with a delta, so ``gen2_trigger_limit`` failed on
+the mended RTL (``overflow record 2 counts 9 words lost, expected 0``). It
+now gives them to the first overflow record after the last record of any
+kind written ahead of the lost one. The bench knows a lost record's time
+only within bounds, so where a trigger record could stand on either side
+of it (about 12 runs of 2 or 3 overflow records in ``gen2_trigger_limit``),
+the checker accepts the split that the overflow records' own word counts
+give, if every record may stand there and the order of events holds. In
+those close cases the design's counts decide, which is a weakness of the
+checker. With one word added to the words-lost field of the RTL, and with
+trigger records written while an overflow record waited, the checker
+failed (``overflow record 0 counts 19 words lost, expected 18``; ``overflow
+record 0 counts payload segment 7 ... lost ... behind word 216``). Both
+benches pass on the mended RTL: partition 16 of 16 items, top 23 of 23.
+
+R12, the partition on the outline for 52%
+-----------------------------------------
+
+R12 holds every repair above on the new outline of 224.64 x 112.32 um
+(the die-area limit is now 25,600 um2, and the plan's section Partition
+floorplan derives the height). It ran from synthesis to its views at
+twelve threads in 1 h 30 min (session of 2026-12-28, commits ``e917a30``
+to ``a86533f``): 62,402 cells after synthesis, 4,777 hold buffers at the
+tree and 366 at global route (R11: 4,624 and 95), no overflow, and
+detailed routing with no violation. The flow's ECO left setup at +15.6 ps
+(SS) and hold at +6.1 ps (FF).
+
+Its whole sign-off run failed ``electrical`` on one pin, ``place6414/A`` at
+328.6 ps of slew against 320 ps at SS. That pin ends 118 um of wire from a
+BUFx3 in LVT, between bank 0's write-data register and its SRAM. The ECO
+saw the miss but its threshold-voltage round mended only slack, so it now
+also swaps such drivers to the faster threshold voltage (R12e, from R12's
+``5_3_fillcell.odb``). R12e's run passed ``electrical`` and failed
+``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 117.49 ps (at most 60),
+          u_sequencer.g_counter[3].u_counter.limit_minus_one[10]$_SDFFE_PN1P_/CLK; 2 of 12019 pins over
+
+That register and the lock-up latch it launches hung straight on
+``clknet_6_6_0_core_clk_regs``, a net 27 um across that also drives six
+leaf buffers. The partition's ECO now starts with a clock round
+(``flow/partition/eco_trunk.tcl``) that moves every register or latch off
+a net with more leaf buffers than sinks to the nearest leaf, and routes
+the touched nets again. On R12e's final database it moved exactly those
+two pins. R12f is R12e with that round.
+
+T26, the top on R12's views
+---------------------------
+
+T26 ran ``make top-final`` at twelve threads on R12's views (their content
+did not change with R12e's ECO), from synthesis to GDS in 1 h 52 min. Its
+detailed routing now stops after 24 iterations (``DETAILED_ROUTE_END_ITERATION``)
+and the ECO routes the nets at any router markers again. T26 did not need
+either: it reached no violation at the ninth iteration, so the marker
+round was not exercised. Figures from the flow's own reports:
+
+============================ ======================= =======================
+Step                         Setup (SS)              Hold (FF)
+============================ ======================= =======================
+Global route, after repair   +7.5 ps                 +10.0 ps
+Routed, ECO                  +30.8 ps                -0.1 ps
+============================ ======================= =======================
+
+Hold buffers were 4,595 and 1,675 at the tree and 258 at global route,
+with no overflow. The final GDS merges R12e's partition layout
+(``runs/images/t26_top.png``).
+
+A sign-off run of the timing checks alone (``signoff run
+signoff/cfe_top.toml --only slack,corners,parasitics,electrical,clocks,sdc,constrained,exceptions``)
+passed parasitics, electrical and corners and failed slack on one
+endpoint, and was stopped before clocks, sdc, constrained and exceptions
+had ended, to free memory for R12f:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000516 ns (at least 0), scan_in[111] to
+     u_drain_arbiter.g_entry[5].entry_q[144]$_DFF_P_/SI; 1 of 20025 endpoints miss
+
+The path holds only regular-threshold cells (``hold17638``, HB4xp67, and
+``scan_port_buffer_223``, BUFx4), so the ECO's threshold-voltage swaps had
+nothing left to slow, and sign-off chose another reference register for
+the port budgets than the ECO (``g_entry[14].entry_q[103]`` against
+``g_entry[8].entry_q[183]``). The top's ECO now aims its hold swaps at
+3 ps and downsizes such buffers. A second ECO round with it took the port
+buffer from BUFx4 to BUFx2 (the flow's hold went from -0.1 ps to +3.0 ps)
+and was stopped during its detailed routing, again for memory, so T26's
+``5_route.odb`` is still the first round's. The top has no whole sign-off
+run on the repaired RTL yet.

@@ -12,12 +12,13 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 ## Targets and results
 
-The RTL on main holds eight repairs of the receive and capture paths, each
+The RTL on main holds nine repairs of the receive and capture paths, each
 with a directed test that failed before it (`runs/rtl_repairs.rst`), and
-the partition now has twelve core scan chains. The layout figures below
-were measured on R10 and T23, which were built from the RTL before those
-repairs (as at commit `517c260`). The repaired RTL has not been laid out
-or signed off yet.
+the partition has twelve core scan chains. The layout figures below were
+measured on R10 and T23, which were built from the RTL before those
+repairs (as at commit `517c260`), except where a row names R12 or T26.
+R12 and T26 are the layouts of the repaired RTL on the new partition
+outline. Neither is signed off yet.
 
 Each figure names its run in [runs/](runs/README.rst) and the commit of the
 flow that built it. R10 is the partition of record (flow of `59cc589`,
@@ -33,13 +34,13 @@ then the flow whose settings are the defaults since `02950dc`, signed off at
 | Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition and at the top (`test=workload`) | R10 `def6d28`; T23 `02950dc` |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T23 `02950dc` |
 | SLVT share | at most 35% of cells | 5.65% partition; top 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R10 `59cc589`; T23 `02950dc` |
-| Partition outline | 2:1, 52% utilization, at most 24,271 um2 | 220.32 x 110.16 um (24,270 um2), 52.76% | R10 `59cc589` |
+| Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`); R10 had 52.76% on 220.32 x 110.16 um | R12 `a86533f`; R10 `59cc589` |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI; R10 `59cc589` |
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; top: 106 chains with 407 latches; flush passed 12 of 12 and 106 of 106 (`make scan-flush`). The repaired RTL has 12 core chains of 928 or 929 flops and the receive chain of 747 (R11 placed), 114 chains at the top | R10 `59cc589`; T23 `02950dc`; R11 placed, `5a8f9f5` |
 | Top channels | at most 12 um | 10.80 um, no cells in them | T23 `02950dc` |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 101.0 ps, 821.5 ps (`make check-top-layout`, extracted wires); T21 had read 212.6 ps and 937.9 ps | R10 `59cc589`; T23 `02950dc` |
 | Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 43.0 ps, 0 of 8,415 pins over | R10 `def6d28`; T23 `02950dc` |
-| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`); the repaired RTL gives 62,246 cells after synthesis | R10 `59cc589`; T23 `02950dc`; R11 `5a8f9f5` |
+| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`); the repaired RTL gives 62,402 cells after synthesis (R12), T26 35,474 placed at the top | R10 `59cc589`; T23 `02950dc`; R12 `a86533f`; T26 `71a3ca4` |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`); top's own 0.767% (VSS), partition's own 0.548% | T23 `02950dc`; R10 `def6d28` |
 | Power | report | partition 46.4 mW, 18.45 mW of it SRAM (an estimate); top 392.1 mW with its partitions, 20.9 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t23.rst`) | R10 `def6d28`; T23 `02950dc` |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in its recorded run and from each clean checkout; top: SIGNOFF PASS, 29 checks passed in T23's whole run with `--record` (`runs/signoff.csv` holds its figures). No release run (`--release`) yet | R10 `def6d28`; T23 `02950dc` |
@@ -55,36 +56,37 @@ of the RTL before the repairs, so **the design on main is not signed off**.
 
 Closed on main:
 
-- Eight RTL repairs, each with a directed test in the partition bench that
+- Nine RTL repairs, each with a directed test in the partition bench that
   failed on the old RTL and passes now (`runs/rtl_repairs.rst`): the lane
   merge pairs markers by the bit time of their last bits and restarts the
   stripe at every pair, Gen 2 invalid blocks mark every dword, a Gen 1
   dword leaves with the beat that holds its last bit, queue-full drops in
-  the packer keep the order of records, and configuration addresses do not
+  the packer keep the order of records and end when the overflow record
+  and the next record of any kind fit, and configuration addresses do not
   wrap. The interface specification states the repaired rules.
 - `signoff run --only lock,design,bench,mutants,coverage` passes at both
-  levels on the repaired RTL (figures in `runs/rtl_repairs.rst`).
+  levels on the repaired RTL (`make test` in a clean clone of `1c5def8`).
+- The partition outline is derived again for 52% under the die-area limit
+  of 25,600 um2 (the plan's section Partition floorplan), and R12 reads
+  52.81% on it (`make check-partition-layout` passes).
 
 Still open:
 
-- Layout and sign-off of the repaired RTL at both levels, then the
-  project's own checks and the release. The partition's flow of the
-  repaired RTL first stopped in scan stitching with 1,012 flops on a core
-  chain against the plan's limit of 999, which the twelfth core chain
-  answers. At the floorplan its cells and macros take 53% of the core
-  (51% before the repairs), so the partition's utilization target of 52%
-  is at risk. R11, the partition of the repaired RTL, left the clock
-  tree with setup +103.5 ps and hold +14.6 ps by the flow's own report
-  (R10: +61.0 ps and +14.1 ps at that step). R11 is now routed with no
-  violation. Its whole sign-off run said SIGNOFF FAIL on `rtl` alone
-  (setup +14.1 ps at SS, hold +4.3 ps at FF, 47.6 mW); that check passes
-  on R11 up to placement and on a copy without the scan lock-up latches,
-  so its row in `signoff/pending` starts with "tool:", and `make
-  lockup-loads` stands in. `make check-partition-layout` fails on
-  utilization, 54.86% against 52 +- 1%, with the die held by the locked
-  die-area limit (`signoff/pending`). A trial top on R11's views (T25)
-  did not converge in detailed routing (one violation) and was stopped;
-  the top is not built on the repaired RTL (`runs/rtl_repairs.rst`).
+- Sign-off of the repaired RTL at both levels, then the project's own
+  checks and the release. R12, the partition on the new outline, routed
+  with no violation. Its whole sign-off runs failed first on one slew pin
+  (mended by slew swaps in the ECO, R12e) and then on two clock pins at
+  117.5 ps against 60 ps at TT, a register and its lock-up latch hung on a
+  net that drives leaf buffers (mended by the ECO's new clock round,
+  R12f). The `rtl` check stays in `signoff/pending` with a reason that
+  starts with "tool:": on R11 it passed up to placement and on a copy
+  without the scan lock-up latches, and `make lockup-loads` stands in
+  (110 latches on R12, each reaching only scan inputs). T26, the top on
+  R12's views, routed with no violation (setup +30.8 ps, hold -0.1 ps by
+  the flow's report); a run of the timing checks alone failed hold by
+  0.5 ps on `scan_in[111]`, which the top's ECO now mends by downsizing a
+  regular-threshold port buffer. That ECO and the top's whole sign-off
+  have not been run to the end (`runs/rtl_repairs.rst`).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
   than 2,000 is missed after three attempts: scan chains ordered on the
@@ -119,8 +121,11 @@ reason in its commit: the skid-buffer output stage and the scan chains
 wired in the RTL (T3's setup and equivalence reports), the Gen 2 COM rule
 with the deeper trigger queue (bench cases that the model and the RTL
 disagreed on), the eight repairs of `runs/rtl_repairs.rst` (faults found
-by review of the RTL, each shown by a failing directed test), and the
-twelfth core scan chain (the scan stitch error on the repaired RTL).
+by review of the RTL, each shown by a failing directed test), the
+twelfth core scan chain (the scan stitch error on the repaired RTL), and
+the packer's end of a drop run at the next record of any kind (trigger
+records dropped with the banks empty, shown by the test
+`queue_drop_triggers`).
 
 ## Layout of the repository
 
