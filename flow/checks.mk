@@ -65,8 +65,9 @@ check-layout-bad:
 	@echo "check-layout-bad: the check failed on both damaged levels and on a missing database, as it must"
 
 
-# Lock-up latches of the partition's chains reach only scan inputs and scan_out ports. This stands in for
-# the sign-off command's rtl check, which pairs lock-up latches with functional registers (signoff/pending)
+# Lock-up latches of the partition's chains reach only scan inputs and scan_out ports. It stood in for the
+# sign-off command's rtl check while that check paired R11's lock-up latches with functional registers; the
+# check passes on R12e's final database, and this one stays as a check of the chains' structure.
 lockup-loads:
 	$(PARTITION_ORFS) run RUN_SCRIPT=scripts/lockup_loads.tcl RUN_LOG_NAME_STEM=lockup_loads \
 		CHECK_ODB=$(CHECK_PARTITION_ODB)

@@ -368,3 +368,10 @@ buffer from BUFx4 to BUFx2 (the flow's hold went from -0.1 ps to +3.0 ps)
 and was stopped during its detailed routing, again for memory, so T26's
 ``5_route.odb`` is still the first round's. The top has no whole sign-off
 run on the repaired RTL yet.
+
+The ``rtl`` check, whose row in ``signoff/pending`` had started with
+"tool:" since R11, was run again alone on R12e's final database
+(``signoff run --only rtl`` on a scratch configuration that names that
+database): it passed, 6 of 6 items in 1,026 s, comparing with ``scan_en``
+at 0. R12e has 110 lock-up latches, against R11's 143, and ``make
+lockup-loads`` passes on R12 (110 latches, 110 sinks). The row is removed.

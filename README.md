@@ -78,10 +78,10 @@ Still open:
   (mended by slew swaps in the ECO, R12e) and then on two clock pins at
   117.5 ps against 60 ps at TT, a register and its lock-up latch hung on a
   net that drives leaf buffers (mended by the ECO's new clock round,
-  R12f). The `rtl` check stays in `signoff/pending` with a reason that
-  starts with "tool:": on R11 it passed up to placement and on a copy
-  without the scan lock-up latches, and `make lockup-loads` stands in
-  (110 latches on R12, each reaching only scan inputs). T26, the top on
+  R12f). The `rtl` check, which had failed on R11 from the clock tree on
+  (its pending row started with "tool:"), passed 6 of 6 on R12e's final
+  database, so `signoff/pending` is empty. `make lockup-loads` passes on
+  R12 (110 latches, each reaching only scan inputs). T26, the top on
   R12's views, routed with no violation (setup +30.8 ps, hold -0.1 ps by
   the flow's report); a run of the timing checks alone failed hold by
   0.5 ps on `scan_in[111]`, which the top's ECO now mends by downsizing a
