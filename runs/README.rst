@@ -121,6 +121,8 @@ R12  Packer mend, die       Routed, GDS  62,402 synth     +15.6     0        +6.
      224.64 x 112.32 um                                   (ECO)              (ECO)                    2,809 SRAM
 R12e R12's ECO with slew    Routed, GDS  62,402 synth     \-        \-       \-        0        0     \-
      swaps
+R12f R12e with the clock    Routed, GDS  62,402 synth     +15.6     0        -3.3 FF   0        0     9,660.1 cells,
+     round (eco_trunk)                                    (ECO)              sign-off                 2,809 SRAM
 T26  Top on R12's views,    Routed, GDS  35,474           +30.8     0        -0.1 FF   0        0     \-
      routing capped at 24                                 (ECO)              (ECO)
      iterations

@@ -324,7 +324,37 @@ leaf buffers. The partition's ECO now starts with a clock round
 (``flow/partition/eco_trunk.tcl``) that moves every register or latch off
 a net with more leaf buffers than sinks to the nearest leaf, and routes
 the touched nets again. On R12e's final database it moved exactly those
-two pins. R12f is R12e with that round.
+two pins. R12f is R12e with that round, built at twelve threads at commit
+``2ea3435``: the round's detailed routing over the block started at 98
+violations and ended with none, the ECO's slew swaps left no pin over its
+limit, and the Liberty views changed (the LEF did not). ``make
+check-partition-layout`` passes on R12f: utilization 52.81% (cells
+9,660.1 um2, taps 95.9 um2, SRAM 2,809.0 um2, core 23,794.6 um2), SLVT
+5.62%, skew 81.3 ps and insertion 253.1 to 334.5 ps at SS. ``make
+lockup-loads`` passes (110 latches, 110 sinks).
+
+The whole sign-off run on R12f (``signoff run signoff/cfe_partition.toml
+-j 12 --record``) passed every check that had failed before (electrical
+13 of 13, clocks 16 of 16) and drc, lvs, gatesim, mutants, coverage, ir,
+equiv and power, and failed slack on one scan hop:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003263 ns (at least 0), u_trace_banks.g_bank[1].u_sram.read_data[0]$_SDFFE_PN0P_/QN
+     to u_sequencer.rule[15][19]$_SDFFCE_PN0P_/SI; 1 of 24194 endpoints miss
+
+The clock round's routing left -12.8 ps of hold there by the ECO's own
+report, and the threshold-voltage swaps reached -3.3 ps with only
+regular-threshold cells left on the path (the register and one BUFx2 hold
+buffer). The miss is listed in ``signoff/pending``. The next step is a
+hold buffer from the ECO's full round (``ECO_REPAIR=1``), which was not run.
+
+The ``rtl`` check, whose row in ``signoff/pending`` had started with
+"tool:" since R11, was run again alone on R12e's final database
+(``signoff run --only rtl`` on a scratch configuration that names that
+database): it passed, 6 of 6 items in 1,026 s, comparing with ``scan_en``
+at 0. R12e has 110 lock-up latches, against R11's 143, and ``make
+lockup-loads`` passes on R12 (110 latches, 110 sinks). The row is removed.
 
 T26, the top on R12's views
 ---------------------------
@@ -367,11 +397,5 @@ the port budgets than the ECO (``g_entry[14].entry_q[103]`` against
 buffer from BUFx4 to BUFx2 (the flow's hold went from -0.1 ps to +3.0 ps)
 and was stopped during its detailed routing, again for memory, so T26's
 ``5_route.odb`` is still the first round's. The top has no whole sign-off
-run on the repaired RTL yet.
-
-The ``rtl`` check, whose row in ``signoff/pending`` had started with
-"tool:" since R11, was run again alone on R12e's final database
-(``signoff run --only rtl`` on a scratch configuration that names that
-database): it passed, 6 of 6 items in 1,026 s, comparing with ``scan_en``
-at 0. R12e has 110 lock-up latches, against R11's 143, and ``make
-lockup-loads`` passes on R12 (110 latches, 110 sinks). The row is removed.
+run on the repaired RTL yet. R12f's Liberty views differ from R12's, so
+the top must be built again on them from synthesis.

@@ -34,7 +34,7 @@ then the flow whose settings are the defaults since `02950dc`, signed off at
 | Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition and at the top (`test=workload`) | R10 `def6d28`; T23 `02950dc` |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T23 `02950dc` |
 | SLVT share | at most 35% of cells | 5.65% partition; top 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R10 `59cc589`; T23 `02950dc` |
-| Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`); R10 had 52.76% on 220.32 x 110.16 um | R12 `a86533f`; R10 `59cc589` |
+| Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`); R10 had 52.76% on 220.32 x 110.16 um | R12f `2ea3435`; R10 `59cc589` |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI; R10 `59cc589` |
 | Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; top: 106 chains with 407 latches; flush passed 12 of 12 and 106 of 106 (`make scan-flush`). The repaired RTL has 12 core chains of 928 or 929 flops and the receive chain of 747 (R11 placed), 114 chains at the top | R10 `59cc589`; T23 `02950dc`; R11 placed, `5a8f9f5` |
 | Top channels | at most 12 um | 10.80 um, no cells in them | T23 `02950dc` |
@@ -78,7 +78,10 @@ Still open:
   (mended by slew swaps in the ECO, R12e) and then on two clock pins at
   117.5 ps against 60 ps at TT, a register and its lock-up latch hung on a
   net that drives leaf buffers (mended by the ECO's new clock round,
-  R12f). The `rtl` check, which had failed on R11 from the clock tree on
+  R12f). R12f's whole run passed those checks and drc, lvs, gatesim,
+  mutants and ir, and missed hold by 3.3 ps at FF on one scan hop whose
+  path has only regular-threshold cells left, listed in `signoff/pending`
+  (a hold buffer from the ECO's full round is the next step). The `rtl` check, which had failed on R11 from the clock tree on
   (its pending row started with "tool:"), passed 6 of 6 on R12e's final
   database, so `signoff/pending` is empty. `make lockup-loads` passes on
   R12 (110 latches, each reaching only scan inputs). T26, the top on
@@ -86,7 +89,8 @@ Still open:
   the flow's report); a run of the timing checks alone failed hold by
   0.5 ps on `scan_in[111]`, which the top's ECO now mends by downsizing a
   regular-threshold port buffer. That ECO and the top's whole sign-off
-  have not been run to the end (`runs/rtl_repairs.rst`).
+  have not been run to the end, and R12f's new Liberty views mean the top
+  is built again from synthesis (`runs/rtl_repairs.rst`).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
   than 2,000 is missed after three attempts: scan chains ordered on the
