@@ -348,6 +348,10 @@ report, and the threshold-voltage swaps reached -3.3 ps with only
 regular-threshold cells left on the path (the register and one BUFx2 hold
 buffer). The miss is listed in ``signoff/pending``. The next step is a
 hold buffer from the ECO's full round (``ECO_REPAIR=1``), which was not run.
+A second whole run with that row in place, at the same commit and with
+``--record``, said SIGNOFF OPEN (27 passed, slack open) with the same
+figures: setup +15.6 ps, hold -3.3 ps, 47.7 mW, 62,398 cells after
+synthesis, die 25,232 um2. Its figures are in ``runs/signoff.csv``.
 
 The ``rtl`` check, whose row in ``signoff/pending`` had started with
 "tool:" since R11, was run again alone on R12e's final database

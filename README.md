@@ -78,10 +78,12 @@ Still open:
   (mended by slew swaps in the ECO, R12e) and then on two clock pins at
   117.5 ps against 60 ps at TT, a register and its lock-up latch hung on a
   net that drives leaf buffers (mended by the ECO's new clock round,
-  R12f). R12f's whole run passed those checks and drc, lvs, gatesim,
-  mutants and ir, and missed hold by 3.3 ps at FF on one scan hop whose
-  path has only regular-threshold cells left, listed in `signoff/pending`
-  (a hold buffer from the ECO's full round is the next step). The `rtl` check, which had failed on R11 from the clock tree on
+  R12f). R12f's whole run with `--record` says SIGNOFF OPEN: 27 checks
+  pass, drc, lvs, rtl, gatesim, mutants and ir among them, and slack is
+  open on a hold miss of 3.3 ps at FF on one scan hop whose path has only
+  regular-threshold cells left, listed in `signoff/pending` (a hold buffer
+  from the ECO's full round is the next step). `runs/signoff.csv` holds
+  R12f's figures for the partition and T23's for the top. The `rtl` check, which had failed on R11 from the clock tree on
   (its pending row started with "tool:"), passed 6 of 6 on R12e's final
   database, so `signoff/pending` is empty. `make lockup-loads` passes on
   R12 (110 latches, each reaching only scan inputs). T26, the top on
