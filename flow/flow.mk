@@ -119,9 +119,24 @@ $(PARTITION_RESULTS)/5_4_clock.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb flow/c
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(ECO_CLOCK_VARS)
 	$(call eco_session,$(PARTITION_ORFS),5_4_clock,$(ECO_CLOCK_VARS),$@)
 
-$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/$(ECO_INPUT).odb flow/common/eco.tcl
+# With PARTITION_ECO_HOLD=1 the threshold-voltage round writes 5_4_vt.odb, and a last round on freshly
+# extracted wires puts a delay buffer ahead of each endpoint still under ECO_HOLD_TARGET_PS of hold (R12f
+# left one scan hop at -3.3 ps at FF with no slower cell to swap to) and routes the nets that it touches.
+PARTITION_ECO_HOLD ?= 1
+ECO_VT_TARGET = $(if $(filter 1,$(PARTITION_ECO_HOLD)),5_4_vt,5_route)
+ECO_HOLD_VARS = ECO_REPAIR=hold ECO_SOURCE=5_4_vt.odb ECO_SPEF=$(PARTITION_BUILD)/objects/5_4_hold.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_hold ECO_HOLD_TARGET_PS=5 ECO_HOLD_SETUP_ROOM_PS=60 \
+	$(if $(filter 1,$(PARTITION_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
+
+$(PARTITION_RESULTS)/$(ECO_VT_TARGET).odb: $(PARTITION_RESULTS)/$(ECO_INPUT).odb flow/common/eco.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(ECO_VARS)
 	$(call eco_session,$(PARTITION_ORFS),5_4_eco,$(ECO_VARS),$@)
+
+ifeq ($(PARTITION_ECO_HOLD),1)
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_4_vt.odb flow/common/eco.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract $(ECO_HOLD_VARS)
+	$(call eco_session,$(PARTITION_ORFS),5_4_hold,$(ECO_HOLD_VARS),$@)
+endif
 
 # Final report, extraction and GDS
 partition-final: partition-route
@@ -248,9 +263,23 @@ TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+# With TOP_ECO_HOLD=1 the threshold-voltage round writes 5_4_vt.odb, and the hold round of the partition
+# follows on freshly extracted wires, with the committed SDC, for endpoints still under 3 ps of hold
+TOP_ECO_HOLD ?= 1
+TOP_ECO_VT_TARGET = $(if $(filter 1,$(TOP_ECO_HOLD)),5_4_vt,5_route)
+TOP_ECO_HOLD_VARS = ECO_REPAIR=hold ECO_SOURCE=5_4_vt.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_hold.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_hold ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 \
+	ECO_HOLD_SETUP_ROOM_PS=60
+
+$(TOP_RESULTS)/$(TOP_ECO_VT_TARGET).odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(TOP_ECO_VARS)
 	$(call eco_session,$(TOP_ORFS),5_4_eco,$(TOP_ECO_VARS),$@)
+
+ifeq ($(TOP_ECO_HOLD),1)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_vt.odb flow/common/eco.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract $(TOP_ECO_HOLD_VARS)
+	$(call eco_session,$(TOP_ORFS),5_4_hold,$(TOP_ECO_HOLD_VARS),$@)
+endif
 
 top-final: top-route
 	$(TOP_ORFS) finish

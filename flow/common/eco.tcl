@@ -56,6 +56,14 @@ proc eco_setting {name default} {
   }
   return $default
 }
+# The database escapes the brackets of bused names (rule\[15\]\[19\]), which timing's full names leave bare
+proc eco_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
 set report $::env(REPORTS_DIR)/[eco_setting ECO_MARKERS 5_route_drc.rpt]
 if {[file exists $report]} {
   set markers [llength [regexp -all -inline {violation type:} [exec cat $report]]]
@@ -181,7 +189,7 @@ if {$::env(ECO_REPAIR) eq "vt"} {
     }
     set swapped 0
     foreach name [lsort -unique $drivers] {
-      set inst [$block findInst $name]
+      set inst [eco_find_inst $block $name]
       if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t)(_R|_L)$} [[$inst getMaster] getName] -> base flavour]} {
         continue
       }
@@ -301,6 +309,62 @@ if {$::env(ECO_REPAIR) eq "edit"} {
   source $::env(ECO_EDIT_TCL)
   set edit_nets $::eco_edit_nets
   set changes $::eco_edit_count
+} elseif {$::env(ECO_REPAIR) eq "hold"} {
+  # Put a delay buffer (ECO_HOLD_BUFFER) ahead of each endpoint pin whose hold slack is under
+  # ECO_HOLD_TARGET_PS, where the setup slack at that pin leaves ECO_HOLD_SETUP_ROOM_PS, and do nothing
+  # else. R12f's threshold-voltage round left one scan hop at -3.3 ps of hold at FF, a regular-threshold
+  # hold buffer with no slower cell left to swap to. The buffer stands at the load pin's cell, so the wire
+  # from the old driver keeps its length; the new short net has no extracted wire in this session.
+  set hold_target [eco_setting ECO_HOLD_TARGET_PS 0]
+  set room [eco_setting ECO_HOLD_SETUP_ROOM_PS 60]
+  set buffer_cell [eco_setting ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
+  set limit [eco_setting ECO_HOLD_MAX_BUFFERS 200]
+  set changes 0
+  set skipped 0
+  for {set round 0} {$round < 3 && $changes < $limit} {incr round} {
+    set pins [dict create]
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count $limit \
+        -endpoint_path_count 1] {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      if {[dict exists $pins $name] || [get_property $pin slack_max] < $room || \
+          [get_property $pin slack_min] >= $hold_target} {
+        incr skipped
+        continue
+      }
+      dict set pins $name $pin
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    dict for {name pin} $pins {
+      if {$changes >= $limit} {
+        break
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      set iterm NULL
+      if {[llength $cell]} {
+        set inst [eco_find_inst $block [get_full_name $cell]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        }
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "eco: hold endpoint $name is no cell pin on a net, passed over"
+        incr skipped
+        continue
+      }
+      set origin [[$iterm getInst] getLocation]
+      set micron [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer_cell -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [expr {double([lindex $origin 0]) / $micron}] [expr {double([lindex $origin 1]) / $micron}]] \
+        -buffer_name eco_hold_$changes -net_name eco_hold_net_$changes
+      incr changes
+    }
+    report_corner_slack "eco_hold_insert_round_$round"
+    puts "eco: hold round $round, [dict size $pins] endpoints under $hold_target ps, $changes buffers in all"
+  }
+  puts "eco: $changes hold buffers ($buffer_cell), $skipped endpoints passed over for setup room or repeats"
 } else {
   # Buffer the output ports that the scan chains drive directly
   set changes [buffer_output_ports BUFx2_ASAP7_75t_L]
@@ -439,6 +503,12 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/[eco_setting ECO_STEM
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
+set marker_report $::env(REPORTS_DIR)/[eco_setting ECO_STEM 5_4_eco]_drc.rpt
+set left 0
+if {[file exists $marker_report]} {
+  set left [llength [regexp -all -inline {violation type:} [exec cat $marker_report]]]
+}
+puts "eco: $left router markers after the round's routing"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
