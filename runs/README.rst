@@ -126,6 +126,9 @@ R12f R12e with the clock    Routed, GDS  62,402 synth     +15.6     0        -3.
 T26  Top on R12's views,    Routed, GDS  35,474           +30.8     0        -0.1 FF   0        0     \-
      routing capped at 24                                 (ECO)              (ECO)
      iterations
+R12g R12f with the ECO's    Routed, GDS  62,398 synth     +15.5     0        +6.1 FF   0        0     9,660.2 cells,
+     hold round (SIGNOFF                                  sign-off           sign-off                 2,809 SRAM
+     PASS)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -163,6 +166,7 @@ R11  4,719         4,624 at the tree, 95 at global route
 T25  6,634         4,440 and 1,828 at the tree, 366 at global route
 R12  5,143         4,777 at the tree, 366 at global route
 T26  6,528         4,595 and 1,675 at the tree, 258 at global route
+R12g 5,144         R12's 5,143 and one from the ECO's hold round
 ==== ============= ====================================
 
 The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
@@ -193,4 +197,4 @@ The records are:
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
 - ``release.rst``: ``make signoff`` from three clean checkouts, the partition signed off (SIGNOFF PASS) each time, T15, and the third, whose top matches T23 up to global routing
-- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, R11, the packer's trigger-drop mend, R12 and its ECO rounds on the outline for 52%, and T25 and T26
+- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, R11, the packer's trigger-drop mend, R12 and its ECO rounds on the outline for 52%, R12g, signed off, and T25 to T27

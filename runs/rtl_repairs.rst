@@ -403,3 +403,53 @@ and was stopped during its detailed routing, again for memory, so T26's
 ``5_route.odb`` is still the first round's. The top has no whole sign-off
 run on the repaired RTL yet. R12f's Liberty views differ from R12's, so
 the top must be built again on them from synthesis.
+
+R12g, the partition signed off
+------------------------------
+
+The ECO now ends with a hold round (``ECO_REPAIR=hold`` in
+``flow/common/eco.tcl``, ``PARTITION_ECO_HOLD=1`` and
+``TOP_ECO_HOLD=1`` in ``flow/flow.mk``): after the threshold-voltage round,
+on freshly extracted wires, it puts a BUFx2 (R) at the cell of each
+endpoint pin still under the target (5 ps at the partition, 3 ps at the
+top) whose setup slack leaves 60 ps, and routes the touched nets and those
+of the cells within 2 um. R12g is R12f's ``5_route.odb`` taken as the
+threshold-voltage round's output (``5_4_vt.odb``) through that round at
+twelve threads, at commit ``f1afec1``, session of 2026-12-29:
+
+.. code-block:: text
+
+   eco_before: fast hold wns -3.3 ps tns -3.3 ps
+   eco: hold round 0, 1 endpoints under 5 ps, 1 buffers in all
+   eco_hold_insert_round_0: fast hold wns 6.1 ps tns 0.0 ps
+   eco: 2 nets to route again
+   eco: 217 wires dropped beside the 1 changed cells and 0 instances of an earlier DRT-1231
+   eco: 0 router markers after the round's routing
+
+Its detailed routing took 13 min 46 s (173 violations in the first pass,
+none at the end). The final report, GDS and views followed (ORFS's
+``do-finish do-gds``, then ``make partition-views``); the LEF came out the
+same, and in the Liberty views about 9,300 values a view moved, by a
+median of 0.08 ps and at most 0.89 ps (a clock-to-output table at the slow
+corner) or 0.50 ps (a hold check on ``rx_lane1[1]`` at the fast one), and
+the area by the buffer's 0.07 um2. ``make check-partition-layout`` passes on R12g
+(utilization 52.81%, SLVT 5.62%, skew 81.5 ps and insertion 252.7 to
+334.2 ps at SS) and ``make lockup-loads`` passes (110 latches, 110
+sinks).
+
+The whole sign-off run (``signoff run signoff/cfe_partition.toml -j 6
+--record``, in a clone at ``2c89f94`` with R12g's build, 1,732 s) says
+SIGNOFF PASS, with 28 checks passed:
+
+.. code-block:: text
+
+   setup/func/SS  0.015538 ns, u_capture_packer.open_time[46] QN to u_capture_packer.front_global_first[3] D
+   hold/func/FF   0.006141 ns, g_lane[1].u_aligner.s2_bits[25] QN to u_readback_stage.rb_out[133] SI
+   slew/func/TT   22.491 ps (at most 60); 0 of 12019 pins over
+   SIGNOFF PASS cfe_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: 62,398 cells after synthesis,
+die 25,232 um2, cells 9,660.2 um2, 47.693 mW, 49,512 timed endpoints.
+
+.. image:: images/r12g_partition.png
+   :alt: R12g's routed partition, from make partition-image

@@ -5,20 +5,20 @@ cfe_partition,bench_drain_busy_pct,100
 cfe_partition,bench_drain_busy_start_ns,5399.3
 cfe_partition,bench_flood_rx_accept_pct,100
 cfe_partition,bench_rx_accept_pct,100
-cfe_partition,cell_area_um2,9660.14
+cfe_partition,cell_area_um2,9660.21
 cfe_partition,core_area_um2,23794.6
 cfe_partition,die_area_um2,25231.6
 cfe_partition,die_aspect,2
 cfe_partition,excepted_endpoints,392
 cfe_partition,exceptions,20
-cfe_partition,hold_slack_ns,-0.003263
+cfe_partition,hold_slack_ns,0.006141
 cfe_partition,max_delays_ns,15.111
 cfe_partition,period_ns,1.111
-cfe_partition,power_mw,47.6942
-cfe_partition,setup_slack_ns,0.015558
+cfe_partition,power_mw,47.6931
+cfe_partition,setup_slack_ns,0.015538
 cfe_partition,synth_cells,62398
 cfe_partition,timed_endpoints,49512
-cfe_partition,wire_length_um,404907
+cfe_partition,wire_length_um,404903
 cfe_top,bench_drain_busy_end_ns,7426.49
 cfe_top,bench_drain_busy_pct,100
 cfe_top,bench_drain_busy_start_ns,5201.38

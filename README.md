@@ -14,45 +14,45 @@ configuration, combines the cross-trigger, counts the timestamp and drains all
 
 The RTL on main holds nine repairs of the receive and capture paths, each
 with a directed test that failed before it (`runs/rtl_repairs.rst`), and
-the partition has twelve core scan chains. The layout figures below were
-measured on R10 and T23, which were built from the RTL before those
-repairs (as at commit `517c260`), except where a row names R12 or T26.
-R12 and T26 are the layouts of the repaired RTL on the new partition
-outline. Neither is signed off yet.
+the partition has twelve core scan chains. The partition of record is
+R12g, the repaired RTL on the outline for 52% (flow of `f1afec1`, signed
+off in a clone at `2c89f94`). The top of record is still T23, built on
+R10, the partition of the RTL before the repairs (as at commit `517c260`):
+rows that name T23 or R10 are of that RTL. T27, the top on the repaired
+partition, is in its flow (`runs/rtl_repairs.rst`).
 
 Each figure names its run in [runs/](runs/README.rst) and the commit of the
-flow that built it. R10 is the partition of record (flow of `59cc589`,
-signed off on `def6d28`, rebuilt byte for byte by later clean checkouts) and
-T23 the top of record (T15's placement from the clean checkout of `f9097b7`,
-then the flow whose settings are the defaults since `02950dc`, signed off at
-`02950dc`).
+flow that built it. T23 (T15's placement from the clean checkout of
+`f9097b7`, then the flow whose settings are the defaults since `02950dc`)
+was signed off at `02950dc`, on R10 (flow of `59cc589`, signed off on
+`def6d28`, rebuilt byte for byte by later clean checkouts).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +23.4 ps, hold +12.1 ps (FF); top: setup +42.5 ps at SS, hold +0.6 ps at FF (func, on a scan input where only hold is checked; +1.2 ps in shift), every corner and mode passing in the whole sign-off run | R10 `def6d28`; T23 `02950dc` |
-| Flat timing across the hierarchy | met | PASS in all four sessions: func/slow setup +23.4 ps, func/fast hold +0.6 ps, crossing hold +4.5 ps (`make flat-timing`) | T23 `02950dc` |
-| Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition and at the top (`test=workload`) | R10 `def6d28`; T23 `02950dc` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | partition: setup +15.5 ps, hold +6.1 ps (FF, func and shift), every corner and mode passing in the whole sign-off run; top (old RTL): setup +42.5 ps at SS, hold +0.6 ps at FF | R12g `2c89f94`; T23 `02950dc` |
+| Flat timing across the hierarchy | met | PASS in all four sessions on the old RTL: func/slow setup +23.4 ps, func/fast hold +0.6 ps, crossing hold +4.5 ps (`make flat-timing`); not run on the repaired RTL | T23 `02950dc` |
+| Receive accepted at full Gen 2x2 rate | 100% | 100% at the partition (`test=workload`, R12g's sign-off) and at the top (T23) | R12g `2c89f94`; T23 `02950dc` |
 | Global trigger to all partitions | at most 4 cycles | 3 cycles (top bench) | T23 `02950dc` |
-| SLVT share | at most 35% of cells | 5.65% partition; top 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R10 `59cc589`; T23 `02950dc` |
-| Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`); R10 had 52.76% on 220.32 x 110.16 um | R12f `2ea3435`; R10 `59cc589` |
-| Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` | CI; R10 `59cc589` |
-| Scan chains | one domain each, under 1,000 flops | partition: 11 core chains of 959 flops and 1 receive chain of 747, 106 lock-up latches; top: 106 chains with 407 latches; flush passed 12 of 12 and 106 of 106 (`make scan-flush`). The repaired RTL has 12 core chains of 928 or 929 flops and the receive chain of 747 (R11 placed), 114 chains at the top | R10 `59cc589`; T23 `02950dc`; R11 placed, `5a8f9f5` |
+| SLVT share | at most 35% of cells | 5.62% partition (`make check-partition-layout`); top (old RTL) 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R12g `f1afec1`; T23 `02950dc` |
+| Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`) | R12g `f1afec1` |
+| Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` (987 signal pins on their edges) | CI; R12g `f1afec1` |
+| Scan chains | one domain each, under 1,000 flops | partition: 12 core chains of 928 or 929 flops and the receive chain of 747, 110 lock-up latches each reaching only scan inputs (`make lockup-loads`); top (old RTL): 106 chains with 407 latches, flush passed 12 of 12 and 106 of 106 (`make scan-flush`); the repaired RTL has 114 chains at the top, not flushed yet | R12g `f1afec1`; T23 `02950dc` |
 | Top channels | at most 12 um | 10.80 um, no cells in them | T23 `02950dc` |
-| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 88.3 ps, 342.0 ps; top 101.0 ps, 821.5 ps (`make check-top-layout`, extracted wires); T21 had read 212.6 ps and 937.9 ps | R10 `59cc589`; T23 `02950dc` |
-| Clock-pin slew | at most 60 ps at typical | partition 20.6 ps; top 43.0 ps, 0 of 8,415 pins over | R10 `def6d28`; T23 `02950dc` |
-| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 58,504 cells a partition after synthesis, 61,286 placed; top 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`); the repaired RTL gives 62,402 cells after synthesis (R12), T26 35,474 placed at the top | R10 `59cc589`; T23 `02950dc`; R12 `a86533f`; T26 `71a3ca4` |
-| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`); top's own 0.767% (VSS), partition's own 0.548% | T23 `02950dc`; R10 `def6d28` |
-| Power | report | partition 46.4 mW, 18.45 mW of it SRAM (an estimate); top 392.1 mW with its partitions, 20.9 mW of its own; 100% of pins annotated (`runs/power_r10.rst`, `runs/power_t23.rst`) | R10 `def6d28`; T23 `02950dc` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in its recorded run and from each clean checkout; top: SIGNOFF PASS, 29 checks passed in T23's whole run with `--record` (`runs/signoff.csv` holds its figures). No release run (`--release`) yet | R10 `def6d28`; T23 `02950dc` |
+| Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 81.5 ps, 252.7 to 334.2 ps; top (old RTL) 101.0 ps, 821.5 ps (`make check-top-layout`, extracted wires) | R12g `f1afec1`; T23 `02950dc` |
+| Clock-pin slew | at most 60 ps at typical | partition 22.5 ps, 0 of 12,019 pins over; top (old RTL) 43.0 ps, 0 of 8,415 pins over | R12g `2c89f94`; T23 `02950dc` |
+| Size | about 26,000 cells a partition, 223,000 in all (estimates) | 62,398 cells a partition after synthesis (54,921 without buffers and ties, sign-off's count); top (old RTL) 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`) | R12g `2c89f94`; T23 `02950dc` |
+| Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition's own 0.597% (VSS), 0.404% (VDD); top (old RTL): worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`), top's own 0.767% (VSS) | R12g `2c89f94`; T23 `02950dc` |
+| Power | report | partition 47.69 mW at TT on the workload, 100% of pins annotated; top (old RTL) 392.1 mW with its partitions, 20.9 mW of its own (`runs/power_t23.rst`) | R12g `2c89f94`; T23 `02950dc` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS on the old RTL (T23, 29 checks), not yet run on the repaired partition. `runs/signoff.csv` holds R12g's and T23's figures. No release run (`--release`) yet | R12g `2c89f94`; T23 `02950dc` |
 
 ## What is closed and what is open
 
-The layouts of record, R10 and T23, are **signed off** by the sign-off
-command, each in a whole `signoff run` with `--record`: the partition says
-SIGNOFF PASS (`runs/partition_r10.rst`), also from clean checkouts
-(`runs/release.rst`), and the top says SIGNOFF PASS with 29 checks passed
-(`runs/top_t23.rst`). Every project script passed on T23. Both layouts are
-of the RTL before the repairs, so **the design on main is not signed off**.
+The partition of the repaired RTL, R12g, is **signed off**: its whole
+`signoff run` with `--record` says SIGNOFF PASS with 28 checks passed, drc,
+lvs, rtl, gatesim, mutants and ir among them (`runs/rtl_repairs.rst`,
+section R12g). The top of record, T23, is signed off (SIGNOFF PASS, 29
+checks, `runs/top_t23.rst`) but holds the partition of the RTL before the
+repairs, so **the design on main is not signed off at the top**.
 
 Closed on main:
 
@@ -67,44 +67,34 @@ Closed on main:
 - `signoff run --only lock,design,bench,mutants,coverage` passes at both
   levels on the repaired RTL (`make test` in a clean clone of `1c5def8`).
 - The partition outline is derived again for 52% under the die-area limit
-  of 25,600 um2 (the plan's section Partition floorplan), and R12 reads
+  of 25,600 um2 (the plan's section Partition floorplan), and R12g reads
   52.81% on it (`make check-partition-layout` passes).
+- The partition's layout of the repaired RTL, R12g: the ECO's clock round
+  (registers off nets that drive leaf buffers), its slew swaps and its new
+  hold round (one buffer on the scan hop that R12f missed by 3.3 ps) took
+  it to SIGNOFF PASS. `signoff/pending` is empty.
 
 Still open:
 
-- Sign-off of the repaired RTL at both levels, then the project's own
-  checks and the release. R12, the partition on the new outline, routed
-  with no violation. Its whole sign-off runs failed first on one slew pin
-  (mended by slew swaps in the ECO, R12e) and then on two clock pins at
-  117.5 ps against 60 ps at TT, a register and its lock-up latch hung on a
-  net that drives leaf buffers (mended by the ECO's new clock round,
-  R12f). R12f's whole run with `--record` says SIGNOFF OPEN: 27 checks
-  pass, drc, lvs, rtl, gatesim, mutants and ir among them, and slack is
-  open on a hold miss of 3.3 ps at FF on one scan hop whose path has only
-  regular-threshold cells left, listed in `signoff/pending` (a hold buffer
-  from the ECO's full round is the next step). `runs/signoff.csv` holds
-  R12f's figures for the partition and T23's for the top. The `rtl` check, which had failed on R11 from the clock tree on
-  (its pending row started with "tool:"), passed 6 of 6 on R12e's final
-  database, so `signoff/pending` is empty. `make lockup-loads` passes on
-  R12 (110 latches, each reaching only scan inputs). T26, the top on
-  R12's views, routed with no violation (setup +30.8 ps, hold -0.1 ps by
-  the flow's report); a run of the timing checks alone failed hold by
-  0.5 ps on `scan_in[111]`, which the top's ECO now mends by downsizing a
-  regular-threshold port buffer. That ECO and the top's whole sign-off
-  have not been run to the end, and R12f's new Liberty views mean the top
-  is built again from synthesis (`runs/rtl_repairs.rst`).
+- Sign-off of the top on R12g, then the project's own checks at the top
+  (flat timing, scan flush of 114 chains, per-instance drop, top layout)
+  and the release. T27, the top from synthesis on R12f's views (which
+  differ from R12g's by a median of 0.08 ps and at most 0.89 ps), is in
+  its flow; the bump sources in `signoff/cfe_top.toml` are those of its
+  die (943.92 x 280.80 um).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
-  (T21: 6,875; T23: 6,029; T24: 5,475 at global route), so the aim of fewer
-  than 2,000 is missed after three attempts: scan chains ordered on the
-  tree with lock-up latches (T7 to T9, from T3's 20,620 to about 10,600),
-  hold repair by path class (T10a, 4,995 at the tree), and the trim of the
-  tree's ends (T23) with its fine steps (T24). A probe of T23's tree
-  before hold repair found 4,431 functional endpoints and 1,738 partition
-  pins under 0 ps at the fast corner and only 13 scan inputs: the buffers
-  go to functional paths, most from the drain arbiter's column nodes into
-  its entries, and to port paths into the partitions.
+  (T21: 6,875; T23: 6,029; T24: 5,475 at global route; T26: 6,528), so the
+  aim of fewer than 2,000 is missed after three attempts: scan chains
+  ordered on the tree with lock-up latches (T7 to T9, from T3's 20,620 to
+  about 10,600), hold repair by path class (T10a, 4,995 at the tree), and
+  the trim of the tree's ends (T23) with its fine steps (T24). A probe of
+  T23's tree before hold repair found 4,431 functional endpoints and 1,738
+  partition pins under 0 ps at the fast corner and only 13 scan inputs:
+  the buffers go to functional paths, most from the drain arbiter's column
+  nodes into its entries, and to port paths into the partitions.
 - The top's hold margin was thin on T23: +0.6 ps at FF in sign-off and in
-  flat timing, on a scan input in func where only hold is checked.
+  flat timing, on a scan input in func where only hold is checked. T26
+  missed by 0.5 ps at such an input in a run of the timing checks alone.
 - The port budgets count from the register nearest the mean clock arrival,
   which the SDC chooses when it is read, so the flow's sessions and
   sign-off can choose different registers. The routed ECO and the timing
@@ -121,6 +111,9 @@ Still open:
 - `scripts/restore_mtime.py` dates each tracked file by its last commit, so
   a commit that changes a script used by one level also redoes the other
   level's stage in a clone beside an existing build.
+- The checker of the trigger records accepts, where a trigger record could
+  stand on either side of a lost record, the split that the design's own
+  overflow counts give (`runs/rtl_repairs.rst`), a weakness of the bench.
 
 The RTL was frozen at commit `c9df993`. Changes after freeze, each with its
 reason in its commit: the skid-buffer output stage and the scan chains
@@ -183,13 +176,16 @@ and `make power-report` writes the power by unit of both levels.
 
 ## Provenance of the figures
 
-The partition's figures come from R10, built with the flow of commit
-`59cc589` from R9b's placed database (the stages from the tree to GDS took
-2 h 36 min at seven threads) and signed off on a copy of commit `def6d28`.
-`make signoff` from a clean checkout rebuilt it byte for byte, a second
-clean checkout on a new machine (commit `f9097b7`, 2 h 8 min to GDS at 14
-threads) gave the same placed database and the same sign-off figures, and
-the clean checkout of `02950dc` gave the same final database as the second.
+The partition's figures come from R12g: R12 from synthesis at twelve
+threads (commit `a86533f`, 1 h 30 min to its views), the ECO's slew swaps
+(R12e), clock round (R12f, commit `2ea3435`) and hold round (R12g, commit
+`f1afec1`, on R12f's routed database), and its whole sign-off in a clone at
+`2c89f94` (1,732 s at six jobs). R12g's rounds ran one after the other on
+one build folder, so a clean rebuild of them (`make partition-final`) has
+not been run yet. R10, the partition of the old RTL, was built with the
+flow of commit `59cc589` from R9b's placed database and signed off on a
+copy of commit `def6d28`; `make signoff` from clean checkouts rebuilt it
+byte for byte (commits `f9097b7` and `02950dc`).
 
 The top's figures come from T23: the second clean checkout's top (T15,
 commit `f9097b7`) up to placement, then the clock tree and global routing
