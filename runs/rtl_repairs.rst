@@ -435,7 +435,10 @@ corner) or 0.50 ps (a hold check on ``rx_lane1[1]`` at the fast one), and
 the area by the buffer's 0.07 um2. ``make check-partition-layout`` passes on R12g
 (utilization 52.81%, SLVT 5.62%, skew 81.5 ps and insertion 252.7 to
 334.2 ps at SS) and ``make lockup-loads`` passes (110 latches, 110
-sinks).
+sinks). The partition's part of ``make scan-flush``
+(``scripts/scan_flush.sh ... partition`` on R12g's final netlist) passes
+13 of 13 chains: 11,885 scan flops, 12 core chains of 928 or 929 flops and
+the receive chain of 747, with 110 lock-up latches, in 86 s.
 
 The whole sign-off run (``signoff run signoff/cfe_partition.toml -j 6
 --record``, in a clone at ``2c89f94`` with R12g's build, 1,732 s) says

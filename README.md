@@ -36,7 +36,7 @@ was signed off at `02950dc`, on R10 (flow of `59cc589`, signed off on
 | SLVT share | at most 35% of cells | 5.62% partition (`make check-partition-layout`); top (old RTL) 3.20% of its own cells, 5.49% of all cells with its partitions (`make check-top-layout`) | R12g `f1afec1`; T23 `02950dc` |
 | Partition outline | 2:1, 52% utilization, at most 25,600 um2 | 224.64 x 112.32 um (25,231 um2), 52.81% (`make check-partition-layout`) | R12g `f1afec1` |
 | Partition pins and SRAMs | by edge, SRAMs in the south band | held by `make check-floorplan` and `make check-partition-layout` (987 signal pins on their edges) | CI; R12g `f1afec1` |
-| Scan chains | one domain each, under 1,000 flops | partition: 12 core chains of 928 or 929 flops and the receive chain of 747, 110 lock-up latches each reaching only scan inputs (`make lockup-loads`); top (old RTL): 106 chains with 407 latches, flush passed 12 of 12 and 106 of 106 (`make scan-flush`); the repaired RTL has 114 chains at the top, not flushed yet | R12g `f1afec1`; T23 `02950dc` |
+| Scan chains | one domain each, under 1,000 flops | partition: 12 core chains of 928 or 929 flops and the receive chain of 747, 110 lock-up latches each reaching only scan inputs (`make lockup-loads`), flush passed 13 of 13 (`scripts/scan_flush.sh`, the partition's part of `make scan-flush`); top (old RTL): 106 chains with 407 latches, flush passed 12 of 12 and 106 of 106 (`make scan-flush`); the repaired RTL has 114 chains at the top, not flushed yet | R12g `f1afec1`; T23 `02950dc` |
 | Top channels | at most 12 um | 10.80 um, no cells in them | T23 `02950dc` |
 | Clock trees (plan) | partition skew 111 ps, insertion 350 ps; top 150 ps, 900 ps (SS) | partition 81.5 ps, 252.7 to 334.2 ps; top (old RTL) 101.0 ps, 821.5 ps (`make check-top-layout`, extracted wires) | R12g `f1afec1`; T23 `02950dc` |
 | Clock-pin slew | at most 60 ps at typical | partition 22.5 ps, 0 of 12,019 pins over; top (old RTL) 43.0 ps, 0 of 8,415 pins over | R12g `2c89f94`; T23 `02950dc` |
