@@ -264,12 +264,13 @@ TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF
 top-eco: $(TOP_RESULTS)/5_route.odb
 
 # With TOP_ECO_HOLD=1 the threshold-voltage round writes 5_4_vt.odb, and the hold round of the partition
-# follows on freshly extracted wires, with the committed SDC, for endpoints still under 3 ps of hold
+# follows on freshly extracted wires, with the committed SDC, for endpoints still under 3 ps of hold and
+# paths from input ports under 10 ps, since T27's flat timing read scan_in[109] 3.5 ps worse than its ECO
 TOP_ECO_HOLD ?= 1
 TOP_ECO_VT_TARGET = $(if $(filter 1,$(TOP_ECO_HOLD)),5_4_vt,5_route)
 TOP_ECO_HOLD_VARS = ECO_REPAIR=hold ECO_SOURCE=5_4_vt.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_hold.spef \
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_hold ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 \
-	ECO_HOLD_SETUP_ROOM_PS=60
+	ECO_HOLD_PORT_TARGET_PS=10 ECO_HOLD_MAX_BUFFERS=400 ECO_HOLD_SETUP_ROOM_PS=60
 
 $(TOP_RESULTS)/$(TOP_ECO_VT_TARGET).odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(TOP_ECO_VARS)

@@ -315,7 +315,11 @@ if {$::env(ECO_REPAIR) eq "edit"} {
   # else. R12f's threshold-voltage round left one scan hop at -3.3 ps of hold at FF, a regular-threshold
   # hold buffer with no slower cell left to swap to. The buffer stands at the load pin's cell, so the wire
   # from the old driver keeps its length; the new short net has no extracted wire in this session.
+  # Paths from an input port get ECO_HOLD_PORT_TARGET_PS: their budgets count from a reference register that
+  # each session chooses when it reads the SDC, and T27's flat timing read a scan input 3.5 ps worse than
+  # the ECO had (-0.2 ps on scan_in[109] to u_drain_arbiter.g_entry[11].entry_q[9] SI).
   set hold_target [eco_setting ECO_HOLD_TARGET_PS 0]
+  set port_target [eco_setting ECO_HOLD_PORT_TARGET_PS $hold_target]
   set room [eco_setting ECO_HOLD_SETUP_ROOM_PS 60]
   set buffer_cell [eco_setting ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
   set limit [eco_setting ECO_HOLD_MAX_BUFFERS 200]
@@ -323,12 +327,12 @@ if {$::env(ECO_REPAIR) eq "edit"} {
   set skipped 0
   for {set round 0} {$round < 3 && $changes < $limit} {incr round} {
     set pins [dict create]
-    foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count $limit \
-        -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -slack_max [expr {max($hold_target, $port_target)}] \
+        -group_path_count $limit -endpoint_path_count 1] {
       set pin [$end pin]
       set name [get_full_name $pin]
-      if {[dict exists $pins $name] || [get_property $pin slack_max] < $room || \
-          [get_property $pin slack_min] >= $hold_target} {
+      set target [expr {[[[[$end path] start_path] pin] is_top_level_port] ? $port_target : $hold_target}]
+      if {[dict exists $pins $name] || [get_property $pin slack_max] < $room || [sta::time_sta_ui [$end slack]] >= $target} {
         incr skipped
         continue
       }
@@ -362,7 +366,7 @@ if {$::env(ECO_REPAIR) eq "edit"} {
       incr changes
     }
     report_corner_slack "eco_hold_insert_round_$round"
-    puts "eco: hold round $round, [dict size $pins] endpoints under $hold_target ps, $changes buffers in all"
+    puts "eco: hold round $round, [dict size $pins] endpoints under $hold_target ps ($port_target ps from ports), $changes buffers in all"
   }
   puts "eco: $changes hold buffers ($buffer_cell), $skipped endpoints passed over for setup room or repeats"
 } else {
