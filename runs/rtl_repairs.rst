@@ -456,3 +456,58 @@ die 25,232 um2, cells 9,660.2 um2, 47.693 mW, 49,512 timed endpoints.
 
 .. image:: images/r12g_partition.png
    :alt: R12g's routed partition, from make partition-image
+
+T27, the top on the repaired partition
+--------------------------------------
+
+T27 ran ``make top-final`` at twelve threads from synthesis to GDS, from
+02:29 to 04:35 UTC on 2026-12-29, at commit ``2c89f94`` and before it
+(the make started at ``03944a6``; its ECO sub-make read ``flow/flow.mk``
+of ``f1afec1``, with the hold round). It ran on R12f's views, since R12g's
+were not yet written when it started; R12g's differ from them as given
+above. After the ECO, ``build/cfe_partition`` was made R12g's, and the
+top's GDS was merged again with R12g's partition layout (ORFS's
+``do-gds``), so that sign-off reads R12g's views and layout. Figures from
+the flow's own reports:
+
+============================ ======================= =======================
+Step                         Setup (SS)              Hold (FF)
+============================ ======================= =======================
+Tree, after repair           +29.8 ps                -16.6 ps
+Global route, after repair   +23.3 ps                +8.4 ps
+Routed, before the ECO       -29.2 ps                -7.1 ps
+ECO, threshold-voltage round +13.0 ps                +3.3 ps
+============================ ======================= =======================
+
+The ECO's threshold-voltage round swapped four cells; its hold swaps,
+downsizing and the hold round found nothing under 3 ps, so the hold round
+wrote the database unchanged. Hold buffers were 4,322 and 1,640 at the
+tree and 15 at global route (5,977), 35,098 cells after global routing
+with no overflow. Detailed routing ended with no violation after 68 min.
+
+``make check-top-layout`` passes on T27: SLVT 3.34% of the top's cells and
+5.47% of all cells with the partitions, six channels of 10.80 um with no
+cells, 2,228 signal ports on their edges, core_clk skew 125.1 ps and
+insertion 752.9 to 878.0 ps at SS (108.4 ps and 474.1 to 582.6 ps at FF).
+``make flat-timing`` (both final netlists with each copy's parasitics)
+passes func/slow and shift/slow and fails both fast sessions on one scan
+input:
+
+.. code-block:: text
+
+   flat_timing: func/fast port budgets of core_clk from u_drain_arbiter.g_entry[6].entry_q[22]$_DFF_P_/CLK at 511.1 ps
+   flat_timing: func/fast hold path 1 -0.2 ps core_clk scan_in[109] -> u_drain_arbiter.g_entry[11].entry_q[9]$_DFF_P_/SI
+   flat_timing: func/fast hold path 2 0.5 ps core_clk scan_in[111] -> u_drain_arbiter.g_entry[6].entry_q[65]$_DFF_P_/SI
+   flat_timing: func/fast hold path 4 4.9 ps core_clk scan_in[108] -> u_drain_arbiter.g_entry[0].entry_q[3]$_DFF_P_/SI
+   flat_timing: PASS func/slow setup 15.5 ps (TNS 0.0 ps, 0 violating), hold 11.6 ps (TNS 0.0 ps, 0 violating), crossing setup 16.4 ps, crossing hold 85.4 ps, ...
+   flat_timing: FAIL func/fast setup 221.8 ps (TNS 0.0 ps, 0 violating), hold -0.2 ps (TNS -0.2 ps, 1 violating), crossing setup 330.9 ps, crossing hold 5.8 ps, ...
+
+The ECO had read every hold path at +3.3 ps or better, with
+``u_timestamp_counter.g_copy[7].copy_q[1]`` as the reference register of
+the port budgets. The hold round now aims paths from input ports at 10 ps
+(``ECO_HOLD_PORT_TARGET_PS``, commit ``b23ee29``), which covers the three
+scan inputs above; T28, the top from synthesis on R12g's views with that
+round, was started at 04:58 UTC.
+
+.. image:: images/t27_top.png
+   :alt: T27's routed top with R12g's partition layout merged, from make top-image
