@@ -19,7 +19,8 @@ R12g, the repaired RTL on the outline for 52% (flow of `f1afec1`, signed
 off in a clone at `2c89f94`). The top of record is still T23, built on
 R10, the partition of the RTL before the repairs (as at commit `517c260`):
 rows that name T23 or R10 are of that RTL. T27, the top on the repaired
-partition, is in its flow (`runs/rtl_repairs.rst`).
+partition, is routed and misses hold by 0.18 ps on one scan input; T28,
+the top with the fix, is in its flow (`runs/rtl_repairs.rst`).
 
 Each figure names its run in [runs/](runs/README.rst) and the commit of the
 flow that built it. T23 (T15's placement from the clean checkout of
@@ -77,11 +78,17 @@ Closed on main:
 Still open:
 
 - Sign-off of the top on R12g, then the project's own checks at the top
-  (flat timing, scan flush of 114 chains, per-instance drop, top layout)
   and the release. T27, the top from synthesis on R12f's views (which
-  differ from R12g's by a median of 0.08 ps and at most 0.89 ps), is in
-  its flow; the bump sources in `signoff/cfe_top.toml` are those of its
-  die (943.92 x 280.80 um).
+  differ from R12g's by a median of 0.08 ps and at most 0.89 ps), routed
+  with no violation and its GDS merged with R12g's layout. Sign-off's
+  slack fails on it by 0.18 ps of hold at FF on `scan_in[109]` (listed in
+  `signoff/pending`), and `make flat-timing` fails both fast sessions on
+  the same path; `make check-top-layout` passes (skew 125.1 ps, insertion
+  878.0 ps at SS). The ECO had read that path at +3.3 ps or better from
+  another reference register for the port budgets, so its hold round now
+  aims port paths at 10 ps; T28, the top from synthesis on R12g's views
+  with that round, is in its flow. The bump sources in
+  `signoff/cfe_top.toml` are those of the new die (943.92 x 280.80 um).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route; T26: 6,528), so the
   aim of fewer than 2,000 is missed after three attempts: scan chains
