@@ -502,6 +502,9 @@ input:
    flat_timing: PASS func/slow setup 15.5 ps (TNS 0.0 ps, 0 violating), hold 11.6 ps (TNS 0.0 ps, 0 violating), crossing setup 16.4 ps, crossing hold 85.4 ps, ...
    flat_timing: FAIL func/fast setup 221.8 ps (TNS 0.0 ps, 0 violating), hold -0.2 ps (TNS -0.2 ps, 1 violating), crossing setup 330.9 ps, crossing hold 5.8 ps, ...
 
+The top's part of ``make scan-flush`` passes on T27: 114 of 114 chains
+(longest 929 flops), in 491 s.
+
 The ECO had read every hold path at +3.3 ps or better, with
 ``u_timestamp_counter.g_copy[7].copy_q[1]`` as the reference register of
 the port budgets. The hold round now aims paths from input ports at 10 ps
