@@ -505,6 +505,29 @@ input:
 The top's part of ``make scan-flush`` passes on T27: 114 of 114 chains
 (longest 929 flops), in 491 s.
 
+T27's whole sign-off run (``signoff run signoff/cfe_top.toml -j 14
+--record`` from 04:37 to 06:05 UTC, at commit ``2c89f94`` and with its
+working tree as at ``92c56fc``, the top's pending row not yet written)
+says SIGNOFF FAIL: 28 checks pass, drc, lvs, rtl, equiv, gatesim,
+mutants, ir, clocks and levels among them, and slack fails on one
+endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1432 s
+        fail hold/func/FF: -0.000179 ns (at least 0), scan_in[109] to u_drain_arbiter.g_entry[11].entry_q[9]$_DFF_P_/SI; 1 of 20012 endpoints miss
+   setup/func/SS  0.0129 ns, u_partition_0/trig_out to u_xtrig_combiner.trig_in D
+   hold/shift/FF  0.002524 ns, the same scan input
+   slew/func/TT   33.171 ps (at most 60), 0 of 8415 pins over
+   drop/VSS       0.84729 % (at most 1.6), drop/VDD 0.75357 %
+   PASS  drc          3 of 3 items passed, 3796 s
+   SIGNOFF FAIL cfe_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` (403.0 mW with the partitions,
+cells of the top 6,150.5 um2, die 265,053 um2, wire 689,017 um). ``make
+ir-per-instance`` on this run and R12g's passes: worst instance
+u_partition_2 VSS at 1.526% at 1.25 x peak power (estimate), against 3%.
+
 The ECO had read every hold path at +3.3 ps or better, with
 ``u_timestamp_counter.g_copy[7].copy_q[1]`` as the reference register of
 the port budgets. The hold round now aims paths from input ports at 10 ps

@@ -44,7 +44,7 @@ was signed off at `02950dc`, on R10 (flow of `59cc589`, signed off on
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 62,398 cells a partition after synthesis (54,921 without buffers and ties, sign-off's count); top (old RTL) 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`) | R12g `2c89f94`; T23 `02950dc` |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition's own 0.597% (VSS), 0.404% (VDD); top (old RTL): worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`), top's own 0.767% (VSS) | R12g `2c89f94`; T23 `02950dc` |
 | Power | report | partition 47.69 mW at TT on the workload, 100% of pins annotated; top (old RTL) 392.1 mW with its partitions, 20.9 mW of its own (`runs/power_t23.rst`) | R12g `2c89f94`; T23 `02950dc` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS on the old RTL (T23, 29 checks), not yet run on the repaired partition. `runs/signoff.csv` holds R12g's and T23's figures. No release run (`--release`) yet | R12g `2c89f94`; T23 `02950dc` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS on the old RTL (T23, 29 checks); on the repaired partition T27 says SIGNOFF FAIL on slack alone (hold -0.18 ps, 28 checks passed). `runs/signoff.csv` holds R12g's and T27's figures. No release run (`--release`) yet | R12g `2c89f94`; T23 `02950dc` |
 
 ## What is closed and what is open
 
@@ -80,11 +80,15 @@ Still open:
 - Sign-off of the top on R12g, then the project's own checks at the top
   and the release. T27, the top from synthesis on R12f's views (which
   differ from R12g's by a median of 0.08 ps and at most 0.89 ps), routed
-  with no violation and its GDS merged with R12g's layout. Sign-off's
-  slack fails on it by 0.18 ps of hold at FF on `scan_in[109]` (listed in
-  `signoff/pending`), and `make flat-timing` fails both fast sessions on
-  the same path; `make check-top-layout` passes (skew 125.1 ps, insertion
-  878.0 ps at SS). The ECO had read that path at +3.3 ps or better from
+  with no violation and its GDS merged with R12g's layout. Its whole
+  sign-off run with `--record` says SIGNOFF FAIL: 28 checks pass (drc,
+  lvs, rtl, gatesim, mutants, ir and clocks among them) and slack fails by
+  0.18 ps of hold at FF on `scan_in[109]` (now listed in
+  `signoff/pending`); `runs/signoff.csv` holds T27's figures for the top.
+  `make flat-timing` fails both fast sessions on the same path; `make
+  check-top-layout` (skew 125.1 ps, insertion 878.0 ps at SS), `make
+  ir-per-instance` (1.526%, estimate) and the top's scan flush (114 of 114
+  chains) pass. The ECO had read that path at +3.3 ps or better from
   another reference register for the port budgets, so its hold round now
   aims port paths at 10 ps; T28, the top from synthesis on R12g's views
   with that round, is in its flow. The bump sources in
