@@ -506,8 +506,8 @@ The top's part of ``make scan-flush`` passes on T27: 114 of 114 chains
 (longest 929 flops), in 491 s.
 
 T27's whole sign-off run (``signoff run signoff/cfe_top.toml -j 14
---record`` from 04:37 to 06:05 UTC, at commit ``2c89f94`` and with its
-working tree as at ``92c56fc``, the top's pending row not yet written)
+--record`` from 04:37 to 06:05 UTC, at commit ``92c56fc``, before the
+top's pending row was written)
 says SIGNOFF FAIL: 28 checks pass, drc, lvs, rtl, equiv, gatesim,
 mutants, ir, clocks and levels among them, and slack fails on one
 endpoint:
