@@ -527,6 +527,9 @@ Its figures are in ``runs/signoff.csv`` (403.0 mW with the partitions,
 cells of the top 6,150.5 um2, die 265,053 um2, wire 689,017 um). ``make
 ir-per-instance`` on this run and R12g's passes: worst instance
 u_partition_2 VSS at 1.526% at 1.25 x peak power (estimate), against 3%.
+``make power-report`` wrote ``power_r12g.rst`` (47.69 mW, 18.45 mW of it
+the SRAM estimate) and ``power_t27.rst`` (403.0 mW, 21.5 mW of the top's
+own), each with 100% of pins annotated.
 
 The ECO had read every hold path at +3.3 ps or better, with
 ``u_timestamp_counter.g_copy[7].copy_q[1]`` as the reference register of
