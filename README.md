@@ -43,7 +43,7 @@ was signed off at `02950dc`, on R10 (flow of `59cc589`, signed off on
 | Clock-pin slew | at most 60 ps at typical | partition 22.5 ps, 0 of 12,019 pins over; top (old RTL) 43.0 ps, 0 of 8,415 pins over | R12g `2c89f94`; T23 `02950dc` |
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 62,398 cells a partition after synthesis (54,921 without buffers and ties, sign-off's count); top (old RTL) 35,165 placed, 432,882 cells in both levels by sign-off's count (`all_levels_cells`) | R12g `2c89f94`; T23 `02950dc` |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition's own 0.597% (VSS), 0.404% (VDD); top (old RTL): worst instance u_partition_1 VSS 1.367% (estimate, `make ir-per-instance`), top's own 0.767% (VSS) | R12g `2c89f94`; T23 `02950dc` |
-| Power | report | partition 47.69 mW at TT on the workload, 18.45 mW of it SRAM (an estimate), 100% of pins annotated (`runs/power_r12g.rst`); T27 403.0 mW with its partitions, 21.5 mW of its own (`runs/power_t27.rst`); top (old RTL) 392.1 mW with its partitions, 20.9 mW of its own (`runs/power_t23.rst`) | R12g `2c89f94`; T23 `02950dc` |
+| Power | report | partition 47.69 mW at TT on the workload, 18.45 mW of it SRAM (an estimate), 100% of pins annotated (`runs/power_r12g.rst`); T27 403.0 mW with its partitions, 21.5 mW of its own (`runs/power_t27.rst`); top (old RTL) 392.1 mW with its partitions, 20.9 mW of its own (`runs/power_t23.rst`) | R12g `2c89f94`; T27 `92c56fc`; T23 `02950dc` |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS on the old RTL (T23, 29 checks); on the repaired partition T27 says SIGNOFF FAIL on slack alone (hold -0.18 ps, 28 checks passed). `runs/signoff.csv` holds R12g's and T27's figures. No release run (`--release`) yet | R12g `2c89f94`; T23 `02950dc` |
 
 ## What is closed and what is open
