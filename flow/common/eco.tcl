@@ -327,12 +327,25 @@ if {$::env(ECO_REPAIR) eq "edit"} {
   set skipped 0
   for {set round 0} {$round < 3 && $changes < $limit} {incr round} {
     set pins [dict create]
-    foreach end [find_timing_paths -path_delay min -slack_max [expr {max($hold_target, $port_target)}] \
-        -group_path_count $limit -endpoint_path_count 1] {
-      set pin [$end pin]
+    # Paths from the ports are searched on their own, so that endpoints between the two targets elsewhere
+    # can't crowd them out of the search's count. A search frees the path ends of the one before it, so
+    # each search's ends are read before the next one runs (a trial on R12g crashed on the stale ends).
+    set searches [list [list -slack_max $hold_target]]
+    if {$port_target > $hold_target} {
+      lappend searches [list -from [all_inputs] -slack_max $port_target]
+    }
+    set found {}
+    foreach search $searches {
+      foreach end [find_timing_paths -path_delay min {*}$search -group_path_count $limit -endpoint_path_count 1] {
+        set target [expr {[[[[$end path] start_path] pin] is_top_level_port] ? $port_target : $hold_target}]
+        lappend found [list [$end pin] [sta::time_sta_ui [$end slack]] $target]
+      }
+    }
+    # Setup slack is read only once the ends are set aside, since its search frees them too
+    foreach entry $found {
+      lassign $entry pin slack target
       set name [get_full_name $pin]
-      set target [expr {[[[[$end path] start_path] pin] is_top_level_port] ? $port_target : $hold_target}]
-      if {[dict exists $pins $name] || [get_property $pin slack_max] < $room || [sta::time_sta_ui [$end slack]] >= $target} {
+      if {[dict exists $pins $name] || $slack >= $target || [get_property $pin slack_max] < $room} {
         incr skipped
         continue
       }
