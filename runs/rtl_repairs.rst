@@ -535,8 +535,14 @@ The ECO had read every hold path at +3.3 ps or better, with
 ``u_timestamp_counter.g_copy[7].copy_q[1]`` as the reference register of
 the port budgets. The hold round now aims paths from input ports at 10 ps
 (``ECO_HOLD_PORT_TARGET_PS``, commit ``b23ee29``), which covers the three
-scan inputs above; T28, the top from synthesis on R12g's views with that
-round, was started at 04:58 UTC.
+scan inputs above. T28, the top from synthesis on R12g's views with that
+round, ran from 04:58 to 07:21 UTC at twelve threads (its detailed routing
+held for 6 min while T27's sign-off ended). Its ECO read hold at -4.4 ps
+at FF before the swaps and +4.2 ps after ten cells were slowed, setup
++12.8 ps at SS, with ``scan_lockup_111_407`` as the reference register;
+the hold round, at commit ``8913376``, found no endpoint under 3 ps nor a
+port path under 10 ps and left the database unchanged. T28 has no
+sign-off run or flat timing yet.
 
 .. image:: images/t27_top.png
    :alt: T27's routed top with R12g's partition layout merged, from make top-image

@@ -20,7 +20,7 @@ off in a clone at `2c89f94`). The top of record is still T23, built on
 R10, the partition of the RTL before the repairs (as at commit `517c260`):
 rows that name T23 or R10 are of that RTL. T27, the top on the repaired
 partition, is routed and misses hold by 0.18 ps on one scan input; T28,
-the top with the fix, is in its flow (`runs/rtl_repairs.rst`).
+the top with the fix, is routed and not yet signed off (`runs/rtl_repairs.rst`).
 
 Each figure names its run in [runs/](runs/README.rst) and the commit of the
 flow that built it. T23 (T15's placement from the clean checkout of
@@ -90,8 +90,12 @@ Still open:
   ir-per-instance` (1.526%, estimate) and the top's scan flush (114 of 114
   chains) pass. The ECO had read that path at +3.3 ps or better from
   another reference register for the port budgets, so its hold round now
-  aims port paths at 10 ps; T28, the top from synthesis on R12g's views
-  with that round, is in its flow. The bump sources in
+  aims port paths at 10 ps. T28, the top from synthesis on R12g's views
+  with that round (commit `8913376` for its ECO), reached GDS at 07:21 UTC
+  on 2026-12-29: its ECO slowed ten cells (fast hold -4.4 to +4.2 ps,
+  setup +12.8 ps at SS), and the hold round found no endpoint under its
+  targets by the ECO's reference register. T28 has no sign-off run and no
+  flat timing yet; its build is kept outside the repository. The bump sources in
   `signoff/cfe_top.toml` are those of the new die (943.92 x 280.80 um).
 - Hold buffers. Hold repair inserts about 6,000 buffers at the top
   (T21: 6,875; T23: 6,029; T24: 5,475 at global route; T26: 6,528), so the
