@@ -258,8 +258,18 @@ TOP_ECO_REPAIR ?= vt
 # The hold swaps aim at 3 ps and downsize regular-threshold buffers where no faster cell is left to slow,
 # since T26's sign-off read a scan input 0.4 ps worse than the ECO did (-0.5 ps), from another reference
 # register for the port budgets.
-TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_eco.spef \
-	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 ECO_HOLD_DOWNSIZE=1
+# With TOP_ECO_CLOCK=1 a first round puts a buffer ahead of register and latch clock pins whose slew is over
+# 50 ps at the slow corner, on freshly extracted wires (flow/top/eco_clock_slew.tcl): T28 failed sign-off with
+# two such pins at 65.7 ps at the typical corner, against 60 ps, 92 um from the rest of their net.
+TOP_ECO_CLOCK ?= 1
+TOP_ECO_CLOCK_TCL ?= flow/top/eco_clock_slew.tcl
+TOP_ECO_CLOCK_VARS = ECO_REPAIR=edit ECO_EDIT_TCL=$(TOP_ECO_CLOCK_TCL) ECO_CLOCK_SLEW_PS=50 \
+	ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_clock.spef ECO_SLEW_MARGIN=20 \
+	ECO_STEM=5_4_clock ECO_SDC=constraints/cfe_top.func.sdc
+TOP_ECO_INPUT = $(if $(filter 1,$(TOP_ECO_CLOCK)),5_4_clock,5_3_fillcell)
+TOP_ECO_VARS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SOURCE=$(TOP_ECO_INPUT).odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_eco.spef \
+	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_eco ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 ECO_HOLD_DOWNSIZE=1 \
+	$(if $(filter 1,$(TOP_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 
@@ -270,9 +280,14 @@ TOP_ECO_HOLD ?= 1
 TOP_ECO_VT_TARGET = $(if $(filter 1,$(TOP_ECO_HOLD)),5_4_vt,5_route)
 TOP_ECO_HOLD_VARS = ECO_REPAIR=hold ECO_SOURCE=5_4_vt.odb ECO_SPEF=$(TOP_BUILD)/objects/5_4_hold.spef \
 	ECO_SLEW_MARGIN=20 ECO_STEM=5_4_hold ECO_SDC=constraints/cfe_top.func.sdc ECO_HOLD_TARGET_PS=3 \
-	ECO_HOLD_PORT_TARGET_PS=10 ECO_HOLD_MAX_BUFFERS=400 ECO_HOLD_SETUP_ROOM_PS=60
+	ECO_HOLD_PORT_TARGET_PS=10 ECO_HOLD_MAX_BUFFERS=400 ECO_HOLD_SETUP_ROOM_PS=60 \
+	$(if $(filter 1,$(TOP_ECO_CLOCK)),ECO_MARKERS=5_4_clock_drc.rpt)
 
-$(TOP_RESULTS)/$(TOP_ECO_VT_TARGET).odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+$(TOP_RESULTS)/5_4_clock.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl $(TOP_ECO_CLOCK_TCL)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_clock_extract $(TOP_ECO_CLOCK_VARS)
+	$(call eco_session,$(TOP_ORFS),5_4_clock,$(TOP_ECO_CLOCK_VARS),$@)
+
+$(TOP_RESULTS)/$(TOP_ECO_VT_TARGET).odb: $(TOP_RESULTS)/$(TOP_ECO_INPUT).odb flow/common/eco.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract $(TOP_ECO_VARS)
 	$(call eco_session,$(TOP_ORFS),5_4_eco,$(TOP_ECO_VARS),$@)
 
