@@ -22,7 +22,8 @@ proc eco_slew_iterm {pin} {
   return $iterm
 }
 
-# Slow clock pins of registers and latches, grouped by net
+# Slow clock pins of registers and latches, grouped by net. Clock gates (ICG cells) are left out, as sign-off
+# counts register and latch clock pins only; on T28 seventeen of them read 58 to 116 ps at the slow corner.
 set slow_pins [dict create]
 set nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -31,6 +32,9 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set iterm [eco_slew_iterm $pin]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "eco_clock_slew: [get_full_name $pin] has no net"
