@@ -24,16 +24,16 @@ cfe_top,bench_drain_busy_pct,100
 cfe_top,bench_drain_busy_start_ns,5201.38
 cfe_top,bench_rx_accept_pct,100
 cfe_top,bench_trigger_latency_cycles,3
-cfe_top,cell_area_um2,6150.47
+cfe_top,cell_area_um2,6333.49
 cfe_top,core_area_um2,262412
 cfe_top,die_area_um2,265053
 cfe_top,excepted_endpoints,308
 cfe_top,exceptions,10
-cfe_top,hold_slack_ns,-0.000179
+cfe_top,hold_slack_ns,0.004256
 cfe_top,max_delays_ns,14
 cfe_top,period_ns,1.111
-cfe_top,power_mw,403.01
-cfe_top,setup_slack_ns,0.0129
+cfe_top,power_mw,403.196
+cfe_top,setup_slack_ns,0.012457
 cfe_top,synth_cells,20660
-cfe_top,timed_endpoints,41612
-cfe_top,wire_length_um,689017
+cfe_top,timed_endpoints,41624
+cfe_top,wire_length_um,691426
