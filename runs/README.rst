@@ -129,6 +129,15 @@ T26  Top on R12's views,    Routed, GDS  35,474           +30.8     0        -0.
 R12g R12f with the ECO's    Routed, GDS  62,398 synth     +15.5     0        +6.1 FF   0        0     9,660.2 cells,
      hold round (SIGNOFF                                  sign-off           sign-off                 2,809 SRAM
      PASS)
+T27  Top on R12f's views,   Routed, GDS  35,098 at global +12.9     0        -0.2 FF   0        0     6,150.5 cells
+     R12g's layout merged                route            sign-off           sign-off
+     (SIGNOFF FAIL, hold)
+T28  Top on R12g's views    Routed, GDS  39,094 placed    +12.5     0        +4.2 FF   0        0     6,333.3 cells
+     (SIGNOFF FAIL, clock                                 sign-off           sign-off
+     pin slew)
+T28e T28 with the ECO's     Routed, GDS  39,095 placed    +12.5     0        +4.3 FF   0        0     6,333.5 cells
+     clock round (SIGNOFF                                 sign-off           sign-off
+     PASS)
 ==== ====================== ============ ================ ========= ======== ========= ======== ===== ================
 
 Hold buffers inserted by each run's repair, the tree's and global
@@ -167,6 +176,9 @@ T25  6,634         4,440 and 1,828 at the tree, 366 at global route
 R12  5,143         4,777 at the tree, 366 at global route
 T26  6,528         4,595 and 1,675 at the tree, 258 at global route
 R12g 5,144         R12's 5,143 and one from the ECO's hold round
+T27  5,977         4,322 and 1,640 at the tree, 15 at global route
+T28  7,648         4,109 and 1,586 at the tree, 1,953 at global route
+T28e 7,648         T28's, none from the ECO
 ==== ============= ====================================
 
 The records of T2, T4, T4b, T5, T11, T11a, T11b, T17, T19 and T20 give no
@@ -197,4 +209,4 @@ The records are:
 - ``top_t18_t21.rst``: T18 to T22, the output stage's late clock leaves (``peel_far_loads``, late port registers made faster, a fanout limit), T21 routed and signed off (SIGNOFF PASS in its whole run), and the lead on the tree's skew
 - ``top_t23.rst``: T23 and T24, the ends of the top's register tree trimmed after the port balance, where the top's hold buffers go, and T23's whole sign-off (SIGNOFF PASS) and project scripts
 - ``release.rst``: ``make signoff`` from three clean checkouts, the partition signed off (SIGNOFF PASS) each time, T15, and the third, whose top matches T23 up to global routing
-- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, R11, the packer's trigger-drop mend, R12 and its ECO rounds on the outline for 52%, R12g, signed off, and T25 to T27
+- ``rtl_repairs.rst``: the eight RTL repairs with their directed tests, the mutant survivors, R11a, which stopped in scan stitching, R11, the packer's trigger-drop mend, R12 and its ECO rounds on the outline for 52%, R12g, signed off, T25 to T28, and T28e

@@ -541,8 +541,119 @@ held for 6 min while T27's sign-off ended). Its ECO read hold at -4.4 ps
 at FF before the swaps and +4.2 ps after ten cells were slowed, setup
 +12.8 ps at SS, with ``scan_lockup_111_407`` as the reference register;
 the hold round, at commit ``8913376``, found no endpoint under 3 ps nor a
-port path under 10 ps and left the database unchanged. T28 has no
-sign-off run or flat timing yet.
+port path under 10 ps and left the database unchanged. T28's runs follow
+below.
 
 .. image:: images/t27_top.png
    :alt: T27's routed top with R12g's partition layout merged, from make top-image
+
+T28 and T28e, the top signed off
+--------------------------------
+
+T28 came from synthesis to GDS on R12g's views with ``make top-final`` at
+twelve threads (commits ``8913376`` and before). Hold buffers were 4,109
+and 1,586 at the tree and 1,953 at global route (7,648); detailed routing
+took 64 min and ended with no violation.
+
+On T28, at commit ``b951d4d`` (``signoff/pending`` empty) with
+``build/cfe_top`` made T28's:
+
+- ``make flat-timing`` passes all four sessions: func/slow setup
+  +12.5 ps, func/fast hold +4.2 ps (``u_drain_arbiter.grant_q[6]`` to a
+  column node's request register), crossing hold +9.3 ps; the scan inputs
+  that T27 missed are no longer among the worst paths.
+- ``make check-top-layout`` passes: SLVT 3.05% of the top's cells and
+  5.44% of all cells, six channels of 10.80 um with no cells, 2,228
+  signal ports on their edges, core_clk skew 124.6 ps and insertion 745.8
+  to 870.4 ps at SS (99.2 ps and 468.8 to 568.0 ps at FF).
+- The top's part of ``make scan-flush`` passes 114 of 114 chains (longest
+  929 flops).
+- The whole sign-off run (``signoff run signoff/cfe_top.toml -j 14
+  --record`` in a clone, from 14:41 to 15:54 UTC; ``lock`` is N/A there,
+  since the clone has no locked limits beside it, and ``--only lock``
+  passes in the project's own checkout at the same commit) says SIGNOFF
+  FAIL: 27 checks pass, slack among them (setup +12.5 ps at SS, hold
+  +4.2 ps at FF), drc, lvs, ir (1.083%) and mutants, and clocks fails on
+  clock-pin slew at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 2314 s
+        fail slew/func/TT: 65.686 ps (at most 60), u_drain_arbiter.skid_q[258]$_DFF_P_/CLK; 2 of 8421 pins over
+        fail slew/shift/TT: 65.686 ps (at most 60), u_drain_arbiter.skid_q[258]$_DFF_P_/CLK; 2 of 8421 pins over
+   SIGNOFF FAIL cfe_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The two pins, ``u_drain_arbiter.skid_q[258]`` and its lock-up latch
+``scan_lockup_109_401``, sat at x = 811 um on the net that feeds the nine
+leaf buffers of the gated clock ``u_drain_arbiter.skid_clk`` at x = 918
+to 936 um, driven from x = 903 um: 92 um of wire with two clock pins at
+its end (77.5 ps at the slow corner). The ECO's own checks time the slow
+and fast corners only and test slew against Liberty's limits, so they
+did not see it. The top's ECO now starts with a clock round
+(``TOP_ECO_CLOCK=1``, ``flow/top/eco_clock_slew.tcl``, commits
+``85f1f92`` and ``104d56e``): on freshly extracted wires, the register
+and latch clock pins over 50 ps at either corner get one buffer of their
+net's driver cell at their centre, and move to its output. Clock gates
+are left out, since sign-off counts register and latch clock pins only;
+seventeen of them read 58 to 116 ps at the slow corner on T28, and the
+first session of the round stopped on them.
+
+T28e is T28's routed database (its ``5_route.odb`` taken as
+``5_3_fillcell.odb``) through that round, the threshold-voltage round and
+the hold round at eight threads, then the final report and GDS (ORFS's
+``do-finish do-gds``):
+
+.. code-block:: text
+
+   eco_clock_slew: u_drain_arbiter.skid_q[258]$_DFF_P_/CLK 77.6 ps on clknet_1_0__leaf_u_drain_arbiter.skid_clk
+   eco_clock_slew: scan_lockup_109_401/CLK 77.5 ps on clknet_1_0__leaf_u_drain_arbiter.skid_clk
+   eco_clock_slew: clknet_1_0__leaf_u_drain_arbiter.skid_clk, 2 of 11 loads moved to clkbuf_1_0__f_u_drain_arbiter.skid_clk_slew (BUFx12_ASAP7_75t_L) at 812.5 150.4 um
+   eco: 0 router markers after the round's routing
+   eco_vt_round_0: slow setup wns 12.1 ps tns 0.0 ps
+   eco_vt_round_0: fast hold wns 4.3 ps tns 0.0 ps
+   eco: round 0 swapped 0 cells
+   eco: hold round 0, 0 cells slowed
+   eco: 0 hold buffers (BUFx2_ASAP7_75t_R), 0 endpoints passed over for setup room or repeats
+
+The clock round's detailed routing took about 40 min over the whole top at
+eight threads (1,674 violations at its first pass, none at the end). The
+threshold-voltage and hold rounds changed nothing, so T28e is T28 with
+one buffer more (39,095 placed cells).
+
+On T28e, with ``build/cfe_top`` made T28e's, at commit ``104d56e``:
+
+- ``make flat-timing`` passes all four sessions: func/slow setup
+  +12.5 ps, func/fast hold +4.3 ps, crossing hold +11.1 ps at fast.
+- ``make check-top-layout`` passes: SLVT 3.05% of the top's cells and
+  5.44% of all cells, channels and ports as on T28, core_clk skew
+  124.6 ps and insertion 746.4 to 870.9 ps at SS (99.2 ps and 469.4 to
+  568.6 ps at FF).
+- The top's part of ``make scan-flush`` passes 114 of 114 chains.
+
+The whole sign-off run (``signoff run signoff/cfe_top.toml -j 14
+--record`` in a clone at ``104d56e``, from 16:47 to 18:11 UTC; ``lock``
+N/A in the clone as for T28, ``--only lock`` passing in the project's
+checkout) says SIGNOFF PASS:
+
+.. code-block:: text
+
+   setup/func/SS  0.012457 ns (at least 0), trace_ready to u_drain_arbiter.out_q[249]$_DFFE_PP_/D
+   hold/func/FF   0.004256 ns (at least 0), u_drain_arbiter.grant_q[6]$_SDFF_PN0_/QN to u_drain_arbiter.g_column[2].u_node.request_q[1]$_SDFF_PN0_/D
+   slew/func/TT   32.618 ps (at most 60), u_cfg_router.centre_word_q[28]$_DFF_P_/CLK; 0 of 8421 pins over
+   drop/VDD       0.71514 % (at most 1.6), 5.01 mV at clkbuf_leaf_96_core_clk_regs (592.38, 140.67)
+   drop/VSS       1.0829 % (at most 1.6), 7.58 mV at hold24235 (938.709, 193.32)
+   PASS  drc          3 of 3 items passed, 3623 s
+   SIGNOFF PASS cfe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``: 403.2 mW with the partitions,
+cells of the top 6,333.5 um2, 39,095 placed cells, wire 691,426 um,
+41,624 timed endpoints, 458,674 cells in both levels by sign-off's count.
+The top's own VSS drop rose from T27's 0.847% to 1.083%, at a hold buffer
+near the east edge. ``make ir-per-instance`` on this run and R12g's
+passes: worst instance u_partition_2 VSS at 1.527% at 1.25 x peak power
+(estimate), against 3%. ``make power-report`` wrote ``power_t28e.rst``
+(403.2 mW, 21.7 mW of the top's own, 100% of pins annotated).
+
+.. image:: images/t28e_top.png
+   :alt: T28e's routed top with R12g's partition layout merged, from make top-image
+
