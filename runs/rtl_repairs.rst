@@ -657,3 +657,21 @@ passes: worst instance u_partition_2 VSS at 1.527% at 1.25 x peak power
 .. image:: images/t28e_top.png
    :alt: T28e's routed top with R12g's partition layout merged, from make top-image
 
+Release runs
+------------
+
+``signoff run --release`` ran in the project's checkout at ``469e4d2``
+with R12g's and T28e's builds, from 18:12 UTC on 2026-12-29, the partition
+at four jobs and the top at ten. The partition's says SIGNOFF PASS after
+37 min, with lock and record among its 29 checks (its figures within 2% of
+``signoff.csv``):
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cfe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run had passed 28 checks, lock, slack, clocks, lvs and
+mutants among them, and was still in drc at 19:27 UTC; its verdict is not
+recorded here.
+
