@@ -671,7 +671,7 @@ at four jobs and the top at ten. The partition's says SIGNOFF PASS after
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS cfe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run had passed 28 checks, lock, slack, clocks, lvs and
+The top's release run had passed 25 checks, lock, slack, clocks, lvs and
 mutants among them, and was still in drc at 19:27 UTC; its verdict is not
 recorded here.
 
