@@ -671,7 +671,14 @@ at four jobs and the top at ten. The partition's says SIGNOFF PASS after
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS cfe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run had passed 25 checks, lock, slack, clocks, lvs and
-mutants among them, and was still in drc at 19:27 UTC; its verdict is not
-recorded here.
+The top's says SIGNOFF PASS after 1 h 28 min, with 30 checks passed,
+lock, record (its figures within 2% of ``signoff.csv``), slack, clocks,
+drc, lvs, ir and mutants among them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4803 s
+   PASS  ir           2 of 2 items passed, 5245 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 

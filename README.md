@@ -44,7 +44,7 @@ their flows stay in the tree as the records give them.
 | Size | about 26,000 cells a partition, 223,000 in all (estimates) | 62,398 cells a partition after synthesis (54,921 without buffers and ties, sign-off's count); top 39,095 placed, 458,674 cells in both levels by sign-off's count (`all_levels_cells`) | R12g `2c89f94`; T28e `104d56e` |
 | Static IR at 1.25 x peak | at most 3% per instance and rail (0.8% partition, 1.6% top at peak) | partition's own 0.597% (VSS), 0.404% (VDD); top: worst instance u_partition_2 VSS 1.527% (estimate, `make ir-per-instance`), top's own 1.083% (VSS), 0.715% (VDD) | R12g `2c89f94`; T28e `104d56e` |
 | Power | report | partition 47.69 mW at TT on the workload, 18.45 mW of it SRAM (an estimate), 100% of pins annotated (`runs/power_r12g.rst`); top 403.2 mW with its partitions, 21.7 mW of its own (`runs/power_t28e.rst`) | R12g `2c89f94`; T28e `104d56e` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS, 28 checks passed in T28e's whole run with `--record` (lock N/A in its clone, and passing with `--only lock` in the project's checkout). `runs/signoff.csv` holds R12g's and T28e's figures. The release run (`signoff run --release`) at `469e4d2` says SIGNOFF PASS at the partition (29 checks, lock and record among them); the top's release run had not finished when this was committed | R12g `2c89f94`; T28e `104d56e` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed in R12g's whole run with `--record`; top: SIGNOFF PASS, 28 checks passed in T28e's whole run with `--record` (lock N/A in its clone, and passing with `--only lock` in the project's checkout). `runs/signoff.csv` holds R12g's and T28e's figures. The release run (`signoff run --release`) at `469e4d2` says SIGNOFF PASS at both levels: the partition with 29 checks and the top with 30, lock and record among them | R12g `2c89f94`; T28e `104d56e` |
 
 ## What is closed and what is open
 
